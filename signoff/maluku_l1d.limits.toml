@@ -102,3 +102,9 @@ max = 0
 [[goal]]
 figure = "bench_hit_latency"
 max = 5
+
+# outline set at RTL freeze: 1.2 to 1, 53% starting utilization, die 219.888 x 183.6 um
+[[goal]]
+figure = "die_area_um2"
+min = 40371
+max = 40372
