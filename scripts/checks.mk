@@ -54,3 +54,45 @@ endif
 scan-shift: scan-chains scripts/scan_shift_tb.sv xcheck-cells
 	@test -n "$(XCHECK_SIM)" || { echo "$@: FAIL: no simulation command (tools/xcheck.mk is not included)"; exit 1; }
 	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_PLUSARGS))
+
+# bad inputs
+# Each case runs a check on an input that it must reject. A case passes only when the check exits non-zero and
+# every line of the case's expect file (an extended regular expression) matches a whole line of its output.
+
+BAD_DIR ?= $(BUILD)/badcases
+BAD_CASES := bad-floorplan bad-settings
+
+.PHONY: $(BAD_CASES)
+
+# case, log of the command, expect file, command, further logs to search
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@rm -f $(2) $(5)
+	@test -s $(3) || { echo "$(1): FAIL: no expected messages in $(3)"; exit 1; }
+	@$(4) > $(2) 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "$(1): FAIL: the check passed its bad input (see $(2))"; exit 1; fi; \
+		while IFS= read -r pattern; do \
+			cat $(2) $(5) | grep -Eqx -- "$$pattern" \
+				|| { echo "$(1): FAIL: exit $$status without a line '$$pattern' (see $(2) $(5))"; exit 1; }; \
+		done < $(3); \
+		echo "$(1): fails as it must (exit $$status): $$(cat $(2) $(5) | grep -Ex -m 1 -- "$$(head -n 1 $(3))")"
+endef
+
+# one data way mirrored the wrong way
+bad-floorplan:
+	$(call expect_failure,$@,$(BAD_DIR)/floorplan/way_flipped.log,tests/cases/floorplan_way_flipped.expect,\
+		python3 scripts/check_floorplan.py --config flow/config.mk tests/cases/floorplan_way_flipped.rpt)
+
+# the same report with the way put right, and the flow's settings with signal routing up to M8
+BAD_SETTINGS_DIR := $(BAD_DIR)/settings
+
+bad-settings:
+	@mkdir -p $(BAD_SETTINGS_DIR)
+	@sed -E 's/^(export MAX_ROUTING_LAYER *= *)M7$$/\1M8/' flow/config.mk > $(BAD_SETTINGS_DIR)/config.mk
+	@sed -E 's/^(macro g_way\\\[2\\\]\S* fakeram_256x128) MX /\1 R180 /' tests/cases/floorplan_way_flipped.rpt \
+		> $(BAD_SETTINGS_DIR)/floorplan.rpt
+	@grep -q '^export MAX_ROUTING_LAYER = M8$$' $(BAD_SETTINGS_DIR)/config.mk \
+		&& ! grep -q ' fakeram_256x128 MX LOCKED 55\.512 ' $(BAD_SETTINGS_DIR)/floorplan.rpt \
+		|| { echo "$@: FAIL: the settings or the report were not changed"; exit 1; }
+	$(call expect_failure,$@,$(BAD_SETTINGS_DIR)/settings.log,tests/cases/floorplan_routing_m8.expect,\
+		python3 scripts/check_floorplan.py --config $(BAD_SETTINGS_DIR)/config.mk $(BAD_SETTINGS_DIR)/floorplan.rpt)
