@@ -60,7 +60,7 @@ scan-shift: scan-chains scripts/scan_shift_tb.sv xcheck-cells
 # every line of the case's expect file (an extended regular expression) matches a whole line of its output.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-floorplan bad-settings
+BAD_CASES := bad-floorplan bad-settings bad-scan-trace bad-scan-shift
 
 .PHONY: $(BAD_CASES)
 
@@ -96,3 +96,23 @@ bad-settings:
 		|| { echo "$@: FAIL: the settings or the report were not changed"; exit 1; }
 	$(call expect_failure,$@,$(BAD_SETTINGS_DIR)/settings.log,tests/cases/floorplan_routing_m8.expect,\
 		python3 scripts/check_floorplan.py --config $(BAD_SETTINGS_DIR)/config.mk $(BAD_SETTINGS_DIR)/floorplan.rpt)
+
+# chain 5 cut after its first flip-flop, and the scan enable of chain 3 put right
+BAD_TRACE_DIR := $(BAD_DIR)/scan_trace
+
+bad-scan-trace:
+	@mkdir -p $(BAD_TRACE_DIR)
+	@sed -e 's/\.SI(chain5_q0)/.SI(tie_low)/' -e 's/\.SE(tie_low)/.SE(scan_en)/' tests/cases/scan_enable_tied.v \
+		> $(BAD_TRACE_DIR)/chain_broken.v
+	@grep -q 'SI(tie_low)' $(BAD_TRACE_DIR)/chain_broken.v && ! grep -q 'SE(tie_low)' $(BAD_TRACE_DIR)/chain_broken.v \
+		|| { echo "$@: FAIL: the netlist was not changed"; exit 1; }
+	$(call expect_failure,$@,$(BAD_TRACE_DIR)/make.log,tests/cases/scan_chain_broken.expect,\
+		$(MAKE) --no-print-directory scan-chains SCAN_LAYOUT=$(BAD_TRACE_DIR)/chain_broken.v CHECKS_DIR=$(BAD_TRACE_DIR))
+
+# the chains trace whole, but one flip-flop of chain 3 never shifts
+BAD_SHIFT_DIR := $(BAD_DIR)/scan_shift
+
+bad-scan-shift:
+	$(call expect_failure,$@,$(BAD_SHIFT_DIR)/make.log,tests/cases/scan_enable_tied.expect,\
+		$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=tests/cases/scan_enable_tied.v \
+		CHECKS_DIR=$(BAD_SHIFT_DIR) XCHECK_DIR=$(BAD_SHIFT_DIR),$(BAD_SHIFT_DIR)/scan/scan_shift.log)

@@ -1,0 +1,57 @@
+// nine chains of two scan flip-flops; the second flip-flop of chain 3 has its scan enable tied low
+module maluku_l1d (core_clk, fabric_clk, scan_en, scan_in, scan_out);
+  input core_clk;
+  input fabric_clk;
+  input scan_en;
+  input [8:0] scan_in;
+  output [8:0] scan_out;
+  wire tie_low;
+  wire chain0_q0;
+  wire chain0_q1;
+  wire chain1_q0;
+  wire chain1_q1;
+  wire chain2_q0;
+  wire chain2_q1;
+  wire chain3_q0;
+  wire chain3_q1;
+  wire chain4_q0;
+  wire chain4_q1;
+  wire chain5_q0;
+  wire chain5_q1;
+  wire chain6_q0;
+  wire chain6_q1;
+  wire chain7_q0;
+  wire chain7_q1;
+  wire chain8_q0;
+  wire chain8_q1;
+
+  TIELOx1_ASAP7_75t_R u_tie (.L(tie_low));
+  SDFHx1_ASAP7_75t_R u_chain0_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+  SDFHx1_ASAP7_75t_R u_chain0_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
+  SDFHx1_ASAP7_75t_R u_chain1_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+  SDFHx1_ASAP7_75t_R u_chain1_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain1_q0), .QN(chain1_q1));
+  SDFHx1_ASAP7_75t_R u_chain2_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+  SDFHx1_ASAP7_75t_R u_chain2_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain2_q0), .QN(chain2_q1));
+  SDFHx1_ASAP7_75t_R u_chain3_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+  SDFHx1_ASAP7_75t_R u_chain3_1 (.CLK(core_clk), .D(tie_low), .SE(tie_low), .SI(chain3_q0), .QN(chain3_q1));
+  SDFHx1_ASAP7_75t_R u_chain4_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+  SDFHx1_ASAP7_75t_R u_chain4_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain4_q0), .QN(chain4_q1));
+  SDFHx1_ASAP7_75t_R u_chain5_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+  SDFHx1_ASAP7_75t_R u_chain5_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain5_q0), .QN(chain5_q1));
+  SDFHx1_ASAP7_75t_R u_chain6_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
+  SDFHx1_ASAP7_75t_R u_chain6_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain6_q0), .QN(chain6_q1));
+  SDFHx1_ASAP7_75t_R u_chain7_0 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
+  SDFHx1_ASAP7_75t_R u_chain7_1 (.CLK(core_clk), .D(tie_low), .SE(scan_en), .SI(chain7_q0), .QN(chain7_q1));
+  SDFHx1_ASAP7_75t_R u_chain8_0 (.CLK(fabric_clk), .D(tie_low), .SE(scan_en), .SI(scan_in[8]), .QN(chain8_q0));
+  SDFHx1_ASAP7_75t_R u_chain8_1 (.CLK(fabric_clk), .D(tie_low), .SE(scan_en), .SI(chain8_q0), .QN(chain8_q1));
+
+  assign scan_out[0] = chain0_q1;
+  assign scan_out[1] = chain1_q1;
+  assign scan_out[2] = chain2_q1;
+  assign scan_out[3] = chain3_q1;
+  assign scan_out[4] = chain4_q1;
+  assign scan_out[5] = chain5_q1;
+  assign scan_out[6] = chain6_q1;
+  assign scan_out[7] = chain7_q1;
+  assign scan_out[8] = chain8_q1;
+endmodule
