@@ -60,7 +60,7 @@ scan-shift: scan-chains scripts/scan_shift_tb.sv xcheck-cells
 # every line of the case's expect file (an extended regular expression) matches a whole line of its output.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-floorplan bad-settings bad-scan-trace bad-scan-shift
+BAD_CASES := bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck
 
 .PHONY: $(BAD_CASES)
 
@@ -116,3 +116,11 @@ bad-scan-shift:
 	$(call expect_failure,$@,$(BAD_SHIFT_DIR)/make.log,tests/cases/scan_enable_tied.expect,\
 		$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=tests/cases/scan_enable_tied.v \
 		CHECKS_DIR=$(BAD_SHIFT_DIR) XCHECK_DIR=$(BAD_SHIFT_DIR),$(BAD_SHIFT_DIR)/scan/scan_shift.log)
+
+# a stand-in for the block whose miss flag has no reset
+BAD_RESET_DIR := $(BAD_DIR)/reset_xcheck
+
+bad-reset-xcheck:
+	$(call expect_failure,$@,$(BAD_RESET_DIR)/make.log,tests/cases/reset_xcheck_unreset.expect,\
+		$(MAKE) --no-print-directory reset-xcheck RTL_FILES=tests/cases/reset_xcheck_unreset.sv \
+		XCHECK_DIR=$(BAD_RESET_DIR),$(BAD_RESET_DIR)/reset_xcheck_rtl.log)
