@@ -58,11 +58,12 @@ scan-shift: scan-chains scripts/scan_shift_tb.sv xcheck-cells
 # bad inputs
 # Each case runs a check on an input that it must reject. A case passes only when the check exits non-zero and
 # every line of the case's expect file (an extended regular expression) matches a whole line of its output.
+# The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck
+BAD_CASES := bad-slvt-share bad-clock-tree bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck
 
-.PHONY: $(BAD_CASES)
+.PHONY: check-bad-inputs $(BAD_CASES)
 
 # case, log of the command, expect file, command, further logs to search
 define expect_failure
@@ -77,6 +78,19 @@ define expect_failure
 		done < $(3); \
 		echo "$(1): fails as it must (exit $$status): $$(cat $(2) $(5) | grep -Ex -m 1 -- "$$(head -n 1 $(3))")"
 endef
+
+bad-slvt-share:
+	@mkdir -p $(BAD_DIR)/slvt_share
+	@$(MAKE) --no-print-directory slvt-share-selftest CHECKS_DIR=$(BAD_DIR)/slvt_share > $(BAD_DIR)/slvt_share/selftest.log 2>&1 \
+		|| { echo "$@: FAIL (see $(BAD_DIR)/slvt_share/selftest.log)"; exit 1; }
+	@echo "$@: fails as it must: $$(grep -m 1 '^slvt share: FAIL' $(BAD_DIR)/slvt_share/slvt_share_over.log)"
+
+# the placed layout has no clock tree
+# The rule is called without its selftest's prerequisite, which would rebuild placement when its inputs change.
+bad-clock-tree:
+	@test -f $(FLOW_RESULTS)/3_5_place_dp.def || { echo "$@: FAIL: no placed layout $(FLOW_RESULTS)/3_5_place_dp.def"; exit 1; }
+	$(call expect_failure,$@,$(BAD_DIR)/clock_tree/make.log,tests/cases/clock_tree_placed.expect,\
+		$(MAKE) --no-print-directory clock-tree-on-placed CLOCK_TREE_DIR=$(BAD_DIR)/clock_tree,$(BAD_DIR)/clock_tree/placed.log)
 
 # one data way mirrored the wrong way
 bad-floorplan:
@@ -124,3 +138,14 @@ bad-reset-xcheck:
 	$(call expect_failure,$@,$(BAD_RESET_DIR)/make.log,tests/cases/reset_xcheck_unreset.expect,\
 		$(MAKE) --no-print-directory reset-xcheck RTL_FILES=tests/cases/reset_xcheck_unreset.sv \
 		XCHECK_DIR=$(BAD_RESET_DIR),$(BAD_RESET_DIR)/reset_xcheck_rtl.log)
+
+# every case in turn, one line each
+check-bad-inputs:
+	@mkdir -p $(BAD_DIR)
+	@failed=0; \
+		for case in $(BAD_CASES); do \
+			$(MAKE) --no-print-directory $$case > $(BAD_DIR)/$$case.log 2>&1 || failed=$$((failed + 1)); \
+			grep "^$$case: " $(BAD_DIR)/$$case.log | tail -n 1 | grep . || echo "$$case: FAIL: no verdict (see $(BAD_DIR)/$$case.log)"; \
+		done; \
+		echo "$@: $(words $(BAD_CASES)) cases, $$failed not rejected as they must be"; \
+		test $$failed -eq 0
