@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tools/xcheck.mk
 -include scripts/checks.mk
 -include scripts/views.mk
+-include scripts/ir_map.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \

@@ -1,0 +1,36 @@
+# static drop maps of both rails against the bump plan, from a sign-off run's drop result
+
+BUILD ?= build
+IR_MAP_RUN ?= $(BUILD)/signoff/full
+IR_MAP_NAME ?= $(notdir $(IR_MAP_RUN))
+IR_MAP_DIR ?= $(BUILD)/handoff
+IR_MAP_DEF ?= $(BUILD)/flow/results/asap7/maluku_l1d/base/6_final.def
+IR_MAP_LEFS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+IR_MAP_PYTHON ?= python3
+
+ir_map_run = $(IR_MAP_PYTHON) scripts/ir_map.py $(IR_MAP_RUN)/ir/VDD.voltage.csv $(IR_MAP_RUN)/ir/VSS.voltage.csv \
+	--run $(IR_MAP_NAME) --def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) $(1)
+
+.PHONY: ir-map ir-map-record ir-map-selftest
+
+# the pictures for the hand-off folder
+ir-map:
+	@test -n "$(FLOW_HOME)" || { echo "$@: FAIL: FLOW_HOME is not set"; exit 1; }
+	$(call ir_map_run,--out $(IR_MAP_DIR)/ir_map_{net}.png)
+
+# the small copies kept with the run records, e.g. make ir-map-record IR_MAP_RUN=build/signoff/full4 IR_MAP_NAME=s4
+ir-map-record:
+	@test -n "$(FLOW_HOME)" || { echo "$@: FAIL: FLOW_HOME is not set"; exit 1; }
+	$(call ir_map_run,--out runs/ir_map_{rail}.png --dpi 100)
+
+# a drop result cut off in the middle of a line must fail on that line
+ir-map-selftest:
+	@mkdir -p $(BUILD)/checks
+	@$(IR_MAP_PYTHON) scripts/ir_map.py tests/cases/ir_map_truncated.voltage.csv --run selftest \
+		--def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --out $(BUILD)/checks/ir_map_{net}.png \
+		> $(BUILD)/checks/ir_map_truncated.log 2>&1; \
+		status=$$?; cat $(BUILD)/checks/ir_map_truncated.log; \
+		test $$status -eq 1 && grep -q '^ir map: FAIL: tests/cases/ir_map_truncated.voltage.csv line 6: unparsed: ' \
+			$(BUILD)/checks/ir_map_truncated.log \
+		|| { echo "$@: FAIL: the truncated drop result was not refused on its line"; exit 1; }
+	@echo "$@: the truncated drop result is refused, as it must be"
