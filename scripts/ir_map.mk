@@ -21,7 +21,7 @@ ir-map:
 # the small copies kept with the run records, e.g. make ir-map-record IR_MAP_RUN=build/signoff/full4 IR_MAP_NAME=s4
 ir-map-record:
 	@test -n "$(FLOW_HOME)" || { echo "$@: FAIL: FLOW_HOME is not set"; exit 1; }
-	$(call ir_map_run,--out runs/ir_map_{rail}.png --dpi 100)
+	$(call ir_map_run,--out runs/ir_map_{rail}.png --dpi 120)
 
 # a drop result cut off in the middle of a line must fail on that line
 ir-map-selftest:

@@ -282,7 +282,7 @@ def draw(net, run, points, power_w, rail_volts, nominal, limit_pct, die, macros,
         f"Cells: worst terminal per {BIN_UM:g} um bin, grey where there is none. Macros: value at their own "
         f"supply terminal (mV). Bumps: {bump_sources.PAD_SIZE:g} um pads, this rail's solid, "
         f"with its feed points on the M9 straps as small squares. Drawn by scripts/ir_map.py.")
-    figure.text(0.06, 0.015, textwrap.fill(caption, 160), fontsize=7.6, ha="left", va="bottom", linespacing=1.4)
+    figure.text(0.06, 0.015, textwrap.fill(caption, 135), fontsize=7.6, ha="left", va="bottom", linespacing=1.4)
     figure.subplots_adjust(left=0.07, right=0.86, top=0.95, bottom=0.15)
 
     # the note goes where it covers the fewest macro labels and pads and stays inside the die
