@@ -11,7 +11,7 @@ IR_MAP_PYTHON ?= python3
 ir_map_run = $(IR_MAP_PYTHON) scripts/ir_map.py $(IR_MAP_RUN)/ir/VDD.voltage.csv $(IR_MAP_RUN)/ir/VSS.voltage.csv \
 	--run $(IR_MAP_NAME) --def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) $(1)
 
-.PHONY: ir-map ir-map-record ir-map-selftest
+.PHONY: ir-map ir-map-record bad-ir-map
 
 # the pictures for the hand-off folder
 ir-map:
@@ -24,13 +24,8 @@ ir-map-record:
 	$(call ir_map_run,--out runs/ir_map_{rail}.png --dpi 120)
 
 # a drop result cut off in the middle of a line must fail on that line
-ir-map-selftest:
-	@mkdir -p $(BUILD)/checks
-	@$(IR_MAP_PYTHON) scripts/ir_map.py tests/cases/ir_map_truncated.voltage.csv --run selftest \
-		--def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --out $(BUILD)/checks/ir_map_{net}.png \
-		> $(BUILD)/checks/ir_map_truncated.log 2>&1; \
-		status=$$?; cat $(BUILD)/checks/ir_map_truncated.log; \
-		test $$status -eq 1 && grep -q '^ir map: FAIL: tests/cases/ir_map_truncated.voltage.csv line 6: unparsed: ' \
-			$(BUILD)/checks/ir_map_truncated.log \
-		|| { echo "$@: FAIL: the truncated drop result was not refused on its line"; exit 1; }
-	@echo "$@: the truncated drop result is refused, as it must be"
+# The case needs no layout, since the drop result is read first.
+bad-ir-map:
+	$(call expect_failure,$@,$(BAD_DIR)/ir_map/truncated.log,tests/cases/ir_map_truncated.expect,\
+		$(IR_MAP_PYTHON) scripts/ir_map.py tests/cases/ir_map_truncated.voltage.csv --run bad-input \
+		--def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --out $(BAD_DIR)/ir_map/ir_map_{net}.png)

@@ -9,6 +9,8 @@ import textwrap
 import tomllib
 from pathlib import Path
 
+# the grid settings are read through the feed-point script, without leaving its bytecode in the checkout
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bump_sources
 
