@@ -5,8 +5,12 @@ Maluku-L1D Integration Notes
 Maluku-L1D is delivered as one hard block, ``maluku_l1d``, for each of the 32 cores. It abuts the load-store unit on
 its west edge, faces L2 on its east edge and the fabric on its south edge. The ports and registers are specified in
 the Maluku-L1D Interface document, and the behaviour, floorplan and power grid in the Maluku-L1D Specification. These
-notes give what the core integrator must drive, the budgets at the boundary, the views and how they are made, and the
-known limits.
+notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
+the known limits.
+
+The figures name the run that produced them. Run s4 is the whole sign-off run at commit 46810cd, and run s5 is the
+whole sign-off run that followed it, which reads the same final layout and passed. Figures marked "s4 layout" were
+measured on that final layout outside the sign-off command.
 
 Clocks and resets
 =================
@@ -35,20 +39,136 @@ Clocks and resets
      - active low, asserted asynchronously
      - middle of the south edge
      - the fabric must not address the block while it is in reset, nor after its release before the edge given
-       in the Maluku-L1D Specification, section Ports in reset
+       below
    * - ``scan_en``, ``scan_mode``
      - 0 in the functional mode, 1 in shift
      - south edge, western end
      - static in each mode
 
-Both resets may be asserted and released without regard to either clock, since each passes through the block's own
-reset synchronizers, one in each domain. The minimum length of each reset is given in the Maluku-L1D Specification,
-section Minimum reset length. A load-store request offered at the first ``core_clk`` edge after ``core_rst_n`` falls
-is lost. After ``core_rst_n`` rises, the block sweeps its tags and holds ``lsu_req_ready``, ``l2_fill_ready`` and
-``l2_probe_ready`` low until the sweep ends.
+Clock entry and insertion delay
+-------------------------------
 
-Port budgets
-============
+``core_clk`` enters at (0, 3.084) um on M4, at the south-west corner of the die, and a trunk of two LVT buffers
+carries it to the centre of the south band before the tree fans out. The chip's clock tree balances the block at
+this pin with the insertion delays below. ``fabric_clk`` enters at (109.74, 0) um on M5 and drives only the 73
+registers of the fabric domain.
+
+The insertion delay is the arrival of the rising edge at every clock pin of a register or macro, counted from the
+block's clock port. It was measured on the s4 layout with its extracted parasitics and the kit's libraries of each
+corner, with the port driven by ``BUFx2_ASAP7_75t_R`` as at sign-off. The main figures are without on-chip
+variation, and the figures in parentheses apply the sign-off's derates (0.95 early and 1.05 late on cells and wires,
+0.90 and 1.10 on the macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Corner
+     - ``core_clk`` minimum (ps)
+     - ``core_clk`` mean (ps)
+     - ``core_clk`` maximum (ps)
+     - ``fabric_clk`` minimum and maximum (ps)
+   * - SS
+     - 258.9 (245.9)
+     - 294.5
+     - 323.3 (339.4)
+     - 64.3 and 71.5 (61.1 and 75.1)
+   * - TT
+     - 191.7 (182.1)
+     - 218.7
+     - 242.4 (254.5)
+     - 46.8 and 51.5 (44.4 and 54.1)
+   * - FF
+     - 154.1 (146.4)
+     - 176.6
+     - 197.4 (207.3)
+     - 36.9 and 40.6 (35.1 and 42.7)
+
+The ``core_clk`` figures cover 8,863 sinks: the clock pins of 8,846 registers and the 17 clock pins of the 13
+macros. The earliest sink at every corner is a register of the line buffers near the east edge, and the latest is
+the write clock of the metadata macro ``g_meta[3]``. The derated maximum at SS is the 339.4 ps that the project's
+clock tree check reports against the specification's limit of 350 ps, with a skew of 45.4 ps against 80 ps (s4
+layout). The macros' own clock-to-output delays are not part of these figures and come from their typical-only
+views.
+
+Reset sequence
+--------------
+
+Each domain's raw reset is asserted asynchronously into the block's own two-flop reset synchronizer and released
+synchronously, and each raw reset also passes through a synchronizer of the other domain. Every other register takes
+a synchronous reset, so both clocks must run while a reset is held. The resets may be asserted and released in any
+order and without regard to either clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Rule
+   * - assert
+     - ``core_rst_n`` together with the reset of the L2 side. The readies fall at the first ``core_clk`` edge
+       after ``core_rst_n`` falls, and a load-store request at that edge is lost. While the core is in reset all
+       valid outputs are low and ``version_free`` is zero.
+   * - hold
+     - each reset is held low for at least 32 ``core_clk`` cycles and 16 ``fabric_clk`` cycles, whichever is
+       longer, which is 40 ns at the functional clocks. A reset needs four cycles of its own clock and one of the
+       other, so the rule leaves a factor of at least 3.5 at any ratio of the clocks.
+   * - release ``core_rst_n``
+     - the block sweeps its tags, and ``lsu_req_ready``, ``l2_fill_ready`` and ``l2_probe_ready`` rise 66
+       ``core_clk`` cycles after ``core_rst_n`` rises (two synchronizer edges and the 64 slots of the sweep)
+   * - release ``fabric_rst_n``
+     - the AHB port takes transfers from the third rising edge of ``fabric_clk`` after the release, or from the
+       fourth when the release can fall inside the setup or hold window of an edge. An earlier transfer is ignored
+       and answered OKAY with read data zero.
+   * - after any reset
+     - software writes ``CONFIG`` again, since a reset of either domain returns it to its reset value on both sides
+
+The derivation of the minimum length, and what each domain sees while the other is in reset, are given in the
+Maluku-L1D Specification, sections Minimum reset length and A reset of one domain alone. In ``scan_mode`` the reset
+synchronizers are held inactive, so the reset ports have no effect in test.
+
+Pins and port budgets
+=====================
+
+Pins are placed by script on the die edge in bus order, from south to north on the west and east edges and from
+west to east on the south edge. All of them lie beside the south band, below the data macro row, and the north edge
+has no pin. The widest buses alternate between two layers, with the odd bits on the upper one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 41 18 22 10
+
+   * - Edge
+     - Ports, in order
+     - Span (um)
+     - Layers
+     - Pins
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``version_*`` (commit, free, squash, start, violation), ``lsu_resp_*``,
+       ``lsu_req_*``
+     - y = 3.08 to 94.54
+     - M4, and M6 for the odd bits of ``lsu_resp_data`` and ``lsu_req_wdata``
+     - 418
+   * - east
+     - ``l2_fill_valid``, ``l2_fill_ready``, ``l2_fill_id``, ``l2_fill_last``, ``l2_fill_exclusive``, ``l2_req_*``,
+       ``l2_wb_*``, ``l2_fill_data``, ``l2_probe_*``
+     - y = 3.08 to 94.82
+     - M4, and M6 for the odd bits of ``l2_wb_data`` and ``l2_fill_data``
+     - 349
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x = 4.00 to 19.21
+     - M5
+     - 20
+   * - south
+     - ``ahb_*``, with ``fabric_clk`` and ``fabric_rst_n`` at the middle
+     - x = 86.94 to 132.92
+     - M5
+     - 116
+
+Of the 903 signal pins, 290 on the west edge and 221 on the east edge are on M4 and 128 on each of these edges on
+M6. The pin shapes at the die edge are 0.084 by 0.024 um on M4, 0.070 by 0.032 um on M6 and 0.024 by 0.084 um on M5.
+The abstract gives every pin's place, so a neighbour that abuts the block can meet the pins on their own layer.
 
 The input and output delays below are taken outside the block, measured from the mean clock arrival at the block's
 registers. The minimum delays of zero mean that the neighbours must hold their outputs at least until that arrival.
@@ -93,50 +213,93 @@ registers. The minimum delays of zero mean that the neighbours must hold their o
      - ``BUFx2_ASAP7_75t_R``
      - 10
 
-The rest of each period belongs to the block, for the wire and logic between the pin and its first or last
-register. The raw resets and the crossings are bounded by 1.0 ns
+The functional ports keep these budgets in shift. In the functional mode the scan ports are idle and held to the
+west edge's budget of their chain's clock. The rest of each period belongs to the block, for the wire and logic
+between the pin and its first or last register. The raw resets and the crossings are bounded by 1.0 ns
 ``set_max_delay -ignore_clock_latency`` constraints and are not timed against either clock.
 
-Views
-=====
+Scan
+====
 
-``make handoff`` builds the views from the final routed database of the flow and collects them in one folder under
-the build directory.
+The design has full scan with nine chains of ``SDFHx`` cells, ``scan_in[i]`` to ``scan_out[i]``. To shift,
+``scan_en`` and ``scan_mode`` are set to 1 and both clocks run at 100 MHz. For capture, ``scan_en`` goes to 0 with
+``scan_mode`` still 1, at the shift frequency. The chains below were traced on the s4 layout, and a shift simulation
+of that netlist passes through every chain.
+
+=======  ==============  ===========  ==========
+Chain    Clock           Length       Inverting
+=======  ==============  ===========  ==========
+0        ``core_clk``    1,104        no
+1        ``core_clk``    1,105        yes
+2        ``core_clk``    1,104        no
+3        ``core_clk``    1,105        yes
+4        ``core_clk``    1,104        no
+5        ``core_clk``    1,105        yes
+6        ``core_clk``    1,104        no
+7        ``core_clk``    1,105        yes
+8        ``fabric_clk``  63           yes
+=======  ==============  ===========  ==========
+
+The scan ports sit at the western end of the south edge on M5: ``scan_en`` at x = 4.00 um, ``scan_mode`` at
+4.81 um, ``scan_in[0]`` to ``scan_in[8]`` from 5.58 to 12.01 um and ``scan_out[0]`` to ``scan_out[8]`` from 12.78
+to 19.21 um.
+
+An inverting chain delivers each bit at ``scan_out[i]`` as the complement of the bit shifted in, so the pattern
+generator must know the inversion of every chain. The chains hold 8,899 flip-flops. The 20 flip-flops outside them
+are the eight stages of the four reset synchronizers, which have an asynchronous reset, and the twelve first stages
+of the data synchronizers. Loading one pattern takes 1,105 cycles, or 11.05 us at 100 MHz. The memory macros are
+not covered by scan, and there is no at-speed test.
+
+Power and supply
+================
+
+Power by mode
+-------------
+
+The power at sign-off comes from the testbench's workload run (the functional mode at 1.0 GHz and 400 MHz) on the
+routed layout at TT.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 42 44
+   :widths: 44 16 40
 
-   * - View
-     - Contents
-     - Made by
-   * - GDS
-     - the routed block with the standard cells merged in
-     - the flow's final stage, which merges the kit's cell layouts into the routed design
-   * - LEF
-     - abstract with the outline, pins and blockages of each routing layer used
-     - ``write_abstract_lef`` on the final database
-   * - Liberty
-     - timing model at SS, TT and FF, with the clock insertion of the block
-     - ``write_timing_model`` on the final database, once per corner
-   * - netlist
-     - Verilog of the final design, scan chains stitched
-     - the flow's final stage
-   * - SPEF
-     - parasitics of the routed design at each corner
-     - extraction of the final database (``extract_parasitics``, then ``write_spef``)
-   * - SDC
-     - the functional and shift constraints as used at sign-off
-     - ``write_sdc`` after the clock tree, one file per mode
+   * - Mode and part
+     - Power (mW)
+     - Run
+   * - functional workload, whole block
+     - 78.1
+     - s4 and s5
+   * - memory macros
+     - 65.1
+     - s4 and s5, estimates: 6 mW per data macro, 5 mW for the tag macro and 3 mW per metadata macro, and
+       0.12 mW on the macros' nets
+   * - standard cells: clock tree
+     - 3.3
+     - s4 and s5
+   * - standard cells: registers
+     - 6.8
+     - s4 and s5
+   * - standard cells: combinational logic
+     - 2.9
+     - s4 and s5
+   * - leakage, contained in the rows above
+     - 0.10
+     - s4 and s5
+   * - shift and capture
+     - not analysed
+     - no activity of the test mode was simulated
+   * - held in reset
+     - not analysed
+     -
 
-The kit has no layout for the memory macros, so they appear in the GDS as empty cells named after the macro, and DRC
-and LVS treat them as black boxes. The Liberty model of each macro comes from its typical-only view.
+The activity comes from a simulation without cell delays, so glitch power is not counted. The drop analysis is made
+at 1.25 times the workload's power, 97.7 mW.
 
-IR map and bumps
-================
+Bumps
+-----
 
 The block draws its supply only from the bumps above it, on the package's 50 um grid from (25, 25) um off the die's
-south-west corner. Each bump sits on the M8 and M9 straps of its own net.
+south-west corner. VDD and VSS alternate along the rows and columns, so the die holds 16 bumps, eight of each net.
 
 =======  =========  =========  =========  =========
 y (um)   x = 25     x = 75     x = 125    x = 175
@@ -147,25 +310,132 @@ y (um)   x = 25     x = 75     x = 125    x = 175
 25       VDD        VSS        VDD        VSS
 =======  =========  =========  =========  =========
 
-The sign-off IR analysis writes a static drop map per rail, drawn over this bump plan, and the hand-off includes it.
-The block's share of the drop limit is 3% per rail at 1.25 times its workload power, or 2.4% at the power that
-sign-off computes, from the bumps down to the cells. The drop in the package and in the bumps is the integrator's
-share, and the two add.
+A pad is taken to be 16 um square, which is an assumption about the package, since it gives no pad size. Each bump
+row carries two VDD and VSS pairs of 2.0 um M8 straps and each bump column the same on M9, all within 6.5 um of the
+bump centre, so every pad lands on two M9 straps of its own net. The drop analysis feeds each pad at 2 by 2 um points
+along both of these straps, one point per strap width over the length of the pad, which gives 16 points per bump and
+128 per net, and treats the supply at these points as ideal.
 
-Scan
-====
+Static drop
+-----------
 
-There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``core_clk`` and chain 8 by
-``fabric_clk``. To shift, ``scan_en`` and ``scan_mode`` are set to 1 and both clocks run at 100 MHz. For capture,
-``scan_en`` goes to 0 with ``scan_mode`` still 1. ``scan_mode`` holds both reset synchronizers inactive, so the reset
-ports have no effect in test. The chain lengths follow from the stitched netlist and are given by the scan report of
-the final run. The memory macros are not covered by scan.
+The block's share of the drop limit is 3% of the nominal 0.7 V per rail at 1.25 times the workload's power, from the
+bump feed points down to the cells. Since static drop is linear in current, this is 2.4% (16.8 mV) at the power that
+sign-off computes. The drop in the package, the bumps and the pad connection to M9 is the integrator's share, and the
+two add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - Rail
+     - Workload power, against 2.4%
+     - 1.25 times workload, against 3%
+     - Worst point
+     - Run
+   * - VDD
+     - 12.8 mV, 1.82%
+     - 15.9 mV, 2.28%
+     - data macro of way 7, (210.4, 140.6) um
+     - s4 and s5
+   * - VSS
+     - 12.3 mV, 1.76%
+     - 15.4 mV, 2.20%
+     - metadata macro ``g_meta[2]``, (137.4, 33.7) um
+     - s4 and s5
+
+The maps below show each rail at 1.25 times the workload's power with the bumps, the feed points and the 13 macros.
+The hand-off holds the same maps at full resolution.
+
+.. figure:: ../runs/ir_map_vdd.png
+   :width: 90%
+
+   VDD drop at 1.25 times the workload's power, run s5.
+
+.. figure:: ../runs/ir_map_vss.png
+   :width: 90%
+
+   VSS rise at 1.25 times the workload's power, run s5.
+
+The worst points lie at the macros, whose whole power each enters at one supply terminal in the analysis. The macro
+powers are estimates, so the drop figures are estimates too.
+
+Floorplan at the boundary
+=========================
+
+The die is 219.888 by 183.6 um (40,371.4 um2). The core lies 1.08 um (four rows) inside the die on each side, so no
+cell or macro comes closer than that to the die edge, and the block needs no halo of its own toward a neighbour.
+
+The block uses M1 to M7 for its cells and signals over the whole die, so no chip-level wire may cross it on these
+layers. M8 and M9 carry power only, as the block's bump straps, and no signal of the block or of the chip uses them
+over the block. The straps take the bump rows and columns and the block is fed only through its bumps, so the chip
+lays no supply mesh of its own on M8 and M9 over the block.
+
+Inside the block the macros keep a placement halo of 2 um, and the standard-cell rows stop 2 um from every macro. A
+soft placement blockage keeps other logic out of the four channels between the data macro pairs, which hold the way
+buses, their repeaters and the pairs' clock buffers. These keep-outs are internal and need nothing from the
+integrator.
+
+Views
+=====
+
+``make handoff`` builds the views from the final routed database of the flow and collects them in one folder under
+the build directory, together with the two IR maps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - View
+     - Contents
+     - Use at the chip level
+     - Checked in the hand-off
+   * - GDS
+     - the routed block with the standard cells merged in. Each memory macro is an empty cell named after the macro
+       (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeregfile_64x64``) that holds only its boundary.
+     - the layouts of the 13 memory macros must be merged into these cells at the chip level before DRC, LVS and
+       tape-out
+     - to be filled
+   * - LEF
+     - abstract with the outline, the signal pins as placed, the VDD and VSS pins on the M8 and M9 bump straps,
+       and obstructions over the whole outline on M1 to M7
+     - placement and routing of the core
+     - to be filled
+   * - Liberty
+     - timing models at SS, TT and FF for the functional mode and for shift, six in all, with the block's clock
+       insertion in the clock arcs
+     - timing of the core
+     - to be filled
+   * - netlist
+     - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap and
+       decap) and their supply pins, and once without them
+     - the first for LVS and physical checks, the second for simulation and timing
+     - to be filled
+   * - SPEF
+     - parasitics of the routed design at SS, TT and FF. The kit has one set of extraction rules, so the three
+       files describe the same wires.
+     - timing of the block's netlist in the core
+     - to be filled
+   * - SDC
+     - the functional and shift constraints as used at sign-off, one stand-alone file per mode, with the port delays
+       written as numbers
+     - timing of the block's netlist in the core
+     - to be filled
+   * - IR map
+     - the static drop of VDD and VSS at 1.25 times the workload's power over the bump plan
+     - supply planning of the package
+     - to be filled
+
+The macros have no layout in the kit, so DRC and LVS of the block treat them as black boxes with their LEF pins. The
+Liberty model of each macro comes from its typical-only view, at every corner.
 
 Known limits
 ============
 
-* Timing and power of the memory macros rest on typical-only views with a derate, so each margin that contains them
-  is an estimate.
+* The memory macros have typical-only views. Their timing enters every corner with a 10% derate, and their power
+  for the drop analysis is estimated. The margins of stages S1 and S2, the arcs of the block's Liberty models that
+  pass through a macro, the power by mode and the drop figures are therefore estimates.
+* The power of the shift and capture modes was not analysed.
 * The block relies on the rules of the L2 side given in the Maluku-L1D Specification, section L2 messages. The
   testbench's L2 never probes a line whose write-back is in flight or awaits its acknowledgment, so that case is not
   simulated.
@@ -177,10 +447,7 @@ Known limits
   version already squashed).
 * The release of an ID can take up to two sweeper passes, about 4,100 cycles under full load. No ID is released while
   ``SWEEP_EN`` is 0.
-* A reset of either domain returns ``CONFIG`` to its reset value on both sides, so software writes it again after
-  any reset.
 * Only the default of ``LINE_BUFFERS`` is built and taken to sign-off. The testbench also runs six and eight
   buffers, and the other legal values are not simulated.
 * Capture runs at the shift frequency only, and there is no at-speed test.
-* A hand estimate of the drop along the M7 straps under the data row is close to the block's share of the limit, so
-  the IR run of the full layout may change the widths of the upper straps.
+* Hold at FF has 2.0 ps of margin (s4), and the derated insertion delay at SS has 10.6 ps of margin to its limit.
