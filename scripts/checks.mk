@@ -61,7 +61,7 @@ scan-shift: scan-chains scripts/scan_shift_tb.sv xcheck-cells
 # The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-slvt-share bad-clock-tree bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck
+BAD_CASES := bad-slvt-share bad-clock-tree bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map
 
 .PHONY: check-bad-inputs $(BAD_CASES)
 
