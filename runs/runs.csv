@@ -10,3 +10,4 @@ s2,ced905c,signoff,65.6,0,10.6,0,0,57257,8121,55.1,SIGNOFF FAIL: structure (unli
 r2,e4b277d (frozen outline),route,,,,0,0,57766,8180,55.9,outline 217.728 x 181.44 um core; skew 53.6 ps insertion 347.8 ps (own script)
 s3,e4b277d,signoff,47.0,0,10.2,0,0,57766,8180,55.9,SIGNOFF FAIL on ir only: VDD 8.8% VSS 11.5% at 78.0 mW; 27 checks pass; see signoff_s3.txt
 s4,46810cd (reworked grid),signoff,43.0,0,2.0,0,0,57946,8217,56.0,every check of the design passes; drop VDD 1.82% VSS 1.76% at 78.1 mW; ir failed only on its two pending rows found empty (removed in ee23c36); skew 45.4 ps insertion 339.4 ps (own script)
+s5,38ff50d (layout of s4; outline in the locked limits),signoff,43.0,0,2.0,0,0,57946,8217,56.0,SIGNOFF PASS: 28 checks pass; the layout and every figure are those of s4
