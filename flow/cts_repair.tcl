@@ -125,6 +125,102 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. constraints maluku_l1d.func.sdc]
 estimate_parasitics -placement
 
+proc cts_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# scan order along the tree
+# The chains were stitched by location before the tree stood, so a chain hops between leaves whose
+# clocks differ, and each hop onto a later clock needs hold padding. Within each chain the flip-flops
+# are regrouped by leaf net, and the groups run from the latest clock to the earliest, in steps of
+# 5 ps, so that a hop between groups never meets a later clock than its own. Inside a step the groups
+# keep their order along the chain. The first and last flip-flops stay, with the ports and the output
+# gate that they meet.
+proc scan_next {net} {
+  # the scan input that a net feeds, through buffers and inverters that repair may have put on it
+  set queue [list $net]
+  while {$queue != {}} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] != "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] == "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return ""
+}
+
+set scan_step_ps 5.0
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain} {
+  set members {}
+  set inst [scan_next [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  while {$inst != ""} {
+    lappend members $inst
+    set inst [scan_next [[$inst findITerm QN] getNet]]
+  }
+  if {[llength $members] < 3} {
+    error "scan chain $chain has [llength $members] flip-flops"
+  }
+  set groups [dict create]
+  set position 0
+  foreach inst [lrange $members 1 end-1] {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+    incr position
+  }
+  set keys {}
+  dict for {clock_net entries} $groups {
+    set inst [lindex $entries 0 1]
+    set step [expr {round([cts_arrival [$inst findITerm CLK]] / $scan_step_ps)}]
+    set middle 0.0
+    foreach entry $entries {
+      set middle [expr {$middle + [lindex $entry 0]}]
+    }
+    lappend keys [list $clock_net $step [expr {$middle / [llength $entries]}]]
+  }
+  set keys [lsort -real -index 2 $keys]
+  set keys [lsort -integer -decreasing -index 1 $keys]
+  set order [list [lindex $members 0]]
+  foreach key $keys {
+    foreach entry [dict get $groups [lindex $key 0]] {
+      lappend order [lindex $entry 1]
+    }
+  }
+  lappend order [lindex $members end]
+  if {[llength $order] != [llength $members]} {
+    error "scan chain $chain: [llength $order] flip-flops after reordering, [llength $members] before"
+  }
+
+  set hops_before 0
+  set hops_after 0
+  for {set index 1} {$index < [llength $members]} {incr index} {
+    if {[[[lindex $members $index] findITerm CLK] getNet] != [[[lindex $members $index-1] findITerm CLK] getNet]} {
+      incr hops_before
+    }
+    if {[[[lindex $order $index] findITerm CLK] getNet] != [[[lindex $order $index-1] findITerm CLK] getNet]} {
+      incr hops_after
+    }
+  }
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set scan_input [[lindex $order $index] findITerm SI]
+    set previous [[[lindex $order $index-1] findITerm QN] getNet]
+    if {[$scan_input getNet] != $previous} {
+      $scan_input disconnect
+      $scan_input connect $previous
+    }
+  }
+  puts "cts: scan chain $chain, [llength $order] flip-flops in [dict size $groups] leaf groups, hops between leaves $hops_before before and $hops_after after"
+}
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
