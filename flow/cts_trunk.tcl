@@ -82,8 +82,12 @@ foreach name $::cts_trunk_cells {
   [$block findInst $name] setPlacementStatus FIRM
   set_dont_touch [get_cells $name]
 }
-# the pin's short net to the first trunk buffer gets no buffer of the tree builder's own
+# the pin's net and the trunk's own nets get no buffers of the tree builder's own, which would add a
+# stage to every sink's insertion delay
 set_dont_touch [get_nets core_clk]
+for {set index 0} {$index < $trunk_count - 1} {incr index} {
+  set_dont_touch [get_nets core_clk_trunk_net_$index]
+}
 
 # trees below the trunk, balanced across the clock gates, and of the fabric clock, in LVT clock
 # cells; the tool's own options come from CTS_ARGS
