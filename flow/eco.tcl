@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set eco_report [file join $::env(REPORTS_DIR) 6_eco.rpt]
 set eco_spef [file join $::env(RESULTS_DIR) 6_eco.spef]
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 14
 
 # constraints against the built tree
 set ::clock_tree_built 1
@@ -90,7 +90,8 @@ source [file join [file dirname [info script]] .. constraints maluku_l1d.func.sd
 if {[worst_slack -max] < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {[worst_slack -min] < 0} {
+# hold is padded to the margin at the fast corner, where routing ate into what the earlier stages left
+if {[worst_slack -min] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 detailed_placement
