@@ -1,0 +1,1 @@
+0,/^ FILLERxp5_ASAP7_75t_R /{/^ FILLERxp5_ASAP7_75t_R /{N;d}}
