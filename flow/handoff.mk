@@ -4,111 +4,293 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+HANDOFF_VIEWS_OF = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/maluku_l1d.$(mode).$(corner).$(1)))
 
-# the final stage writes its database together with the DEF, which stands for both in the rules below
+# The port delays are measured, and every view is checked, by the timer that sign-off runs.
+HANDOFF_STA_EXE ?= openroad
+
 HANDOFF_ODB := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF := $(FLOW_RESULTS)/6_final.def
 HANDOFF_GDS := $(HANDOFF_DIR)/maluku_l1d.gds
 HANDOFF_LEF := $(HANDOFF_DIR)/maluku_l1d.lef
 HANDOFF_NETLIST := $(HANDOFF_DIR)/maluku_l1d.v
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/maluku_l1d.$(corner).lib)
+HANDOFF_PHYSICAL_NETLIST := $(HANDOFF_DIR)/maluku_l1d.physical.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/maluku_l1d.$(corner).spef)
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/maluku_l1d.$(mode).sdc)
-HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_SDCS := $(call HANDOFF_VIEWS_OF,sdc)
+HANDOFF_MODELS := $(call HANDOFF_VIEWS_OF,lib)
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_SPEFS) \
+	$(HANDOFF_SDCS) $(HANDOFF_MODELS)
 
-# the kit's files as the flow names them
+# the kit's files as the flow names them, asked once a make call
 flow_variable = $(shell $(FLOW_MAKE) --no-print-directory print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
-HANDOFF_LIBS_ss = $(call flow_variable,SLOW_LIB_FILES)
-HANDOFF_LIBS_tt = $(call flow_variable,TC_NLDM_LIB_FILES) $(call flow_variable,ADDITIONAL_LIBS)
-HANDOFF_LIBS_ff = $(call flow_variable,FAST_LIB_FILES)
-HANDOFF_RULES = $(call flow_variable,RCX_RULES)
-HANDOFF_TECH_LEF = $(call flow_variable,TECH_LEF)
-HANDOFF_CELL_LEFS = $(HANDOFF_TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
+cached = $(eval $(1) := $(2))$($(1))
+HANDOFF_KIT_LIBS_ss = $(call cached,HANDOFF_KIT_LIBS_ss,$(call flow_variable,SLOW_LIB_FILES))
+HANDOFF_KIT_LIBS_tt = $(call cached,HANDOFF_KIT_LIBS_tt,$(call flow_variable,TC_NLDM_LIB_FILES) $(call flow_variable,ADDITIONAL_LIBS))
+HANDOFF_KIT_LIBS_ff = $(call cached,HANDOFF_KIT_LIBS_ff,$(call flow_variable,FAST_LIB_FILES))
+HANDOFF_RULES = $(call cached,HANDOFF_RULES,$(call flow_variable,RCX_RULES))
+HANDOFF_CELL_LEFS = $(call cached,HANDOFF_CELL_LEFS,$(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) \
+	$(call flow_variable,ADDITIONAL_LEFS))
+HANDOFF_MACRO_LEFS = $(filter %/fakeram_256x128.lef %/fakeram7_64x256.lef %/fakeregfile_64x64.lef,$(HANDOFF_CELL_LEFS))
 
-.PHONY: handoff check-handoff
+# run-time copies of the sequential libraries
+# OpenSTA passes no rising edge through an ICG cell whose enable or test enable is held at 1, which leaves the
+# registers behind every clock gate untimed in shift. The copies drop the condition of the gate's clock arcs,
+# as sign-off does.
+HANDOFF_LIB_DIR := $(HANDOFF_DIR)/libs
+HANDOFF_KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+handoff_libs = $(foreach library,$(HANDOFF_KIT_LIBS_$(1)),\
+	$(if $(findstring _SEQ_,$(notdir $(library))),$(HANDOFF_LIB_DIR)/$(notdir $(library)),$(library)))
+HANDOFF_SEQ_LIBS = $(filter $(HANDOFF_LIB_DIR)/%,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_libs,$(corner))))
 
-handoff: $(HANDOFF_VIEWS)
-	$(handoff_check)
-
-$(HANDOFF_GDS): $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_LIB_DIR)/%.lib: $(HANDOFF_KIT_LIB_DIR)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
+	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@
 
-# abstract and netlist
-$(HANDOFF_LEF): $(FLOW_RESULTS)/6_final.def flow/handoff_views.tcl flow/handoff_names.tcl
+.PHONY: handoff handoff-views check-handoff check-handoff-bad
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory check-handoff
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# GDS with the memory macros' boundaries
+$(HANDOFF_GDS): $(FLOW_RESULTS)/6_final.gds scripts/handoff_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	rm -f $(HANDOFF_NETLIST)
+	$(PYTHON_EXE) scripts/handoff_gds.py $< $@ $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS)) > $(HANDOFF_LOGS)/gds.log 2>&1 \
+		|| { cat $(HANDOFF_LOGS)/gds.log; exit 1; }
+	cat $(HANDOFF_LOGS)/gds.log
+
+# abstract and netlists
+# The final stage writes its database together with the DEF, which stands for both here.
+$(HANDOFF_LEF): $(HANDOFF_DEF) flow/handoff_views.tcl flow/handoff_names.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	rm -f $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST)
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_LEF=$(abspath $@) HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
+		HANDOFF_PHYSICAL_NETLIST=$(abspath $(HANDOFF_PHYSICAL_NETLIST)) \
 		$(OPENROAD_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_views.tcl \
 		> $(HANDOFF_LOGS)/views.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/views.log; exit 1; }
-	test -s $@ -a -s $(HANDOFF_NETLIST)
+	grep '^handoff: [A-Z]\|^handoff: abstract' $(HANDOFF_LOGS)/views.log
+	test -s $@ -a -s $(HANDOFF_NETLIST) -a -s $(HANDOFF_PHYSICAL_NETLIST)
 
-$(HANDOFF_NETLIST): $(HANDOFF_LEF)
+$(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST): $(HANDOFF_LEF)
 	test -s $@
 
-# constraints of each mode with the common file written in
-$(HANDOFF_DIR)/maluku_l1d.%.sdc: constraints/maluku_l1d.%.sdc constraints/maluku_l1d.common.sdc
-	@mkdir -p $(@D)
-	sed -e '/^source .*maluku_l1d\.common\.sdc/{r constraints/maluku_l1d.common.sdc' -e 'd;}' $< > $@
-	grep -q '^create_clock -name core_clk ' $@
+# parasitics, one session a corner
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/maluku_l1d.%.spef: $(HANDOFF_DEF) flow/handoff_parasitics.tcl flow/handoff_names.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_CORNER=$* HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$(abspath $@) \
+		$(OPENROAD_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_parasitics.tcl \
+		> $(HANDOFF_LOGS)/parasitics_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/parasitics_$*.log; exit 1; }
+	test -s $@
 
-# The timing models come from the functional constraints without drivers at the ports, since a driving cell on
-# the clock port would be counted into every arc of the model.
-HANDOFF_MODEL_SDC := $(HANDOFF_LOGS)/maluku_l1d.func.model.sdc
+# port delays as the sign-off helper gives them on the final layout, one session a mode and corner
+# The same session writes the arrival and required time at every port, which the hand-off SDC must reproduce.
+handoff_mode = $(word 1,$(subst ., ,$(1)))
+handoff_corner = $(word 2,$(subst ., ,$(1)))
 
-$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/maluku_l1d.func.sdc
+$(HANDOFF_LOGS)/arrivals.%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SEQ_LIBS) flow/handoff_arrivals.tcl \
+		flow/handoff_port_times.tcl constraints/maluku_l1d.common.sdc constraints/maluku_l1d.func.sdc \
+		constraints/maluku_l1d.shift.sdc /opt/signoff/sdc.tcl
 	@mkdir -p $(@D)
+	HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
+		HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$*).spef) \
+		HANDOFF_PROJECT_SDC=$(abspath constraints/maluku_l1d.$(call handoff_mode,$*).sdc) \
+		HANDOFF_ARRIVALS=$(abspath $@) HANDOFF_PORT_REPORT=$(abspath $(HANDOFF_LOGS)/ports.$*.project.txt) \
+		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_arrivals.tcl \
+		> $(HANDOFF_LOGS)/arrivals_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/arrivals_$*.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_LOGS)/arrivals_$*.log
+	test -s $@ -a -s $(HANDOFF_LOGS)/ports.$*.project.txt
+
+# constraints of each mode and corner that stand alone
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/maluku_l1d.%.sdc: $(HANDOFF_LOGS)/arrivals.%.txt scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py constraints/maluku_l1d.$(call handoff_mode,$*).sdc $< $(call handoff_corner,$*) $@
+	! grep -n 'source\|/opt/signoff\|at_mean_arrival' $@
+
+# The timing models come from the constraints without drivers at the ports, since a driving cell on the clock
+# port would be counted into every arc of the model.
+$(HANDOFF_LOGS)/maluku_l1d.%.model.sdc: $(HANDOFF_DIR)/maluku_l1d.%.sdc
 	sed '/^set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@
 
-# parasitics and timing model, one session a corner
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/maluku_l1d.%.lib: $(FLOW_RESULTS)/6_final.def $(HANDOFF_MODEL_SDC) \
-		flow/handoff_corner.tcl flow/handoff_names.tcl
-	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	rm -f $(HANDOFF_DIR)/maluku_l1d.$*.spef
-	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_RULES=$(HANDOFF_RULES) \
-		HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$*.spef) \
-		HANDOFF_MODEL=$(abspath $@) \
-		$(OPENROAD_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_corner.tcl \
-		> $(HANDOFF_LOGS)/corner_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/corner_$*.log; exit 1; }
-	grep '^handoff: corner' $(HANDOFF_LOGS)/corner_$*.log
-	test -s $@ -a -s $(HANDOFF_DIR)/maluku_l1d.$*.spef
-
-$(HANDOFF_SPEFS): $(HANDOFF_DIR)/maluku_l1d.%.spef: $(HANDOFF_DIR)/maluku_l1d.%.lib
+# timing models, one session a mode and corner
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/maluku_l1d.%.lib: $(HANDOFF_LOGS)/maluku_l1d.%.model.sdc $(HANDOFF_SPEFS) \
+		$(HANDOFF_SEQ_LIBS) flow/handoff_model.tcl flow/handoff_names.tcl
+	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$*).spef) HANDOFF_SDC=$(abspath $<) \
+		HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$(abspath $@) \
+		$(OPENROAD_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_model.tcl \
+		> $(HANDOFF_LOGS)/model_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+	grep '^handoff:' $(HANDOFF_LOGS)/model_$*.log
 	test -s $@
 
-# each view is there and reads back in a fresh session of the open tool
-# The abstract and the models are read together and must have the same pins; the netlist is linked against
-# the kit and read with each corner's parasitics and a mode's constraints.
-HANDOFF_CHECKS := func:ss func:tt shift:ff
+# checks
+# Each view is read back in a fresh session of the open timer. The model figures may differ from the flat
+# block's by 5 ps, half the hold uncertainty, so that a model error can take at most half of the margin that
+# the block leaves a neighbour for hold. The hand-off SDC must give the project's port times to 0.01 ps, the
+# rounding of its written values.
+HANDOFF_MODEL_TOLERANCE := 5
+HANDOFF_SDC_TOLERANCE := 0.01
+HANDOFF_WRAPPER := $(HANDOFF_LOGS)/maluku_l1d_wrapper.v
+HANDOFF_CHECKS := gds abstract netlists $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	sdc.$(mode).$(corner) model.$(mode).$(corner)))
 
-define handoff_check
-	@for view in $(HANDOFF_VIEWS); do \
-		test -s $$view || { echo "check-handoff: FAIL: $$view is missing or empty"; exit 1; }; \
-	done
-	@mkdir -p $(HANDOFF_LOGS)
-	@python3 -c 'import sys, klayout.db; layout = klayout.db.Layout(); layout.read(sys.argv[1]); \
-		print("check-handoff: GDS top cell", layout.top_cell().name)' $(HANDOFF_GDS) > $(HANDOFF_LOGS)/check_gds.log 2>&1; \
-		status=$$?; cat $(HANDOFF_LOGS)/check_gds.log; \
-		test $$status -eq 0 && grep -q ' top cell maluku_l1d$$' $(HANDOFF_LOGS)/check_gds.log \
-		|| { echo "check-handoff: FAIL: $(HANDOFF_GDS) does not read as maluku_l1d"; exit 1; }
-	@HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-		HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-		openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_abstract.tcl \
+# the per-run checks are pattern rules, which make skips for a phony target
+.PHONY: check-handoff-gds check-handoff-abstract check-handoff-netlists
+
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
+	@echo "check-handoff: every view reads back and agrees with the final layout"
+
+check-handoff-gds: $(HANDOFF_GDS)
+	$(PYTHON_EXE) scripts/handoff_check_gds.py $< $(HANDOFF_DEF) $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS))
+
+check-handoff-abstract: $(HANDOFF_LEF) $(HANDOFF_MODELS)
+	@HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_DEF=$(abspath $(HANDOFF_DEF)) \
+		HANDOFF_MODELS="$(abspath $(HANDOFF_MODELS))" \
+		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_abstract.tcl \
 		> $(HANDOFF_LOGS)/check_abstract.log 2>&1; \
 		status=$$?; grep '^check-handoff:' $(HANDOFF_LOGS)/check_abstract.log; \
 		test $$status -eq 0 || { echo "check-handoff: FAIL (exit $$status, see $(HANDOFF_LOGS)/check_abstract.log)"; exit 1; }
-	@for check in $(HANDOFF_CHECKS); do \
-		mode=$${check%:*}; corner=$${check#*:}; log=$(HANDOFF_LOGS)/check_$${mode}_$$corner.log; \
-		case $$corner in ss) libs="$(HANDOFF_LIBS_ss)";; tt) libs="$(HANDOFF_LIBS_tt)";; ff) libs="$(HANDOFF_LIBS_ff)";; esac; \
+
+# netlists by cell against the DEF, then each corner's parasitics on the netlist
+check-handoff-netlists: $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+	python3 scripts/handoff_check_netlists.py $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST)
+	@for corner in $(HANDOFF_CORNERS); do \
+		log=$(HANDOFF_LOGS)/check_netlist_$$corner.log; \
+		case $$corner in ss) libs="$(call handoff_libs,ss)";; tt) libs="$(call handoff_libs,tt)";; ff) libs="$(call handoff_libs,ff)";; esac; \
 		HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
 			HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/maluku_l1d.$$corner.spef \
-			HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/maluku_l1d.$$mode.sdc HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-			openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_netlist.tcl > $$log 2>&1; \
+			HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/maluku_l1d.func.$$corner.sdc HANDOFF_MODE=func HANDOFF_CORNER=$$corner \
+			$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_netlist.tcl > $$log 2>&1; \
 		status=$$?; grep '^check-handoff:' $$log; \
 		test $$status -eq 0 || { echo "check-handoff: FAIL (exit $$status, see $$log)"; exit 1; }; \
 	done
-	@echo "check-handoff: every view reads back"
+
+# the hand-off SDC alone against the project's constraints with the helper
+# call: SDC, mode.corner, label of the run
+define handoff_check_sdc
+	@HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$(2)))" \
+		HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$(2)).spef) HANDOFF_SDC=$(abspath $(1)) \
+		HANDOFF_PORT_REPORT=$(abspath $(HANDOFF_LOGS)/ports.$(3).txt) \
+		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_sdc.tcl \
+		> $(HANDOFF_LOGS)/check_sdc_$(3).log 2>&1; \
+		status=$$?; grep '^check-handoff:' $(HANDOFF_LOGS)/check_sdc_$(3).log; \
+		test $$status -eq 0 || { echo "check-handoff: FAIL (exit $$status, see $(HANDOFF_LOGS)/check_sdc_$(3).log)"; exit 1; }
+	python3 scripts/handoff_compare.py ports $(HANDOFF_LOGS)/ports.$(2).project.txt $(HANDOFF_LOGS)/ports.$(3).txt \
+		--tolerance $(HANDOFF_SDC_TOLERANCE)
 endef
 
-check-handoff:
-	$(handoff_check)
+check-handoff-sdc.%: $(HANDOFF_DIR)/maluku_l1d.%.sdc $(HANDOFF_LOGS)/arrivals.%.txt flow/handoff_check_sdc.tcl \
+		flow/handoff_port_times.tcl scripts/handoff_compare.py
+	$(call handoff_check_sdc,$<,$*,$*.handoff)
+
+# each model in a wrapper against the flat block, with the same constraints
+# call: model, mode.corner, label of the run
+define handoff_check_model
+	@HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$(2)))" \
+		HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_MODEL=$(abspath $(1)) HANDOFF_WRAPPER=$(abspath $(HANDOFF_WRAPPER)) \
+		HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(2).sdc) HANDOFF_VIEW=model \
+		HANDOFF_FIGURES=$(abspath $(HANDOFF_LOGS)/figures.$(3).model.txt) \
+		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_model.tcl \
+		> $(HANDOFF_LOGS)/check_model_$(3).log 2>&1; \
+		status=$$?; grep '^check-handoff:' $(HANDOFF_LOGS)/check_model_$(3).log; \
+		test $$status -eq 0 || { echo "check-handoff: FAIL (exit $$status, see $(HANDOFF_LOGS)/check_model_$(3).log)"; exit 1; }
+	python3 scripts/handoff_compare.py models $(HANDOFF_LOGS)/figures.$(2).flat.txt \
+		$(HANDOFF_LOGS)/figures.$(3).model.txt --tolerance $(HANDOFF_MODEL_TOLERANCE) --label "$(subst ., ,$(3))"
+endef
+
+$(HANDOFF_WRAPPER): $(HANDOFF_NETLIST) scripts/handoff_wrapper.py
+	python3 scripts/handoff_wrapper.py $< $@
+
+$(HANDOFF_LOGS)/figures.%.flat.txt: $(HANDOFF_DIR)/maluku_l1d.%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) \
+		flow/handoff_check_model.tcl
+	HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
+		HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
+		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$*).spef) HANDOFF_SDC=$(abspath $<) \
+		HANDOFF_VIEW=flat HANDOFF_FIGURES=$(abspath $@) \
+		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_model.tcl \
+		> $(HANDOFF_LOGS)/figures_$*.flat.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/figures_$*.flat.log; exit 1; }
+	test -s $@
+
+check-handoff-model.%: $(HANDOFF_DIR)/maluku_l1d.%.lib $(HANDOFF_LOGS)/figures.%.flat.txt $(HANDOFF_WRAPPER) \
+		$(HANDOFF_LEF) scripts/handoff_compare.py
+	$(call handoff_check_model,$<,$*,$*)
+
+# bad inputs
+# Each case runs a check on a view that it must reject, made by a recipe in tests/cases from a good view. A case
+# passes only when the check exits non-zero and every line of its expect file (an extended regular expression)
+# matches a whole line of the output.
+HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
+HANDOFF_BAD_CASES := gds lef netlist sdc model
+
+# case, log, expect file, command
+define handoff_expect_failure
+	@mkdir -p $(dir $(2))
+	@test -s $(3) || { echo "$(1): FAIL: no expected messages in $(3)"; exit 1; }
+	@$(4) > $(2) 2>&1; status=$$?; \
+		if [ $$status -eq 0 ]; then echo "$(1): FAIL: the check passed its bad input (see $(2))"; exit 1; fi; \
+		while IFS= read -r pattern; do \
+			grep -Eqx -- "$$pattern" $(2) || { echo "$(1): FAIL: exit $$status without a line '$$pattern' (see $(2))"; exit 1; }; \
+		done < $(3); \
+		echo "$(1): fails as it must (exit $$status): $$(grep -Ex -m 1 -- "$$(head -n 1 $(3))" $(2))"
+endef
+
+.PHONY: $(addprefix check-handoff-bad-,$(HANDOFF_BAD_CASES))
+
+check-handoff-bad: $(addprefix check-handoff-bad-,$(HANDOFF_BAD_CASES))
+
+# the flow's own GDS, whose macro cells are empty
+check-handoff-bad-gds: $(FLOW_RESULTS)/6_final.gds
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/gds.log,tests/cases/handoff_gds_empty_macros.expect,\
+		$(PYTHON_EXE) scripts/handoff_check_gds.py $< $(HANDOFF_DEF) $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS)))
+
+# one pin moved to another layer, and one supply strap dropped
+check-handoff-bad-lef: $(HANDOFF_LEF) $(HANDOFF_MODELS) tests/cases/handoff_lef_moved.sed
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f tests/cases/handoff_lef_moved.sed $< > $(HANDOFF_BAD_DIR)/maluku_l1d.lef
+	! cmp -s $< $(HANDOFF_BAD_DIR)/maluku_l1d.lef
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/lef.log,tests/cases/handoff_lef_moved.expect,\
+		env HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LEF=$(abspath $(HANDOFF_BAD_DIR)/maluku_l1d.lef) \
+		HANDOFF_DEF=$(abspath $(HANDOFF_DEF)) HANDOFF_MODELS="$(abspath $(HANDOFF_MODELS))" \
+		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_abstract.tcl)
+
+# one filler taken out of the physical netlist and one tap cell put into the other
+check-handoff-bad-netlist: $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) tests/cases/handoff_netlist_filler.sed tests/cases/handoff_netlist_tap.sed
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f tests/cases/handoff_netlist_filler.sed $(HANDOFF_PHYSICAL_NETLIST) > $(HANDOFF_BAD_DIR)/maluku_l1d.physical.v
+	sed -f tests/cases/handoff_netlist_tap.sed $(HANDOFF_NETLIST) > $(HANDOFF_BAD_DIR)/maluku_l1d.v
+	! cmp -s $(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_BAD_DIR)/maluku_l1d.physical.v
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/netlist.log,tests/cases/handoff_netlist_cells.expect,\
+		python3 scripts/handoff_check_netlists.py $(HANDOFF_DEF) $(HANDOFF_BAD_DIR)/maluku_l1d.v \
+		$(HANDOFF_BAD_DIR)/maluku_l1d.physical.v)
+
+# the south inputs' maximum delay written without the clock arrival
+check-handoff-bad-sdc: $(HANDOFF_DIR)/maluku_l1d.func.ss.sdc $(HANDOFF_LOGS)/arrivals.func.ss.txt \
+		tests/cases/handoff_sdc_budget_only.sed
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f tests/cases/handoff_sdc_budget_only.sed $< > $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.sdc
+	! cmp -s $< $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.sdc
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/sdc.log,tests/cases/handoff_sdc_budget_only.expect,\
+		$(MAKE) --no-print-directory handoff-check-sdc-run HANDOFF_RUN_SDC=$(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.sdc \
+		HANDOFF_RUN=func.ss HANDOFF_RUN_LABEL=func.ss.bad)
+
+# one setup arc of the functional model at SS made 500 ps
+check-handoff-bad-model: $(HANDOFF_DIR)/maluku_l1d.func.ss.lib $(HANDOFF_LOGS)/figures.func.ss.flat.txt \
+		$(HANDOFF_WRAPPER) $(HANDOFF_LEF) tests/cases/handoff_model_setup_arc.sed
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f tests/cases/handoff_model_setup_arc.sed $< > $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.lib
+	! cmp -s $< $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.lib
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/model.log,tests/cases/handoff_model_setup_arc.expect,\
+		$(MAKE) --no-print-directory handoff-check-model-run HANDOFF_RUN_MODEL=$(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.lib \
+		HANDOFF_RUN=func.ss HANDOFF_RUN_LABEL=func.ss.bad)
+
+.PHONY: handoff-check-sdc-run handoff-check-model-run
+
+handoff-check-sdc-run:
+	$(call handoff_check_sdc,$(HANDOFF_RUN_SDC),$(HANDOFF_RUN),$(HANDOFF_RUN_LABEL))
+
+handoff-check-model-run:
+	$(call handoff_check_model,$(HANDOFF_RUN_MODEL),$(HANDOFF_RUN),$(HANDOFF_RUN_LABEL))
