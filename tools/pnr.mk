@@ -6,8 +6,11 @@ FLOW_TOOL_VERSION = $(shell $(OPENROAD_EXE) --version)
 
 # settings of the tool's own, given to the flow's make
 # The tree builder spends skew on data paths unless a limit bounds it; 50 ps leaves room under the
-# 80 ps target for the macro clock pins, which are hung on the tree after it is built.
-FLOW_TOOL_SETTINGS := CTS_ARGS='-max_skew 50'
+# 80 ps target for the macro clock pins, which are hung on the tree after it is built. Leaves aimed
+# at the libraries' own slew of 37.5 ps drive about 26 registers, and the tree then took seven levels;
+# at 55 ps (sign-off's bar is 60 ps at the typical corner) most paths take six, which saves about
+# 27 ps of insertion delay at the slow corner.
+FLOW_TOOL_SETTINGS := CTS_ARGS='-max_skew 50 -max_slew 55'
 
 # the stages' warnings for a name in the constraints that matches nothing, and for an exception left empty by one
 FLOW_UNMATCHED_CONSTRAINT := \[WARNING STA-(0349|0351|0354|0361|0363|0366|0471)\]
