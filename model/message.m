@@ -25,6 +25,12 @@ const
   FIX_ROOM_EVICT: true;
   HEAD_GOAL: true;
 
+  -- true sends a miss's request at the miss, as the RTL does. A fill that arrives before the eviction of its dirty
+  -- victim then waits in its buffer, and a probe of its line waits for the install.
+  REQUEST_AT_MISS: false;
+  FIX_FILL_AFTER_EVICTION: true;
+  FIX_PROBE_AFTER_INSTALL: true;
+
 type
   version_t: 0..VERSIONS-1;
   age_t: 0..VERSIONS-1;
@@ -66,6 +72,9 @@ type
     way: way_t;
     op: kind_t;
     requested: boolean;
+    full: boolean;
+    fill_flag: boolean;
+    fill_data: line_data_t;
   end;
 
   message_r: record
@@ -666,6 +675,7 @@ begin
   buffer[b].way := w;
   buffer[b].op := op;
   buffer[b].requested := false;
+  buffer[b].full := false;
 end;
 
 procedure miss(v: version_t; l: line_t; op: kind_t);
@@ -1097,10 +1107,50 @@ end;
 
 -- line buffers
 
+function eviction_pending(w: way_t): boolean;
+begin
+  return exists e: buffer_t do buffer[e].job = EVICT & buffer[e].way = w end;
+end;
+
+function fill_waiting(l: line_t): boolean;
+begin
+  return exists b: buffer_t do buffer[b].job = FILL & buffer[b].full & buffer[b].line = l end;
+end;
+
+procedure install_fill(b: buffer_t; flag: boolean; data: line_data_t);
+var w: way_t;
+begin
+  w := buffer[b].way;
+  if buffer[b].op = UPGRADE & way[w].state != INVALID & !way[w].spec & way[w].tag = buffer[b].line then
+    assert flag "upgrade answered shared";
+    assert way[w].data = data "upgrade data differs from the shared line";
+    way[w].state := EXCLUSIVE;
+  else
+    assert !(way[w].state != INVALID & !way[w].spec & way[w].dirty) "dirty victim dropped";
+    if way[w].state != INVALID & !way[w].spec then
+      assert !line_has_live_copies(way[w].tag) "victim line has copies";
+    endif;
+    if way[w].state != INVALID & FIX_UPGRADE_RESERVE = false & buffer[b].op = UPGRADE then
+      error "upgrade reply lands on a way that was given away";
+    endif;
+    clear_way(w);
+    way[w].tag := buffer[b].line;
+    way[w].state := flag ? EXCLUSIVE : SHARED;
+    way[w].spec := false;
+    way[w].dirty := false;
+    for k: word_t do
+      way[w].read_bits[k] := false;
+    end;
+    way[w].data := data;
+  endif;
+  undefine buffer[b];
+  buffer[b].job := IDLE;
+end;
+
 ruleset b: buffer_t do
   rule "send request"
     buffer[b].job = FILL & !buffer[b].requested & request_room() &
-    !(exists e: buffer_t do buffer[e].job = EVICT & buffer[e].way = buffer[b].way end)
+    (REQUEST_AT_MISS | !eviction_pending(buffer[b].way))
   ==>
   var m: message_r;
   begin
@@ -1141,7 +1191,6 @@ rule "receive fill channel"
 ==>
 var m: message_r;
 var b: buffer_t;
-var w: way_t;
 begin
   m := fill_channel.entry[0];
   pop(fill_channel);
@@ -1154,34 +1203,25 @@ begin
     buffer[b].job := IDLE;
     return;
   endif;
-  if buffer[b].job != FILL | !buffer[b].requested then
+  if buffer[b].job != FILL | !buffer[b].requested | buffer[b].full then
     error "unexpected fill";
   endif;
-  w := buffer[b].way;
-  if buffer[b].op = UPGRADE & way[w].state != INVALID & !way[w].spec & way[w].tag = buffer[b].line then
-    assert m.flag "upgrade answered shared";
-    assert way[w].data = m.data "upgrade data differs from the shared line";
-    way[w].state := EXCLUSIVE;
-  else
-    assert !(way[w].state != INVALID & !way[w].spec & way[w].dirty) "dirty victim dropped";
-    if way[w].state != INVALID & !way[w].spec then
-      assert !line_has_live_copies(way[w].tag) "victim line has copies";
-    endif;
-    if way[w].state != INVALID & FIX_UPGRADE_RESERVE = false & buffer[b].op = UPGRADE then
-      error "upgrade reply lands on a way that was given away";
-    endif;
-    clear_way(w);
-    way[w].tag := buffer[b].line;
-    way[w].state := m.flag ? EXCLUSIVE : SHARED;
-    way[w].spec := false;
-    way[w].dirty := false;
-    for k: word_t do
-      way[w].read_bits[k] := false;
-    end;
-    way[w].data := m.data;
+  if REQUEST_AT_MISS & FIX_FILL_AFTER_EVICTION & eviction_pending(buffer[b].way) then
+    buffer[b].full := true;
+    buffer[b].fill_flag := m.flag;
+    buffer[b].fill_data := m.data;
+    return;
   endif;
-  undefine buffer[b];
-  buffer[b].job := IDLE;
+  install_fill(b, m.flag, m.data);
+end;
+
+ruleset b: buffer_t do
+  rule "install after eviction"
+    buffer[b].job = FILL & buffer[b].full & !eviction_pending(buffer[b].way)
+  ==>
+  begin
+    install_fill(b, buffer[b].fill_flag, buffer[b].fill_data);
+  end;
 end;
 
 -- probes
@@ -1192,6 +1232,9 @@ var c: way_or_none_t;
 begin
   l := probe_channel.entry[0].line;
   c := committed_way(l);
+  if FIX_PROBE_AFTER_INSTALL & fill_waiting(l) then
+    return false;
+  endif;
   if FIX_R7_WB_CHANNEL then
     if !room(writeback_channel) then
       return false;

@@ -16,6 +16,11 @@ SIZES = {
     "pipeline-probes": ("pipeline.m", "off", {"VERSIONS": 2, "ACCESSES": 4, "PROBES": "true"}),
 }
 
+# the message model with the RTL's order, a miss's request sent before the eviction of its dirty victim
+for size in ("message-versions", "message-sets", "message-buffers"):
+    source, deadlock, constants = SIZES[size]
+    SIZES[f"{size}-request-at-miss"] = (source, deadlock, {**constants, "REQUEST_AT_MISS": "true"})
+
 # each variant removes one fix and must fail
 VARIANTS = [
     ("R1", "pipeline", {"FIX_R1": "false"}),
@@ -37,6 +42,8 @@ VARIANTS = [
     ("room-evict", "message-sets", {"FIX_ROOM_EVICT": "false"}),
     ("upgrade-reserve", "message-sets", {"FIX_UPGRADE_RESERVE": "false"}),
     ("victim-load", "message-sets", {"FIX_VICTIM_LOAD": "false"}),
+    ("fill-after-eviction", "message-buffers-request-at-miss", {"FIX_FILL_AFTER_EVICTION": "false"}),
+    ("probe-after-install", "message-buffers-request-at-miss", {"FIX_PROBE_AFTER_INSTALL": "false"}),
 ]
 
 
@@ -103,7 +110,7 @@ def main():
         verdict = "ok" if result == expected else "WRONG"
         if result != expected:
             wrong += 1
-        print(f"{name:28} {size:18} {result:8} {verdict:6} {states}", flush=True)
+        print(f"{name:32} {size:32} {result:8} {verdict:6} {states}", flush=True)
         if detail:
             print(f"    {detail}", flush=True)
     return 1 if wrong else 0
