@@ -40,6 +40,9 @@ package l1d_model_pkg;
     logic [63:0] l2_memory[logic [36:0]];
     bit memory_unknown[logic [36:0]];
 
+    // lines that left by a write-back and have not been filled since
+    bit written_back[logic [33:0]];
+
     // speculative words, keyed by {version, word}
     logic [63:0] written[logic [42:0]];
     bit written_unknown[logic [42:0]];
@@ -95,6 +98,7 @@ package l1d_model_pkg;
       doom_cycle.delete();
       memory.delete();
       memory_unknown.delete();
+      written_back.delete();
       if (l2_memory.first(word)) begin
         do begin
           memory[word] = l2_memory[word];
@@ -508,6 +512,23 @@ package l1d_model_pkg;
       for (int k = 0; k < 8; k++) begin
         word = {line, k[2:0]};
         l2_memory[word] = data[64*k +: 64];
+      end
+    endfunction
+
+    function void line_written_back(logic [33:0] line);
+      written_back[line] = 1;
+    endfunction
+
+    function void line_filled(logic [33:0] line);
+      written_back.delete(line);
+    endfunction
+
+    // a written-back line is absent in the block, so its probe is answered without data and not kept, whatever the
+    // probe asks and wherever the write-back was when the probe was taken
+    function void check_probe_answer(logic [33:0] line, bit invalidate, int op, bit kept);
+      if (written_back.exists(line) && (op != 2 || kept)) begin
+        report_error($sformatf("%s probe of %h after the write-back of the line answered with op %0d, kept %b",
+                               invalidate ? "invalidating" : "downgrading", line, op, kept));
       end
     endfunction
 

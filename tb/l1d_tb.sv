@@ -317,6 +317,9 @@ module l1d_tb;
   int last_probe_answer_op;
   int last_probe_latency;
   bit last_probe_answer_kept;
+  int last_probe_answer_cycle;
+  int probe_handshake_beats;
+  bit probe_behind_writeback;
   line_check_t line_checks[$];
   probe_check_t probe_checks[$];
   int report_cycles[$];
@@ -325,6 +328,8 @@ module l1d_tb;
   int reports;
   logic [33:0] last_writeback_line;
   int last_writeback_cycle;
+  int wb_beats_total;
+  int last_ack_cycle;
   int upgrades_seen;
   bit l2_previous_req_valid;
   logic [38:0] l2_previous_req;
@@ -345,6 +350,8 @@ module l1d_tb;
   int req_stall_cycles;
   int wb_stall_cycles;
   int stall_percent_per_mille;
+  int wb_beat_limit;
+  bit hold_acks;
 
   // figures
   bit measuring;
@@ -713,6 +720,9 @@ module l1d_tb;
     if (fill_sending && !fill_current.ack && fill_current.line == line) begin
       return 0;
     end
+    if (probe_behind_writeback) begin
+      return 1;
+    end
     for (int i = 0; i < 8; i++) begin
       if (wb_awaiting[i] && wb_awaiting_line[i] == line) begin
         return 0;
@@ -803,6 +813,10 @@ module l1d_tb;
     if (l2_wb_valid === 1'b1 && l2_wb_ready) begin
       bit complete;
       complete = 0;
+      wb_beats_total++;
+      if (wb_beat_limit > 0) begin
+        wb_beat_limit--;
+      end
       if (!wb_in_message) begin
         wb_op = l2_wb_op;
         wb_id = l2_wb_id;
@@ -848,9 +862,11 @@ module l1d_tb;
         fill_sending = 0;
         if (fill_current.ack) begin
           wb_awaiting[fill_current.id] = 0;
+          last_ack_cycle = cycle;
         end
         else begin
           directory[fill_current.line] = fill_current.exclusive ? LINE_EXCLUSIVE : LINE_SHARED;
+          model.line_filled(fill_current.line);
           if (traced(fill_current.line)) begin
             $display("trace %0d: l2 fill done line %h exclusive %b data %h", cycle, fill_current.line, fill_current.exclusive,
                      fill_snapshot);
@@ -873,6 +889,7 @@ module l1d_tb;
       probe_presenting = 0;
       probe_outstanding = 1;
       probe_handshake_cycle = cycle;
+      probe_handshake_beats = wb_beats_total;
       probe_wb_stalled = 0;
       if (traced(probe_current.line)) begin
         $display("trace %0d: l2 probe line %h invalidate %b", cycle, probe_current.line, probe_current.invalidate);
@@ -933,6 +950,7 @@ module l1d_tb;
       check.what = "write-back";
       line_checks.push_back(check);
       model.accept_line(wb_line, wb_data);
+      model.line_written_back(wb_line);
       return;
     end
     if (!probe_outstanding || probe_current.line != wb_line) begin
@@ -941,6 +959,8 @@ module l1d_tb;
     end
     probe_outstanding = 0;
     probes_answered++;
+    model.check_probe_answer(wb_line, probe_current.invalidate, wb_op, wb_kept);
+    last_probe_answer_cycle = cycle;
     last_probe_answer_op = wb_op;
     last_probe_latency = cycle - probe_handshake_cycle;
     last_probe_answer_kept = wb_kept;
@@ -1192,11 +1212,14 @@ module l1d_tb;
       end
       drive_l2_wb_ready <= random_below(100) < wb_ready_percent;
     end
+    if (wb_beat_limit >= 0) begin
+      drive_l2_wb_ready <= wb_beat_limit > 0;
+    end
 
     // fill channel: one message at a time, fills wait for a probe of their line
     if (!fill_sending) begin
       for (int i = 0; i < fill_queue.size(); i++) begin
-        if (fill_queue[i].ready_cycle <= cycle && (fill_queue[i].ack || !hold_fills) &&
+        if (fill_queue[i].ready_cycle <= cycle && (fill_queue[i].ack ? !hold_acks : !hold_fills) &&
             (fill_queue[i].ack || !((probe_outstanding || probe_presenting) && probe_current.line == fill_queue[i].line))) begin
           fill_current = fill_queue[i];
           fill_queue.delete(i);
@@ -2656,6 +2679,222 @@ module l1d_tb;
     case_end();
   endtask
 
+  // O4: a probe of a dirty victim while its write-back is on its way to L2, at one moment of the write-back: when
+  // the miss is answered, with the header held, after one to four beats, in the cycle of the last beat, while the
+  // acknowledgment is held, and in the cycle of the acknowledgment. Behind a sweep, the sweeper holds the engine at
+  // the miss, so the probe is taken while the eviction still waits for the engine.
+  localparam int WB_MOMENTS = 9;
+
+  function automatic string moment_name(int moment);
+    case (moment)
+      0: return "at the miss response";
+      1: return "with the header held";
+      2: return "after one beat";
+      3: return "after two beats";
+      4: return "after three beats";
+      5: return "after four beats";
+      6: return "at the last beat";
+      7: return "awaiting the acknowledgment";
+      default: return "at the acknowledgment";
+    endcase
+  endfunction
+
+  // invalidating probes of every line that L2 has granted in the set leave it empty
+  task automatic empty_set(int set);
+    logic [33:0] granted[$];
+    foreach (directory[line]) begin
+      if (line[5:0] == set[5:0] && directory[line] != LINE_INVALID) begin
+        granted.push_back(line);
+      end
+    end
+    foreach (granted[i]) begin
+      probe_line(granted[i], 1);
+    end
+  endtask
+
+  task automatic writeback_probe_trial(int moment, bit invalidate, bit behind_sweep, int set);
+    logic [39:0] lines[8];
+    logic [33:0] victim;
+    int v[4];
+    int tag;
+    int miss_cycle;
+    int miss_beats;
+    int header_beats;
+    int answered;
+    int waited;
+    string what;
+    probe_t probe;
+    what = $sformatf("%s probe %s%s", invalidate ? "invalidating" : "downgrading", moment_name(moment),
+                     behind_sweep ? " behind a sweep" : "");
+    empty_set(set);
+    start_versions(behind_sweep ? 2 : 1, v);
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = line_address(set, 16'h2C00 + 16'h10 * set + i);
+    end
+    victim = lines[0][39:6];
+
+    // six dirty lines and one kept by its copy, so the miss takes the dirty line of way 0
+    for (int i = 0; i < 7; i++) begin
+      load_hit(lines[i], v[0]);
+    end
+    for (int i = 0; i < 7; i++) begin
+      store_hit(lines[i], v[0], random_wide(), 16'hFFFF);
+    end
+
+    wb_beat_limit = (moment >= 1 && moment <= 6) ? 0 : -1;
+    hold_acks = moment >= 7;
+    probe_behind_writeback = 1;
+
+    // the squash of an idle version starts a sweep, which takes the engine whenever the port is idle
+    if (behind_sweep) begin
+      squash_version(v[1]);
+    end
+    probe.line = victim;
+    probe.invalidate = invalidate;
+    answered = probes_answered;
+    tag = issue(lines[7], v[0], 0, 128'd0, 16'd0, 0);
+    while (!result_accept.exists(tag)) begin
+      @(negedge core_clk);
+    end
+    miss_cycle = result_accept[tag];
+    miss_beats = wb_beats_total;
+
+    // a probe pushed now is presented at the next edge and taken at the one after
+    if (moment == 0) begin
+      wait_cycles(2);
+      probe_queue.push_back(probe);
+    end
+    else begin
+      waited = 0;
+      while (!(l2_wb_valid === 1'b1 && !wb_in_message) && !(last_writeback_line == victim && last_writeback_cycle > miss_cycle)) begin
+        @(negedge core_clk);
+        waited++;
+        if (waited > 2000) begin
+          break;
+        end
+      end
+      if (moment <= 6) begin
+        if (!(l2_wb_valid === 1'b1 && l2_wb_op == 2'd0 && l2_wb_data[33:0] == victim)) begin
+          fail($sformatf("%s: the miss to %h did not start the write-back of %h", what, lines[7], victim));
+        end
+        header_beats = wb_beats_total;
+        if (moment >= 2) begin
+          wb_beat_limit = moment == 6 ? 4 : moment - 1;
+          waited = 0;
+          while (wb_beats_total < header_beats + (moment == 6 ? 4 : moment - 1) && waited < 200) begin
+            @(negedge core_clk);
+            waited++;
+          end
+          wait_cycles(2);
+        end
+        if (moment == 6) begin
+          wb_beat_limit = 1;
+        end
+        probe_queue.push_back(probe);
+      end
+      else begin
+        waited = 0;
+        while (!(last_writeback_line == victim && last_writeback_cycle > miss_cycle) && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        expect_true(wb_awaiting[0], $sformatf("%s: no write-back of %h awaits its acknowledgment", what, victim));
+        wait_cycles(moment == 7 ? 4 : ack_latency_max + 4);
+        waited = 0;
+        while (!(line_fill_cycle.exists(lines[7][39:6]) && line_fill_cycle[lines[7][39:6]] > miss_cycle) && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (moment == 8) begin
+          hold_acks = 0;
+        end
+        probe_queue.push_back(probe);
+      end
+    end
+
+    waited = 0;
+    while (probe_queue.size() > 0 || probe_presenting) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: probe of %h not taken", what, victim));
+        break;
+      end
+    end
+
+    // the moment at which the probe was taken
+    case (moment)
+      0: expect_true(probe_handshake_cycle == miss_cycle + 4 && probe_handshake_beats == miss_beats,
+                     $sformatf("%s: probe taken %0d cycles after the miss", what, probe_handshake_cycle - miss_cycle));
+      1, 2, 3, 4, 5: expect_true(probe_handshake_beats == header_beats + moment - 1 && wb_in_message == (moment > 1),
+                                 $sformatf("%s: probe taken after %0d beats", what, probe_handshake_beats - header_beats));
+      6: expect_true(probe_handshake_beats == header_beats + 5 && probe_handshake_cycle == last_writeback_cycle &&
+                     last_writeback_line == victim,
+                     $sformatf("%s: probe taken %0d cycles after the last beat", what,
+                               probe_handshake_cycle - last_writeback_cycle));
+      7: expect_true(wb_awaiting[0] && probe_handshake_cycle > last_writeback_cycle,
+                     $sformatf("%s: probe not taken while the acknowledgment was held", what));
+      default: expect_true(probe_handshake_cycle == last_ack_cycle && last_ack_cycle > last_writeback_cycle,
+                           $sformatf("%s: probe taken %0d cycles after the acknowledgment", what,
+                                     probe_handshake_cycle - last_ack_cycle));
+    endcase
+
+    // L2 holds the beats a while longer, then takes every beat; the acknowledgment stays held until the answer
+    if (moment >= 1 && moment <= 5) begin
+      wait_cycles(16);
+      expect_true(probes_answered == answered, $sformatf("%s: answered before the write-back left", what));
+    end
+    wb_beat_limit = -1;
+    waited = 0;
+    while (probes_answered == answered) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > PROBE_ANSWER_BOUND + 200) begin
+        fail($sformatf("%s: probe of %h never answered", what, victim));
+        break;
+      end
+    end
+    if (moment == 7) begin
+      expect_true(wb_awaiting[0], $sformatf("%s: the answer waited for the acknowledgment", what));
+    end
+    hold_acks = 0;
+    probe_behind_writeback = 0;
+
+    // the write-back leaves first, and the answer has no data and keeps nothing
+    expect_true(last_writeback_line == victim && last_writeback_cycle > miss_cycle &&
+                last_probe_answer_cycle > last_writeback_cycle,
+                $sformatf("%s: answer in cycle %0d, write-back of %h done in cycle %0d", what, last_probe_answer_cycle,
+                          victim, last_writeback_line == victim ? last_writeback_cycle : -1));
+    expect_true(last_probe_answer_op == 2 && !last_probe_answer_kept,
+                $sformatf("%s: answered with op %0d, kept %b", what, last_probe_answer_op, last_probe_answer_kept));
+
+    // the victim comes back from L2 with the stores that its write-back carried
+    load_hit(lines[7], v[0]);
+    load_hit(lines[0], v[0]);
+    retire_all();
+  endtask
+
+  task automatic test_probe_behind_writeback();
+    int saved_wb_ready;
+    int saved_gap;
+    saved_wb_ready = wb_ready_percent;
+    saved_gap = fill_gap_percent;
+    wb_ready_percent = 100;
+    fill_gap_percent = 0;
+    case_begin("o4_probe_behind_writeback");
+    for (int moment = 0; moment < WB_MOMENTS; moment++) begin
+      for (int invalidate = 1; invalidate >= 0; invalidate--) begin
+        writeback_probe_trial(moment, invalidate[0], 0, 28 + 2 * moment + 1 - invalidate);
+      end
+    end
+    for (int invalidate = 1; invalidate >= 0; invalidate--) begin
+      writeback_probe_trial(0, invalidate[0], 1, 47 - invalidate);
+    end
+    case_end();
+    wb_ready_percent = saved_wb_ready;
+    fill_gap_percent = saved_gap;
+  endtask
+
   // probes, L2 back-pressure and line-buffer exhaustion
   task automatic test_probes();
     int v[4];
@@ -2867,6 +3106,7 @@ module l1d_tb;
     case_end();
 
     test_commit_race();
+    test_probe_behind_writeback();
   endtask
 
   // resets and the AHB port
@@ -3499,6 +3739,11 @@ module l1d_tb;
     last_writeback_cycle = 0;
     probes_bounded = 0;
     probe_wb_stalled = 0;
+    probe_behind_writeback = 0;
+    wb_beats_total = 0;
+    last_ack_cycle = 0;
+    wb_beat_limit = -1;
+    hold_acks = 0;
     case_name = "";
     idle_reads_stop = 0;
     ahb_busy = 0;
