@@ -316,9 +316,14 @@ open.
      - harmless, no change. The request and the write-back are for different lines. The fill installs only after
        the eviction has read the victim, a probe of the victim waits for the eviction, and a miss to the victim
        replays while its write-back is out.
-     - reasoning only. The message model was not run with the RTL's order.
+     - message model with ``REQUEST_AT_MISS``: runs ``message-versions-request-at-miss``,
+       ``message-sets-request-at-miss`` and ``message-buffers-request-at-miss`` pass. Only the last reaches the
+       RTL's order within its bound, and variants ``fill-after-eviction`` and ``probe-after-install`` fail there.
    * - O4
      - A probe of a line whose write-back is in flight or awaits its acknowledgment is allowed, and the block answers
-       it without data. The testbench's L2 never sends such a probe.
-     - open. The case is to be added to the testbench's L2.
-     - not covered
+       it without data. The testbench's L2 never sent such a probe.
+     - covered, no change. The write-back leaves first, and the answer has no data and says the line is not kept.
+     - ``+test=probes``, case ``o4_probe_behind_writeback`` (both probe kinds at the miss response, also behind a
+       sweep, with the header held, after each beat, at the last beat, while the acknowledgment is held and at the
+       acknowledgment), passing at four, six and eight buffers. Every run checks the answer to each probe of a
+       written-back line.
