@@ -72,7 +72,7 @@ corners. The worst hold slack by class at FF in s7 (flow's timer, functional con
 inputs, 16.8 ps at scan inputs and 29.8 to 35.9 ps at the macro inputs; in s4 it was 12.1, 9.2 and 3.9 to 29.0 ps.
 
 The register-input class grew (605 to 853), since the repair on the routed layout now pads the fast corner to
-14 ps: of the 2,389 cells, 369 came from that step, where s4 had none. Routing left -1.8 ps at FF before the step in
+14 ps: of the 2,389 cells, 356 came from that step, where s4 had none (977 came with the tree and 1,056 at global routing). Routing left -1.8 ps at FF before the step in
 x2, so the step is needed. Setup at SS stayed within 2 ps of s4. The clock slew at the registers is 40.6 ps at TT
 (sign-off, 60 ps bar), and the port registers' skew is 15.1 ps at SS (50 ps bar). SLVT cells fell from 10.3% to
 2.8% of the standard cells, and the final utilization from 56.0% to 54.7%.
