@@ -281,8 +281,8 @@ The fixed models also depend on the following rules. They have no variant of the
 Points found by reading the RTL
 ===============================
 
-These points were found by reading the RTL against the documents and the models. O1 to O3 are closed, and O4 is
-open.
+These points were found by reading the RTL against the documents and the models. All four are closed, O1 by
+reasoning alone.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ Maluku-L1D Specification
 Maluku-L1D is the level-one data cache of a speculative-thread server core. It holds 32 KiB in 64 sets of eight
 ways with 64-byte lines, accepts one load or store per cycle from the load-store unit, and keeps a separate copy of a
 line for every speculative version that writes it. Versions are the core's speculative threads, named by a 6-bit ID.
-The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and about 48,000 placed
-standard cells. Its only parameter is ``LINE_BUFFERS``, the number of full-line buffers toward L2 (see Line
+The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and 54,348 placed standard
+cells at ``LINE_BUFFERS`` = 4 (run s7), against a first estimate of about 48,000 (see Cell count). Its only parameter is ``LINE_BUFFERS``, the number of full-line buffers toward L2 (see Line
 buffers).
 
 The ports, registers and message encodings are given in the Maluku-L1D Interface document. This document gives the
@@ -525,8 +525,8 @@ The block relies on these rules of the L2 side, which are also assumptions of th
 
 Messages on ``l2_wb`` leave in the order in which their jobs ran. A write-back therefore precedes the answer to a
 later probe of the same line, and that answer says the line is not kept. L2 must take the line's data from the
-write-back. L2 may send such a probe while the write-back is in flight or awaits its acknowledgment. The testbench's
-L2 never does, so this case is not simulated.
+write-back. L2 may send such a probe while the write-back is in flight or awaits its acknowledgment, and the
+testbench's L2 sends it at each beat of the write-back and while the acknowledgment is held.
 
 The outputs ``l2_req_*`` and ``l2_wb_*`` come from registers, and ``l2_req_ready`` reaches only the valid register of
 the request channel. Each beat on ``l2_fill`` is registered before its buffer index is decoded. An acknowledgment
@@ -857,7 +857,10 @@ shift      1            1               both at 100 MHz
 The design has full scan. There are nine chains of ``SDFHx`` cells, chains 0 to 7 on ``core_clk`` and chain 8 on
 ``fabric_clk``. No chain mixes clocks, and none ends on the first stage of a synchronizer. The chains are stitched by
 placement after the first global placement, so the RTL ties ``scan_out`` to zero and the stitched netlist connects
-``scan_in[i]`` to ``scan_out[i]`` through chain ``i``. The core chains are balanced to within one flip-flop. Clock
+``scan_in[i]`` to ``scan_out[i]`` through chain ``i``. Once the clock tree is built, each chain is regrouped by
+clock leaf, the latest leaf first in steps of 5 ps, with its members and its first and last flip-flops kept, so
+that a shift hop between two leaves never meets a later clock than its own and needs no hold padding. The core
+chains are balanced to within one flip-flop. Clock
 gates pass the clock while ``scan_en`` is 1. Capture (``scan_mode`` 1, ``scan_en`` 0) runs at the shift frequency and
 is covered by the functional timing. The macros are not tested by scan.
 
@@ -895,6 +898,28 @@ die           219.888      183.600      40,371.4
 
 The plan's first estimate of 6,000 um2 of cells gave a core near 211 by 176 um; the frozen RTL with four line buffers
 measures 7,180 um2 after scan insertion, hence the larger outline.
+
+Cell count
+----------
+
+The first estimate was about 48,000 placed standard cells. Synthesis gives 45,985 at four line buffers, the fewest
+allowed, and 49,283 at six, so four comes nearest. The routed layout of run s7 has 54,348:
+
+======================================================  ========
+Cells                                                   Count
+======================================================  ========
+logic from synthesis, 8,919 registers among them        44,810
+buffers and rebuilt logic of timing repair              5,619
+port buffers                                            749
+scan: enable tree and chain output gates                416
+clock tree: trunk, tree and macro clock buffers         365
+hold repair                                             2,389
+placed standard cells                                   54,348
+======================================================  ========
+
+Timing repair added 4,796 buffers, 742 cells of rebuilt logic and 81 buffers for slew, and removed or merged 1,175
+of the cells of synthesis. The count leaves out the 13 macros and 101,788
+physical cells: 96,076 fill, 4,588 row-end and 1,124 tap cells.
 
 Macro placement
 ---------------
@@ -1046,7 +1071,8 @@ The first grid failed this limit, with 10.2% on VDD in run s2 and 8.8% on VDD an
 pairs stood 10.8 um apart, so a metadata macro could miss the M7 straps of one net and then fed its 4.3 mA on that
 net through one M6 strap and one via to M7. Each net also had a single 1.6 um M8 and M9 strap per bump row and
 column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.82% on VDD
-and 1.76% on VSS at sign-off on the routed layout (run s4).
+and 1.75% on VSS at sign-off on the routed layout, at 77.6 mW (run s7). At 1.25 times that power these are 2.27%
+and 2.19%, against the limit of 3%.
 
 Clock tree
 ----------
@@ -1056,7 +1082,15 @@ Clock tree
 the data row. The farthest sinks (way 7 and the east edge) are about 300 um of wire from the pin. Buffers and
 inverters of the tree are LVT cells, since RVT cells reach about 390 ps of insertion at SS over this distance. The
 registers near the pin are fed from the trunk end, not tapped near the pin, so that their insertion matches the
-rest.
+rest. The tree builder leaves the trunk's own nets alone, and the tree's leaves aim at a clock slew of 55 ps at SS
+(sign-off's bar is 60 ps at TT), so that a leaf drives about 30 registers and most paths take six levels below the
+trunk, where a 37.5 ps aim took seven.
+
+Each macro's clock pins are driven by a BUFx16f beside the macro, fed from the nearest net one level above the
+leaves, since a 25 fF clock pin hung straight on a net of the tree adds 40 to 80 ps to that net. The macros are then
+clocked 10 to 30 ps after the registers that launch into them, which costs hold cells at their inputs. No earlier
+tap lies near them: within 30 um of a macro the nets of the tree arrive within 20 ps of the leaves' parents, or
+are the clock-gate feeds at about 150 ps, and a longer wire to an earlier net costs more than it gains.
 
 ================================  ============
 Target at SS                      Limit (ps)
