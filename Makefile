@@ -45,5 +45,8 @@ signoff: macro-views gds final
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan check-clock-tree
 
+# the IR maps of the sign-off run's drop are part of the hand-off
+handoff: ir-map
+
 clean:
 	rm -rf $(BUILD)/*
