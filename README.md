@@ -7,71 +7,78 @@ metadata register files. The Maluku-L1D Specification and the Maluku-L1D Interfa
 
 ![Routed layout](runs/maluku_l1d.route.png)
 
-The block is **not signed off**: no whole sign-off run has printed SIGNOFF PASS yet. In the last whole run (s4)
-every check of the design passed, the static drop included; the run failed only because the pending list still
-held the two drop rows, which it found empty and which are now removed. The next whole run is the sign-off run.
+Run s7 (commit cbe5e0a), a whole run of the sign-off command on the routed layout, printed **SIGNOFF PASS**, and
+the project's own checks pass on that layout. The release run from a clean checkout is still to come, and its
+figures will replace these.
 
 ## Targets and results
 
-All figures come from commit 46810cd, in run s4 (the whole sign-off run on the routed layout) unless the row says
-otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s4.txt` holds the run's check lines, and `runs/`
+All figures come from commit cbe5e0a, in run s7 (the whole sign-off run on the routed layout), unless the row says
+otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s7.txt` holds the run's check lines, and `runs/`
 holds a record of each run that decided something.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +43.0 ps | s4 |
-| Hold, SS and FF, func and shift | no negative slack | +36.0 ps at SS, +2.0 ps at FF (both modes) | s4 |
-| Setup in shift (100 MHz), SS | no negative slack | +614.8 ps | s4 |
-| Static IR drop per rail at 1.25 x workload power | 3% (2.4% at sign-off power) | VDD 1.82% (12.8 mV), VSS 1.76% (12.3 mV) at 78.1 mW | s4 |
-| Core clock skew | 80 ps | 45.4 ps (own script), 33.9 ps (sign-off figure) | s4 layout |
-| Core clock insertion delay | 350 ps | 339.4 ps at SS (own script) | s4 layout |
-| SLVT share | at most 32% of cells | 10.3% of 57,946 cells (own script) | s4 layout |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s4, bench workload |
-| Lost cycles in the workload | 0 | 0, also at 6 and 8 line buffers (`make bench-sizes`) | s4 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s4 |
-| Macro power for the drop analysis | 6, 5 and 3 mW | 65.12 mW in all: the stated 65 mW plus 0.12 mW on the macros' nets | s4 |
-| Placed cells | about 48,000 (estimate) | 57,946 with `LINE_BUFFERS` = 4, the fewest allowed | s4 |
-| Starting utilization | 53% | 52.9% (cells after scan and macros over the core); 56.0% final | s4 |
-| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s4 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | s4 |
-| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s4 layout |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +41.3 ps | s7 |
+| Hold, SS and FF, func and shift | no negative slack | +42.5 ps at SS, +13.5 ps at FF (both modes) | s7 |
+| Setup in shift (100 MHz), SS | no negative slack | +612.5 ps | s7 |
+| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.6 mW, against 2.4%) | s7 |
+| Core clock skew | 80 ps | 31.9 ps at SS (own script); port registers 15.1 ps (sign-off, 50 ps bar) | s7 layout |
+| Core clock insertion delay | 350 ps | 309.8 ps at SS (own script) | s7 layout |
+| Clock slew at registers | 60 ps at TT (sign-off) | 40.6 ps | s7 |
+| SLVT share | at most 32% of cells | 2.8% of 54,348 cells (own script) | s7 layout |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s7, bench workload |
+| Lost cycles in the workload | 0 | 0 | s7 |
+| Commit or squash visible to the next access | every access | checked by every bench run | s7 |
+| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s7 |
+| Placed cells | about 48,000 (estimate) | 54,348 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s7 |
+| Starting utilization | 53% | 52.9% (cells after scan and macros over the core); 54.7% final | s7 |
+| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s7 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | s7 |
+| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s7 layout |
 
 Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
-estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps.
+estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
+of the drop over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`.
 
 ## Status
 
 RTL freeze is declared at commit c09fff6. The outline was then set from the frozen RTL: core 217.728 x 181.44 um,
-die 219.888 x 183.6 um (40,371 um2), as the specification derives. A later RTL change needs a reason from a report,
-a review or a failing test.
+die 219.888 x 183.6 um (40,371 um2), as the specification derives, and it stands in the locked limits. A later RTL
+change needs a reason from a report, a review or a failing test; none has been needed.
 
 Closed:
-- the specification, the interface, the design review with the plan's and the second review's cases, and the
-  protocol models (`make model`, outside CI), in which each review fix fails when it is removed;
-- the RTL of every unit and a self-checking bench of eight runs, all passing, with full coverage and mutants caught;
-- constraints by mode, synthesis, scan (nine chains), floorplan, power grid to M9 under the bumps, placement, clock
-  tree, routing, ECO, GDS and the hand-off views;
-- every sign-off check in run s4, among them timing in both modes at SS, TT and FF, the drop, DRC and LVS.
+- the specification, the interface, the design review with the plan's and the second review's cases and the points
+  found in the RTL (O1 to O4), and the protocol models (`make model`, outside CI), also in the RTL's miss-request
+  order, in which each review fix fails when it is removed;
+- the RTL of every unit and a self-checking bench of eight runs, all passing at four line buffers, with full
+  coverage and mutants caught;
+- constraints by mode, synthesis, scan (nine chains, regrouped by clock leaf after the tree), floorplan, power grid
+  to M9 under the bumps, placement, clock tree, routing, ECO and GDS;
+- hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps, with 40 ps of insertion delay
+  margin (record in `runs/hold_closure.rst`);
+- every own check seen to fail on a bad input (`make check-bad-inputs`, record in `runs/own_checks.rst`).
 
 Open:
-- a whole sign-off run that prints SIGNOFF PASS on the present commit (run s4 failed only on its stale pending rows);
-- hold at FF keeps 2.0 ps and the insertion delay 10.6 ps of margin;
-- the placed cell count is 21% over the plan's estimate at the smallest buffer count, of which about 5,000 are hold
-  buffers added with the clock tree and at global routing;
-- a probe of a line whose write-back is in flight is allowed by the interface and not sent by the bench's L2
-  (Design Review, points found by reading the RTL).
+- the release run: `make signoff` and `make handoff` from a clean checkout of the release commit;
+- the hand-off's timing model check fails its 5 ps tolerance on input hold and setup (up to 22 ps pessimistic and
+  11 ps optimistic against flat timing);
+- at six line buffers the bench's `probes` run fails its case `commit_race` (four and eight pass);
+- point O1 of the design review rests on reasoning, and the replay of a miss whose report check fails has no bench
+  case.
 
 ## Use
 
 The tools the project needs are the `signoff` command (the project's sign-off), Verilator, Yosys, OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Rumur for the protocol models, and the team's synthesis,
+OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Rumur for the protocol models, matplotlib for the IR maps, and the team's synthesis,
 place-and-route, simulation and equivalence tools, whose versions and roles `tools/README.rst` lists.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, then synthesis, placement, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan and scan checks |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlist and mode SDCs in `build/handoff/` |
+| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs and the IR maps in `build/handoff/`, with their checks |
+| `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
 | `make bench`, `make bench-sizes` | the bench runs, and the bench at 6 and 8 line buffers |
 | `make model` | the protocol models |
 | `make reset-xcheck`, `make scan-shift`, `make slvt-share NETLIST=...`, `make check-clock-tree` | the four-state reset check, the scan shift through every chain, the SLVT share, skew and insertion delay |
