@@ -55,6 +55,35 @@ scan-shift: scan-chains scripts/scan_shift_tb.sv xcheck-cells
 	@test -n "$(XCHECK_SIM)" || { echo "$@: FAIL: no simulation command (tools/xcheck.mk is not included)"; exit 1; }
 	$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_PLUSARGS))
 
+# insertion delay of both clocks at each corner on the final layout, for balancing at the chip level
+# The kit's libraries of a corner are the ones that the flow names for it.
+CLOCK_INSERTION_DIR ?= $(CHECKS_DIR)/clock_insertion
+CLOCK_INSERTION_CORNERS := ss tt ff
+CLOCK_INSERTION_DEF ?= $(FLOW_RESULTS)/6_final.def
+CLOCK_INSERTION_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_INSERTION_THREADS ?= 1
+clock_insertion_variable = $(shell $(FLOW_MAKE) --no-print-directory print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+CLOCK_INSERTION_LIBS_ss = $(call clock_insertion_variable,SLOW_LIB_FILES)
+CLOCK_INSERTION_LIBS_tt = $(call clock_insertion_variable,TC_NLDM_LIB_FILES) $(call clock_insertion_variable,ADDITIONAL_LIBS)
+CLOCK_INSERTION_LIBS_ff = $(call clock_insertion_variable,FAST_LIB_FILES)
+
+.PHONY: clock-insertion $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS))
+
+clock-insertion: $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS))
+
+$(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
+	@mkdir -p $(CLOCK_INSERTION_DIR)
+	@rm -f $(CLOCK_INSERTION_DIR)/$*.rpt
+	@CLOCK_CORNER=$* CLOCK_LEFS="$(PICTURE_LEFS)" CLOCK_LIBS="$(strip $(CLOCK_INSERTION_LIBS_$*))" \
+		CLOCK_DEF=$(CLOCK_INSERTION_DEF) CLOCK_SPEF=$(CLOCK_INSERTION_SPEF) CLOCK_SDC=constraints/maluku_l1d.func.sdc \
+		CLOCK_REPORT=$(CLOCK_INSERTION_DIR)/$*.rpt \
+		openroad -no_init -no_splash -exit -threads $(CLOCK_INSERTION_THREADS) scripts/clock_insertion.tcl \
+		> $(CLOCK_INSERTION_DIR)/$*.log 2>&1; \
+		status=$$?; grep 'clock_insertion:' $(CLOCK_INSERTION_DIR)/$*.log; \
+		test $$status -eq 0 || { echo "clock_insertion: $*: FAIL (exit $$status, see $(CLOCK_INSERTION_DIR)/$*.log)"; exit 1; }
+	@test $$(grep -c '^derate .* maximum *[0-9.]*$$' $(CLOCK_INSERTION_DIR)/$*.rpt) -eq 4 \
+		|| { echo "clock_insertion: $*: FAIL: report $(CLOCK_INSERTION_DIR)/$*.rpt missing or unreadable"; exit 1; }
+
 # bad inputs
 # Each case runs a check on an input that it must reject. A case passes only when the check exits non-zero and
 # every line of the case's expect file (an extended regular expression) matches a whole line of its output.
