@@ -90,7 +90,7 @@ $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
 # The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-slvt-share bad-clock-tree bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map
+BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map
 
 .PHONY: check-bad-inputs $(BAD_CASES)
 
@@ -120,6 +120,12 @@ bad-clock-tree:
 	@test -f $(FLOW_RESULTS)/3_5_place_dp.def || { echo "$@: FAIL: no placed layout $(FLOW_RESULTS)/3_5_place_dp.def"; exit 1; }
 	$(call expect_failure,$@,$(BAD_DIR)/clock_tree/make.log,tests/cases/clock_tree_placed.expect,\
 		$(MAKE) --no-print-directory clock-tree-on-placed CLOCK_TREE_DIR=$(BAD_DIR)/clock_tree,$(BAD_DIR)/clock_tree/placed.log)
+
+# the final layout without its parasitics
+bad-clock-insertion:
+	$(call expect_failure,$@,$(BAD_DIR)/clock_insertion/make.log,tests/cases/clock_insertion_no_spef.expect,\
+		$(MAKE) --no-print-directory clock-insertion-tt CLOCK_INSERTION_DIR=$(BAD_DIR)/clock_insertion \
+		CLOCK_INSERTION_SPEF=$(BAD_DIR)/clock_insertion/absent.spef)
 
 # one data way mirrored the wrong way
 bad-floorplan:
