@@ -54,42 +54,47 @@ this pin with the insertion delays below. ``fabric_clk`` enters at (109.74, 0) u
 registers of the fabric domain.
 
 The insertion delay is the arrival of the rising edge at every clock pin of a register or macro, counted from the
-block's clock port. It was measured on the s4 layout with its extracted parasitics and the kit's libraries of each
-corner, with the port driven by ``BUFx2_ASAP7_75t_R`` as at sign-off. The main figures are without on-chip
-variation, and the figures in parentheses apply the sign-off's derates (0.95 early and 1.05 late on cells and wires,
-0.90 and 1.10 on the macros).
+block's clock port. It was measured by ``make clock-insertion`` on the run s7 layout (commit cbe5e0a) with its
+extracted parasitics and the kit's libraries of each corner, with the port driven by ``BUFx2_ASAP7_75t_R`` as at
+sign-off. The main figures are without on-chip variation, and the figures in parentheses apply the sign-off's derates
+(0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on the macros).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 10 18 18 18 36
 
    * - Corner
      - ``core_clk`` minimum (ps)
      - ``core_clk`` mean (ps)
      - ``core_clk`` maximum (ps)
-     - ``fabric_clk`` minimum and maximum (ps)
+     - ``fabric_clk`` minimum, mean and maximum (ps)
    * - SS
-     - 258.9 (245.9)
-     - 294.5
-     - 323.3 (339.4)
-     - 64.3 and 71.5 (61.1 and 75.1)
+     - 245.6 (233.3)
+     - 277.5 (291.4)
+     - 295.1 (309.8)
+     - 64.4, 71.0 and 71.5 (61.2, 74.6 and 75.1)
    * - TT
-     - 191.7 (182.1)
-     - 218.7
-     - 242.4 (254.5)
-     - 46.8 and 51.5 (44.4 and 54.1)
+     - 183.9 (174.7)
+     - 207.6 (218.0)
+     - 223.4 (234.6)
+     - 46.8, 51.1 and 51.6 (44.5, 53.6 and 54.1)
    * - FF
-     - 154.1 (146.4)
-     - 176.6
-     - 197.4 (207.3)
-     - 36.9 and 40.6 (35.1 and 42.7)
+     - 148.4 (141.0)
+     - 168.3 (176.8)
+     - 186.4 (195.7)
+     - 36.9, 40.1 and 40.7 (35.1, 42.1 and 42.7)
+
+The minimum is the earliest arrival at any sink, and the mean and the maximum are taken over the latest arrivals.
+Even without derates the early arrival at a sink lies on average 3 ps (``fabric_clk`` at FF) to 19 ps (``core_clk``
+at SS) before its late arrival, because the early analysis takes the low end of the pin capacitance ranges that the
+kit's libraries give.
 
 The ``core_clk`` figures cover 8,863 sinks: the clock pins of 8,846 registers and the 17 clock pins of the 13
-macros. The earliest sink at every corner is a register of the line buffers near the east edge, and the latest is
-the write clock of the metadata macro ``g_meta[3]``. The derated maximum at SS is the 339.4 ps that the project's
-clock tree check reports against the specification's limit of 350 ps, with a skew of 45.4 ps against 80 ps (s4
-layout). The macros' own clock-to-output delays are not part of these figures and come from their typical-only
-views.
+macros. The earliest sink at every corner is a register of ``u_lookup.s3_capture``. The latest is the write clock
+of the metadata macro ``g_meta[3]`` at SS, and a fill data register of the line buffers at TT and FF. The derated
+maximum at SS is the 309.8 ps that the project's clock tree check reports against the specification's limit of
+350 ps, with a skew of 31.9 ps against 80 ps (run s7 layout). The macros' own clock-to-output delays are not part of
+these figures and come from their typical-only views.
 
 Reset sequence
 --------------
