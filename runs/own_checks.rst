@@ -2,31 +2,33 @@ Own checks on bad inputs
 ========================
 
 Besides the sign-off command, the block has its own checks of the SLVT share, the clock tree, the floorplan and
-its settings, the scan chains and the four-state reset. Each of them is seen to fail on a bad input kept in
+its settings, the scan chains, the four-state reset, the insertion delay per corner and the IR map. Each of them is seen to fail on a bad input kept in
 tests/cases. ``make check-bad-inputs`` runs every case in turn and prints one line for each. A case passes only
 when its check exits non-zero and every line of the case's expect file (an extended regular expression, matched
 against whole lines) is found in the check's output, so a check that passes, crashes or fails on something else
-fails the case. The clock tree case reads the placed layout. Every other case reads only small hand-written
+fails the case. The clock tree case reads the placed layout and the insertion case the final one. Every other case reads only small hand-written
 inputs, or inputs that its target derives from them by a fixed edit, and runs without any layout.
 
 Cases
 -----
 
-=================  ==============================  ==================================================
-Case               Check                           Bad input
-=================  ==============================  ==================================================
-bad-slvt-share     SLVT share                      a five-cell netlist with three SLVT cells
-bad-clock-tree     clock tree skew and insertion   the placed layout, which has no clock tree yet
-bad-floorplan      floorplan                       a short floorplan report with data way 2 in MX
-bad-settings       floorplan settings              the same report put right, with the flow's
-                                                   settings routing signals up to M8
-bad-scan-trace     scan chain trace                nine two-flop chains, chain 5 cut after its first
-                                                   flip-flop
-bad-scan-shift     scan shift simulation           the same nine chains whole, with the scan enable of
-                                                   the second flip-flop of chain 3 tied low
-bad-reset-xcheck   four-state reset simulation     a stand-in for the block that resets every control
-                                                   output except the miss flag behind l2_req_valid
-=================  ==============================  ==================================================
+===================  ==============================  ==================================================
+Case                 Check                           Bad input
+===================  ==============================  ==================================================
+bad-slvt-share       SLVT share                      a five-cell netlist with three SLVT cells
+bad-clock-tree       clock tree skew and insertion   the placed layout, which has no clock tree yet
+bad-clock-insertion  insertion delay per corner      the final layout with its SPEF missing
+bad-floorplan        floorplan                       a short floorplan report with data way 2 in MX
+bad-settings         floorplan settings              the same report put right, with the flow's
+                                                     settings routing signals up to M8
+bad-scan-trace       scan chain trace                nine two-flop chains, chain 5 cut after its first
+                                                     flip-flop
+bad-scan-shift       scan shift simulation           the same nine chains whole, with the scan enable
+                                                     of the second flip-flop of chain 3 tied low
+bad-reset-xcheck     four-state reset simulation     a stand-in for the block that resets every control
+                                                     output except the miss flag behind l2_req_valid
+bad-ir-map           IR map                          a drop result cut off in its sixth line
+===================  ==============================  ==================================================
 
 The SLVT case runs the check's own selftest target. The clock tree case calls the rule that the selftest calls,
 but not the selftest itself, whose prerequisite would redo placement when the flow's inputs change. The
@@ -36,6 +38,14 @@ only the shift simulation finds it.
 
 Run
 ---
+
+The whole set was run again at commit 8e252e6 with the two later cases (``bad-clock-insertion``, the insertion
+delay per corner of the integration notes, and ``bad-ir-map``) and all nine were rejected::
+
+    bad-clock-insertion: fails as it must (exit 2): Error: clock_insertion.tcl, 15 clock_insertion: tt: cannot read build/badcases/clock_insertion/absent.spef
+    bad-ir-map: fails as it must (exit 1): ir map: FAIL: tests/cases/ir_map_truncated.voltage.csv line 6: unparsed: FILLER_0_1079,VDD,M1,59.9
+    check-bad-inputs: 9 cases, 0 not rejected as they must be
+
 
 The run was made at commit eb1fa8f, on the placed layout that the flow had left in the build folder
 (3_5_place_dp.def). It took 2 minutes, of which the clock tree took most::
