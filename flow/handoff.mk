@@ -188,11 +188,15 @@ check-handoff-sdc.%: $(HANDOFF_DIR)/maluku_l1d.%.sdc $(HANDOFF_LOGS)/arrivals.%.
 	$(call handoff_check_sdc,$<,$*,$*.handoff)
 
 # each model in a wrapper against the flat block, with the same constraints
+# Both sides read the constraints that the model was written from, without drivers at the ports. A driving cell
+# sees the port's routed net in the flat block but only the model pin's lumped capacitance in the wrapper, and
+# that difference (up to 22 ps at SS) is not one that a model can carry. The derates stay on, because the
+# model's delay arcs are written without them and its check arcs hold them already.
 # call: model, mode.corner, label of the run
 define handoff_check_model
 	@HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$(2)))" \
 		HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_MODEL=$(abspath $(1)) HANDOFF_WRAPPER=$(abspath $(HANDOFF_WRAPPER)) \
-		HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(2).sdc) HANDOFF_VIEW=model \
+		HANDOFF_SDC=$(abspath $(HANDOFF_LOGS)/maluku_l1d.$(2).model.sdc) HANDOFF_VIEW=model \
 		HANDOFF_FIGURES=$(abspath $(HANDOFF_LOGS)/figures.$(3).model.txt) \
 		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_model.tcl \
 		> $(HANDOFF_LOGS)/check_model_$(3).log 2>&1; \
@@ -205,8 +209,8 @@ endef
 $(HANDOFF_WRAPPER): $(HANDOFF_NETLIST) scripts/handoff_wrapper.py
 	python3 scripts/handoff_wrapper.py $< $@
 
-$(HANDOFF_LOGS)/figures.%.flat.txt: $(HANDOFF_DIR)/maluku_l1d.%.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) \
-		flow/handoff_check_model.tcl
+$(HANDOFF_LOGS)/figures.%.flat.txt: $(HANDOFF_LOGS)/maluku_l1d.%.model.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) \
+		flow/handoff_check_model.tcl flow/handoff.mk
 	HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
 		HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$*).spef) HANDOFF_SDC=$(abspath $<) \
