@@ -408,8 +408,10 @@ the build directory, together with the two IR maps.
      - to be filled
    * - Liberty
      - timing models at SS, TT and FF for the functional mode and for shift, six in all, with the block's clock
-       insertion in the clock arcs
-     - timing of the core
+       insertion in the clock arcs. The delay arcs are written without on-chip variation, and the setup and hold
+       arcs with it.
+     - timing of the core, with the block's derates of 0.95 (early) and 1.05 (late) on cell and net delays applied
+       to the model, and no derate on its checks
      - to be filled
    * - netlist
      - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap and
@@ -440,6 +442,16 @@ Known limits
 * The memory macros have typical-only views. Their timing enters every corner with a 10% derate, and their power
   for the drop analysis is estimated. The margins of stages S1 and S2, the arcs of the block's Liberty models that
   pass through a macro, the power by mode and the drop figures are therefore estimates.
+* The timing models carry the router's own timing, which is pessimistic against OpenSTA on the flat block at some
+  inputs behind cells with many conditional arcs (``AO332x1``, ``OA332x1``). At SS a model shows up to 23 ps less
+  hold slack and 15 ps less setup slack than flat timing on ``lsu_req_addr``, ``lsu_req_mask``,
+  ``lsu_req_version`` and ``l2_probe_addr``, and 10 ps less setup slack on the AHB inputs, so the model check
+  fails at every corner. With ideal transitions at the ports, no input of a model is more than 1.6 ps optimistic,
+  and no output more than 4.8 ps (``version_free`` in shift at SS).
+* A model pin presents its port net as a lumped capacitance. With the ``BUFx2`` drivers of the block's constraints
+  on the inputs, a model at SS differed from flat timing, where the driver sees the routed net, by up to 22 ps
+  (pessimistic) and 7.9 ps (optimistic, hold of ``l2_fill_data``). Hold at the top should keep that margin on the
+  east and west inputs.
 * The power of the shift and capture modes was not analysed.
 * The block relies on the rules of the L2 side given in the Maluku-L1D Specification, section L2 messages. The
   testbench's L2 never probes a line whose write-back is in flight or awaits its acknowledgment, so that case is not
