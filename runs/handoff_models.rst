@@ -1,0 +1,130 @@
+Timing models against the flat block
+====================================
+
+The hand-off's six timing models (func and shift at SS, TT and FF) are written by the router from the final
+layout and compared by ``make handoff`` with flat timing of the final netlist and parasitics in OpenSTA, with a
+tolerance of 5 ps on every port's worst setup and hold slack. The check failed at all six runs. The figures below
+are model minus flat slack, so a positive error is optimistic.
+
+Cause
+-----
+
+The errors were taken apart at SS in the functional mode on ``l2_fill_data[117]`` (hold), ``lsu_req_addr[33]``
+(setup) and ``lsu_req_addr[38]`` (hold), with full clock paths from the flat block and the model's tables read at
+the transitions that the wrapper gave.
+
+Derates are applied once. Without derates in the wrapper the inputs did not move, and the outputs came out 20 to
+37 ps optimistic, so the model's delay arcs are written without on-chip variation and its setup and hold arcs with
+it. The clock ports agree as well: the driver on ``core_clk`` adds 10.53 ps flat and 10.32 ps in the wrapper, and
+the pin capacitance differs by 0.001 fF.
+
+The port drivers caused the largest single errors. In the flat block the ``BUFx2`` driver of the constraints sees
+the port's routed net, and in the wrapper only the model pin's lumped capacitance. On ``lsu_req_addr[33]`` the
+driver gives 69.75 ps and 139 ps of transition flat, against 58.78 ps and 124 ps in the wrapper, and the model's
+setup arc at 124 ps (87.83 ps) lies 33 ps above the flat block's own figure at the port. The same effect gave
+the optimistic hold errors on ``l2_fill_data`` (+4.9 ps on bit 117, +7.9 ps on bit 112). The model was written
+from constraints without drivers, so the comparison did not match the conditions of its writing.
+
+Table interpolation adds little. With ``set_input_transition`` of 80 and 124 ps on every input and no drivers, on
+both sides, no error was more than 2.0 ps optimistic (``lsu_req_wdata[94]`` setup at 124 ps). Only the setup
+errors of ``lsu_req_addr`` and ``l2_probe_addr`` moved by more than 2.5 ps, by up to 10.6 ps towards zero, since
+the timers' difference there depends on the transition.
+
+The rest is the router's timer. With ideal transitions, the router's own ``report_checks`` on the flat block
+agrees with its models to 0.02 ps on input hold, 3.8 ps on input setup and 1.1 ps on the outputs. Against
+OpenSTA, every stage of the hold path of ``lsu_req_addr[38]`` agrees to 0.1 ps except one ``AO332x1``:
+
+.. code-block:: text
+
+   OpenSTA   130.20   33.47  367.93 v _060235_/A2 (AO332x1_ASAP7_75t_R)
+             13.45    59.04  426.97 v _060235_/Y (AO332x1_ASAP7_75t_R)
+   router    130.22   33.48  368.06 v _060235_/A2 (AO332x1_ASAP7_75t_R)
+             10.72    36.20  404.26 v _060235_/Y (AO332x1_ASAP7_75t_R)
+
+OpenSTA takes the least of the cell's 19 arcs from A2 to Y. The router's figure lies below all of them, and an
+``OA332x1`` on the setup path of ``ahb_hsel`` takes 9.6 ps more in the router. Both make the model pessimistic.
+
+Fix
+---
+
+The model check now reads, on both sides, the constraints that the model was written from, without drivers at the
+ports, and keeps the derates. The flat figures are redone when the check's make include changes. The tolerance of
+5 ps and the bad input (one setup arc made 500 ps) are unchanged, and the bad input still fails:
+
+.. code-block:: text
+
+   check-handoff-bad-model: fails as it must (exit 2): check-handoff: FAIL: func ss bad version_start_valid input
+   setup slack -220.07 ps in the model, 316.61 ps flat (-536.68 ps)
+
+Results
+-------
+
+Worst error of each run, in ps, before (with the drivers) and after (without).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input hold, before
+     - Input hold, after
+     - Input setup, before
+     - Input setup, after
+     - Outputs, before
+     - Outputs, after
+   * - func SS
+     - -21.7 / +7.9
+     - -23.4 / +0.2
+     - -22.5 / +0.1
+     - -14.5 / +0.1
+     - -1.3 / +0.4
+     - -1.2 / +0.3
+   * - func TT
+     - -15.8 / +7.3
+     - -17.6 / +0.1
+     - -20.2 / +0.0
+     - -10.5 / +0.1
+     - -0.9 / +0.4
+     - -1.0 / +0.7
+   * - func FF
+     - -12.4 / +6.4
+     - -14.3 / +0.1
+     - -14.2 / +0.1
+     - -11.0 / +0.1
+     - -0.7 / +0.2
+     - -0.8 / +0.2
+   * - shift SS
+     - -21.7 / +7.9
+     - -23.4 / +0.7
+     - -22.5 / +1.9
+     - -14.5 / +1.6
+     - -1.3 / +4.9
+     - -1.1 / +4.8
+   * - shift TT
+     - -15.8 / +7.3
+     - -17.6 / +0.4
+     - -20.2 / +0.6
+     - -10.5 / +0.7
+     - -0.9 / +3.1
+     - -1.0 / +3.3
+   * - shift FF
+     - -12.4 / +6.4
+     - -14.3 / +0.3
+     - -14.2 / +0.6
+     - -11.0 / +0.6
+     - -0.6 / +1.9
+     - -0.6 / +1.8
+
+Open
+----
+
+The check still fails at all six runs, on the pessimistic side only: ``lsu_req_addr``, ``lsu_req_mask``,
+``lsu_req_version`` and ``l2_probe_addr`` (up to 23.4 ps on hold and 14.5 ps on setup at SS), the AHB inputs
+(10 ps on setup), and ``l2_probe_valid``, ``l2_wb_ready`` and ``version_commit_valid`` (4 to 6 ps). It stays in
+as a listed miss. No margin was written into the models. The error can only be removed in the router's timer, or
+by models that OpenSTA writes, whose outputs were up to 158 ps off.
+
+The check runs at ideal transitions, at the first point of each table's transition axes. The other points were
+compared once, at SS in the functional mode, as above. The optimistic 4.8 ps on ``version_free`` in shift at SS
+lies inside the tolerance and was not taken apart. The
+drivers' effect (up to 22 ps pessimistic, 7.9 ps optimistic at SS) is no longer checked, and is listed in the
+integration notes for the top's hold margin.
