@@ -16,6 +16,11 @@ module l1d_tb;
   localparam int LINE_INVALID = 0;
   localparam int LINE_SHARED = 1;
   localparam int LINE_EXCLUSIVE = 2;
+  localparam logic [31:0] REGISTER_ID = 32'h00;
+  localparam logic [31:0] REGISTER_CONFIG = 32'h04;
+  localparam logic [31:0] REGISTER_STATUS = 32'h08;
+  localparam logic [31:0] REGISTER_LOG = 32'h0C;
+  localparam logic [31:0] REGISTER_IRQ_ENABLE = 32'h10;
 
   typedef struct {
     logic [39:0] address;
@@ -2452,13 +2457,40 @@ module l1d_tb;
     retire_all();
   endtask
 
+  task automatic sweeper_enable(bit on);
+    logic [31:0] value;
+    bit read_error;
+    bit write_error;
+    ahb_read(REGISTER_CONFIG, value, read_error);
+    value[0] = on;
+    ahb_write(REGISTER_CONFIG, value, write_error);
+    expect_true(!read_error && !write_error, $sformatf("CONFIG access for SWEEP_EN %0d answered ERROR", on));
+  endtask
+
+  // the engine holds no slot and buffer 0 is idle once lsu_req_ready has stayed high, with no write-back on l2_wb,
+  // for longer than a lookup
+  task automatic wait_engine_idle();
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 12) begin
+      @(negedge core_clk);
+      quiet = (lsu_req_ready === 1'b1 && !wb_in_message && l2_wb_valid !== 1'b1) ? quiet + 1 : 0;
+      waited++;
+      if (waited > 5000) begin
+        fail("copy engine never idle");
+        break;
+      end
+    end
+  endtask
 
   // an invalidating probe drops a copy of the oldest speculative version while the core commits the head and then
   // that version, at a distance after the probe's acceptance. A commit presented before the report's pulse makes
   // the probe look again and fold the copy, a commit in the pulse cycle is ignored, and a later one is never sent.
   // Committed stores must stay and the stores of a squashed report's version must go, on every line.
   task automatic commit_race_trial(int distance, bit head_copy, bit hold, int slot, output bit reported,
-                                   output bit ignored, output int actual);
+                                   output bit ignored, output int actual, output int pulse);
     int ids[4];
     int head;
     int owner;
@@ -2467,20 +2499,32 @@ module l1d_tb;
     int accepted;
     logic [39:0] lines[3];
     wait_all_free();
+
+    // the sets start empty, so that fills and copies find free ways and no request for room folds or reports a copy
+    // before the probe
+    for (int i = 0; i < 3; i++) begin
+      lines[i] = line_address((slot + 7 * i) % 64, 16'h3100 + 16'h100 * i + slot);
+      empty_set((slot + 7 * i) % 64);
+    end
     start_versions(2, ids);
     head = ids[0];
     owner = ids[1];
     for (int i = 0; i < 3; i++) begin
-      lines[i] = line_address((slot + 7 * i) % 64, 16'h3100 + 16'h100 * i + slot);
       load_hit(lines[i], head);
     end
+
     if (head_copy) begin
       store_hit(lines[0], head, random_wide(), 16'hFFFF);
     end
     store_hit(lines[0] | 40'h10, owner, random_wide(), 16'hFFFF);
     store_hit(lines[1] | 40'h20, owner, random_wide(), 16'h0FF0);
     store_hit(lines[2] | 40'h30, owner, random_wide(), 16'hFFFF);
-    wait_cycles(8);
+
+    // the probe meets an idle engine with the sweeper held off, so that the pulse keeps its distance from the
+    // probe's acceptance from one trial to the next
+    sweeper_enable(0);
+    wait_cycles(40);
+    wait_engine_idle();
 
     // the probe is on the port from the next edge, so it is taken two edges from now
     hold_report_squashes = hold;
@@ -2493,9 +2537,16 @@ module l1d_tb;
     probe_line(lines[0][39:6], 1);
     accepted = probe_handshake_cycle;
     wait_cycles(distance + 30);
+    sweeper_enable(1);
     actual = issued_commit_cycle[head] - accepted;
     reported = reports_of(owner, since) > 0;
     ignored = commits_ignored != ignored_before;
+    pulse = -1;
+    foreach (report_cycles[i]) begin
+      if (pulse < 0 && report_cycles[i] >= since && report_ids[i] == owner) begin
+        pulse = report_cycles[i] - accepted;
+      end
+    end
 
     // the version whose commit met its report stays active and unreleased until its squash, and its copies are
     // not folded as head copies: a probe drops the copy, names the version again and answers without its bytes
@@ -2536,52 +2587,71 @@ module l1d_tb;
     retire_all();
   endtask
 
-  task automatic test_commit_race();
+  // one variant of the race. The pulse comes after one lookup, or after a fold of the head's copy and a second
+  // lookup, and its distance from the probe depends on the engine's timing, so a first trial with both commits
+  // long after it finds the pulse, and the distances then run from 0 to 3 cycles past it.
+  task automatic commit_race_variant(string what, bit head_copy, bit hold, int first_slot);
     bit reported;
     bit ignored;
     int actual;
+    int pulse;
+    int found;
+    int last;
+    int trials;
     int reports_seen;
     int ignored_seen;
-    bit covered[24];
+    bit covered[64];
+    commit_race_trial(60, head_copy, hold, first_slot, reported, ignored, actual, found);
+    $display("%s: head copy %0d, commits %0d and %0d cycles after the probe, report at %0d", what, head_copy, actual,
+             actual + 1, found);
+    expect_true(reported && found > 0 && found <= 40,
+                $sformatf("%s, head copy %0d: report %0d cycles after the probe with both commits 60 cycles after it",
+                          what, head_copy, found));
+    if (!reported || found <= 0 || found > 40) begin
+      found = 24;
+    end
+    last = found + 3;
+    trials = 0;
+    reports_seen = 0;
+    ignored_seen = 0;
+    for (int distance = 0; distance <= last; distance++) begin
+      covered[distance] = 0;
+    end
+    for (int distance = 0; distance <= last; distance++) begin
+      commit_race_trial(distance, head_copy, hold, first_slot + 1 + distance, reported, ignored, actual, pulse);
+      $display("%s: head copy %0d, commits %0d and %0d cycles after the probe, report %0d at %0d, commit in the pulse cycle %0d",
+               what, head_copy, actual, actual + 1, reported, pulse, ignored);
+      if (actual >= 0 && actual <= last) begin
+        covered[actual] = 1;
+      end
+      trials++;
+      reports_seen += reported;
+      ignored_seen += ignored;
+    end
+    for (int distance = 0; distance <= last; distance++) begin
+      expect_true(covered[distance], $sformatf("%s, head copy %0d: distance %0d never presented", what, head_copy,
+                                               distance));
+    end
+    expect_true(reports_seen > 0 && reports_seen < trials,
+                $sformatf("%s, head copy %0d: %0d of %0d probes reported", what, head_copy, reports_seen, trials));
+    expect_true(ignored_seen > 0, $sformatf("%s, head copy %0d: no commit met its report, pulse %0d cycles after the probe",
+                                            what, head_copy, found));
+  endtask
+
+  task automatic test_commit_race();
     grant_exclusive_percent = 100;
     react_to_violations = 0;
     case_begin("commit_race");
     for (int variant = 0; variant < 2; variant++) begin
-      reports_seen = 0;
-      ignored_seen = 0;
-      for (int distance = 0; distance < 24; distance++) begin
-        covered[distance] = 0;
-      end
-      for (int distance = 0; distance < 24; distance++) begin
-        commit_race_trial(distance, variant, 0, 24 * variant + distance, reported, ignored, actual);
-        $display("commit_race: head copy %0d, commits %0d and %0d cycles after the probe, report %0d, commit in the pulse cycle %0d",
-                 variant, actual, actual + 1, reported, ignored);
-        if (actual >= 0 && actual < 24) begin
-          covered[actual] = 1;
-        end
-        reports_seen += reported;
-        ignored_seen += ignored;
-      end
-      for (int distance = 0; distance < 24; distance++) begin
-        expect_true(covered[distance], $sformatf("commit race, head copy %0d: distance %0d never presented", variant,
-                                                 distance));
-      end
-      expect_true(reports_seen > 0 && reports_seen < 24,
-                  $sformatf("commit race, head copy %0d: %0d of 24 probes reported", variant, reports_seen));
-      expect_true(ignored_seen > 0, $sformatf("commit race, head copy %0d: no commit met its report", variant));
+      commit_race_variant("commit race", variant, 0, 48 * variant);
     end
     case_end();
 
     // a commit in the pulse cycle of its report, with the squash held back
     case_begin("commit_in_report_cycle");
-    ignored_seen = 0;
     for (int variant = 0; variant < 2; variant++) begin
-      for (int distance = 0; distance < 24; distance++) begin
-        commit_race_trial(distance, variant, 1, 48 + 24 * variant + distance, reported, ignored, actual);
-        ignored_seen += ignored;
-      end
+      commit_race_variant("commit in the report cycle", variant, 1, 96 + 48 * variant);
     end
-    expect_true(ignored_seen > 0, "no commit met its report with the squash held back");
     case_end();
   endtask
 
@@ -3108,13 +3178,6 @@ module l1d_tb;
     test_commit_race();
     test_probe_behind_writeback();
   endtask
-
-  // resets and the AHB port
-  localparam logic [31:0] REGISTER_ID = 32'h00;
-  localparam logic [31:0] REGISTER_CONFIG = 32'h04;
-  localparam logic [31:0] REGISTER_STATUS = 32'h08;
-  localparam logic [31:0] REGISTER_LOG = 32'h0C;
-  localparam logic [31:0] REGISTER_IRQ_ENABLE = 32'h10;
 
   // one store conflict: a speculative load, then the head's store to the same word; returns the expected log entry
   task automatic make_conflict(int head, int reader, logic [39:0] address, output logic [31:0] entry);
