@@ -308,8 +308,9 @@ reasoning alone.
      - fixed. Each report is checked against the table and the commit port before its pulse, a job whose check
        fails looks again and a miss replays, and a commit in the pulse cycle of a report naming its version is
        ignored. A dropped copy therefore never belongs to a committed version.
-     - bench case ``report_commit_race``. The replay of a miss whose check fails is not covered by a bench test
-       yet.
+     - ``+test=probes``, cases ``commit_race`` and ``commit_in_report_cycle``. A first trial finds the pulse, and
+       the commits then come at every distance up to 3 cycles past it, which meets the pulse at four, six and eight
+       buffers. The replay of a miss whose check fails is not covered by a bench test yet.
    * - O3
      - The message model sends a miss's request only after its dirty victim's write-back has entered ``l2_wb``, and
        the RTL sends the request at the miss.
