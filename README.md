@@ -51,8 +51,8 @@ Closed:
 - the specification, the interface, the design review with the plan's and the second review's cases and the points
   found in the RTL (O1 to O4), and the protocol models (`make model`, outside CI), also in the RTL's miss-request
   order, in which each review fix fails when it is removed;
-- the RTL of every unit and a self-checking bench of eight runs, all passing at four line buffers, with full
-  coverage and mutants caught;
+- the RTL of every unit and a self-checking bench of eight runs, all passing at four, six and eight line buffers,
+  with full coverage and mutants caught;
 - constraints by mode, synthesis, scan (nine chains, regrouped by clock leaf after the tree), floorplan, power grid
   to M9 under the bumps, placement, clock tree, routing, ECO and GDS;
 - hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps, with 40 ps of insertion delay
@@ -61,9 +61,9 @@ Closed:
 
 Open:
 - the release run: `make signoff` and `make handoff` from a clean checkout of the release commit;
-- the hand-off's timing model check fails its 5 ps tolerance on input hold and setup (up to 22 ps pessimistic and
-  11 ps optimistic against flat timing);
-- at six line buffers the bench's `probes` run fails its case `commit_race` (four and eight pass);
+- the hand-off's timing models miss their 5 ps check on input hold and setup, all on the pessimistic side (up to
+  23.4 ps at SS), since the router's timer gives some complex cells shorter arcs than OpenSTA (pending list; record
+  in `runs/handoff_models.rst`);
 - point O1 of the design review rests on reasoning, and the replay of a miss whose report check fails has no bench
   case.
 
