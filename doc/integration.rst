@@ -8,9 +8,9 @@ the Maluku-L1D Interface document, and the behaviour, floorplan and power grid i
 notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
 the known limits.
 
-The figures name the run that produced them. Run s4 is the whole sign-off run at commit 46810cd, and run s5 is the
-whole sign-off run that followed it, which reads the same final layout and passed. Figures marked "s4 layout" were
-measured on that final layout outside the sign-off command.
+The figures name the run that produced them. Run s8 is the release run of version 1.0, ``make signoff`` from a clean
+checkout of commit 18f2c3b, which passed. It rebuilt the layout of run s7 (commit cbe5e0a) exactly and gave the same
+sign-off figures. Figures marked "s7 layout" were measured on that layout outside the sign-off command.
 
 Clocks and resets
 =================
@@ -54,7 +54,7 @@ this pin with the insertion delays below. ``fabric_clk`` enters at (109.74, 0) u
 registers of the fabric domain.
 
 The insertion delay is the arrival of the rising edge at every clock pin of a register or macro, counted from the
-block's clock port. It was measured by ``make clock-insertion`` on the run s7 layout (commit cbe5e0a) with its
+block's clock port. It was measured by ``make clock-insertion`` on the s7 layout with its
 extracted parasitics and the kit's libraries of each corner, with the port driven by ``BUFx2_ASAP7_75t_R`` as at
 sign-off. The main figures are without on-chip variation, and the figures in parentheses apply the sign-off's derates
 (0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on the macros).
@@ -93,7 +93,7 @@ The ``core_clk`` figures cover 8,863 sinks: the clock pins of 8,846 registers an
 macros. The earliest sink at every corner is a register of ``u_lookup.s3_capture``. The latest is the write clock
 of the metadata macro ``g_meta[3]`` at SS, and a fill data register of the line buffers at TT and FF. The derated
 maximum at SS is the 309.8 ps that the project's clock tree check reports against the specification's limit of
-350 ps, with a skew of 31.9 ps against 80 ps (run s7 layout). The macros' own clock-to-output delays are not part of
+350 ps, with a skew of 31.9 ps against 80 ps (s7 layout, and run s8). The macros' own clock-to-output delays are not part of
 these figures and come from their typical-only views.
 
 Reset sequence
@@ -228,8 +228,8 @@ Scan
 
 The design has full scan with nine chains of ``SDFHx`` cells, ``scan_in[i]`` to ``scan_out[i]``. To shift,
 ``scan_en`` and ``scan_mode`` are set to 1 and both clocks run at 100 MHz. For capture, ``scan_en`` goes to 0 with
-``scan_mode`` still 1, at the shift frequency. The chains below were traced on the s4 layout, and a shift simulation
-of that netlist passes through every chain.
+``scan_mode`` still 1, at the shift frequency. The chains below were traced on the final layout in run s8, and a
+shift simulation of that netlist passes through every chain.
 
 =======  ==============  ===========  ==========
 Chain    Clock           Length       Inverting
@@ -272,24 +272,24 @@ routed layout at TT.
      - Power (mW)
      - Run
    * - functional workload, whole block
-     - 78.1
-     - s4 and s5
+     - 77.6
+     - s8
    * - memory macros
      - 65.1
-     - s4 and s5, estimates: 6 mW per data macro, 5 mW for the tag macro and 3 mW per metadata macro, and
-       0.12 mW on the macros' nets
-   * - standard cells: clock tree
-     - 3.3
-     - s4 and s5
+     - s8, estimates: 6 mW per data macro, 5 mW for the tag macro and 3 mW per metadata macro, and 0.12 mW on
+       the macros' nets
+   * - standard cells: clock tree and clock gates
+     - 3.0
+     - s8
    * - standard cells: registers
      - 6.8
-     - s4 and s5
-   * - standard cells: combinational logic
-     - 2.9
-     - s4 and s5
-   * - leakage, contained in the rows above
-     - 0.10
-     - s4 and s5
+     - s8
+   * - standard cells: other logic
+     - 2.7
+     - s8
+   * - leakage at TT, contained in the rows above
+     - 0.04
+     - s8
    * - shift and capture
      - not analysed
      - no activity of the test mode was simulated
@@ -298,7 +298,7 @@ routed layout at TT.
      -
 
 The activity comes from a simulation without cell delays, so glitch power is not counted. The drop analysis is made
-at 1.25 times the workload's power, 97.7 mW.
+at 1.25 times the workload's power, 97.0 mW.
 
 Bumps
 -----
@@ -339,15 +339,15 @@ two add.
      - Worst point
      - Run
    * - VDD
-     - 12.8 mV, 1.82%
-     - 15.9 mV, 2.28%
+     - 12.7 mV, 1.82%
+     - 15.9 mV, 2.27%
      - data macro of way 7, (210.4, 140.6) um
-     - s4 and s5
+     - s8
    * - VSS
-     - 12.3 mV, 1.76%
-     - 15.4 mV, 2.20%
-     - metadata macro ``g_meta[2]``, (137.4, 33.7) um
-     - s4 and s5
+     - 12.3 mV, 1.75%
+     - 15.3 mV, 2.19%
+     - data macro of way 7, (210.4, 140.6) um
+     - s8
 
 The maps below show each rail at 1.25 times the workload's power with the bumps, the feed points and the 13 macros.
 The hand-off holds the same maps at full resolution.
@@ -355,12 +355,12 @@ The hand-off holds the same maps at full resolution.
 .. figure:: ../runs/ir_map_vdd.png
    :width: 90%
 
-   VDD drop at 1.25 times the workload's power, run s5.
+   VDD drop at 1.25 times the workload's power, run s8.
 
 .. figure:: ../runs/ir_map_vss.png
    :width: 90%
 
-   VSS rise at 1.25 times the workload's power, run s5.
+   VSS rise at 1.25 times the workload's power, run s8.
 
 The worst points lie at the macros, whose whole power each enters at one supply terminal in the analysis. The macro
 powers are estimates, so the drop figures are estimates too.
@@ -389,49 +389,61 @@ the build directory, together with the two IR maps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 26 20
+   :widths: 12 36 24 28
 
    * - View
      - Contents
      - Use at the chip level
      - Checked in the hand-off
    * - GDS
-     - the routed block with the standard cells merged in. Each memory macro is an empty cell named after the macro
-       (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeregfile_64x64``) that holds only its boundary.
+     - the routed block with the standard cells merged in. Each memory macro is a cell named after the macro
+       (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeregfile_64x64``) that holds only a boundary rectangle
+       (layer 100, datatype 0) of its LEF size, since the kit has no macro layout.
      - the layouts of the 13 memory macros must be merged into these cells at the chip level before DRC, LVS and
        tape-out
-     - to be filled
+     - reads back with top cell ``maluku_l1d``, the die outline, boundary-only macro cells and the DEF's instance
+       counts. The sign-off command's DRC and LVS ran on the flow's GDS, not on this copy.
    * - LEF
-     - abstract with the outline, the signal pins as placed, the VDD and VSS pins on the M8 and M9 bump straps,
-       and obstructions over the whole outline on M1 to M7
+     - abstract with the outline, the 903 signal pins as placed (136 on the south edge on M5, 290 west and 221
+       east on M4, 128 west and 128 east on M6), the VDD and VSS pins on the M8 and M9 bump straps, and
+       obstructions over the whole outline on M1 to M7
      - placement and routing of the core
-     - to be filled
+     - read back against the final DEF: every pin on its layer, shape and edge, and all 16 bumps of the plan land
+       on two straps of their own net on M8 and M9. Not tried in a chip-level router.
    * - Liberty
-     - timing models at SS, TT and FF for the functional mode and for shift, six in all, with the block's clock
-       insertion in the clock arcs. The delay arcs are written without on-chip variation, and the setup and hold
-       arcs with it.
-     - timing of the core, with the block's derates of 0.95 (early) and 1.05 (late) on cell and net delays applied
-       to the model, and no derate on its checks
-     - to be filled
+     - timing models at SS, TT and FF for the functional mode and for shift, six in all, each written in a session
+       of its own, with the block's clock insertion in the clock arcs. Delay arcs are written without on-chip
+       variation, setup and hold arcs with it.
+     - timing of the core, with the block's derates of 0.95 and 1.05 applied to the models' delay arcs only
+     - compared in a wrapper with flat timing of the final netlist and SPEF at the same corner and mode, at a
+       tolerance of 5 ps on every port's worst setup and hold slack. It fails on input setup and hold, on the
+       pessimistic side only (see Known limits); outputs agree within 1.2 ps (4.8 ps in shift), and clock pin
+       capacitance within 0.003 fF.
    * - netlist
-     - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap and
-       decap) and their supply pins, and once without them
+     - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap, edge
+       and decap) and their supply pins, and once without them
      - the first for LVS and physical checks, the second for simulation and timing
-     - to be filled
+     - instance counts against the DEF (54,361 and 156,149, the difference being 101,788 physical cells), and the
+       second read with each corner's SPEF and timed in both modes
    * - SPEF
      - parasitics of the routed design at SS, TT and FF. The kit has one set of extraction rules, so the three
        files describe the same wires.
      - timing of the block's netlist in the core
-     - to be filled
+     - every loaded driver is annotated (163 drivers of unloaded nets have no parasitics)
    * - SDC
-     - the functional and shift constraints as used at sign-off, one stand-alone file per mode, with the port delays
-       written as numbers
+     - stand-alone constraints, one file for each mode and corner, with the common constraints written in and the
+       port delays written as numbers measured on the final layout. The port delays count from the registers'
+       mean clock arrival, which moves between corners, so each corner has its own file.
      - timing of the block's netlist in the core
-     - to be filled
+     - each file reads in a fresh session with no file of the sign-off installation, and the arrival and required
+       time at every port (891 in the functional mode, 900 in shift) match the project's constraints to 0.001 ps
    * - IR map
-     - the static drop of VDD and VSS at 1.25 times the workload's power over the bump plan
+     - the static drop of VDD and VSS at 1.25 times the workload's power over the bump plan, with the macros
+       outlined and the worst point marked
      - supply planning of the package
-     - to be filled
+     - drawn from the sign-off run's drop result, which the script refuses when a line cannot be read
+
+Each check has a bad input that it is seen to reject (``make check-handoff-bad``).
 
 The macros have no layout in the kit, so DRC and LVS of the block treat them as black boxes with their LEF pins. The
 Liberty model of each macro comes from its typical-only view, at every corner.
@@ -453,9 +465,7 @@ Known limits
   (pessimistic) and 7.9 ps (optimistic, hold of ``l2_fill_data``). Hold at the top should keep that margin on the
   east and west inputs.
 * The power of the shift and capture modes was not analysed.
-* The block relies on the rules of the L2 side given in the Maluku-L1D Specification, section L2 messages. The
-  testbench's L2 never probes a line whose write-back is in flight or awaits its acknowledgment, so that case is not
-  simulated.
+* The block relies on the rules of the L2 side given in the Maluku-L1D Specification, section L2 messages.
 * The bound on the time to a probe's answer is counted from the design, not proven, holds only while L2 takes
   ``l2_wb`` beats without stalls, and grows with each version that leaves the active state during the probe.
 * The core must keep the rules of the Maluku-L1D Specification, section States and commands (start order, no squash
@@ -467,4 +477,5 @@ Known limits
 * Only the default of ``LINE_BUFFERS`` is built and taken to sign-off. The testbench also runs six and eight
   buffers, and the other legal values are not simulated.
 * Capture runs at the shift frequency only, and there is no at-speed test.
-* Hold at FF has 2.0 ps of margin (s4), and the derated insertion delay at SS has 10.6 ps of margin to its limit.
+* Hold at FF has 13.5 ps of margin in both modes (s8). Flat timing across the core may read a few ps less hold
+  inside the block than its own sign-off does, so the margin is kept in the block.
