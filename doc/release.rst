@@ -34,7 +34,42 @@ Contents
 Sign-off
 ========
 
-RELEASE_RUN
+Release 1.0 is commit 18f2c3b. Run s8, ``make signoff`` from a clean checkout of that commit with an empty build
+folder, rebuilt every stage from synthesis to GDS and printed SIGNOFF PASS with 28 checks passed. The project's own
+checks passed in the same run: the four-state reset check on the RTL and on the routed netlist, the scan shift
+through all nine chains, the SLVT share (2.8%), the floorplan and settings check, and the skew (31.9 ps) and
+insertion delay (309.8 ps) of the clock tree. ``make handoff`` then built every view from that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Target
+     - Limit
+     - Release run s8
+   * - setup at SS, functional mode
+     - 0
+     - +41.3 ps
+   * - hold at SS and FF, both modes
+     - 0
+     - +42.5 ps and +13.5 ps
+   * - static drop at 1.25 times workload power
+     - 3%
+     - VDD 2.27%, VSS 2.19%
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 31.9 and 309.8 ps
+   * - SLVT share
+     - 32%
+     - 2.8%
+   * - hit latency
+     - 5 cycles
+     - 4 cycles
+   * - placed standard cells
+     - about 48,000 (estimate)
+     - 54,348
+
+The Maluku-L1D Specification, section Cell count, gives the split of the cell count.
 
 Known limitations
 =================
@@ -46,7 +81,16 @@ Known limitations
   points. Power was analysed in the functional mode only.
 * LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck, and no device was
   extracted.
-* OPEN_ITEMS
+* The timing models miss their own comparison with flat timing, whose tolerance is 5 ps: on some inputs they are
+  up to 23.4 ps pessimistic on hold and 14.5 ps on setup at SS, since the router's timer gives a few complex cells
+  shorter arcs than OpenSTA. No error is optimistic by more than 4.8 ps. The item stands in the pending list.
+* The models' delay arcs carry no on-chip variation, so the chip applies the block's derates of 0.95 and 1.05 to
+  them.
+* Only ``LINE_BUFFERS`` = 4 is built and signed off. The testbench also passes at six and eight buffers.
+* Point O1 of the Maluku-L1D Design Review rests on reasoning, and the replay of a miss whose report check fails
+  has no bench case.
+* Capture runs at the shift frequency only, and there is no at-speed test. The memory macros are not covered by
+  scan.
 
 Rebuilding
 ==========

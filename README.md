@@ -7,35 +7,36 @@ metadata register files. The Maluku-L1D Specification and the Maluku-L1D Interfa
 
 ![Routed layout](runs/maluku_l1d.route.png)
 
-Run s7 (commit cbe5e0a), a whole run of the sign-off command on the routed layout, printed **SIGNOFF PASS**, and
-the project's own checks pass on that layout. The release run from a clean checkout is still to come, and its
-figures will replace these.
+The block is **signed off** at release 1.0. Run s8, `make signoff` from a clean checkout of commit 18f2c3b,
+printed **SIGNOFF PASS**, and every own check of the project passed in it. One hand-off check stays open: the timing
+models miss their own 5 ps comparison with flat timing, on the pessimistic side only (see Status).
 
 ## Targets and results
 
-All figures come from commit cbe5e0a, in run s7 (the whole sign-off run on the routed layout), unless the row says
-otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s7.txt` holds the run's check lines, and `runs/`
-holds a record of each run that decided something.
+All figures come from the release run s8 at commit 18f2c3b (`make signoff` from a clean checkout), which rebuilt
+the layout of run s7 exactly, unless the row says otherwise. The runs are listed in `runs/runs.csv`,
+`runs/signoff_s8.txt` holds the run's check lines, `runs/release_1_0.rst` records the release run, and `runs/` holds
+a record of each run that decided something. The release note is in `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +41.3 ps | s7 |
-| Hold, SS and FF, func and shift | no negative slack | +42.5 ps at SS, +13.5 ps at FF (both modes) | s7 |
-| Setup in shift (100 MHz), SS | no negative slack | +612.5 ps | s7 |
-| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.6 mW, against 2.4%) | s7 |
-| Core clock skew | 80 ps | 31.9 ps at SS (own script); port registers 15.1 ps (sign-off, 50 ps bar) | s7 layout |
-| Core clock insertion delay | 350 ps | 309.8 ps at SS (own script) | s7 layout |
-| Clock slew at registers | 60 ps at TT (sign-off) | 40.6 ps | s7 |
-| SLVT share | at most 32% of cells | 2.8% of 54,348 cells (own script) | s7 layout |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s7, bench workload |
-| Lost cycles in the workload | 0 | 0 | s7 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s7 |
-| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s7 |
-| Placed cells | about 48,000 (estimate) | 54,348 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s7 |
-| Starting utilization | 53% | 52.9% (cells after scan and macros over the core); 54.7% final | s7 |
-| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s7 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | s7 |
-| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s7 layout |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +41.3 ps | s8 |
+| Hold, SS and FF, func and shift | no negative slack | +42.5 ps at SS, +13.5 ps at FF (both modes) | s8 |
+| Setup in shift (100 MHz), SS | no negative slack | +612.5 ps | s8 |
+| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.6 mW, against 2.4%) | s8 |
+| Core clock skew | 80 ps | 31.9 ps at SS (own script); port registers 15.1 ps (sign-off, 50 ps bar) | s8 |
+| Core clock insertion delay | 350 ps | 309.8 ps at SS (own script) | s8 |
+| Clock slew at registers | 60 ps at TT (sign-off) | 40.6 ps | s8 |
+| SLVT share | at most 32% of cells | 2.8% of 54,348 cells (own script) | s8 |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s8, bench workload |
+| Lost cycles in the workload | 0 | 0 | s8 |
+| Commit or squash visible to the next access | every access | checked by every bench run | s8 |
+| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s8 |
+| Placed cells | about 48,000 (estimate) | 54,348 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s8 |
+| Starting utilization | 53% | 52.9% (cells after scan and macros over the core); 54.7% final | s8 |
+| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s8 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | s8 |
+| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s8 |
 
 Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
 estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
@@ -57,10 +58,10 @@ Closed:
   to M9 under the bumps, placement, clock tree, routing, ECO and GDS;
 - hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps, with 40 ps of insertion delay
   margin (record in `runs/hold_closure.rst`);
-- every own check seen to fail on a bad input (`make check-bad-inputs`, record in `runs/own_checks.rst`).
+- every own check seen to fail on a bad input (`make check-bad-inputs`, record in `runs/own_checks.rst`);
+- the release run s8: `make signoff` and `make handoff` from a clean checkout of the release commit.
 
 Open:
-- the release run: `make signoff` and `make handoff` from a clean checkout of the release commit;
 - the hand-off's timing models miss their 5 ps check on input hold and setup, all on the pessimistic side (up to
   23.4 ps at SS), since the router's timer gives some complex cells shorter arcs than OpenSTA (pending list; record
   in `runs/handoff_models.rst`);
