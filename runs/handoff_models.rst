@@ -120,8 +120,21 @@ Open
 The check still fails at all six runs, on the pessimistic side only: ``lsu_req_addr``, ``lsu_req_mask``,
 ``lsu_req_version`` and ``l2_probe_addr`` (up to 23.4 ps on hold and 14.5 ps on setup at SS), the AHB inputs
 (10 ps on setup), and ``l2_probe_valid``, ``l2_wb_ready`` and ``version_commit_valid`` (4 to 6 ps). It stays in
-as a listed miss. No margin was written into the models. The error can only be removed in the router's timer, or
-by models that OpenSTA writes, whose outputs were up to 158 ps off.
+as a listed miss. No margin was written into the models. The error can only be removed in the router's timer.
+
+Models written by OpenSTA
+-------------------------
+
+OpenROAD's ``write_timing_model`` was tried in place of the router's, each mode and corner in a session of its own,
+from the same constraints without drivers, with propagated clocks (220 to 292 ps of ``core_clk`` latency at SS)
+and the same SPEF. It failed every port of all six runs, and on the optimistic side: input hold up to +31.7 ps and
+setup up to +36.0 ps, output hold up to +194.4 ps, output setup down to -35.7 ps, at SS in the functional mode.
+Three causes were found in the reports. The writer ignores the derates (the model came out byte for byte the same
+with and without them), which accounts for the inputs. It writes one clock-to-output arc an output, from the
+slowest path, which the wrapper also uses for hold (on ``version_free[7]`` the fastest path arrives at 445 ps flat
+against 639 ps in the model). It also counts the port's load twice, about 35 ps on the 10 fF AHB outputs. With the
+derates off on both sides the inputs agreed exactly, but output hold stayed up to 192.6 ps off. The router's
+models, pessimistic only, therefore stay in the hand-off.
 
 The check runs at ideal transitions, at the first point of each table's transition axes. The other points were
 compared once, at SS in the functional mode, as above. The optimistic 4.8 ps on ``version_free`` in shift at SS
