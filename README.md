@@ -64,7 +64,9 @@ Closed:
 Open:
 - the hand-off's timing models miss their 5 ps check on input hold and setup, all on the pessimistic side (up to
   23.4 ps at SS), since the router's timer gives some complex cells shorter arcs than OpenSTA (pending list; record
-  in `runs/handoff_models.rst`);
+  in `runs/handoff_models.rst`); models written by OpenSTA were tried and are worse, up to 194 ps optimistic;
+- `make handoff` treats five of the six flat timing figures as intermediate files and redoes them on every call
+  (about two minutes each);
 - point O1 of the design review rests on reasoning, and the replay of a miss whose report check fails has no bench
   case.
 
