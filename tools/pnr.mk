@@ -12,6 +12,9 @@ FLOW_TOOL_VERSION = $(shell $(OPENROAD_EXE) --version)
 # 27 ps of insertion delay at the slow corner.
 FLOW_TOOL_SETTINGS := CTS_ARGS='-max_skew 50 -max_slew 55'
 
+# the router's timer settings for writing the hand-off timing models
+HANDOFF_MODEL_SETTINGS := tools/handoff_model.tcl
+
 # the stages' warnings for a name in the constraints that matches nothing, and for an exception left empty by one
 FLOW_UNMATCHED_CONSTRAINT := \[WARNING STA-(0349|0351|0354|0361|0363|0366|0471)\]
 
