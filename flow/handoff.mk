@@ -116,9 +116,12 @@ $(HANDOFF_LOGS)/maluku_l1d.%.model.sdc: $(HANDOFF_DIR)/maluku_l1d.%.sdc
 	! grep -q set_driving_cell $@
 
 # timing models, one session a mode and corner
+# The router's timer settings make the model time the block as sign-off's timer does.
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/maluku_l1d.%.lib: $(HANDOFF_LOGS)/maluku_l1d.%.model.sdc $(HANDOFF_SPEFS) \
-		$(HANDOFF_SEQ_LIBS) flow/handoff_model.tcl flow/handoff_names.tcl
+		$(HANDOFF_SEQ_LIBS) flow/handoff_model.tcl flow/handoff_names.tcl $(HANDOFF_MODEL_SETTINGS)
+	test -s "$(HANDOFF_MODEL_SETTINGS)"
 	HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$*))" \
+		HANDOFF_MODEL_SETTINGS=$(abspath $(HANDOFF_MODEL_SETTINGS)) \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$*).spef) HANDOFF_SDC=$(abspath $<) \
 		HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$(abspath $@) \
 		$(OPENROAD_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_model.tcl \
@@ -218,6 +221,11 @@ $(HANDOFF_LOGS)/figures.%.flat.txt: $(HANDOFF_LOGS)/maluku_l1d.%.model.sdc $(HAN
 		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_model.tcl \
 		> $(HANDOFF_LOGS)/figures_$*.flat.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/figures_$*.flat.log; exit 1; }
 	test -s $@
+
+# the port times, model constraints and flat figures are made by pattern rules only, and are kept between calls
+HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+.SECONDARY: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_LOGS)/arrivals.$(run).txt \
+	$(HANDOFF_LOGS)/maluku_l1d.$(run).model.sdc $(HANDOFF_LOGS)/figures.$(run).flat.txt)
 
 check-handoff-model.%: $(HANDOFF_DIR)/maluku_l1d.%.lib $(HANDOFF_LOGS)/figures.%.flat.txt $(HANDOFF_WRAPPER) \
 		$(HANDOFF_LEF) scripts/handoff_compare.py

@@ -5,6 +5,7 @@ read_db $::env(HANDOFF_ODB)
 source [file join [file dirname [info script]] handoff_names.tcl]
 read_spef $::env(HANDOFF_SPEF)
 read_sdc $::env(HANDOFF_SDC)
+source $::env(HANDOFF_MODEL_SETTINGS)
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
