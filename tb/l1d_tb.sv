@@ -2655,6 +2655,207 @@ module l1d_tb;
     case_end();
   endtask
 
+  // O1: the head X stores into a set of four clean lines, each under a copy of Y, so its request for room reports Y,
+  // the owner of the youngest live copy (kind 3). The core commits X at a distance after the store's acceptance and
+  // holds Y's squash back, so Y becomes the head around the report. One edge behind the commit, a probe of one of
+  // Y's lines (follow 0) or a miss of the younger Z that asks for room (follow 1) starts, or the probe and, an edge
+  // later, a miss of Y itself (follow 2). Once Y is reported none of its copies may be folded, so every answer comes
+  // without data, and after the squash no byte of Y is in the cache or in L2.
+  task automatic overflow_commit_trial(int distance, int follow, int slot, output bit reported, output int actual,
+                                       output int pulse, output int followed);
+    int ids[4];
+    int head;
+    int owner;
+    int younger;
+    int set;
+    int tag;
+    int miss_tag;
+    int accept;
+    int since;
+    int answered;
+    bit probe_due;
+    bit miss_due;
+    logic [39:0] lines[5];
+    wait_all_free();
+    set = slot % 64;
+    empty_set(set);
+    for (int i = 0; i < 5; i++) begin
+      lines[i] = line_address(set, 16'h3800 + 16'h10 * slot + i);
+    end
+    start_versions(3, ids);
+    head = ids[0];
+    owner = ids[1];
+    younger = ids[2];
+    for (int i = 0; i < 4; i++) begin
+      load_hit(lines[i], head);
+    end
+    for (int i = 0; i < 4; i++) begin
+      store_hit(lines[i] | 40'(i << 4), owner, random_wide(), 16'hFFFF);
+      store_hit(lines[i] | 40'(((i + 2) % 4) << 4), owner, random_wide(), 16'hFF00);
+    end
+    sweeper_enable(0);
+    wait_cycles(40);
+    wait_engine_idle();
+
+    // the store is taken at the next edge, which a commit at distance 0 meets when it is driven now
+    hold_report_squashes = 1;
+    since = cycle;
+    answered = probes_answered;
+    tag = issue(lines[0] | 40'h30, head, 1, random_wide(), 16'hFFFF, 0);
+    @(negedge core_clk);
+    while (!(presenting && presented.tag == tag && lsu_req_ready === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    accept = cycle + 1;
+    if (distance == 0) begin
+      drive_commit_valid = 1;
+      version_commit_id = head[5:0];
+      issued_commit(head);
+    end
+    else begin
+      commit_at_cycle.push_back(accept + distance);
+      commit_at_id.push_back(head);
+    end
+
+    // a probe queued now is taken two edges later, and a miss queued now follows the store on the port
+    probe_due = follow != 1;
+    miss_due = follow != 0;
+    miss_tag = -1;
+    while (probe_due || miss_due) begin
+      if (probe_due && cycle == accept + distance - 1) begin
+        probe_t probe;
+        probe.line = lines[1][39:6];
+        probe.invalidate = 1;
+        probe_queue.push_back(probe);
+        probe_due = 0;
+      end
+      if (miss_due && cycle == accept + distance - (follow == 1 ? 1 : 0)) begin
+        miss_tag = issue(lines[4], follow == 1 ? younger : owner, 0, 128'd0, 16'd0, 0);
+        miss_due = 0;
+      end
+      if (probe_due || miss_due) begin
+        @(negedge core_clk);
+      end
+    end
+    wait_result(tag);
+    if (miss_tag >= 0) begin
+      wait_result(miss_tag);
+    end
+    while (follow != 1 && probes_answered == answered) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(40);
+    actual = issued_commit_cycle[head] - accept;
+    reported = reports_of(owner, since) > 0;
+    pulse = -1;
+    foreach (report_cycles[i]) begin
+      if (report_cycles[i] >= since) begin
+        expect_true(report_ids[i] == owner, $sformatf("distance %0d: report of v%0d, not of the copies' owner v%0d",
+                                                      distance, report_ids[i], owner));
+        if (pulse < 0) begin
+          pulse = report_cycles[i] - accept;
+        end
+      end
+    end
+    followed = miss_tag >= 0 ? result_accept[miss_tag] - accept : probe_handshake_cycle - accept;
+    expect_true(!result_hit[tag], $sformatf("distance %0d: store of the head into a set full of copies took effect",
+                                            distance));
+
+    // with the squash held, the reported head keeps its copies, which a probe drops without data
+    if (reported) begin
+      expect_true(issued_state[owner] == VERSION_ACTIVE && report_pending[owner],
+                  $sformatf("distance %0d: reported v%0d not waiting for its squash", distance, owner));
+      if (follow != 1) begin
+        expect_true(last_probe_answer_op == 2,
+                    $sformatf("distance %0d: probe of a copy of reported v%0d answered with data", distance, owner));
+      end
+      for (int i = 2; i < 4; i++) begin
+        probe_line(lines[i][39:6], 1);
+        expect_true(last_probe_answer_op == 2,
+                    $sformatf("distance %0d: later probe of a copy of reported v%0d answered with data", distance,
+                              owner));
+      end
+    end
+    sweeper_enable(1);
+    release_held_squashes();
+    retire_all();
+
+    // every word as the model holds it, read by a new head, and an answer without data for a line that only copies
+    // of a squashed version ever wrote
+    start_versions(1, ids);
+    for (int i = 0; i < 4; i++) begin
+      for (int word = 0; word < 4; word++) begin
+        load_hit(lines[i] | 40'(word << 4), ids[0]);
+      end
+    end
+    quiesce();
+    wait_cycles(LAG + 8);
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        expect_true(model.committed_known({lines[i][39:6], k[2:0]}),
+                    $sformatf("word %0d of line %h unknown to the model after the overflow race", k, lines[i]));
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      probe_line(lines[i][39:6], 1);
+      if (reported && i < 4) begin
+        expect_true(last_probe_answer_op == 2,
+                    $sformatf("distance %0d: line %h answered with data after the squash of reported v%0d", distance,
+                              lines[i], owner));
+      end
+    end
+    retire_all();
+  endtask
+
+  // a first trial with the commit long after the store finds the pulse, and the commits then come from 6 cycles
+  // before it to 3 cycles past it
+  task automatic overflow_commit_variant(int follow, int first_slot);
+    bit reported;
+    int actual;
+    int pulse;
+    int found;
+    int followed;
+    int first;
+    int last;
+    int reports_seen;
+    bit met[int];
+    overflow_commit_trial(60, follow, first_slot, reported, actual, found, followed);
+    $display("overflow race follow %0d: commit %0d cycles after the store, report at %0d", follow, actual, found);
+    expect_true(reported && found > 0 && found <= 40,
+                $sformatf("follow %0d: report %0d cycles after the store with the commit 60 cycles after it", follow,
+                          found));
+    if (!reported || found <= 0 || found > 40) begin
+      found = 12;
+    end
+    first = found > 6 ? found - 6 : 0;
+    last = found + 3;
+    reports_seen = 0;
+    for (int distance = first; distance <= last; distance++) begin
+      overflow_commit_trial(distance, follow, first_slot + 1 + distance - first, reported, actual, pulse, followed);
+      $display("overflow race follow %0d: commit %0d cycles after the store, report %0d at %0d, follower at %0d",
+               follow, actual, reported, pulse, followed);
+      if (reported) begin
+        met[actual - pulse] = 1;
+        reports_seen++;
+      end
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      expect_true(met.exists(offset), $sformatf("follow %0d: no reported trial with the commit %0d cycles from the pulse",
+                                                follow, offset));
+    end
+    expect_true(reports_seen > 0, $sformatf("follow %0d: no trial reported", follow));
+  endtask
+
+  task automatic test_overflow_commit();
+    grant_exclusive_percent = 100;
+    react_to_violations = 0;
+    case_begin("o1_overflow_report_commit");
+    for (int follow = 0; follow < 3; follow++) begin
+      overflow_commit_variant(follow, 12 * follow);
+    end
+    case_end();
+  endtask
+
   // a miss of the head whose victim holds read bits of the oldest speculative version, while the core commits the
   // head and then that version at an offset after the miss's acceptance. The offset counts edges: the miss is in S2
   // at acceptance + 2 and its kind 2 report would pulse at acceptance + 4. A commit of the named version presented
@@ -3176,6 +3377,7 @@ module l1d_tb;
     case_end();
 
     test_commit_race();
+    test_overflow_commit();
     test_probe_behind_writeback();
   endtask
 
