@@ -2407,6 +2407,7 @@ module l1d_tb;
     react_to_violations = 0;
     strict_no_false = 1;
     directed_miss_commit();
+    directed_miss_replay();
     directed_r1();
     directed_r2();
     directed_r3_r4();
@@ -2947,6 +2948,206 @@ module l1d_tb;
                     $sformatf("offset %0d: a miss with the report before the commit did not go ahead", offset));
       end
     end
+    case_end();
+  endtask
+
+  // O2: a miss of the head X whose victim holds read bits of the oldest speculative version Y, while the core commits
+  // X and then Y (squash 0), or squashes Y (squash 1), at a distance after the miss's acceptance. When the command
+  // fails the report's check, the miss answers hit low with no report and no request, and the line is then taken
+  // without a report by the next head, or by X once Y is squashed. Y's store in another set stays or goes with Y.
+  task automatic miss_replay_trial(int offset, bit squash, int trial, output bit reported, output bit requested,
+                                   output bit ignored, output int pulse);
+    int ids[4];
+    int head;
+    int owner;
+    int younger;
+    int replayer;
+    int set;
+    int tag;
+    int accept;
+    int since;
+    int ignored_before;
+    logic [39:0] lines[9];
+    logic [39:0] elsewhere;
+    wait_all_free();
+    set = 48 + trial % 16;
+    empty_set(set);
+    for (int i = 0; i < 9; i++) begin
+      lines[i] = line_address(set, 16'h3C00 + 16'h10 * trial + i);
+    end
+    elsewhere = line_address((set + 8) % 64, 16'h3E00 + trial);
+    start_versions(3, ids);
+    head = ids[0];
+    owner = ids[1];
+    younger = ids[2];
+    load_hit(elsewhere, head);
+    store_hit(elsewhere | 40'h10, owner, random_wide(), 16'hFFFF);
+    for (int i = 0; i < 8; i++) begin
+      load_hit(lines[i], head);
+    end
+    for (int i = 0; i < 8; i++) begin
+      tag = issue(lines[i], owner, 0, 128'd0, 16'd0, 0);
+      wait_result(tag);
+      expect_true(result_hit[tag], $sformatf("set %0d: line %h left the set before the miss", set, lines[i]));
+    end
+    wait_cycles(8);
+
+    // the miss is taken at the next edge, which a commit at offset 0 meets when it is driven now
+    ignored_before = commits_ignored;
+    since = cycle;
+    tag = issue(lines[8], head, 0, 128'd0, 16'd0, 0);
+    @(negedge core_clk);
+    while (!(presenting && presented.tag == tag && lsu_req_ready === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    accept = cycle + 1;
+    if (squash) begin
+      while (cycle != accept + offset - 1) begin
+        @(negedge core_clk);
+      end
+      if (issued_state[owner] == VERSION_ACTIVE && !report_pending[owner]) begin
+        squash_queue.push_back(owner);
+        squash_closes_doom.push_back(0);
+      end
+    end
+    else begin
+      if (offset == 0) begin
+        drive_commit_valid = 1;
+        version_commit_id = head[5:0];
+        issued_commit(head);
+      end
+      else begin
+        commit_at_cycle.push_back(accept + offset);
+        commit_at_id.push_back(head);
+      end
+      commit_at_cycle.push_back(accept + offset + 1);
+      commit_at_id.push_back(owner);
+    end
+    wait_result(tag);
+    while (cycle <= accept + offset + 1) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(30);
+    expect_true(result_accept[tag] == accept, $sformatf("offset %0d: the miss was not accepted at the planned edge",
+                                                        offset));
+    expect_true(squash || issued_commit_cycle[head] == accept + offset,
+                $sformatf("offset %0d: the commit of the head was not presented at the planned edge", offset));
+    expect_true(!result_hit[tag], $sformatf("offset %0d: miss of the head answered with a hit", offset));
+    requested = line_request_cycle.exists(lines[8][39:6]);
+    reported = reports_of(owner, since) > 0;
+    ignored = commits_ignored != ignored_before;
+    pulse = -1;
+    foreach (report_cycles[i]) begin
+      if (report_cycles[i] >= since) begin
+        expect_true(report_ids[i] == owner, $sformatf("offset %0d: miss reported v%0d, not the reader v%0d", offset,
+                                                      report_ids[i], owner));
+        if (pulse < 0) begin
+          pulse = report_cycles[i] - accept;
+        end
+      end
+    end
+    expect_true(requested == reported, $sformatf("offset %0d: request %0d with report %0d", offset, requested,
+                                                 reported));
+
+    // after a failed check the line is taken again, by the next head once X and Y have committed, or by X itself
+    // once Y is squashed, and now without a report
+    replayer = -1;
+    if (!reported) begin
+      replayer = squash ? head : younger;
+      expect_true(issued_state[replayer] == VERSION_ACTIVE && issued_head() == replayer,
+                  $sformatf("offset %0d: v%0d is not the head to take the line again", offset, replayer));
+      since = cycle;
+      load_hit(lines[8], replayer);
+      wait_cycles(20);
+      expect_true(line_request_cycle.exists(lines[8][39:6]) && first_report_since(since) == -1,
+                  $sformatf("offset %0d: the miss taken again by v%0d made a report or no request", offset, replayer));
+    end
+    retire_all();
+
+    // every word as the model holds it, read by a new head, and the set left empty
+    start_versions(1, ids);
+    for (int i = 0; i < 9; i++) begin
+      for (int word = 0; word < 4; word++) begin
+        load_hit(lines[i] | 40'(word << 4), ids[0]);
+      end
+    end
+    load_hit(elsewhere | 40'h10, ids[0]);
+    quiesce();
+    wait_cycles(LAG + 8);
+    for (int k = 0; k < 8; k++) begin
+      expect_true(model.committed_known({elsewhere[39:6], k[2:0]}),
+                  $sformatf("word %0d of line %h unknown to the model after the miss replay", k, elsewhere));
+    end
+    retire_all();
+    for (int i = 0; i < 9; i++) begin
+      probe_line(lines[i][39:6], 1);
+    end
+    probe_line(elsewhere[39:6], 1);
+  endtask
+
+  // a first trial with the commands long after the miss finds the pulse, and the command to Y then comes at every
+  // distance up to 2 cycles past it. A commit of Y before the pulse fails the check and one in the pulse cycle is
+  // ignored. The check does not see a squash of Y presented in S1 to S3 of the miss: the miss reports Y and goes
+  // ahead. The outcome is counted and printed as a listed miss, not failed, because the core ignores a report of a
+  // version that it has squashed and the victim's read bits then belong to no live version.
+  task automatic miss_replay_variant(bit squash, int first_trial);
+    bit reported;
+    bit requested;
+    bit ignored;
+    int pulse;
+    int found;
+    int sent;
+    int replays;
+    int unseen;
+    miss_replay_trial(40, squash, first_trial, reported, requested, ignored, found);
+    $display("o2_miss_check_replay: squash %0d, command to the reader 41 cycles after the miss, report at %0d", squash,
+             found);
+    expect_true(reported && requested && found > 0 && found <= 30,
+                $sformatf("squash %0d: miss report %0d cycles after the miss with the commands long after it", squash,
+                          found));
+    if (!reported || found <= 0 || found > 30) begin
+      found = 4;
+    end
+    replays = 0;
+    unseen = 0;
+    for (int offset = 0; offset <= found + 1; offset++) begin
+      miss_replay_trial(offset, squash, first_trial + 1 + offset, reported, requested, ignored, pulse);
+      sent = offset + 1;
+      $display("o2_miss_check_replay: squash %0d, command to the reader %0d cycles after the miss, request %0d, report %0d at %0d, commit in the pulse cycle %0d",
+               squash, sent, requested, reported, pulse, ignored);
+      replays += !reported;
+      if (!squash && sent < found) begin
+        expect_true(!reported && !ignored, $sformatf("commit of the reader %0d cycles before the pulse did not fail the check",
+                                                     found - sent));
+      end
+      else if (!squash && sent == found) begin
+        expect_true(reported && ignored && pulse == found, "commit of the reader in the pulse cycle not ignored");
+      end
+      else if (!squash) begin
+        expect_true(reported && !ignored && pulse == found,
+                    $sformatf("commit of the reader %0d cycles after the pulse changed the report", sent - found));
+      end
+      else if (sent < found && reported) begin
+        unseen++;
+      end
+      else if (sent >= found) begin
+        expect_true(reported && pulse == found,
+                    $sformatf("squash of the reader %0d cycles from the pulse changed the report", sent - found));
+      end
+    end
+    if (squash) begin
+      $display("o2_miss_check_replay: listed miss, %0d of %0d squashes of the reader before the pulse not seen by the check",
+               unseen, found - 1);
+    end
+    else begin
+      expect_true(replays > 0, "no miss replayed");
+    end
+  endtask
+
+  task automatic directed_miss_replay();
+    case_begin("o2_miss_check_replay");
+    miss_replay_variant(0, 0);
+    miss_replay_variant(1, 16);
     case_end();
   endtask
 
