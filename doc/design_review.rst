@@ -281,8 +281,8 @@ The fixed models also depend on the following rules. They have no variant of the
 Points found by reading the RTL
 ===============================
 
-These points were found by reading the RTL against the documents and the models. All four are closed, O1 by
-reasoning alone.
+These points were found by reading the RTL against the documents and the models. All four are closed, and O2
+leaves one listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +299,11 @@ reasoning alone.
        before the squash landed.
      - fixed. A version named by a report of any kind is guarded from head folds while it is active. No commit of a
        reported version takes effect, so Y stays active and guarded until its squash removes the copy.
-     - reasoning only, not simulated
+     - ``+test=probes``, case ``o1_overflow_report_commit``. A first trial finds the pulse 11 cycles after the
+       head's store, and the commit of X then comes 5 to 14 cycles after the store, followed by a probe of a copy
+       of Y, a miss of a younger version that asks for room, or a probe and a miss of Y. Y is reported with the
+       commit 4 cycles before to 3 cycles after the pulse, its copies are dropped without data, and after its
+       squash no byte of Y is in the cache or in L2, at four, six and eight buffers.
    * - O2
      - A probe sorts the copy of the oldest speculative version Y for a drop. If the core commits the head and then Y
        before the drop's tag write, Y is committed when its copy is dropped, and the later squash leaves Y
@@ -307,10 +311,17 @@ reasoning alone.
        of 2 to 5 cycles from the probe.
      - fixed. Each report is checked against the table and the commit port before its pulse, a job whose check
        fails looks again and a miss replays, and a commit in the pulse cycle of a report naming its version is
-       ignored. A dropped copy therefore never belongs to a committed version.
+       ignored. A dropped copy therefore never belongs to a committed version. Listed miss: the check of a miss
+       does not see a squash of the named version presented while the miss is in S1 to S3, so the miss reports the
+       squashed version and goes ahead instead of replaying. This is harmless, because the core ignores a report
+       of a version that it has squashed, and the victim's read bits then belong to no live version.
      - ``+test=probes``, cases ``commit_race`` and ``commit_in_report_cycle``. A first trial finds the pulse, and
        the commits then come at every distance up to 3 cycles past it, which meets the pulse at four, six and eight
-       buffers. The replay of a miss whose check fails is not covered by a bench test yet.
+       buffers. ``+test=directed``, case ``o2_miss_check_replay``, finds the kind 2 pulse of a miss 4 cycles after
+       its acceptance. A commit of the named version 1 to 3 cycles before the pulse makes the miss answer hit low
+       with no report and no request, and the next head then takes the line without a report, at four, six and
+       eight buffers. The case also counts and prints the listed miss, which it meets at all three squash
+       distances before the pulse.
    * - O3
      - The message model sends a miss's request only after its dirty victim's write-back has entered ``l2_wb``, and
        the RTL sends the request at the miss.
