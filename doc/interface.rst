@@ -750,8 +750,11 @@ Load-store port and versions
        is freed
    * - a report and a commit of an older version in flight
      - the report may name the version that the commit has just made the head, which the core squashes all the same
-   * - a commit or squash of a version while a report naming it is decided
+   * - a commit of a version while a report naming it is decided, or a squash of it before the last cycle of the
+       decision (the engine's decision cycle, or S3 for a miss)
      - no report is made for that version. The copy engine looks again, and a miss replays.
+   * - a squash of a version in the last cycle of the decision of a report naming it
+     - the report is made, and the core ignores it as a report of a version that it has already squashed
    * - a report and a commit of the named version in the pulse cycle
      - the commit is ignored, and the core squashes the version
    * - a report naming a version that the core has already squashed

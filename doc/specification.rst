@@ -342,9 +342,11 @@ only when it drops such a copy. No probe reports while no version other than the
 A report of the copy engine pulses in the cycle after its job's decision, and a report of a miss in the cycle after
 the miss leaves S3, so the pulse comes before the drop or eviction that needs it. Every report names a version that
 is active and has had no commit presented before the pulse. The engine's decision, or S2 and S3 for a miss,
-checks this against the table, the registered commands and the commit port. When the check fails, because a commit
-or squash of the named version came after the ways were sorted, no report is made, and the engine's job looks again
-(see Jobs) or the miss replays.
+checks this against the table, the registered commit and squash, and the commit port. When the check fails, because a
+commit or squash of the named version came after the ways were sorted, no report is made, and the engine's job looks
+again (see Jobs) or the miss replays. A squash presented in the cycle of the engine's decision, or of S3 for a miss,
+is not seen by the check. The report is then made, and the core ignores it, since it has already squashed the
+version.
 
 A commit presented in the pulse cycle of a report that names the same version is ignored, because the core can
 present it before it sees the pulse. With the check and the core's rules below, no reported version is ever
