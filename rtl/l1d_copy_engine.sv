@@ -26,6 +26,7 @@ module l1d_copy_engine
   input  logic                sweep_needed,
   input  logic                pending_commit_valid,
   input  logic [5:0]          pending_commit_id,
+  input  logic [63:0]         squash_pending,
   input  logic                commit_port_valid,
   input  logic [5:0]          commit_port_id,
   input  logic                event_valid,
@@ -761,15 +762,17 @@ module l1d_copy_engine
     end
   end
 
-  // a report is made only while its version is active and no commit of it has been presented up to this cycle.
-  // The table ignores a commit of it in the pulse cycle and the core presents none later, so a dropped copy never
-  // belongs to a committed version. Otherwise the job looks again instead of acting.
-  logic decide_step;
-  logic report_open;
-  logic report_retry;
+  // a report is made only while its version is active, no commit of it has been presented up to this cycle and
+  // no squash of it is registered. The table ignores a commit of it in the pulse cycle and the core presents none
+  // later, so a dropped copy never belongs to a committed version. Otherwise the job looks again instead of acting.
+  logic [63:0] state_open;
+  logic        decide_step;
+  logic        report_open;
+  logic        report_retry;
 
+  assign state_open = state_active & ~squash_pending;
   assign decide_step = looking_job && phase_q == PHASE_LOOK && step_q == 6'd5;
-  assign report_open = state_active[decide_report_version]
+  assign report_open = state_open[decide_report_version]
                        && !(pending_commit_valid && pending_commit_id == decide_report_version)
                        && !(commit_port_valid && commit_port_id == decide_report_version);
   assign report_retry = decide_step && decide_report && !report_open;

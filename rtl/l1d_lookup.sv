@@ -33,6 +33,7 @@ module l1d_lookup
   input  logic [63:0]            state_squashed,
   input  logic                   pending_commit_valid,
   input  logic [5:0]             pending_commit_id,
+  input  logic [63:0]            squash_pending,
   input  logic                   commit_port_valid,
   input  logic [5:0]             commit_port_id,
   input  logic                   oldest_spec_valid,
@@ -774,11 +775,14 @@ module l1d_lookup
     end
   end
 
-  // s2: the oldest speculative version may still be named by a report, since it is active and no commit of it
-  // has been presented; s3 checks the commit port once more
-  logic oldest_spec_open;
+  // s2: the oldest speculative version may still be named by a report, since it is active and neither a commit of
+  // it has been presented nor a squash of it registered; s3 checks the commit port and the registered squash once
+  // more
+  logic [63:0] state_open;
+  logic        oldest_spec_open;
 
-  assign oldest_spec_open = state_active[s2_oldest_spec_id]
+  assign state_open = state_active & ~squash_pending;
+  assign oldest_spec_open = state_open[s2_oldest_spec_id]
                             && !(pending_commit_valid && pending_commit_id == s2_oldest_spec_id)
                             && !(commit_port_valid && commit_port_id == s2_oldest_spec_id);
 
@@ -987,12 +991,14 @@ module l1d_lookup
   assign s3_query_set = s3_set;
 
   // a miss that would report a version whose commit has been presented replays, because a committed version is
-  // not squashed and the read bits of the younger readers would then be lost unreported
+  // not squashed and the read bits of the younger readers would then be lost unreported. A miss that would report a
+  // version whose squash is registered replays too, and no longer reports it.
   logic miss_report;
   logic miss_blocked;
 
   assign miss_report = s3_miss_op != REQ_UPGRADE && victim_report && oldest_spec_valid_q;
-  assign miss_blocked = miss_report && !(oldest_spec_open_q && !(commit_port_valid && commit_port_id == oldest_spec_id_q));
+  assign miss_blocked = miss_report && !(oldest_spec_open_q && !(commit_port_valid && commit_port_id == oldest_spec_id_q)
+                                         && !squash_pending[oldest_spec_id_q]);
 
   assign miss_valid = s3_valid && !s3_engine && s3_miss && !miss_blocked;
   assign miss_line = {s3_tag, s3_set};

@@ -21,6 +21,7 @@ module l1d_version_table (
   output logic [63:0] state_active,
   output logic [63:0] state_committed,
   output logic [63:0] state_squashed,
+  output logic [63:0] squash_pending,
   output logic        sweep_needed,
   output logic        youngest_live_valid,
   output logic [5:0]  youngest_live_id,
@@ -265,6 +266,10 @@ module l1d_version_table (
   assign state_active = active_q;
   assign state_committed = committed_q;
   assign state_squashed = squashed_q;
+
+  // ids that the registered squash takes, for the report checks
+  assign squash_pending = ~older_than_squash & {64{squash_valid}};
+
   assign sweep_needed = |(retired & ~swept_q);
 
   // nothing is offered while the core side is in reset

@@ -149,6 +149,7 @@ module maluku_l1d
   logic [63:0] state_active;
   logic [63:0] state_committed;
   logic [63:0] state_squashed;
+  logic [63:0] squash_pending;
   logic        sweep_needed;
   logic        youngest_live_valid;
   logic [5:0]  youngest_live_id;
@@ -185,6 +186,7 @@ module maluku_l1d
     .state_active        (state_active),
     .state_committed     (state_committed),
     .state_squashed      (state_squashed),
+    .squash_pending      (squash_pending),
     .sweep_needed        (sweep_needed),
     .youngest_live_valid (youngest_live_valid),
     .youngest_live_id    (youngest_live_id),
@@ -327,6 +329,7 @@ module maluku_l1d
     .state_squashed     (state_squashed),
     .pending_commit_valid (commit_valid_q),
     .pending_commit_id  (commit_id_q),
+    .squash_pending     (squash_pending),
     .commit_port_valid  (version_commit_valid),
     .commit_port_id     (version_commit_id),
     .oldest_spec_valid  (oldest_spec_valid),
@@ -572,6 +575,7 @@ module maluku_l1d
     .sweep_needed        (sweep_needed),
     .pending_commit_valid (commit_valid_q),
     .pending_commit_id   (commit_id_q),
+    .squash_pending      (squash_pending),
     .commit_port_valid   (version_commit_valid),
     .commit_port_id      (version_commit_id),
     .event_valid         (event_valid),
