@@ -146,8 +146,9 @@ HANDOFF_CHECKS := gds abstract netlists $(foreach mode,$(HANDOFF_MODES),$(foreac
 check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 	@echo "check-handoff: every view reads back and agrees with the final layout"
 
-check-handoff-gds: $(HANDOFF_GDS)
-	$(PYTHON_EXE) scripts/handoff_check_gds.py $< $(HANDOFF_DEF) $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS))
+check-handoff-gds: $(HANDOFF_GDS) $(FLOW_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/handoff_check_gds.py $< $(HANDOFF_DEF) $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS)) \
+		--reference $(FLOW_RESULTS)/6_final.gds
 
 check-handoff-abstract: $(HANDOFF_LEF) $(HANDOFF_MODELS)
 	@HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) HANDOFF_DEF=$(abspath $(HANDOFF_DEF)) \
@@ -236,7 +237,7 @@ check-handoff-model.%: $(HANDOFF_DIR)/maluku_l1d.%.lib $(HANDOFF_LOGS)/figures.%
 # passes only when the check exits non-zero and every line of its expect file (an extended regular expression)
 # matches a whole line of the output.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
-HANDOFF_BAD_CASES := gds lef netlist sdc model
+HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc model
 
 # case, log, expect file, command
 define handoff_expect_failure
@@ -257,7 +258,16 @@ check-handoff-bad: $(addprefix check-handoff-bad-,$(HANDOFF_BAD_CASES))
 # the flow's own GDS, whose macro cells are empty
 check-handoff-bad-gds: $(FLOW_RESULTS)/6_final.gds
 	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/gds.log,tests/cases/handoff_gds_empty_macros.expect,\
-		$(PYTHON_EXE) scripts/handoff_check_gds.py $< $(HANDOFF_DEF) $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS)))
+		$(PYTHON_EXE) scripts/handoff_check_gds.py $< $(HANDOFF_DEF) $(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS)) \
+		--reference $<)
+
+# one wire taken out of the block's own cell
+check-handoff-bad-gds-wire: $(HANDOFF_GDS) $(FLOW_RESULTS)/6_final.gds tests/cases/handoff_gds_wire_removed.py
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	$(PYTHON_EXE) tests/cases/handoff_gds_wire_removed.py $< $(HANDOFF_BAD_DIR)/maluku_l1d.gds
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/gds_wire.log,tests/cases/handoff_gds_wire_removed.expect,\
+		$(PYTHON_EXE) scripts/handoff_check_gds.py $(HANDOFF_BAD_DIR)/maluku_l1d.gds $(HANDOFF_DEF) \
+		$(addprefix --macro-lef ,$(HANDOFF_MACRO_LEFS)) --reference $(FLOW_RESULTS)/6_final.gds)
 
 # one pin moved to another layer, and one supply strap dropped
 check-handoff-bad-lef: $(HANDOFF_LEF) $(HANDOFF_MODELS) tests/cases/handoff_lef_moved.sed

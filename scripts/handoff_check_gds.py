@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the hand-off GDS against the final DEF: top cell, outline and the memory macros' boundaries."""
+"""Check the hand-off GDS against the final DEF and the flow's GDS: top cell, outline, the memory macros'
+boundaries, and every other cell unchanged."""
 
 import argparse
 import re
@@ -78,13 +79,63 @@ def check(arguments):
         if instances[name] != placed[name]:
             faults.append(f"{instances[name]} instances of {name} in the GDS, {placed[name]} in the DEF")
         print(f"check-handoff: GDS {name} {instances[name]} instances, boundary {width:g} x {height:g} um only")
+
+    faults += compare_with_flow(layout, arguments.reference, sizes)
     return faults
+
+
+def compare_with_flow(layout, reference_path, macros):
+    reference = klayout.db.Layout()
+    reference.read(str(reference_path))
+    for name in macros:
+        cell = reference.cell(name)
+        if cell is None or not cell.is_empty():
+            return [f"the flow's GDS {reference_path} has no empty cell {name}"]
+        layout.cell(name).clear_shapes()
+
+    # cells, layers and instances in which the two layouts differ
+    differences = []
+    place = {"cell": None, "layer": None}
+
+    def begin_cell(cell_a, cell_b):
+        place["cell"] = (cell_a or cell_b).name
+
+    def begin_layer(layer, index_a, index_b):
+        place["layer"] = str(layer)
+
+    def record(kind):
+        def note(*_):
+            differences.append(f"{place['cell']}: {kind} on {place['layer']}" if kind.endswith("shapes")
+                               else f"{place['cell']}: {kind}")
+        return note
+
+    def record_cell(kind):
+        def note(cell):
+            differences.append(f"{cell.name}: {kind}")
+        return note
+
+    diff = klayout.db.LayoutDiff()
+    diff.on_begin_cell += begin_cell
+    diff.on_begin_layer += begin_layer
+    diff.on_cell_in_a_only += record_cell("cell only in the flow's GDS")
+    diff.on_cell_in_b_only += record_cell("cell only in the copy")
+    diff.on_begin_inst_differences += record("instances differ")
+    for kind in ("polygon", "path", "box", "edge", "edge_pair", "text"):
+        getattr(diff, f"on_begin_{kind}_differences").__iadd__(record(f"{kind} shapes"))
+    identical = diff.compare(reference, layout, 0)
+    if identical and not differences:
+        print(f"check-handoff: GDS equal to the flow's GDS in {layout.cells()} cells, the macros' boundaries aside")
+        return []
+    if not differences:
+        return [f"the copy differs from the flow's GDS {reference_path}, in no cell that the comparison names"]
+    return [f"differs from the flow's GDS in {text}" for text in differences[:20]]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds", type=Path)
     parser.add_argument("def_file", type=Path)
+    parser.add_argument("--reference", type=Path, required=True, help="the flow's GDS that the copy was made from")
     parser.add_argument("--macro-lef", type=Path, action="append", default=[], required=True)
     arguments = parser.parse_args()
     try:
