@@ -222,6 +222,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain
 estimate_parasitics -placement
 
 repair_timing_helper
+source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -44,7 +44,7 @@ FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_
 
 PLACE_STAMP := $(STAMP_DIR)/place.sha256
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/netlist_trace.tcl flow/place_report.tcl flow/grid_check.tcl \
-	flow/layer_rc.tcl flow/write_def.tcl flow/write_netlist.tcl flow/place_repair.tcl
+	flow/layer_rc.tcl flow/write_def.tcl flow/write_netlist.tcl flow/place_repair.tcl flow/port_buffers.tcl
 PLACE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION)
 
 PICTURE_STAMP := $(STAMP_DIR)/picture.sha256
@@ -129,7 +129,7 @@ ci-flow: synth floorplan place check-constraints equivalence-place check-floorpl
 
 # stages after placement: clock tree, routing, the routed repair, the final report and the GDS
 CTS_STAMP := $(STAMP_DIR)/cts.sha256
-CTS_INPUTS := flow/config.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/layer_rc.tcl flow/write_def.tcl \
+CTS_INPUTS := flow/config.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/layer_rc.tcl flow/write_def.tcl \
 	$(wildcard constraints/*.sdc)
 ROUTE_STAMP := $(STAMP_DIR)/route.sha256
 ROUTE_INPUTS := flow/config.mk flow/route_report.tcl flow/layer_rc.tcl flow/write_def.tcl
