@@ -2967,6 +2967,7 @@ module l1d_tb;
     int accept;
     int since;
     int ignored_before;
+    bit squash_sent;
     logic [39:0] lines[9];
     logic [39:0] elsewhere;
     wait_all_free();
@@ -3001,11 +3002,13 @@ module l1d_tb;
       @(negedge core_clk);
     end
     accept = cycle + 1;
+    squash_sent = 0;
     if (squash) begin
       while (cycle != accept + offset - 1) begin
         @(negedge core_clk);
       end
       if (issued_state[owner] == VERSION_ACTIVE && !report_pending[owner]) begin
+        squash_sent = 1;
         squash_queue.push_back(owner);
         squash_closes_doom.push_back(0);
       end
@@ -3032,6 +3035,8 @@ module l1d_tb;
                                                         offset));
     expect_true(squash || issued_commit_cycle[head] == accept + offset,
                 $sformatf("offset %0d: the commit of the head was not presented at the planned edge", offset));
+    expect_true(!squash_sent || issued_squash_cycle[owner] == accept + offset + 1,
+                $sformatf("offset %0d: the squash of the reader was not presented at the planned edge", offset));
     expect_true(!result_hit[tag], $sformatf("offset %0d: miss of the head answered with a hit", offset));
     requested = line_request_cycle.exists(lines[8][39:6]);
     reported = reports_of(owner, since) > 0;
@@ -3083,13 +3088,18 @@ module l1d_tb;
       probe_line(lines[i][39:6], 1);
     end
     probe_line(elsewhere[39:6], 1);
+
+    // with the line probed out, L2 holds Y's store after its commit and none of it after its squash
+    for (int k = 0; k < 8; k++) begin
+      expect_true(model.backing_word({elsewhere[39:6], k[2:0]}) === model.committed_word({elsewhere[39:6], k[2:0]}),
+                  $sformatf("offset %0d: word %0d of line %h in L2 is not the committed word", offset, k, elsewhere));
+    end
   endtask
 
   // a first trial with the commands long after the miss finds the pulse, and the command to Y then comes at every
   // distance up to 2 cycles past it. A commit of Y before the pulse fails the check and one in the pulse cycle is
-  // ignored. The check does not see a squash of Y presented in S1 to S3 of the miss: the miss reports Y and goes
-  // ahead. The outcome is counted and printed as a listed miss, not failed, because the core ignores a report of a
-  // version that it has squashed and the victim's read bits then belong to no live version.
+  // ignored. A squash of Y before S3 of the miss fails the check, while one in S3 is not seen by it and leaves the
+  // report, which the core ignores.
   task automatic miss_replay_variant(bit squash, int first_trial);
     bit reported;
     bit requested;
@@ -3098,7 +3108,6 @@ module l1d_tb;
     int found;
     int sent;
     int replays;
-    int unseen;
     miss_replay_trial(40, squash, first_trial, reported, requested, ignored, found);
     $display("o2_miss_check_replay: squash %0d, command to the reader 41 cycles after the miss, report at %0d", squash,
              found);
@@ -3109,7 +3118,6 @@ module l1d_tb;
       found = 4;
     end
     replays = 0;
-    unseen = 0;
     for (int offset = 0; offset <= found + 1; offset++) begin
       miss_replay_trial(offset, squash, first_trial + 1 + offset, reported, requested, ignored, pulse);
       sent = offset + 1;
@@ -3127,21 +3135,17 @@ module l1d_tb;
         expect_true(reported && !ignored && pulse == found,
                     $sformatf("commit of the reader %0d cycles after the pulse changed the report", sent - found));
       end
-      else if (sent < found && reported) begin
-        unseen++;
+      else if (sent < found - 1) begin
+        expect_true(!reported && !requested,
+                    $sformatf("squash of the reader %0d cycles before the pulse did not fail the check", found - sent));
       end
-      else if (sent >= found) begin
-        expect_true(reported && pulse == found,
-                    $sformatf("squash of the reader %0d cycles from the pulse changed the report", sent - found));
+      else begin
+        expect_true(reported && requested && pulse == found,
+                    $sformatf("squash of the reader at %0d cycles from the pulse did not leave the report",
+                              sent - found));
       end
     end
-    if (squash) begin
-      $display("o2_miss_check_replay: listed miss, %0d of %0d squashes of the reader before the pulse not seen by the check",
-               unseen, found - 1);
-    end
-    else begin
-      expect_true(replays > 0, "no miss replayed");
-    end
+    expect_true(replays > 0, $sformatf("squash %0d: no miss replayed", squash));
   endtask
 
   task automatic directed_miss_replay();
