@@ -281,8 +281,7 @@ The fixed models also depend on the following rules. They have no variant of the
 Points found by reading the RTL
 ===============================
 
-These points were found by reading the RTL against the documents and the models. All four are closed, and O2
-leaves one listed miss.
+These points were found by reading the RTL against the documents and the models. All four are closed.
 
 .. list-table::
    :header-rows: 1
@@ -311,17 +310,19 @@ leaves one listed miss.
        of 2 to 5 cycles from the probe.
      - fixed. Each report is checked against the table and the commit port before its pulse, a job whose check
        fails looks again and a miss replays, and a commit in the pulse cycle of a report naming its version is
-       ignored. A dropped copy therefore never belongs to a committed version. Listed miss: the check of a miss
-       does not see a squash of the named version presented while the miss is in S1 to S3, so the miss reports the
-       squashed version and goes ahead instead of replaying. This is harmless, because the core ignores a report
-       of a version that it has squashed, and the victim's read bits then belong to no live version.
+       ignored. A dropped copy therefore never belongs to a committed version. The bench then found that the check
+       of a miss did not see a squash of the named version presented one to three cycles before the pulse. The
+       specification's check names the registered commands, and the RTL now checks the registered squash. A squash
+       in the S3 cycle leaves the report, which the core ignores (Maluku-L1D Interface, section Load-store port and
+       versions).
      - ``+test=probes``, cases ``commit_race`` and ``commit_in_report_cycle``. A first trial finds the pulse, and
        the commits then come at every distance up to 3 cycles past it, which meets the pulse at four, six and eight
        buffers. ``+test=directed``, case ``o2_miss_check_replay``, finds the kind 2 pulse of a miss 4 cycles after
        its acceptance. A commit of the named version 1 to 3 cycles before the pulse makes the miss answer hit low
        with no report and no request, and the next head then takes the line without a report, at four, six and
-       eight buffers. The case also counts and prints the listed miss, which it meets at all three squash
-       distances before the pulse.
+       eight buffers. A squash of that version 2 or 3 cycles before the pulse also makes the miss replay, and the
+       head then takes the line without a report, while a squash 1 cycle before the pulse or later leaves the report
+       at the pulse. No store of the squashed version is then read or reaches L2, at four, six and eight buffers.
    * - O3
      - The message model sends a miss's request only after its dirty victim's write-back has entered ``l2_wb``, and
        the RTL sends the request at the miss.
