@@ -629,8 +629,9 @@ module l1d_tb;
         void'(report_sequences.pop_front());
       end
 
-      // a report names an active version with no commit presented before the pulse; the core ignores a report of a
-      // version that it has already squashed, since that squash could otherwise reach a younger head
+      // a report names an active version with no commit presented before the pulse. The check sees the registered
+      // squash, so only a squash presented in the cycle before the pulse or in the pulse cycle leaves the report,
+      // which the core then ignores.
       if (issued_state[id] == VERSION_COMMITTED) begin
         fail($sformatf("report of v%0d, whose commit was presented at cycle %0d", id, issued_commit_cycle[id]));
       end
@@ -639,8 +640,8 @@ module l1d_tb;
       end
       else if (issued_state[id] == VERSION_SQUASHED) begin
         reports_ignored++;
-        if (cycle - issued_squash_cycle[id] > 4) begin
-          fail($sformatf("report of v%0d, squashed at cycle %0d", id, issued_squash_cycle[id]));
+        if (cycle - issued_squash_cycle[id] > 1) begin
+          fail($sformatf("report of v%0d at cycle %0d, squashed at cycle %0d", id, cycle, issued_squash_cycle[id]));
         end
       end
       else if (!report_pending[id]) begin
