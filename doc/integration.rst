@@ -416,9 +416,9 @@ the build directory, together with the two IR maps.
        variation, setup and hold arcs with it.
      - timing of the core, with the block's derates of 0.95 and 1.05 applied to the models' delay arcs only
      - compared in a wrapper with flat timing of the final netlist and SPEF at the same corner and mode, at a
-       tolerance of 5 ps on every port's worst setup and hold slack. It fails on input setup and hold, on the
-       pessimistic side only (see Known limits); outputs agree within 1.2 ps (4.8 ps in shift), and clock pin
-       capacitance within 0.003 fF.
+       tolerance of 5 ps on every port's worst setup and hold slack. Inputs agree within 1.2 ps on hold and 3.8 ps
+       on setup, outputs within 1.1 ps (4.8 ps optimistic in shift at SS), and clock pin capacitance within
+       0.003 fF.
    * - netlist
      - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap, edge
        and decap) and their supply pins, and once without them
@@ -454,12 +454,9 @@ Known limits
 * The memory macros have typical-only views. Their timing enters every corner with a 10% derate, and their power
   for the drop analysis is estimated. The margins of stages S1 and S2, the arcs of the block's Liberty models that
   pass through a macro, the power by mode and the drop figures are therefore estimates.
-* The timing models carry the router's own timing, which is pessimistic against OpenSTA on the flat block at some
-  inputs behind cells with many conditional arcs (``AO332x1``, ``OA332x1``). At SS a model shows up to 23 ps less
-  hold slack and 15 ps less setup slack than flat timing on ``lsu_req_addr``, ``lsu_req_mask``,
-  ``lsu_req_version`` and ``l2_probe_addr``, and 10 ps less setup slack on the AHB inputs, so the model check
-  fails at every corner. With ideal transitions at the ports, no input of a model is more than 1.6 ps optimistic,
-  and no output more than 4.8 ps (``version_free`` in shift at SS).
+* The timing models are written with each input of a gate timed alone, as sign-off's timer does. Where one net
+  drives several inputs of a gate, their joint switching is not modelled, in the models or in the block's sign-off.
+  The models were compared with flat timing at ideal transitions at the ports only.
 * A model pin presents its port net as a lumped capacitance. With the ``BUFx2`` drivers of the block's constraints
   on the inputs, a model at SS differed from flat timing, where the driver sees the routed net, by up to 22 ps
   (pessimistic) and 7.9 ps (optimistic, hold of ``l2_fill_data``). Hold at the top should keep that margin on the

@@ -3,8 +3,9 @@ Timing models against the flat block
 
 The hand-off's six timing models (func and shift at SS, TT and FF) are written by the router from the final
 layout and compared by ``make handoff`` with flat timing of the final netlist and parasitics in OpenSTA, with a
-tolerance of 5 ps on every port's worst setup and hold slack. The check failed at all six runs. The figures below
-are model minus flat slack, so a positive error is optimistic.
+tolerance of 5 ps on every port's worst setup and hold slack. The check failed at all six runs until the models
+were written with each gate input timed alone, as sign-off's timer does (section Inputs that switch together). The
+figures below are model minus flat slack, so a positive error is optimistic.
 
 Cause
 -----
@@ -114,14 +115,6 @@ Worst error of each run, in ps, before (with the drivers) and after (without).
      - -0.6 / +1.9
      - -0.6 / +1.8
 
-Open
-----
-
-The check still fails at all six runs, on the pessimistic side only: ``lsu_req_addr``, ``lsu_req_mask``,
-``lsu_req_version`` and ``l2_probe_addr`` (up to 23.4 ps on hold and 14.5 ps on setup at SS), the AHB inputs
-(10 ps on setup), and ``l2_probe_valid``, ``l2_wb_ready`` and ``version_commit_valid`` (4 to 6 ps). It stays in
-as a listed miss. No margin was written into the models. The error can only be removed in the router's timer.
-
 Models written by OpenSTA
 -------------------------
 
@@ -136,8 +129,66 @@ against 639 ps in the model). It also counts the port's load twice, about 35 ps 
 derates off on both sides the inputs agreed exactly, but output hold stayed up to 192.6 ps off. The router's
 models, pessimistic only, therefore stay in the hand-off.
 
+
+Inputs that switch together
+---------------------------
+
+The ``AO332x1`` above has one net on two of its inputs, and the router's timer by default times the inputs of a
+gate that one signal drives as switching together, where OpenSTA times each input alone. The router's report on
+the same layout shows the effect on the hold path of ``u_lookup.s1_tag[26]`` through ``_060235_``:
+
+.. code-block:: text
+
+   inputs together   0.52   10.72   19.74  357.82 v _060235_/Y (AO332x1_ASAP7_75t_R)
+   inputs alone      0.52   13.46   36.61  374.70 v _060235_/Y (AO332x1_ASAP7_75t_R)
+
+With each input timed alone the router's arc equals OpenSTA's (13.45 ps of transition). The model sessions now
+set the router's timer that way, in a settings file that the tools folder holds and ``make handoff`` passes to each
+session. The models then carry the timing that sign-off's timer gives the flat block, which is what a top read
+with them is timed by. The layout flow keeps the router's default, which is pessimistic against sign-off on setup
+and hold.
+
+``make handoff`` on the layout of run s8, with the models rewritten this way and every figure redone, passed every
+check. Worst error of each run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input hold
+     - Input setup
+     - Outputs
+   * - func SS
+     - -0.3 / +0.2
+     - -3.8 / +0.1
+     - -1.1 / +0.3
+   * - func TT
+     - -0.1 / +0.2
+     - -1.5 / +0.1
+     - -1.0 / +0.7
+   * - func FF
+     - -0.1 / +0.1
+     - -0.9 / +0.1
+     - -0.8 / +0.2
+   * - shift SS
+     - -0.3 / +0.7
+     - -3.3 / +1.9
+     - -1.1 / +4.8
+   * - shift TT
+     - -0.1 / +1.2
+     - -1.1 / +0.7
+     - -1.0 / +3.3
+   * - shift FF
+     - -0.1 / +0.3
+     - -0.7 / +0.6
+     - -0.6 / +1.8
+
+The largest input error left is 3.8 ps of setup on ``l2_probe_valid`` at SS, and the largest optimistic one is
+4.8 ps on the outputs of ``version_free`` in shift at SS, both inside the tolerance. The bad input (one setup arc
+made 500 ps) still fails the check. No margin was written into the models.
+
 The check runs at ideal transitions, at the first point of each table's transition axes. The other points were
-compared once, at SS in the functional mode, as above. The optimistic 4.8 ps on ``version_free`` in shift at SS
-lies inside the tolerance and was not taken apart. The
-drivers' effect (up to 22 ps pessimistic, 7.9 ps optimistic at SS) is no longer checked, and is listed in the
-integration notes for the top's hold margin.
+compared once, at SS in the functional mode, on the models written with the router's default (section Fix), and
+not again on the present ones. The optimistic 4.8 ps on ``version_free`` in shift at SS lies inside the tolerance
+and was not taken apart. The drivers' effect (up to 22 ps pessimistic, 7.9 ps optimistic at SS) is no longer
+checked, and is listed in the integration notes for the top's hold margin.
