@@ -2398,6 +2398,43 @@ module l1d_tb;
     case_end();
   endtask
 
+  // cycles with lsu_req_ready low, from the acceptance of an access on
+  task automatic count_held(int tag, int window, output int held);
+    while (!result_accept.exists(tag)) begin
+      @(negedge core_clk);
+    end
+    held = 0;
+    repeat (window) begin
+      @(negedge core_clk);
+      held += lsu_req_ready !== 1'b1;
+    end
+  endtask
+
+  // a store that needs a new copy holds the port for the two slots of its allocation and the one of its drain, and
+  // a store into that copy holds it for the drain alone
+  task automatic directed_alloc_slots();
+    int v[4];
+    int tag;
+    int held;
+    logic [39:0] line;
+    case_begin("alloc_held_slots");
+    start_versions(1, v);
+    line = line_address(45, 16'h2501);
+    load_hit(line, v[0]);
+    sweeper_enable(0);
+    for (int word = 0; word < 2; word++) begin
+      wait_engine_idle();
+      tag = issue(line | 40'(word << 4), v[0], 1, random_wide(), 16'hFFFF, 0);
+      count_held(tag, 24, held);
+      expect_true(result_hit[tag] === 1'b1, $sformatf("store of word %0d into a present line missed", word));
+      expect_true(held == (word == 0 ? 3 : 1), $sformatf("store of word %0d held the port for %0d cycles, not %0d",
+                                                         word, held, word == 0 ? 3 : 1));
+    end
+    sweeper_enable(1);
+    retire_all();
+    case_end();
+  endtask
+
   task automatic test_directed();
     req_ready_percent = 100;
     wb_ready_percent = 100;
@@ -2423,6 +2460,7 @@ module l1d_tb;
     directed_forward_each_entry();
     directed_victim_beside_reservation();
     directed_fold_reader_age();
+    directed_alloc_slots();
     strict_no_false = 0;
   endtask
 
