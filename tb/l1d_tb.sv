@@ -2435,6 +2435,71 @@ module l1d_tb;
     case_end();
   endtask
 
+  // two IDs committed together leave at the end of one sweeper pass, the second in the cycle after the first. Stores
+  // of a live version, three before each sweeper job, wait in the store queue over the pass's last job and must hold
+  // back neither ID. The trials start after different numbers of extra stores, so those stores sit in other queue
+  // entries from one trial to the next.
+  task automatic directed_release_beside_queue();
+    int ids[22];
+    int tags[3];
+    int released[2];
+    int owner;
+    int first;
+    int second;
+    int since;
+    logic [39:0] line;
+    case_begin("release_beside_queue");
+    ring_to(0);
+    for (int i = 0; i < 22; i++) begin
+      start_version(ids[i]);
+    end
+    line = line_address(46, 16'h2601);
+    load_hit(line, ids[0]);
+    for (int trial = 0; trial < 3; trial++) begin
+      store_hit(line | 40'h30, ids[17 + 2 * trial], random_wide(), 16'hFFFF);
+    end
+    for (int trial = 0; trial < 3; trial++) begin
+      first = ids[2 * trial];
+      second = ids[2 * trial + 1];
+      owner = ids[17 + 2 * trial];
+      for (int pad = 0; pad < trial; pad++) begin
+        store_hit(line | 40'h30, owner, random_wide(), 16'hFFFF);
+      end
+
+      // the sweeper is held off until both have retired, so that one pass frees them
+      sweeper_enable(0);
+      wait_cycles(8);
+      commit_version(first);
+      commit_version(second);
+      sweeper_enable(1);
+      released = '{-1, -1};
+      since = cycle;
+      while (released[1] < 0 && cycle - since < 6000) begin
+        for (int word = 0; word < 3; word++) begin
+          tags[word] = issue(line | 40'(word << 4), owner, 1, random_wide(), 16'hFFFF, word == 0 ? 2 : 1);
+        end
+        while (!result_accept.exists(tags[2]) || (released[0] >= 0 && released[1] < 0)) begin
+          @(negedge core_clk);
+          if (released[0] < 0 && version_free[first] === 1'b1) begin
+            released[0] = cycle;
+          end
+          if (released[1] < 0 && version_free[second] === 1'b1) begin
+            released[1] = cycle;
+          end
+          if (cycle - since >= 6000) begin
+            break;
+          end
+        end
+      end
+      expect_true(released[1] >= 0, $sformatf("v%0d and v%0d not released under a store stream", first, second));
+      expect_true(released[1] == released[0] + 1, $sformatf("v%0d released %0d cycles after v%0d, not in the next cycle",
+                                                            second, released[1] - released[0], first));
+      quiesce();
+    end
+    retire_all();
+    case_end();
+  endtask
+
   task automatic test_directed();
     req_ready_percent = 100;
     wb_ready_percent = 100;
@@ -2461,6 +2526,7 @@ module l1d_tb;
     directed_victim_beside_reservation();
     directed_fold_reader_age();
     directed_alloc_slots();
+    directed_release_beside_queue();
     strict_no_false = 0;
   endtask
 
