@@ -187,6 +187,23 @@ The largest input error left is 3.8 ps of setup on ``l2_probe_valid`` at SS, and
 4.8 ps on the outputs of ``version_free`` in shift at SS, both inside the tolerance. The bad input (one setup arc
 made 500 ps) still fails the check. No margin was written into the models.
 
+On the changed netlist
+----------------------
+
+On the layout of runs s9 and s10, whose netlist carries the report check's RTL change, every port of the six models
+agrees within 2.7 ps but one, which fails the check by 0.94 ps on the optimistic side:
+
+.. code-block:: text
+
+   check-handoff: FAIL: shift ss l2_probe_valid input setup slack 9068.85 ps in the model, 9062.92 ps flat (+5.94 ps)
+
+Both timers take the same path, from the port's new buffer through ``_060919_`` (``NOR2x1``, input B) to
+``u_copy_engine.probe_line_q[19]``. OpenSTA gives ``_060919_/Y`` a transition of 49.3 ps, the worst of the pin's
+arcs, which comes from input A (113 ps at the input), and the next stage then takes 40.8 ps. The router gives 22.7 ps,
+the transition of the path's own arc, and 35.2 ps for the next stage. In the functional mode the same port agrees
+within 0.3 ps. The path has 9 ns of slack in shift, but the miss stands in the pending list with its figure. The
+cause of the router's choice in shift mode was not found.
+
 The check runs at ideal transitions, at the first point of each table's transition axes. The other points were
 compared once, at SS in the functional mode, on the models written with the router's default (section Fix), and
 not again on the present ones. The optimistic 4.8 ps on ``version_free`` in shift at SS lies inside the tolerance

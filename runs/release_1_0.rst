@@ -1,17 +1,124 @@
-Release run s8
-==============
+Release runs
+============
 
-Release 1.0 is commit 18f2c3b. The run was made from a fresh clone of that commit whose build folder was empty, so
-every result came from the committed files and the installed tools, with eight threads::
+Release run s10
+---------------
+
+Release 1.0 is commit b39bdfe. The run was made from a fresh clone of that commit whose build folder was
+empty, so every result came from the committed files and the installed tools, with eight threads::
+
+    make signoff THREADS=8 FLOW_CORES=8
+    make -k handoff IR_MAP_NAME=s10
+    make -k check-handoff-bad
+    make -k check-bad-inputs
+
+``make signoff`` ran from 14:08 to 14:32 UTC and exited 0. ``make handoff`` ran to 14:56 and exited 2, on one port
+of one timing model; ``-k`` let every other view and check finish. ``make -k check-handoff-bad`` then ran to 14:57,
+and every bad input failed as it must.
+
+The hand-off checks on their bad inputs::
+
+    check-handoff-bad-gds: fails as it must
+    check-handoff-bad-gds-wire: fails as it must
+    check-handoff-bad-lef: fails as it must
+    check-handoff-bad-netlist: fails as it must
+    check-handoff-bad-sdc: fails as it must
+    check-handoff-bad-model: fails as it must
+
+
+Sign-off
+~~~~~~~~
+
+Synthesis, the flow to GDS and the whole sign-off run gave the layout of run s9 exactly, and the record check compared
+17 figures with those that the recording run s9r wrote, and all agreed (``runs/signoff_s10.txt``). The lock check had
+no locked copy to compare beside the clean clone and was not applicable.
+
+::
+
+    SIGNOFF PASS maluku_l1d: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    figures: bench_lost_cycles=0 bench_hit_latency=4 synth_cells=44590 die_area_um2=40371 core_area_um2=39505
+      cell_area_um2=7800.8 wire_length_um=7.1148e+05 power_mw=77.699 period_ns=1 setup_slack_ns=0.054548
+      hold_slack_ns=0.016211 timed_endpoints=40346 exceptions=10 excepted_endpoints=216 max_delays_ns=1
+
+The project's own checks in the same run::
+
+    RESET XCHECK PASS                        (RTL, and again on the routed netlist)
+    SCAN SHIFT PASS                          (nine chains, 256 bits each, 0 wrong)
+    slvt share: PASS: 8.5% of 53931 standard cells, limit 32%
+    2879 checks passed, 0 failed             (floorplan and settings, utilization 54.2% after placement)
+    clock_tree: core_clk skew 38.1 ps (limit 80), insertion delay 318.5 ps (limit 350), 8854 sinks
+
+The mutation check caught 30 of 30 mutants of the whole draw and 17 of 20 of the control draw (bars 26 and 14).
+
+Hand-off
+~~~~~~~~
+
+Every view was written: the GDS, the abstract LEF, six Liberty models, both netlists, the SPEF of each corner, six
+stand-alone SDC files and the two IR maps. Every check passed but the comparison of the shift model at SS with flat
+timing, on one port.
+
+==================  ===========================================================================
+View                Check in run s10
+==================  ===========================================================================
+GDS                 top cell ``maluku_l1d``, 219.888 x 183.6 um, macro cells hold their boundary
+                    only, and the other 305 cells equal the flow's GDS
+LEF                 903 signal pins on their edges and layers, 16 bumps each on two straps of
+                    their own net on M8 and M9, obstructions on M1 to M7
+Liberty             903 pins in each of the six models
+netlists            53,944 and 155,657 instances, as in the DEF
+SPEF                102 drivers without parasitics at each corner, none of them loaded
+SDC                 each file reads alone; port arrivals and required times match the project's
+                    constraints within 0.001 ps (891 ports in func, 900 in shift)
+model vs flat       every port within 2.7 ps in five runs; in shift at SS, ``l2_probe_valid``
+                    fails (see below)
+==================  ===========================================================================
+
+Worst error over all ports of each group, model minus flat slack, in ps (a positive figure is optimistic):
+
+===========  ===================  ===================  ===================
+Run          Input hold           Input setup          Outputs
+===========  ===================  ===================  ===================
+func SS      -0.23 to +0.17       -0.25 to +0.30       -1.08 to +1.23
+func TT      -0.17 to +0.19       -0.22 to +0.05       -0.48 to +1.23
+func FF      -0.07 to +0.20       -0.22 to +0.14       -0.61 to +0.74
+shift SS     -0.23 to +0.80       -0.25 to +5.94       -1.08 to +0.64
+shift TT     -0.17 to +0.51       -0.22 to +2.66       -0.48 to +0.60
+shift FF     -0.07 to +0.24       -0.22 to +1.60       -0.67 to +0.13
+===========  ===================  ===================  ===================
+
+::
+
+    check-handoff: FAIL: shift ss l2_probe_valid input setup slack 9068.85 ps in the model, 9062.92 ps flat (+5.94 ps)
+
+The cause lies in one ``NOR2x1`` on that path, whose output transition the router takes from the path's own arc and
+OpenSTA from the worst of the pin's arcs (record Timing models against the flat block). The item is listed in the
+pending list. The IR maps of the run are kept as ``runs/ir_map_vdd.png`` and ``runs/ir_map_vss.png``.
+
+Run s9 and the record
+---------------------
+
+Run s9 was the same ``make signoff`` from a clean checkout of commit 6025b63, the first with the report check's RTL
+change (record Report check and the registered squash). It passed 27 checks and failed the record alone, because
+synthesis now gives 44,590 cells where 45,985 were recorded::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail synth_cells: 44590, recorded as 45985 (within 920)
+
+The recording run s9r (``signoff run --record`` on the build of s9) passed the same 27 checks and wrote the new
+figures, which commit b39bdfe holds. Its ``make -k handoff`` built every view, and only the model check failed, on
+the one port given above.
+
+First candidate, run s8
+-----------------------
+
+Commit 18f2c3b was the first candidate for release 1.0. The run was made from a fresh clone of that commit whose
+build folder was empty, with eight threads::
 
     make signoff THREADS=8 FLOW_CORES=8
     make -k handoff IR_MAP_NAME=s8
 
 ``make signoff`` ran from 09:12 to 09:39 UTC and exited 0. ``make handoff`` ran to 10:03 and exited 2, on the
 timing model check alone; ``-k`` let every other view and check finish.
-
-Sign-off
---------
 
 Synthesis, the flow to GDS and the whole sign-off run gave the layout of run s7 exactly, and the sign-off figures
 of the two runs are equal (``runs/signoff_s8.txt``; the run's record check compared 17 figures with those kept from
@@ -31,9 +138,6 @@ The project's own checks in the same run::
     slvt share: PASS: 2.8% of 54348 standard cells, limit 32%
     2879 checks passed, 0 failed             (floorplan and settings, utilization 54.4% after placement)
     clock_tree: core_clk skew 31.9 ps (limit 80), insertion delay 309.8 ps (limit 350), 8863 sinks
-
-Hand-off
---------
 
 Every view was written: the GDS, the abstract LEF, six Liberty models, both netlists, the SPEF of each corner, six
 stand-alone SDC files and the two IR maps. Their checks passed, except the comparison of the models with flat
@@ -68,8 +172,8 @@ shift FF     -14.25 to +0.56      -0.58 to +1.82
 ===========  ===================  ===================
 
 The misses are pessimistic, on the inputs whose paths pass AO332x1 and OA332x1 cells, which the router's timer
-that writes the models gives shorter arcs than OpenSTA (record Timing models against the flat block). The item is
-listed in the pending list.
+that writes the models gave shorter arcs than OpenSTA, since it timed inputs that one signal drives as switching
+together (record Timing models against the flat block).
 
 Not run: DRC and LVS on the hand-off copy of the GDS (the sign-off run checked the flow's GDS), and the LEF in a
 chip-level router.

@@ -14,4 +14,7 @@ s5,38ff50d (layout of s4; outline in the locked limits),signoff,43.0,0,2.0,0,0,5
 x1,cbe5e0a flow without the slew aim (trial),route,33.7,0,16.8,0,0,54850,,,scan chains regrouped by clock leaf; trunk nets kept from the tree builder; hold padded to 14 ps on the routed layout; 2667 hold cells (5735 in s4); skew 49.5 ps insertion 336.4 ps (own script); flow figures
 x2,cbe5e0a (trial of the slew aim),route,32.6,0,14.7,0,0,54348,,,leaves aim at 55 ps of clock slew: six levels below the trunk; 2389 hold cells; skew 31.9 ps insertion 309.8 ps (own script); flow figures; the layout of s7
 s7,cbe5e0a,signoff,41.3,0,13.5,0,0,54348,7888,54.7,SIGNOFF PASS: 28 checks pass; hold +42.5 ps SS +13.5 ps FF in both modes; drop VDD 1.82% VSS 1.75% at 77.6 mW; skew 31.9 ps insertion 309.8 ps (own script); see hold_closure
-s8,18f2c3b (release 1.0; clean checkout),signoff,41.3,0,13.5,0,0,54348,7888,54.7,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes; every figure equals s7; see release_1_0
+s8,18f2c3b (first release candidate; clean checkout),signoff,41.3,0,13.5,0,0,54348,7888,54.7,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes; every figure equals s7; see release_1_0
+s9,6025b63 (clean checkout; RTL 0ffe1cc),signoff,54.5,0,16.2,0,0,53931,7801,,SIGNOFF FAIL on record alone: synth_cells 44590 against 45985 recorded after the report check change; 27 checks pass; hold +38.9 ps SS +16.2 ps FF; drop VDD 1.82% VSS 1.76% at 77.7 mW; see report_check_squash
+s9r,6025b63 (build of s9),signoff --record,54.5,0,16.2,0,0,53931,7801,,SIGNOFF PASS with record not applicable: 27 checks pass; figures written to signoff.csv
+s10,b39bdfe (release 1.0; clean checkout),signoff,54.5,0,16.2,0,0,53931,7801,54.9,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes (SLVT 8.5%; skew 38.1 ps insertion 318.5 ps); every figure equals s9; make handoff: every view and check but the shift model at SS (+5.94 ps on l2_probe_valid); see release_1_0

@@ -1,0 +1,66 @@
+Report check and the registered squash
+======================================
+
+The bench case ``o2_miss_check_replay`` sweeps a commit and a squash of the version that a miss reports (kind 2)
+across the cycles before the report's pulse. The commit sweep passed. The squash sweep showed that a miss still
+reported the version, and sent its request to L2, when the squash was presented one to three cycles before the
+pulse:
+
+.. code-block:: text
+
+   o2_miss_check_replay: squash 1, command to the reader 1 cycles after the miss, request 1, report 1 at 4, commit in the pulse cycle 0
+   o2_miss_check_replay: squash 1, command to the reader 2 cycles after the miss, request 1, report 1 at 4, commit in the pulse cycle 0
+   ERROR 22793000: squash of the reader 3 cycles before the pulse did not fail the check
+
+The Maluku-L1D Specification, section Violations, has the check see the table, the registered commands and the
+commit port. The RTL checked the table, the registered commit and the commit port, but not the registered squash,
+both at a miss (S2 and S3) and at the copy engine's decision. The report is harmless, because the core ignores a
+report of a version that it has already squashed, but it broke the interface's outcome for such a squash.
+
+Fix
+---
+
+The version table now gives the IDs that the registered squash takes, and the checks of S2, S3 and the engine's
+decision treat them as not open, so the miss replays or the job looks again (RTL commit 0ffe1cc, the only change
+since the freeze). A squash presented in the decision's last cycle, S3 for a miss, is not registered in time. The
+specification and the interface now say that it leaves the report, which the core ignores. The bench expects no
+report for a squash two or more cycles before the pulse and the report otherwise, and every bench run fails a report
+of a version whose squash came two or more cycles before its pulse. Built against the RTL before the fix, the
+directed run fails:
+
+.. code-block:: text
+
+   ERROR 22800000: squash of the reader 3 cycles before the pulse did not fail the check
+   ERROR 24437000: squash of the reader 2 cycles before the pulse did not fail the check
+   ERROR 31034000: squash 1: no miss replayed
+
+With the fix, every bench run passes at four, six and eight line buffers.
+
+Port buffer after the new netlist
+---------------------------------
+
+The first layout of the changed netlist failed one sign-off item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 221 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: l2_probe_valid
+
+Timing-driven global placement had put a repair buffer behind ``l2_probe_valid``, so the flow's port buffering
+left the port alone, and setup repair after placement then took that buffer out. The layout flow now gives every
+input port whose net reaches a cell other than a buffer or an inverter a new buffer at its pin, after the repairs
+of placement and of the clock tree. On the next layout it buffered ``l2_probe_valid`` and ``scan_mode`` after
+placement and nothing after the tree, and ``--only slack,electrical,clocks`` of the sign-off command passed.
+
+=====================================  ===============  ===============  ===============
+Figure                                  s8 layout         changed RTL       with port buffers
+=====================================  ===============  ===============  ===============
+setup at SS (ps)                        +41.3 (s8)       +39.0            +45.3
+hold at FF (ps)                         +13.5 (s8)       +16.8            +16.8
+skew and insertion at SS (ps)           31.9, 309.8      49.0, 319.7      38.1, 318.5
+placed standard cells                   54,348           53,718           53,931
+=====================================  ===============  ===============  ===============
+
+The s8 column gives the sign-off figures of that run. The other columns give the router's timing after the ECO
+and the project's clock tree check, with the sign-off command's items only as stated above. The whole sign-off of the changed design is run s9, recorded
+in Release runs.
