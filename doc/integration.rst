@@ -8,9 +8,10 @@ the Maluku-L1D Interface document, and the behaviour, floorplan and power grid i
 notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
 the known limits.
 
-The figures name the run that produced them. Run s8 is the release run of version 1.0, ``make signoff`` from a clean
-checkout of commit 18f2c3b, which passed. It rebuilt the layout of run s7 (commit cbe5e0a) exactly and gave the same
-sign-off figures. Figures marked "s7 layout" were measured on that layout outside the sign-off command.
+The figures name the run that produced them. Run s10 is the release run of version 1.0, ``make signoff`` and
+``make handoff`` from a clean checkout of commit b39bdfe, which passed. It rebuilt the layout of run s9 exactly
+and gave the same sign-off figures. Figures marked "s9 layout" were measured on that layout outside the sign-off
+command.
 
 Clocks and resets
 =================
@@ -54,7 +55,7 @@ this pin with the insertion delays below. ``fabric_clk`` enters at (109.74, 0) u
 registers of the fabric domain.
 
 The insertion delay is the arrival of the rising edge at every clock pin of a register or macro, counted from the
-block's clock port. It was measured by ``make clock-insertion`` on the s7 layout with its
+block's clock port. It was measured by ``make clock-insertion`` on the s9 layout with its
 extracted parasitics and the kit's libraries of each corner, with the port driven by ``BUFx2_ASAP7_75t_R`` as at
 sign-off. The main figures are without on-chip variation, and the figures in parentheses apply the sign-off's derates
 (0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on the macros).
@@ -69,31 +70,31 @@ sign-off. The main figures are without on-chip variation, and the figures in par
      - ``core_clk`` maximum (ps)
      - ``fabric_clk`` minimum, mean and maximum (ps)
    * - SS
-     - 245.6 (233.3)
-     - 277.5 (291.4)
-     - 295.1 (309.8)
-     - 64.4, 71.0 and 71.5 (61.2, 74.6 and 75.1)
+     - 246.1 (233.8)
+     - 281.8 (295.9)
+     - 303.3 (318.5)
+     - 61.6, 68.6 and 69.2 (58.5, 72.0 and 72.7)
    * - TT
-     - 183.9 (174.7)
-     - 207.6 (218.0)
-     - 223.4 (234.6)
-     - 46.8, 51.1 and 51.6 (44.5, 53.6 and 54.1)
+     - 182.4 (173.2)
+     - 212.0 (222.6)
+     - 230.9 (242.5)
+     - 44.6, 49.4 and 50.0 (42.3, 51.8 and 52.5)
    * - FF
-     - 148.4 (141.0)
-     - 168.3 (176.8)
-     - 186.4 (195.7)
-     - 36.9, 40.1 and 40.7 (35.1, 42.1 and 42.7)
+     - 146.9 (139.5)
+     - 173.3 (181.9)
+     - 191.4 (201.0)
+     - 35.0, 38.8 and 39.4 (33.3, 40.7 and 41.4)
 
 The minimum is the earliest arrival at any sink, and the mean and the maximum are taken over the latest arrivals.
-Even without derates the early arrival at a sink lies on average 3 ps (``fabric_clk`` at FF) to 19 ps (``core_clk``
+Even without derates the early arrival at a sink lies on average 3 ps (``fabric_clk`` at FF) to 20 ps (``core_clk``
 at SS) before its late arrival, because the early analysis takes the low end of the pin capacitance ranges that the
 kit's libraries give.
 
-The ``core_clk`` figures cover 8,863 sinks: the clock pins of 8,846 registers and the 17 clock pins of the 13
-macros. The earliest sink at every corner is a register of ``u_lookup.s3_capture``. The latest is the write clock
-of the metadata macro ``g_meta[3]`` at SS, and a fill data register of the line buffers at TT and FF. The derated
-maximum at SS is the 309.8 ps that the project's clock tree check reports against the specification's limit of
-350 ps, with a skew of 31.9 ps against 80 ps (s7 layout, and run s8). The macros' own clock-to-output delays are not part of
+The ``core_clk`` figures cover 8,854 sinks: the clock pins of 8,837 registers and the 17 clock pins of the 13
+macros. The earliest sink at every corner is the register ``u_lookup.s2_wdata[1]``. The latest is the read clock of
+the metadata macro ``g_meta[0]`` at SS and TT, and the clock of the data macro of way 2 at FF. The derated maximum
+at SS is the 318.5 ps that the project's clock tree check reports against the specification's limit of 350 ps, with
+a skew of 38.1 ps against 80 ps (s9 layout, and run s10). The macros' own clock-to-output delays are not part of
 these figures and come from their typical-only views.
 
 Reset sequence
@@ -228,20 +229,20 @@ Scan
 
 The design has full scan with nine chains of ``SDFHx`` cells, ``scan_in[i]`` to ``scan_out[i]``. To shift,
 ``scan_en`` and ``scan_mode`` are set to 1 and both clocks run at 100 MHz. For capture, ``scan_en`` goes to 0 with
-``scan_mode`` still 1, at the shift frequency. The chains below were traced on the final layout in run s8, and a
+``scan_mode`` still 1, at the shift frequency. The chains below were traced on the final layout in run s10, and a
 shift simulation of that netlist passes through every chain.
 
 =======  ==============  ===========  ==========
 Chain    Clock           Length       Inverting
 =======  ==============  ===========  ==========
-0        ``core_clk``    1,104        no
-1        ``core_clk``    1,105        yes
+0        ``core_clk``    1,103        yes
+1        ``core_clk``    1,103        yes
 2        ``core_clk``    1,104        no
-3        ``core_clk``    1,105        yes
-4        ``core_clk``    1,104        no
-5        ``core_clk``    1,105        yes
-6        ``core_clk``    1,104        no
-7        ``core_clk``    1,105        yes
+3        ``core_clk``    1,103        yes
+4        ``core_clk``    1,103        yes
+5        ``core_clk``    1,104        no
+6        ``core_clk``    1,103        yes
+7        ``core_clk``    1,104        no
 8        ``fabric_clk``  63           yes
 =======  ==============  ===========  ==========
 
@@ -250,9 +251,9 @@ The scan ports sit at the western end of the south edge on M5: ``scan_en`` at x 
 to 19.21 um.
 
 An inverting chain delivers each bit at ``scan_out[i]`` as the complement of the bit shifted in, so the pattern
-generator must know the inversion of every chain. The chains hold 8,899 flip-flops. The 20 flip-flops outside them
+generator must know the inversion of every chain. The chains hold 8,890 flip-flops. The 20 flip-flops outside them
 are the eight stages of the four reset synchronizers, which have an asynchronous reset, and the twelve first stages
-of the data synchronizers. Loading one pattern takes 1,105 cycles, or 11.05 us at 100 MHz. The memory macros are
+of the data synchronizers. Loading one pattern takes 1,104 cycles, or 11.04 us at 100 MHz. The memory macros are
 not covered by scan, and there is no at-speed test.
 
 Power and supply
@@ -272,24 +273,24 @@ routed layout at TT.
      - Power (mW)
      - Run
    * - functional workload, whole block
-     - 77.6
-     - s8
+     - 77.7
+     - s10
    * - memory macros
      - 65.1
-     - s8, estimates: 6 mW per data macro, 5 mW for the tag macro and 3 mW per metadata macro, and 0.12 mW on
+     - s10, estimates: 6 mW per data macro, 5 mW for the tag macro and 3 mW per metadata macro, and 0.12 mW on
        the macros' nets
    * - standard cells: clock tree and clock gates
      - 3.0
-     - s8
+     - s10
    * - standard cells: registers
      - 6.8
-     - s8
+     - s10
    * - standard cells: other logic
-     - 2.7
-     - s8
+     - 2.8
+     - s10
    * - leakage at TT, contained in the rows above
-     - 0.04
-     - s8
+     - 0.08
+     - s10
    * - shift and capture
      - not analysed
      - no activity of the test mode was simulated
@@ -342,12 +343,12 @@ two add.
      - 12.7 mV, 1.82%
      - 15.9 mV, 2.27%
      - data macro of way 7, (210.4, 140.6) um
-     - s8
+     - s10
    * - VSS
-     - 12.3 mV, 1.75%
-     - 15.3 mV, 2.19%
-     - data macro of way 7, (210.4, 140.6) um
-     - s8
+     - 12.3 mV, 1.76%
+     - 15.4 mV, 2.20%
+     - metadata macro ``g_meta[2]``, (137.4, 33.7) um
+     - s10
 
 The maps below show each rail at 1.25 times the workload's power with the bumps, the feed points and the 13 macros.
 The hand-off holds the same maps at full resolution.
@@ -355,12 +356,12 @@ The hand-off holds the same maps at full resolution.
 .. figure:: ../runs/ir_map_vdd.png
    :width: 90%
 
-   VDD drop at 1.25 times the workload's power, run s8.
+   VDD drop at 1.25 times the workload's power, run s10.
 
 .. figure:: ../runs/ir_map_vss.png
    :width: 90%
 
-   VSS rise at 1.25 times the workload's power, run s8.
+   VSS rise at 1.25 times the workload's power, run s10.
 
 The worst points lie at the macros, whose whole power each enters at one supply terminal in the analysis. The macro
 powers are estimates, so the drop figures are estimates too.
@@ -402,7 +403,7 @@ the build directory, together with the two IR maps.
      - the layouts of the 13 memory macros must be merged into these cells at the chip level before DRC, LVS and
        tape-out
      - reads back with top cell ``maluku_l1d``, the die outline, boundary-only macro cells and the DEF's instance
-       counts. The sign-off command's DRC and LVS ran on the flow's GDS, not on this copy.
+       counts, and every other cell equals the flow's GDS, on which the sign-off command's DRC and LVS ran
    * - LEF
      - abstract with the outline, the 903 signal pins as placed (136 on the south edge on M5, 290 west and 221
        east on M4, 128 west and 128 east on M6), the VDD and VSS pins on the M8 and M9 bump straps, and
@@ -416,20 +417,20 @@ the build directory, together with the two IR maps.
        variation, setup and hold arcs with it.
      - timing of the core, with the block's derates of 0.95 and 1.05 applied to the models' delay arcs only
      - compared in a wrapper with flat timing of the final netlist and SPEF at the same corner and mode, at a
-       tolerance of 5 ps on every port's worst setup and hold slack. Inputs agree within 1.2 ps on hold and 3.8 ps
-       on setup, outputs within 1.1 ps (4.8 ps optimistic in shift at SS), and clock pin capacitance within
-       0.003 fF.
+       tolerance of 5 ps on every port's worst setup and hold slack. Inputs agree within 0.8 ps on hold and 2.7 ps
+       on setup, outputs within 1.3 ps, and clock pin capacitance within 0.003 fF, except the setup of
+       ``l2_probe_valid`` in shift at SS, which the model gives 5.9 ps optimistic (see Known limits).
    * - netlist
      - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap, edge
        and decap) and their supply pins, and once without them
      - the first for LVS and physical checks, the second for simulation and timing
-     - instance counts against the DEF (54,361 and 156,149, the difference being 101,788 physical cells), and the
+     - instance counts against the DEF (53,944 and 155,657, the difference being 101,713 physical cells), and the
        second read with each corner's SPEF and timed in both modes
    * - SPEF
      - parasitics of the routed design at SS, TT and FF. The kit has one set of extraction rules, so the three
        files describe the same wires.
      - timing of the block's netlist in the core
-     - every loaded driver is annotated (163 drivers of unloaded nets have no parasitics)
+     - every loaded driver is annotated (102 drivers of unloaded nets have no parasitics)
    * - SDC
      - stand-alone constraints, one file for each mode and corner, with the common constraints written in and the
        port delays written as numbers measured on the final layout. The port delays count from the registers'
@@ -457,6 +458,9 @@ Known limits
 * The timing models are written with each input of a gate timed alone, as sign-off's timer does. Where one net
   drives several inputs of a gate, their joint switching is not modelled, in the models or in the block's sign-off.
   The models were compared with flat timing at ideal transitions at the ports only.
+* The shift model at SS gives the input setup of ``l2_probe_valid`` 5.9 ps more slack than flat timing, over the
+  check's tolerance of 5 ps, on a path with 9 ns of slack. The router that writes the models carries a path's own
+  transition through one ``NOR2x1`` where OpenSTA takes the worst of the pin's arcs.
 * A model pin presents its port net as a lumped capacitance. With the ``BUFx2`` drivers of the block's constraints
   on the inputs, a model at SS differed from flat timing, where the driver sees the routed net, by up to 22 ps
   (pessimistic) and 7.9 ps (optimistic, hold of ``l2_fill_data``). Hold at the top should keep that margin on the
@@ -474,5 +478,5 @@ Known limits
 * Only the default of ``LINE_BUFFERS`` is built and taken to sign-off. The testbench also runs six and eight
   buffers, and the other legal values are not simulated.
 * Capture runs at the shift frequency only, and there is no at-speed test.
-* Hold at FF has 13.5 ps of margin in both modes (s8). Flat timing across the core may read a few ps less hold
+* Hold at FF has 16.2 ps of margin in both modes (s10). Flat timing across the core may read a few ps less hold
   inside the block than its own sign-off does, so the margin is kept in the block.

@@ -34,11 +34,12 @@ Contents
 Sign-off
 ========
 
-Release 1.0 is commit 18f2c3b. Run s8, ``make signoff`` from a clean checkout of that commit with an empty build
-folder, rebuilt every stage from synthesis to GDS and printed SIGNOFF PASS with 28 checks passed. The project's own
-checks passed in the same run: the four-state reset check on the RTL and on the routed netlist, the scan shift
-through all nine chains, the SLVT share (2.8%), the floorplan and settings check, and the skew (31.9 ps) and
-insertion delay (309.8 ps) of the clock tree. ``make handoff`` then built every view from that layout.
+Release 1.0 is commit b39bdfe. Run s10, ``make signoff`` from a clean checkout of that commit with an empty
+build folder, rebuilt every stage from synthesis to GDS and printed SIGNOFF PASS with 28 checks passed. The
+project's own checks passed in the same run: the four-state reset check on the RTL and on the routed netlist, the
+scan shift through all nine chains, the SLVT share (8.5%), the floorplan and settings check, and the skew
+(38.1 ps) and insertion delay (318.5 ps) of the clock tree. ``make handoff`` then built every view from that layout,
+and every check of the views passed but one, listed below.
 
 .. list-table::
    :header-rows: 1
@@ -46,28 +47,32 @@ insertion delay (309.8 ps) of the clock tree. ``make handoff`` then built every 
 
    * - Target
      - Limit
-     - Release run s8
+     - Release run s10
    * - setup at SS, functional mode
      - 0
-     - +41.3 ps
+     - +54.5 ps
    * - hold at SS and FF, both modes
      - 0
-     - +42.5 ps and +13.5 ps
+     - +38.9 ps and +16.2 ps
    * - static drop at 1.25 times workload power
      - 3%
-     - VDD 2.27%, VSS 2.19%
+     - VDD 2.27%, VSS 2.20%
    * - core clock skew and insertion delay at SS
      - 80 and 350 ps
-     - 31.9 and 309.8 ps
+     - 38.1 and 318.5 ps
    * - SLVT share
      - 32%
-     - 2.8%
+     - 8.5%
    * - hit latency
      - 5 cycles
      - 4 cycles
    * - placed standard cells
      - about 48,000 (estimate)
-     - 54,348
+     - 53,931
+
+A first candidate, commit 18f2c3b (run s8), also printed SIGNOFF PASS, but its timing models failed their comparison
+with flat timing. The bench cases added after it found that the report check of a miss did not see a registered
+squash, and the RTL was changed once after the freeze to fix it (Maluku-L1D Design Review, point O2).
 
 The Maluku-L1D Specification, section Cell count, gives the split of the cell count.
 
@@ -81,14 +86,15 @@ Known limitations
   points. Power was analysed in the functional mode only.
 * LVS traces the GDS's metal and vias to the cells' pins, since the kit has no LVS deck, and no device was
   extracted.
-* The timing models miss their own comparison with flat timing, whose tolerance is 5 ps: on some inputs they are
-  up to 23.4 ps pessimistic on hold and 14.5 ps on setup at SS, since the router's timer gives a few complex cells
-  shorter arcs than OpenSTA. No error is optimistic by more than 4.8 ps. The item stands in the pending list.
+* The timing models are written with each gate input timed alone, as sign-off's timer times the block, and were
+  compared with flat timing at ideal transitions at the ports only. The shift model at SS gives the setup of
+  ``l2_probe_valid`` 5.94 ps more slack than flat timing, over the check's tolerance of 5 ps, on a path with 9 ns
+  of slack. The item stands in the pending list.
+* Three mutants of the control draw survive the bench (17 of 20 caught, against a bar of 14).
 * The models' delay arcs carry no on-chip variation, so the chip applies the block's derates of 0.95 and 1.05 to
   them.
+* The abstract LEF was checked against the final DEF, but not tried in a chip-level router.
 * Only ``LINE_BUFFERS`` = 4 is built and signed off. The testbench also passes at six and eight buffers.
-* Point O1 of the Maluku-L1D Design Review rests on reasoning, and the replay of a miss whose report check fails
-  has no bench case.
 * Capture runs at the shift frequency only, and there is no at-speed test. The memory macros are not covered by
   scan.
 

@@ -5,8 +5,8 @@ Maluku-L1D Specification
 Maluku-L1D is the level-one data cache of a speculative-thread server core. It holds 32 KiB in 64 sets of eight
 ways with 64-byte lines, accepts one load or store per cycle from the load-store unit, and keeps a separate copy of a
 line for every speculative version that writes it. Versions are the core's speculative threads, named by a 6-bit ID.
-The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and 54,348 placed standard
-cells at ``LINE_BUFFERS`` = 4 (runs s7 and s8), against a first estimate of about 48,000 (see Cell count). Its only
+The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and 53,931 placed standard
+cells at ``LINE_BUFFERS`` = 4 (runs s9 and s10), against a first estimate of about 48,000 (see Cell count). Its only
 parameter is ``LINE_BUFFERS``, the number of full-line buffers toward L2 (see Line buffers).
 
 The ports, registers and message encodings are given in the Maluku-L1D Interface document. This document gives the
@@ -905,23 +905,24 @@ Cell count
 ----------
 
 The first estimate was about 48,000 placed standard cells. Synthesis gives 45,985 at four line buffers, the fewest
-allowed, and 49,283 at six, so four comes nearest. The routed layout of runs s7 and s8 has 54,348:
+allowed, and 49,283 at six, so four comes nearest. With the report check's change (Maluku-L1D Design Review, point
+O2) synthesis gives 44,590 at four, and the routed layout of runs s9 and s10 has 53,931:
 
 ======================================================  ========
 Cells                                                   Count
 ======================================================  ========
-logic from synthesis, 8,919 registers among them        44,810
-buffers and rebuilt logic of timing repair              5,619
-port buffers                                            749
+logic from synthesis, 8,910 registers among them        43,619
+buffers and rebuilt logic of timing repair              5,741
+port buffers                                            743
 scan: enable tree and chain output gates                416
-clock tree: trunk, tree and macro clock buffers         365
-hold repair                                             2,389
-placed standard cells                                   54,348
+clock tree: trunk, tree and macro clock buffers         354
+hold repair                                             3,058
+placed standard cells                                   53,931
 ======================================================  ========
 
-Timing repair added 4,796 buffers, 742 cells of rebuilt logic and 81 buffers for slew, and removed or merged 1,175
-of the cells of synthesis. The count leaves out the 13 macros and 101,788
-physical cells: 96,076 fill, 4,588 row-end and 1,124 tap cells.
+Timing repair added 5,047 buffers, 620 cells of rebuilt logic and 74 buffers for slew, and removed or merged 971 of
+the cells of synthesis. The count leaves out the 13 macros and 101,713 physical cells: 96,001 fill, 4,588 row-end
+and 1,124 tap cells.
 
 Macro placement
 ---------------
@@ -1073,8 +1074,8 @@ The first grid failed this limit, with 10.2% on VDD in run s2 and 8.8% on VDD an
 pairs stood 10.8 um apart, so a metadata macro could miss the M7 straps of one net and then fed its 4.3 mA on that
 net through one M6 strap and one via to M7. Each net also had a single 1.6 um M8 and M9 strap per bump row and
 column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.82% on VDD
-and 1.75% on VSS at sign-off on the routed layout, at 77.6 mW (runs s7 and s8). At 1.25 times that power these are 2.27%
-and 2.19%, against the limit of 3%.
+and 1.76% on VSS at sign-off on the routed layout, at 77.7 mW (runs s9 and s10). At 1.25 times that power these are
+2.27% and 2.20%, against the limit of 3%.
 
 Clock tree
 ----------

@@ -7,36 +7,37 @@ metadata register files. The Maluku-L1D Specification and the Maluku-L1D Interfa
 
 ![Routed layout](runs/maluku_l1d.route.png)
 
-The block is **signed off** at release 1.0. Run s8, `make signoff` from a clean checkout of commit 18f2c3b,
-printed **SIGNOFF PASS**, and every own check of the project passed in it. One hand-off check stays open: the timing
-models miss their own 5 ps comparison with flat timing, on the pessimistic side only (see Status).
+The block is **signed off** at release 1.0. Run s10, `make signoff` from a clean checkout of commit b39bdfe,
+printed **SIGNOFF PASS**, and every own check of the project passed in it. `make handoff` then built every view, and
+every check of the views passed but one: the shift-mode timing model at SS misses its comparison with flat timing by
+0.94 ps on one port (see Status).
 
 ## Targets and results
 
-All figures come from the release run s8 at commit 18f2c3b (`make signoff` from a clean checkout), which rebuilt
-the layout of run s7 exactly, unless the row says otherwise. The runs are listed in `runs/runs.csv`,
-`runs/signoff_s8.txt` holds the run's check lines, `runs/release_1_0.rst` records the release run, and `runs/` holds
-a record of each run that decided something. The release note is in `doc/release.rst`.
+All figures come from the release run s10 at commit b39bdfe (`make signoff` and `make handoff` from a clean
+checkout), unless the row says otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s10.txt` holds the
+run's check lines, `runs/release_1_0.rst` records the release runs, and `runs/` holds a record of each run that
+decided something. The release note is in `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +41.3 ps | s8 |
-| Hold, SS and FF, func and shift | no negative slack | +42.5 ps at SS, +13.5 ps at FF (both modes) | s8 |
-| Setup in shift (100 MHz), SS | no negative slack | +612.5 ps | s8 |
-| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.6 mW, against 2.4%) | s8 |
-| Core clock skew | 80 ps | 31.9 ps at SS (own script); port registers 15.1 ps (sign-off, 50 ps bar) | s8 |
-| Core clock insertion delay | 350 ps | 309.8 ps at SS (own script) | s8 |
-| Clock slew at registers | 60 ps at TT (sign-off) | 40.6 ps | s8 |
-| SLVT share | at most 32% of cells | 2.8% of 54,348 cells (own script) | s8 |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s8, bench workload |
-| Lost cycles in the workload | 0 | 0 | s8 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s8 |
-| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s8 |
-| Placed cells | about 48,000 (estimate) | 54,348 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s8 |
-| Starting utilization | 53% | 52.9% (cells after scan and macros over the core); 54.7% final | s8 |
-| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s8 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | s8 |
-| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s8 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +54.5 ps | s10 |
+| Hold, SS and FF, func and shift | no negative slack | +38.9 ps at SS, +16.2 ps at FF (both modes) | s10 |
+| Setup in shift (100 MHz), SS | no negative slack | +556.7 ps | s10 |
+| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.20% (1.82% and 1.76% at the workload's 77.7 mW, against 2.4%) | s10 |
+| Core clock skew | 80 ps | 38.1 ps at SS (own script); port registers 15.0 ps (sign-off, 50 ps bar) | s10 |
+| Core clock insertion delay | 350 ps | 318.5 ps at SS (own script) | s10 |
+| Clock slew at registers | 60 ps at TT (sign-off) | 41.1 ps | s10 |
+| SLVT share | at most 32% of cells | 8.5% of 53,931 cells (own script) | s10 |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s10, bench workload |
+| Lost cycles in the workload | 0 | 0 | s10 |
+| Commit or squash visible to the next access | every access | checked by every bench run | s10 |
+| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s10 |
+| Placed cells | about 48,000 (estimate) | 53,931 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s10 |
+| Starting utilization | 53% | 52.6% (cells after scan and macros over the core, at the floorplan); 54.9% final | s10 |
+| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s10 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | s10 |
+| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s10 |
 
 Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
 estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
@@ -46,29 +47,37 @@ of the drop over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.pn
 
 RTL freeze is declared at commit c09fff6. The outline was then set from the frozen RTL: core 217.728 x 181.44 um,
 die 219.888 x 183.6 um (40,371 um2), as the specification derives, and it stands in the locked limits. A later RTL
-change needs a reason from a report, a review or a failing test; none has been needed.
+change needs a reason from a report, a review or a failing test. One was made, at commit 0ffe1cc: a new bench case
+found that the report check of a miss did not see a registered squash, which the specification's check names
+(record in `runs/report_check_squash.rst`).
 
 Closed:
 - the specification, the interface, the design review with the plan's and the second review's cases and the points
-  found in the RTL (O1 to O4), and the protocol models (`make model`, outside CI), also in the RTL's miss-request
-  order, in which each review fix fails when it is removed;
+  found in the RTL (O1 to O4, each with a bench case), and the protocol models (`make model`, outside CI), also in
+  the RTL's miss-request order, in which each review fix fails when it is removed;
 - the RTL of every unit and a self-checking bench of eight runs, all passing at four, six and eight line buffers,
   with full coverage and mutants caught;
 - constraints by mode, synthesis, scan (nine chains, regrouped by clock leaf after the tree), floorplan, power grid
   to M9 under the bumps, placement, clock tree, routing, ECO and GDS;
-- hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps, with 40 ps of insertion delay
-  margin (record in `runs/hold_closure.rst`);
-- every own check seen to fail on a bad input (`make check-bad-inputs`, record in `runs/own_checks.rst`);
-- the release run s8: `make signoff` and `make handoff` from a clean checkout of the release commit.
+- hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps on the frozen RTL (record in
+  `runs/hold_closure.rst`); the changed netlist has 3,058 and 16.2 ps;
+- every own check and every hand-off check seen to fail on a bad input (`make check-bad-inputs`,
+  `make check-handoff-bad`, records in `runs/own_checks.rst`);
+- the hand-off views with their checks, the timing models within 2.7 ps of flat timing on every other port (record in
+  `runs/handoff_models.rst`) and the GDS equal to the flow's outside the macro cells;
+- the release run s10: `make signoff` and `make handoff` from a clean checkout of the release commit.
 
 Open:
-- the hand-off's timing models miss their 5 ps check on input hold and setup, all on the pessimistic side (up to
-  23.4 ps at SS), since the router's timer gives some complex cells shorter arcs than OpenSTA (pending list; record
-  in `runs/handoff_models.rst`); models written by OpenSTA were tried and are worse, up to 194 ps optimistic;
-- `make handoff` treats five of the six flat timing figures as intermediate files and redoes them on every call
-  (about two minutes each);
-- point O1 of the design review rests on reasoning, and the replay of a miss whose report check fails has no bench
-  case.
+- the shift-mode timing model at SS misses its 5 ps comparison with flat timing by 0.94 ps on one port: it gives
+  the setup of `l2_probe_valid` 5.94 ps more slack than flat timing, on a path with 9 ns of slack, since the router
+  carries the path's own transition through one `NOR2x1` where OpenSTA takes the worst of the pin's arcs (pending
+  list; record in `runs/handoff_models.rst`);
+- three mutants of the control draw survive the bench (17 of 20 caught, against a bar of 14), and need better
+  tests;
+- the bench's global check that no report names a version squashed two or more cycles before its pulse is reached
+  by few reports and was not seen to fail on a bad input;
+- the abstract LEF was not tried in a chip-level router, and the power of the shift and capture modes was not
+  analysed.
 
 ## Use
 
