@@ -25,6 +25,9 @@ The hand-off checks on their bad inputs::
     check-handoff-bad-sdc: fails as it must
     check-handoff-bad-model: fails as it must
 
+``make -k check-bad-inputs`` ran to 15:00, and each of the project's own checks failed on its bad input (SLVT share,
+clock tree, clock insertion, floorplan, settings, scan trace, scan shift, reset check and IR map).
+
 
 Sign-off
 ~~~~~~~~
