@@ -459,8 +459,8 @@ Known limits
   drives several inputs of a gate, their joint switching is not modelled, in the models or in the block's sign-off.
   The models were compared with flat timing at ideal transitions at the ports only.
 * The shift model at SS gives the input setup of ``l2_probe_valid`` 5.9 ps more slack than flat timing, over the
-  check's tolerance of 5 ps, on a path with 9 ns of slack. The router that writes the models carries a path's own
-  transition through one ``NOR2x1`` where OpenSTA takes the worst of the pin's arcs.
+  check's tolerance of 5 ps, on a path with 9 ns of slack. At one ``NOR2x1`` OpenSTA takes the output transition
+  of an input that the shift mode holds at 0, and the router that writes the models does not.
 * A model pin presents its port net as a lumped capacitance. With the ``BUFx2`` drivers of the block's constraints
   on the inputs, a model at SS differed from flat timing, where the driver sees the routed net, by up to 22 ps
   (pessimistic) and 7.9 ps (optimistic, hold of ``l2_fill_data``). Hold at the top should keep that margin on the

@@ -200,9 +200,11 @@ agrees within 2.7 ps but one, which fails the check by 0.94 ps on the optimistic
 Both timers take the same path, from the port's new buffer through ``_060919_`` (``NOR2x1``, input B) to
 ``u_copy_engine.probe_line_q[19]``. OpenSTA gives ``_060919_/Y`` a transition of 49.3 ps, the worst of the pin's
 arcs, which comes from input A (113 ps at the input), and the next stage then takes 40.8 ps. The router gives 22.7 ps,
-the transition of the path's own arc, and 35.2 ps for the next stage. In the functional mode the same port agrees
-within 0.3 ps. The path has 9 ns of slack in shift, but the miss stands in the pending list with its figure. The
-cause of the router's choice in shift mode was not found.
+the transition of the path's own arc, and 35.2 ps for the next stage. In shift mode the case analysis holds input A
+at 0 (OpenSTA's own simulation gives it the value 0, and no path passes through it), so its arc cannot switch the
+output. OpenSTA still takes that arc's transition at the output, and the router leaves it out, which is the reason
+that the port agrees within 0.3 ps in the functional mode. The flat figure is the pessimistic one here, but the
+check is made against it, so the miss stands in the pending list with its figure.
 
 The check runs at ideal transitions, at the first point of each table's transition axes. The other points were
 compared once, at SS in the functional mode, on the models written with the router's default (section Fix), and

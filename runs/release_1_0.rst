@@ -93,8 +93,8 @@ shift FF     -0.07 to +0.24       -0.22 to +1.60       -0.67 to +0.13
 
     check-handoff: FAIL: shift ss l2_probe_valid input setup slack 9068.85 ps in the model, 9062.92 ps flat (+5.94 ps)
 
-The cause lies in one ``NOR2x1`` on that path, whose output transition the router takes from the path's own arc and
-OpenSTA from the worst of the pin's arcs (record Timing models against the flat block). The item is listed in the
+The cause lies in one ``NOR2x1`` on that path, whose output transition OpenSTA takes from an input that the shift
+mode holds at 0, and the router from the path's own input (record Timing models against the flat block). The item is listed in the
 pending list. The IR maps of the run are kept as ``runs/ir_map_vdd.png`` and ``runs/ir_map_vss.png``.
 
 Run s9 and the record

@@ -69,9 +69,9 @@ Closed:
 
 Open:
 - the shift-mode timing model at SS misses its 5 ps comparison with flat timing by 0.94 ps on one port: it gives
-  the setup of `l2_probe_valid` 5.94 ps more slack than flat timing, on a path with 9 ns of slack, since the router
-  carries the path's own transition through one `NOR2x1` where OpenSTA takes the worst of the pin's arcs (pending
-  list; record in `runs/handoff_models.rst`);
+  the setup of `l2_probe_valid` 5.94 ps more slack than flat timing, on a path with 9 ns of slack, since at one
+  `NOR2x1` OpenSTA takes the output transition of an input that the shift mode holds at 0 and the router does not
+  (pending list; record in `runs/handoff_models.rst`);
 - three mutants of the control draw survive the bench (17 of 20 caught, against a bar of 14), and need better
   tests;
 - the bench's global check that no report names a version squashed two or more cycles before its pulse is reached
