@@ -90,7 +90,9 @@ Known limitations
   compared with flat timing at ideal transitions at the ports only. The shift model at SS gives the setup of
   ``l2_probe_valid`` 5.94 ps more slack than flat timing, over the check's tolerance of 5 ps, on a path with 9 ns
   of slack. The item stands in the pending list.
-* Three mutants of the control draw survive the bench (17 of 20 caught, against a bar of 14).
+* Three mutants of the control draw survived the bench of the release (17 of 20 caught, against a bar of 14). A
+  later bench case catches one of them, and the other two are argued invisible at the ports, by reading the RTL
+  only.
 * The models' delay arcs carry no on-chip variation, so the chip applies the block's derates of 0.95 and 1.05 to
   them.
 * The abstract LEF was checked against the final DEF, but not tried in a chip-level router.

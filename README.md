@@ -36,7 +36,7 @@ decided something. The release note is in `doc/release.rst`.
 | Placed cells | about 48,000 (estimate) | 53,931 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s10 |
 | Starting utilization | 53% | 52.6% (cells after scan and macros over the core, at the floorplan); 54.9% final | s10 |
 | Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s10 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | s10 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20; 18 of 20 with a later bench case (CI at 51aecb3), the two left argued invisible at the ports | s10 |
 | Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s10 |
 
 Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
@@ -72,8 +72,8 @@ Open:
   the setup of `l2_probe_valid` 5.94 ps more slack than flat timing, on a path with 9 ns of slack, since at one
   `NOR2x1` OpenSTA takes the output transition of an input that the shift mode holds at 0 and the router does not
   (pending list; record in `runs/handoff_models.rst`);
-- three mutants of the control draw survive the bench (17 of 20 caught, against a bar of 14), and need better
-  tests;
+- two mutants of the control draw survive the bench; both are argued invisible at the ports by reading the RTL,
+  without a proof (record in `runs/mutants.rst`);
 - the bench's global check that no report names a version squashed two or more cycles before its pulse is reached
   by few reports and was not seen to fail on a bad input;
 - the abstract LEF was not tried in a chip-level router, and the power of the shift and capture modes was not
