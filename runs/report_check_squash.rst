@@ -34,6 +34,15 @@ directed run fails:
    ERROR 24437000: squash of the reader 2 cycles before the pulse did not fail the check
    ERROR 31034000: squash 1: no miss replayed
 
+The bench's global check, which fails any report of a version whose squash came two or more cycles before the
+pulse, was built with the present bench against the RTL before the fix (commit d02b226) and fails in the directed
+run, ahead of the case's own expectations:
+
+.. code-block:: text
+
+   ERROR 22096000: report of v47 at cycle 22096, squashed at cycle 22093
+   ERROR 23740000: report of v51 at cycle 23740, squashed at cycle 23738
+
 With the fix, every bench run passes at four, six and eight line buffers.
 
 Port buffer after the new netlist

@@ -62,7 +62,7 @@ Closed:
 - hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps on the frozen RTL (record in
   `runs/hold_closure.rst`); the changed netlist has 3,058 and 16.2 ps;
 - every own check and every hand-off check seen to fail on a bad input (`make check-bad-inputs`,
-  `make check-handoff-bad`, records in `runs/own_checks.rst`);
+  `make check-handoff-bad`, records in `runs/own_checks.rst` and `runs/release_1_0.rst`);
 - the hand-off views with their checks, the timing models within 2.7 ps of flat timing on every other port (record in
   `runs/handoff_models.rst`) and the GDS equal to the flow's outside the macro cells;
 - the release run s10: `make signoff` and `make handoff` from a clean checkout of the release commit.
@@ -75,7 +75,7 @@ Open:
 - two mutants of the control draw survive the bench; both are argued invisible at the ports by reading the RTL,
   without a proof (record in `runs/mutants.rst`);
 - the bench's global check that no report names a version squashed two or more cycles before its pulse is reached
-  by few reports and was not seen to fail on a bad input;
+  by few reports in the random runs (it fails on the RTL before the fix, in the directed run);
 - the abstract LEF was not tried in a chip-level router, and the power of the shift and capture modes was not
   analysed.
 
