@@ -1393,6 +1393,93 @@ module l1d_tb;
     end
   end
 
+  // readies around a core reset, in rising core_clk edges counted from each change of core_rst_n. They fall at the
+  // first edge after the fall. They rise together 66 whole cycles after the rise, and since the release lies between
+  // two edges that is the 67th edge after it. A ready that rises at an edge is first sampled high at the next one.
+  localparam int READY_RISE_CYCLES = 66;
+  localparam int READY_RISE_EDGE = READY_RISE_CYCLES + 1;
+  localparam int READY_RISE_BOUND = 400;
+  localparam string READY_NAMES[3] = '{"lsu_req_ready", "l2_fill_ready", "l2_probe_ready"};
+  realtime core_fall_time;
+  realtime core_rise_time;
+  int core_falls;
+  int fall_edges;
+  int rise_edges;
+  bit readies_tracked;
+  int ready_rise[3];
+  logic [2:0] readies_at_fall;
+
+  function automatic logic [2:0] readies_now();
+    return {l2_probe_ready, l2_fill_ready, lsu_req_ready};
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    readies_at_fall = readies_now();
+    core_falls++;
+    fall_edges = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_rise_time = $realtime;
+    rise_edges = 0;
+    readies_tracked = core_falls > 0;
+    for (int i = 0; i < 3; i++) begin
+      ready_rise[i] = -1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    logic [2:0] readies;
+    readies = readies_now();
+    if (core_falls > 0 && core_rst_n !== 1'b1) begin
+      if ($realtime == core_fall_time) begin
+        fail("bench: core_rst_n fell at a rising edge of core_clk");
+      end
+      fall_edges++;
+
+      // registered outputs keep their value until the first edge, except before the first reset has acted
+      if (fall_edges == 1 && core_falls > 1 && readies !== readies_at_fall) begin
+        fail($sformatf("readies changed from %b to %b between the fall of core_rst_n and the next core_clk edge (core reset %0d)",
+                       readies_at_fall, readies, core_falls));
+      end
+      if (fall_edges >= 2) begin
+        for (int i = 0; i < 3; i++) begin
+          if (readies[i] !== 1'b0) begin
+            fail($sformatf("%s %b at core_clk edge %0d after core_rst_n fell (core reset %0d)", READY_NAMES[i], readies[i],
+                           fall_edges, core_falls));
+          end
+        end
+      end
+    end
+    else if (readies_tracked) begin
+      if ($realtime == core_rise_time) begin
+        fail("bench: core_rst_n rose at a rising edge of core_clk");
+      end
+      rise_edges++;
+      for (int i = 0; i < 3; i++) begin
+        if (ready_rise[i] < 0 && readies[i] === 1'b1) begin
+          ready_rise[i] = rise_edges - 1;
+          if (ready_rise[i] != READY_RISE_EDGE) begin
+            fail($sformatf("%s rose at core_clk edge %0d after core_rst_n rose, %0d cycles after it, not at edge %0d (core reset %0d)",
+                           READY_NAMES[i], ready_rise[i], ready_rise[i] - 1, READY_RISE_EDGE, core_falls));
+          end
+        end
+        else if (ready_rise[i] < 0 && readies[i] !== 1'b0) begin
+          fail($sformatf("%s %b at core_clk edge %0d after core_rst_n rose (core reset %0d)", READY_NAMES[i], readies[i],
+                         rise_edges, core_falls));
+        end
+        else if (ready_rise[i] < 0 && rise_edges == READY_RISE_BOUND) begin
+          fail($sformatf("%s still low %0d core_clk edges after core_rst_n rose (core reset %0d)", READY_NAMES[i],
+                         READY_RISE_BOUND, core_falls));
+        end
+      end
+      if (rise_edges >= READY_RISE_BOUND || (ready_rise[0] >= 0 && ready_rise[1] >= 0 && ready_rise[2] >= 0)) begin
+        readies_tracked = 0;
+      end
+    end
+  end
+
   // AHB master on the fabric clock
   int fabric_reset_edges;
   bit fabric_reset_reported;
@@ -4291,6 +4378,10 @@ module l1d_tb;
     reset_edges = 0;
     release_edges = 0;
     core_reset_seen = 0;
+    core_falls = 0;
+    fall_edges = 0;
+    rise_edges = 0;
+    readies_tracked = 0;
     port_up = 0;
     versions_synced = 0;
     presenting = 0;
