@@ -132,6 +132,7 @@ module l1d_copy_engine
   // job registers
   logic        ready_q;
   logic        active_q;
+  logic        probe_open_q;
   logic [3:0]  job_q;
   logic [1:0]  phase_q;
   logic [5:0]  step_q;
@@ -981,7 +982,7 @@ module l1d_copy_engine
   assign active = active_q;
   assign alloc_free = alloc_free_q;
   assign lsu_req_ready = ready_q;
-  assign l2_probe_ready = active_q && !probe_pending;
+  assign l2_probe_ready = probe_open_q && !probe_pending;
 
   // job start pulses to the line buffers
   assign install_start = job_free && next_job == JOB_INSTALL;
@@ -995,6 +996,7 @@ module l1d_copy_engine
     if (!core_rst_sync_n) begin
       ready_q <= 1'b0;
       active_q <= 1'b0;
+      probe_open_q <= 1'b0;
       job_q <= JOB_RESET;
       phase_q <= PHASE_ACT;
       step_q <= '0;
@@ -1033,6 +1035,8 @@ module l1d_copy_engine
       sweep_wait_q <= '0;
     end else begin
       ready_q <= active_q && next_job == JOB_NONE && sq_room && !(job_q == JOB_RESET);
+      // one cycle behind active_q, so the probe channel opens at the edge where the other readies rise
+      probe_open_q <= active_q;
       if (job_q == JOB_RESET && job_last) begin
         active_q <= 1'b1;
       end
