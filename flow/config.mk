@@ -48,6 +48,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# spare cells for metal-only ECOs, added after the chains are stitched so that they stay out of them
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree

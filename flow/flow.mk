@@ -43,8 +43,8 @@ FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/netlist
 FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION)
 
 PLACE_STAMP := $(STAMP_DIR)/place.sha256
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/netlist_trace.tcl flow/place_report.tcl flow/grid_check.tcl \
-	flow/layer_rc.tcl flow/write_def.tcl flow/write_netlist.tcl flow/place_repair.tcl flow/port_buffers.tcl
+PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/netlist_trace.tcl flow/place_report.tcl \
+	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl flow/write_netlist.tcl flow/place_repair.tcl flow/port_buffers.tcl
 PLACE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION)
 
 PICTURE_STAMP := $(STAMP_DIR)/picture.sha256

@@ -166,9 +166,10 @@ foreach net [$block getNets] {
 }
 
 # scan chains, traced from each scan input
+# Spare flip-flops are left out, since their scan inputs are tied and they belong to no chain.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -215,6 +215,10 @@ def read_netlist(path, top):
     return modules[top]
 
 
+def is_spare(instance):
+    return instance.startswith("spare_")
+
+
 def base_name(cell):
     return CELL_SUFFIX.sub("", cell)
 
@@ -421,8 +425,10 @@ def trace(design, scan_in, scan_out):
         chains.append({"chain": chain, "clock": next(iter(clocks)), "length": len(members),
                        "inversion": inversion, "first": members[0], "last": members[-1]})
 
+    # spare flip-flops have their scan inputs tied and belong to no chain
     unchained = sorted(instance for instance, cell in design.cells.items()
-                       if kind_of(cell).startswith("scan_flop") and instance not in chained)
+                       if kind_of(cell).startswith("scan_flop") and instance not in chained
+                       and not is_spare(instance))
     if unchained:
         raise NetlistError(f"{len(unchained)} scan flip-flops are in no chain, such as {unchained[0]}")
     return chains
@@ -457,7 +463,10 @@ def main():
               f"{chain['first']} / {chain['last']}")
     flops = sum(chain["length"] for chain in chains)
     outside = sum(1 for cell in design.cells.values() if base_name(cell).startswith(("DFF", "DHL", "DLL")))
+    spares = sum(1 for instance, cell in design.cells.items()
+                 if is_spare(instance) and kind_of(cell).startswith("scan_flop"))
     print(f"scan chains: {len(chains)} chains, {flops} flip-flops, {outside} flip-flops and latches outside the chains")
+    print(f"scan chains: {spares} spare scan flip-flops outside the chains")
 
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as handle:
