@@ -231,6 +231,37 @@ while {$queue != {}} {
   set scan_fanout [expr {max($scan_fanout, $fanout)}]
 }
 puts $facts "scan_enable_fanout $scan_fanout"
+
+# spare cells, each with the net and driver of every input and the net of every output
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set location [$inst getLocation]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set net_name [expr {$net == "NULL" ? "-" : [$net getName]}]
+    if {[$iterm isInputSignal]} {
+      set driver "-"
+      if {$net != "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver "[[$other getInst] getName]/[[$other getMTerm] getName]"
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] == "INPUT"} {
+            set driver [$bterm getName]
+          }
+        }
+      }
+      lappend pins "in:[[$iterm getMTerm] getName]:$net_name:$driver"
+    } else {
+      lappend pins "out:[[$iterm getMTerm] getName]:$net_name"
+    }
+  }
+  puts $facts "spare [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus] [microns [lindex $location 0]] [microns [lindex $location 1]] [join $pins]"
+}
 close $facts
 
 if {$faults != {}} {

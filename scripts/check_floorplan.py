@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
+import os
 import re
 import sys
 
@@ -44,9 +46,15 @@ RECORD_FIELDS = {
     "chain": 5,
     "scan_chained": 1,
     "scan_enable_fanout": 1,
+    "spare": None,
 }
 REQUIRED_RECORDS = ("die", "core", "area", "macro", "pin", "supply_layers", "scan_flops", "chain",
-                    "scan_chained", "scan_enable_fanout")
+                    "scan_chained", "scan_enable_fanout", "spare")
+
+# spare cells: the flow's hook after global placement holds the recipe
+SPARE_HOOK = "POST_GLOBAL_PLACE_TCL"
+SPARE_NAME = re.compile(r"spare_([a-z0-9]+)_([a-z0-9]+)_([0-9]+)")
+PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED")
 
 
 class Report:
@@ -270,9 +278,135 @@ def check_scan(records, report):
           + f", scan enable fanout {fanout}")
 
 
+def tcl_value(text, name, path):
+    """The value of 'set NAME VALUE' in a Tcl script, braces taken off."""
+    match = re.search(r"^set\s+" + re.escape(name) + r"\s+", text, re.M)
+    if not match:
+        raise ValueError(f"{path}: no 'set {name}'")
+    position = match.end()
+    if text[position] != "{":
+        return text[position:text.index("\n", position)].strip()
+    depth = 0
+    for index in range(position, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[position + 1:index]
+    raise ValueError(f"{path}: 'set {name}' has no closing brace")
+
+
+def read_spare_plan(settings, flow_dir):
+    hook = settings.get(SPARE_HOOK)
+    if not hook:
+        raise ValueError(f"config.mk sets no {SPARE_HOOK}, the spare cells' script")
+    path = hook.replace("$(FLOW_DIR)", flow_dir)
+    with open(path) as script:
+        text = script.read()
+    recipe = {}
+    for line in tcl_value(text, "spare_recipe", path).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 3 or not words[2].isdigit():
+            raise ValueError(f"{path}: unreadable recipe line '{line.strip()}'")
+        recipe[words[0]] = (words[1], int(words[2]))
+    if not recipe or "tielo" not in recipe:
+        raise ValueError(f"{path}: the recipe has no tie-low cells")
+    columns = int(tcl_value(text, "spare_grid_columns", path))
+    rows = int(tcl_value(text, "spare_grid_rows", path))
+    clusters = [f"c{index:02d}" for index in range(columns * rows)]
+    for line in tcl_value(text, "spare_unit_clusters", path).splitlines():
+        words = line.split()
+        if words:
+            clusters.append(words[0])
+    return {
+        "path": path,
+        "recipe": recipe,
+        "clusters": clusters,
+        "tie_fanout": int(tcl_value(text, "spare_tie_fanout", path)),
+        "port_skip": tcl_value(text, "spare_port_skip", path).split(),
+    }
+
+
+def check_spares(records, plan, report):
+    # one cluster for each edge with ports other than the test ports
+    die = box(records["die"][0])
+    edges = set()
+    for name, layer, *rest in records["pin"]:
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in plan["port_skip"]):
+            edges.add(pin_edge(box(rest), die))
+    edges.discard("inside")
+    wanted_clusters = plan["clusters"] + [edge for edge in ("west", "east", "south", "north") if edge in edges]
+    recipe = plan["recipe"]
+
+    spares = {}
+    for fields in records["spare"]:
+        if len(fields) < 5:
+            raise ValueError(f"spare record '{' '.join(fields)}' is short")
+        name, master, status, x, y, *pins = fields
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            report.check(False, f"spare {name} is not named spare_<cluster>_<kind>_<n>")
+            continue
+        inputs = []
+        outputs = []
+        for pin in pins:
+            parts = pin.split(":")
+            if parts[0] == "in" and len(parts) == 4:
+                inputs.append(parts[1:])
+            elif parts[0] == "out" and len(parts) == 3:
+                outputs.append(parts[1:])
+            else:
+                raise ValueError(f"spare {name}: unreadable pin '{pin}'")
+        spares[name] = (match.group(1), match.group(2), master, status, inputs, outputs)
+
+    counts = {}
+    tie_loads = {}
+    for name, (cluster, kind, master, status, inputs, outputs) in sorted(spares.items()):
+        counts.setdefault(cluster, {}).setdefault(kind, 0)
+        counts[cluster][kind] += 1
+        report.check(cluster in wanted_clusters, f"spare {name} belongs to no cluster of the plan")
+        if kind not in recipe:
+            report.check(False, f"spare {name} is of kind {kind}, which is not in the recipe")
+            continue
+        report.check(master == recipe[kind][0], f"spare {name} is {master}, not {recipe[kind][0]}")
+        report.check(status in PLACED, f"spare {name} is {status}, not placed")
+        for pin, net, driver in inputs:
+            tie = re.fullmatch(r"spare_" + cluster + r"_tielo_[0-9]+/L", driver)
+            report.check(tie is not None and net.startswith(f"spare_{cluster}_tie_"),
+                         f"input {name}/{pin} is on net {net} driven by {driver}, "
+                         f"not by a tie-low cell of cluster {cluster}")
+            tie_loads[net] = tie_loads.get(net, 0) + 1
+        for pin, net in outputs:
+            if kind == "tielo":
+                report.check(re.fullmatch(r"spare_" + cluster + r"_tie_[0-9]+", net) is not None,
+                             f"tie-low cell {name} drives net {net}, not a tie net of cluster {cluster}")
+            else:
+                report.check(net == "-", f"output {name}/{pin} of a spare drives net {net}")
+    for net, loads in sorted(tie_loads.items()):
+        report.check(loads <= plan["tie_fanout"], f"tie net {net} drives {loads} inputs, over {plan['tie_fanout']}")
+
+    for cluster in wanted_clusters:
+        if cluster not in counts:
+            report.check(False, f"spare cluster {cluster} is missing")
+            continue
+        for kind, (cell, count) in recipe.items():
+            found = counts[cluster].get(kind, 0)
+            report.check(found == count, f"cluster {cluster} has {found} {kind} spares, not {count}")
+
+    by_kind = {kind: sum(cluster.get(kind, 0) for cluster in counts.values()) for kind in recipe}
+    print(f"spares: {len(spares)} cells in {len(counts)} clusters, {len(wanted_clusters)} planned "
+          f"with {sum(count for _, count in recipe.values())} cells each ({os.path.basename(plan['path'])})")
+    print("spares by kind: " + ", ".join(f"{kind} {count}" for kind, count in by_kind.items()))
+    print("spares by cluster: " + ", ".join(f"{cluster} {sum(counts[cluster].values())}" for cluster in sorted(counts)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the placed floorplan against the floorplan and scan targets.")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--flow-dir", help="folder of the flow's scripts, by default that of config.mk")
     parser.add_argument("report", help="floorplan report written after detailed placement")
     arguments = parser.parse_args()
 
@@ -285,6 +419,8 @@ def main():
         check_pins(records, report)
         check_layers(records, settings, report)
         check_scan(records, report)
+        flow_dir = arguments.flow_dir or os.path.dirname(os.path.abspath(arguments.config))
+        check_spares(records, read_spare_plan(settings, flow_dir), report)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL: {error}")
         return 1

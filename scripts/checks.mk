@@ -90,7 +90,8 @@ $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
 # The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map
+BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-spares bad-scan-trace \
+	bad-scan-shift bad-reset-xcheck bad-ir-map
 
 .PHONY: check-bad-inputs $(BAD_CASES)
 
@@ -133,6 +134,7 @@ bad-floorplan:
 		python3 scripts/check_floorplan.py --config flow/config.mk tests/cases/floorplan_way_flipped.rpt)
 
 # the same report with the way put right, and the flow's settings with signal routing up to M8
+# The settings are a copy outside the flow's folder, so the check is told where the flow's scripts lie.
 BAD_SETTINGS_DIR := $(BAD_DIR)/settings
 
 bad-settings:
@@ -144,7 +146,23 @@ bad-settings:
 		&& ! grep -q ' fakeram_256x128 MX LOCKED 55\.512 ' $(BAD_SETTINGS_DIR)/floorplan.rpt \
 		|| { echo "$@: FAIL: the settings or the report were not changed"; exit 1; }
 	$(call expect_failure,$@,$(BAD_SETTINGS_DIR)/settings.log,tests/cases/floorplan_routing_m8.expect,\
-		python3 scripts/check_floorplan.py --config $(BAD_SETTINGS_DIR)/config.mk $(BAD_SETTINGS_DIR)/floorplan.rpt)
+		python3 scripts/check_floorplan.py --config $(BAD_SETTINGS_DIR)/config.mk --flow-dir flow $(BAD_SETTINGS_DIR)/floorplan.rpt)
+
+# the same report with the way put right, one spare taken out, one left unplaced and one input moved onto a
+# functional net
+BAD_SPARES_DIR := $(BAD_DIR)/spares
+
+bad-spares:
+	@mkdir -p $(BAD_SPARES_DIR)
+	@sed -E -e 's/^(macro g_way\\\[2\\\]\S* fakeram_256x128) MX /\1 R180 /' -f tests/cases/floorplan_spares_broken.sed \
+		tests/cases/floorplan_way_flipped.rpt > $(BAD_SPARES_DIR)/floorplan.rpt
+	@! grep -q '^spare spare_c07_nand2_2 ' $(BAD_SPARES_DIR)/floorplan.rpt \
+		&& grep -q '^spare spare_c12_sdfh_1 [^ ]* UNPLACED ' $(BAD_SPARES_DIR)/floorplan.rpt \
+		&& grep -q '^spare spare_lookup_aoi21_1 .* in:A1:_008886_:' $(BAD_SPARES_DIR)/floorplan.rpt \
+		&& ! grep -q ' fakeram_256x128 MX LOCKED 55\.512 ' $(BAD_SPARES_DIR)/floorplan.rpt \
+		|| { echo "$@: FAIL: the report was not changed"; exit 1; }
+	$(call expect_failure,$@,$(BAD_SPARES_DIR)/spares.log,tests/cases/floorplan_spares_broken.expect,\
+		python3 scripts/check_floorplan.py --config flow/config.mk $(BAD_SPARES_DIR)/floorplan.rpt)
 
 # chain 5 cut after its first flip-flop, and the scan enable of chain 3 put right
 BAD_TRACE_DIR := $(BAD_DIR)/scan_trace
