@@ -18,8 +18,9 @@ HANDOFF_PHYSICAL_NETLIST := $(HANDOFF_DIR)/maluku_l1d.physical.v
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/maluku_l1d.$(corner).spef)
 HANDOFF_SDCS := $(call HANDOFF_VIEWS_OF,sdc)
 HANDOFF_MODELS := $(call HANDOFF_VIEWS_OF,lib)
+HANDOFF_SPARES := $(HANDOFF_DIR)/maluku_l1d.spares.csv
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_SPEFS) \
-	$(HANDOFF_SDCS) $(HANDOFF_MODELS)
+	$(HANDOFF_SDCS) $(HANDOFF_MODELS) $(HANDOFF_SPARES)
 
 # the kit's files as the flow names them, asked once a make call
 flow_variable = $(shell $(FLOW_MAKE) --no-print-directory print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -76,6 +77,11 @@ $(HANDOFF_LEF): $(HANDOFF_DEF) flow/handoff_views.tcl flow/handoff_names.tcl
 
 $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST): $(HANDOFF_LEF)
 	test -s $@
+
+# spare cells for metal-only ECOs, with the recipe of the flow's own script
+$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spares_list.py scripts/check_floorplan.py flow/spares.tcl flow/config.mk
+	@mkdir -p $(@D)
+	python3 scripts/spares_list.py --config flow/config.mk $(HANDOFF_DEF) $@
 
 # parasitics, one session a corner
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/maluku_l1d.%.spef: $(HANDOFF_DEF) flow/handoff_parasitics.tcl flow/handoff_names.tcl
