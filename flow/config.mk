@@ -60,7 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN = 10
+# The repair after the tree aims 60 ps above zero at SS, so that the routed hold repair, which puts
+# hold cells on port paths that are also setup paths, cannot take the setup margin away
+# (record in runs/release_1_1.rst).
+export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 15
 
 # routing
