@@ -3907,6 +3907,138 @@ module l1d_tb;
     wait_port();
   endtask
 
+  // a fabric reset alone released around the kind 2 reports of misses of the head. Offsets count core_clk edges from
+  // the release, and a pulse at offset k comes in the cycle that starts at the k-th edge after it. The core domain's
+  // copy of fabric_rst_n rises at edge 2, so pulses from offset 2 on are logged, also before the fabric side's own
+  // copy rises at the second fabric_clk edge, and earlier ones are dropped without setting the overflow flag.
+  localparam int LOG_OPEN_OFFSET = 2;
+  int fabric_release_cycle;
+  int fabric_open_cycle;
+
+  task automatic read_set_for_miss(int set, int head, int reader, int salt, output logic [39:0] missing);
+    logic [39:0] lines[8];
+    int tag;
+    empty_set(set);
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = line_address(set, 16'h5200 + 16'h10 * salt + i);
+    end
+    missing = line_address(set, 16'h5200 + 16'h10 * salt + 8);
+    foreach (lines[i]) begin
+      load_hit(lines[i], head);
+    end
+    foreach (lines[i]) begin
+      tag = issue(lines[i], reader, 0, 128'd0, 16'd0, 0);
+      wait_result(tag);
+      expect_true(result_hit[tag], $sformatf("set %0d: line %h left the set before the miss", set, lines[i]));
+    end
+  endtask
+
+  // one miss, or two in consecutive cycles, in sets whose every way holds read bits of the reader, with the first
+  // pulse planned at first_offset; at most offset 4, since the release is placed after the first acceptance
+  task automatic log_release_trial(int trial, int first_offset, bit pair, output int offsets[2], output int open_offset);
+    int ids[4];
+    int count;
+    int sets[2];
+    logic [39:0] missing[2];
+    int tags[2];
+    int accept;
+    int since;
+    int pulses;
+    int kept;
+    logic [31:0] expected[$];
+    logic [31:0] value;
+    bit error;
+    count = pair ? 2 : 1;
+    start_versions(2, ids);
+    for (int i = 0; i < count; i++) begin
+      sets[i] = 8 + 2 * trial + i;
+      read_set_for_miss(sets[i], ids[0], ids[1], 2 * trial + i, missing[i]);
+    end
+    wait_cycles(8);
+    hold_report_squashes = 1;
+    since = cycle;
+
+    // fabric reset of the minimum length, the misses, then the release placed from the first acceptance
+    fabric_rst_n = 0;
+    wait_cycles(RESET_CYCLES + 2);
+    tags[0] = issue(missing[0], ids[0], 0, 128'd0, 16'd0, 0);
+    if (pair) begin
+      tags[1] = issue(missing[1], ids[0], 0, 128'd0, 16'd0, 1);
+    end
+    @(negedge core_clk);
+    while (!(presenting && presented.tag == tags[0] && lsu_req_ready === 1'b1)) begin
+      @(negedge core_clk);
+    end
+    accept = cycle + 1;
+    while (cycle < accept + 3 - first_offset) begin
+      @(negedge core_clk);
+    end
+    fabric_rst_n = 1;
+    fabric_release_cycle = cycle;
+    fork
+      begin
+        repeat (2) begin
+          @(posedge fabric_clk);
+        end
+        fabric_open_cycle = cycle;
+      end
+      ahb_first_transfers();
+    join
+    for (int i = 0; i < count; i++) begin
+      wait_result(tags[i]);
+    end
+    wait_cycles(20);
+
+    // offsets as they came, and the entries the rule keeps
+    pulses = 0;
+    open_offset = fabric_open_cycle - fabric_release_cycle;
+    foreach (report_cycles[i]) begin
+      if (report_cycles[i] >= since) begin
+        expect_true(report_ids[i] == ids[1], $sformatf("trial %0d: miss reported v%0d, not the reader v%0d", trial,
+                                                       report_ids[i], ids[1]));
+        if (pulses < count) begin
+          offsets[pulses] = report_cycles[i] - 1 - fabric_release_cycle;
+          if (offsets[pulses] >= LOG_OPEN_OFFSET) begin
+            expected.push_back({1'b1, 3'd2, 6'(ids[1]), 6'(sets[pulses]), missing[pulses][27:12]});
+          end
+        end
+        pulses++;
+      end
+    end
+    expect_true(pulses == count, $sformatf("trial %0d: %0d reports for %0d misses", trial, pulses, count));
+    expect_true(offsets[0] == first_offset, $sformatf("trial %0d: first pulse at offset %0d, planned %0d", trial,
+                                                      offsets[0], first_offset));
+
+    // the log read once the port takes transfers
+    ahb_expect(REGISTER_STATUS, expected.size() > 0 ? 32'h1 : 32'h0, 32'h3, $sformatf("trial %0d: STATUS", trial));
+    foreach (expected[i]) begin
+      ahb_expect(REGISTER_LOG, expected[i], 32'hFFFF_FFFF, $sformatf("trial %0d: log entry %0d", trial, i));
+    end
+    ahb_read(REGISTER_LOG, value, error);
+    expect_true(!error && value == 32'd0, $sformatf("trial %0d: log entry %h past the kept ones", trial, value));
+    ahb_expect(REGISTER_STATUS, 32'h0, 32'h3, $sformatf("trial %0d: STATUS after the pops", trial));
+    retire_all();
+  endtask
+
+  task automatic test_log_at_fabric_release();
+    int offsets[2];
+    int open_offset;
+    case_begin("log_push_at_fabric_release");
+    for (int offset = -1; offset <= 4; offset++) begin
+      log_release_trial(offset + 1, offset, 0, offsets, open_offset);
+      $display("log_push_at_fabric_release: pulse at offset %0d, fabric side out of reset after offset %0d, logged %0d",
+               offsets[0], open_offset, offsets[0] >= LOG_OPEN_OFFSET);
+    end
+
+    // one pulse just before the core side's release and one after it, both before the fabric side's
+    log_release_trial(6, LOG_OPEN_OFFSET - 1, 1, offsets, open_offset);
+    $display("log_push_at_fabric_release: pulses at offsets %0d and %0d, fabric side out of reset after offset %0d",
+             offsets[0], offsets[1], open_offset);
+    expect_true(offsets[1] == LOG_OPEN_OFFSET && offsets[1] <= open_offset,
+                $sformatf("second pulse at offset %0d, fabric side out of reset after offset %0d", offsets[1], open_offset));
+    case_end();
+  endtask
+
   task automatic test_resets();
     int waiting_writes;
     logic [31:0] value;
@@ -4029,6 +4161,8 @@ module l1d_tb;
       retire_all();
     end
     case_end();
+
+    test_log_at_fabric_release();
   endtask
 
   task automatic test_ahb();
