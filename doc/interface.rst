@@ -844,7 +844,9 @@ Registers and resets
    * - an event while the log is full
      - the event is not logged and ``LOG_OVERFLOW`` is set, while ``version_violation_*`` still pulses
    * - an event during a fabric reset alone
-     - not logged, while ``version_violation_*`` still pulses
+     - not logged, while ``version_violation_*`` still pulses. An event whose pulse comes from the second rising edge
+       of ``core_clk`` after ``fabric_rst_n`` rises is logged and later read, even though the AHB port takes
+       transfers only later (Maluku-L1D Specification, section Resets)
    * - a request in the first cycles after a reset
      - after ``core_rst_n``, no request is taken until ``lsu_req_ready`` rises at the end of the reset sweep. After
        ``fabric_rst_n`` alone, the load-store port is not affected, and an AHB transfer is ignored until the port

@@ -722,8 +722,17 @@ clock gate includes the reset. In ``scan_mode`` the synchronizer outputs are hel
 rises on the second clock edge after its raw reset rises. Each raw reset also passes through a second
 ``l1d_reset_sync`` clocked by the other domain, and the two outputs in a domain together clear that domain's end of
 every crossing, so both ends of each crossing are cleared by either reset. A crossing stays empty, with no push and
-no handshake, until both domains are out of reset, and a log entry pushed while either side is in reset is dropped
-without setting the overflow flag.
+no handshake, until both domains are out of reset as each end sees them.
+
+The violation log takes entries as the core domain sees the two resets. Its write side is held while the core's own
+synchronizer output or the core domain's synchronizer of ``fabric_rst_n`` is low. An event whose pulse comes in a
+cycle in which either is low is dropped without setting the overflow flag. After a fabric reset, the core domain's
+synchronizer of ``fabric_rst_n`` rises at the second rising edge of ``core_clk`` after ``fabric_rst_n`` rises, and
+an event whose pulse comes in the cycle that starts at that edge, or later, is logged. The fabric side's own
+synchronizer releases the read side at the second rising edge of ``fabric_clk``, so at the functional clocks the
+events of one to four core cycles can be logged before the fabric domain leaves reset, depending on the phase of the
+two clocks. Such an entry is kept and is read through ``LOG`` once the AHB port takes transfers. A release that
+falls inside the setup or hold window of a ``core_clk`` edge moves the first logged cycle by one.
 
 A reset of one domain alone
 ---------------------------
@@ -743,7 +752,7 @@ A reset of one domain alone
      - unchanged
    * - violation log
      - emptied at both ends
-     - emptied at both ends, and entries made during the reset are dropped
+     - emptied at both ends, and events are dropped until the core domain sees the release (see Resets)
    * - configuration
      - core register and fabric copy return to their reset value, and a write in flight is lost
      - core register and fabric copy return to their reset value, and a write in flight is lost
