@@ -340,3 +340,45 @@ These points were found by reading the RTL against the documents and the models.
        sweep, with the header held, after each beat, at the last beat, while the acknowledgment is held and at the
        acknowledgment), passing at four, six and eight buffers. Every run checks the answer to each probe of a
        written-back line.
+
+Points found after release 1.0
+==============================
+
+A reading of the released RTL against the specification and the interface found two points. Both are closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - P1
+     - After a core reset, ``l2_probe_ready`` rose one cycle before ``lsu_req_ready`` and ``l2_fill_ready``. It was
+       combinational on the copy engine's active flag, while the other two are registered from that flag. The
+       specification (Ports in reset) and the interface (Resets at the ports) have all three rise together, 66
+       cycles after ``core_rst_n`` rises. The bench's new check of the readies failed in every run on the released
+       RTL, with ``l2_probe_ready`` high at the 66th ``core_clk`` edge after the release instead of the 67th, after
+       the first reset and after each of the 33 later core resets of the resets run.
+     - fixed in the RTL, so that the port agrees with the interface that the integrator already holds. One
+       register follows the active flag, and ``l2_probe_ready`` is taken from it, so the probe channel opens at the
+       edge at which the other two readies rise. The change costs one register and no gate.
+     - every run: after every release of ``core_rst_n`` the three readies must rise exactly at the 67th rising edge
+       of ``core_clk``, none earlier, and fall at the first edge after the assertion, at four, six and eight
+       buffers.
+   * - P2
+     - A violation-log entry made in the one to four core cycles after a fabric reset ends, before the fabric
+       side's own synchronizer releases, was kept and later read, while the specification (Resets, and A reset of
+       one domain alone) said that an entry made while either side is in reset is dropped.
+     - specified, no change to the RTL. The log takes entries as the core domain sees the two resets: an event
+       whose pulse comes in the cycle that starts at the second rising ``core_clk`` edge after ``fabric_rst_n``
+       rises, or later, is logged, and an earlier one is dropped without setting the overflow flag (Maluku-L1D
+       Specification, section Resets, and Maluku-L1D Interface, section Registers and resets). Holding the write
+       side until the fabric side releases would add a synchronizer of that release into the core domain, and
+       would drop real violations that the core has already been told of.
+     - ``+test=resets``, case ``log_push_at_fabric_release``: kind 2 reports are placed at each ``core_clk`` edge
+       from one before to four after the core side's release of a fabric reset alone, and a pair across that
+       release. The log is read back through ``LOG`` and must hold exactly the entries from the release edge on,
+       with ``LOG_OVERFLOW`` clear. Copies of the RTL whose write side leaves reset one edge early or one edge late
+       each fail only this case.
