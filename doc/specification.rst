@@ -1113,3 +1113,110 @@ insertion delay                   350
 
 Skew and insertion are measured by the project's own script over all registers and macro clock pins.
 ``fabric_clk`` enters at the middle of the south edge, among the AHB pins, and drives only the fabric domain.
+
+Spare cells
+-----------
+
+A fix found after the base layers are released must be made in the metal layers alone. The base therefore carries a
+reserve of spare cells: gates and scan flip-flops that are placed and powered like the rest, with every input tied
+low by tie cells of their own cluster and every output left open. An ECO takes a spare into a net by rewiring its
+pins in the metal layers.
+
+The reserve is sized from the changes that the design review's points and the findings after release 1.0 made, or
+would have made, to the RTL once it existed. Each is counted as a patch on the netlist, in cells of the kit, from
+the RTL change (Maluku-L1D Design Review, sections Points found by reading the RTL and Points found after release
+1.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Change
+     - Gates
+     - Registers on ``core_clk``
+     - Registers on ``fabric_clk``
+   * - every report checked against the table and the commit port before its pulse (O2, first fix)
+     - about 250
+     - about 46
+     - 0
+   * - the report checks see the registered squash (O2, second fix)
+     - about 140
+     - 1
+     - 0
+   * - a version named by a kind 3 report guarded from head folds (O1)
+     - about 5
+     - 0
+     - 0
+   * - ``l2_probe_ready`` registered (P1)
+     - 0
+     - 1
+     - 0
+   * - the log's write side held until the fabric side's release, had the RTL been changed (P2)
+     - 2
+     - 2
+     - 0
+
+The first fix of O2 rebuilt the report path with some 46 new registers. A change of that size needs new base
+layers, and the reserve is not meant for it. The largest of the others needs about 140 gates, most of them two
+selections of one bit out of 64 by a version number, in the lookup pipeline and the copy engine, and one register.
+A spare serves only within reach of the logic that it patches, since at 1 GHz a wire of more than about 40 um needs a
+repeater of its own. The reserve therefore has clusters on a grid over the whole core and extra clusters where
+changes are most likely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Clusters
+     - Count
+   * - grid of 5 columns by 4 rows over the core, each moved to the nearest row where the grid point falls in a
+       macro or its halo
+     - 20
+   * - centroid of the lookup pipeline, of the conflict detector (the fan-in of its violation register), of the
+       version table and of the copy engine
+     - 4
+   * - centroid of the cells clocked by ``fabric_clk`` (the AHB port and the log's read side)
+     - 1
+   * - centroid of the port cells of the west, east and south edges
+     - 3
+   * - total
+     - 28
+
+Every cluster holds the same 28 cells:
+
+=====================  =====  ===================================================
+Cell                   Count  Use
+=====================  =====  ===================================================
+``INVx1``              4      inversion, and any function with the gates below
+``NAND2x1``            2      two-input functions
+``NOR2x1``             2
+``AOI21x1``            1      compound gates for an enable or a select term
+``OAI21x1``            1
+``AOI22x1``            1
+``OAI22x1``            1
+``XOR2x2``             1      comparison of version numbers and parity
+``XNOR2x2``            1
+``AO222x2``            2      three-input select with decoded selects
+``BUFx2``              2      fanout and repeaters
+``BUFx4``              1
+``HB1xp67``            2      hold padding, the delay cell of the hold repair
+``SDFHx1``             2      registers, the design's own scan flip-flop
+``TIELOx1``            4      tie of every input of the cluster, at most 16 each
+``TIEHIx1``            1      a constant 1 for an ECO, output open
+=====================  =====  ===================================================
+
+That is 21 gates and two flip-flops a cluster, 588 gates and 56 flip-flops in all, 784 cells and 84.9 um2, 1.1% of
+the 7,800.8 um2 of standard cells of the release 1.0 layout and 0.2% of the core. The clusters within 40 um of the
+centroid of the lookup pipeline or of the copy engine hold about 210 gates, 1.5 times the largest change. Every
+cluster has two flip-flops, so the two registers of P2 find spares beside the log's write side, and the fabric and
+south clusters lie beside the AHB port.
+
+The spares are inserted after the global placement, at places found by query from the placement, and are legalized
+with the other cells. Each is named ``spare_<cluster>_<kind>_<n>`` and its tie nets ``spare_<cluster>_tie_<n>``, and
+every spare and tie net is marked dont_touch, so that no repair resizes, buffers or removes them. The spare
+flip-flops have their clock tied low and are not on the clock tree: the tree builder stops on a flip-flop that is
+dont_touch, a clocked spare would load the tree and draw clock power in every cycle, and with its clock tied it is
+out of timing. An ECO that takes a spare flip-flop connects its clock pin to the nearest leaf net of its clock. The
+spares are stitched into no scan chain, since they are placed after the chains are stitched. The floorplan check
+counts them by kind and cluster, and fails on a spare that is missing or unplaced, or on an input that no tie cell
+of its cluster drives.
