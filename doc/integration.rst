@@ -483,6 +483,37 @@ Each check has a bad input that it is seen to reject (``make check-handoff-bad``
 The macros have no layout in the kit, so DRC and LVS of the block treat them as black boxes with their LEF pins. The
 Liberty model of each macro comes from its typical-only view, at every corner.
 
+Spare cells and metal-only ECOs
+===============================
+
+The base layers hold a reserve of 784 spare cells in 28 clusters, 21 gates, two ``SDFHx1`` flip-flops and five tie
+cells in each (Maluku-L1D Specification, section Spare cells). Every spare input is tied low by a ``TIELOx1`` of its
+own cluster, every output is open, and the flip-flops' clocks are tied low too, so the spares draw only leakage and
+are out of timing. ``make handoff`` writes the list of every spare from the final layout: its name, cell, place in
+um, orientation, cluster and kind, the nets of its inputs and of its clock, and its output (open).
+
+A fix after the base layers are released changes only the routing layers M2 to M7 and the vias V1 to V6. The cells,
+their places and their own layers up to M1, the power grid (rails on M1 and M2, straps on M5 to M9) and the fill
+stay as they are. The fix is made on the final routed database:
+
+#. Take the spares nearest to the logic to be changed from the spare list, and keep each new wire under about
+   40 um, or add a spare buffer as a repeater.
+#. Disconnect each input of a chosen spare from its tie net and connect it to its new net, and connect the spare's
+   output to the net that it is to drive, cutting that net from its old driver where a gate is replaced. A spare
+   flip-flop's clock pin goes to the nearest leaf net of its clock (the clock tree's last buffers), and its
+   ``SE`` and ``SI`` stay tied, so that it joins no scan chain. The tie cells and the unused spares stay in place.
+#. Remove the wires of every net whose pins changed (``odb::dbWire_destroy``), and route them again with
+   ``global_route -start_incremental`` and ``-end_incremental`` around the edits and ``detailed_route``. No cell is
+   placed, moved or resized, so no detailed placement runs.
+#. Extract, time and sign off the result. The sign-off configuration gets a ``[frozen]`` table whose start is the
+   released layout's DEF, with ``keep`` naming ``base_layers`` (the same cells in the same places, fill too),
+   ``pins``, ``pin_order`` and ``outline``, and ``layers`` naming the changed routing and via layers. ``equiv``
+   then compares the changed netlist with the RTL's new synthesis, and the clock check and the project's own skew
+   and insertion check judge the flip-flops that joined the tree.
+
+A fix that needs more gates than the clusters within reach hold, a new cell kind, or a change to the macros needs
+new base layers.
+
 Known limits
 ============
 
