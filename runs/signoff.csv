@@ -1,16 +1,16 @@
 name,figure,value
 maluku_l1d,bench_hit_latency,4
 maluku_l1d,bench_lost_cycles,0
-maluku_l1d,cell_area_um2,7800.75
+maluku_l1d,cell_area_um2,8000.94
 maluku_l1d,core_area_um2,39504.6
 maluku_l1d,die_area_um2,40371.4
 maluku_l1d,excepted_endpoints,216
 maluku_l1d,exceptions,10
-maluku_l1d,hold_slack_ns,0.016211
+maluku_l1d,hold_slack_ns,0.016479
 maluku_l1d,max_delays_ns,1
 maluku_l1d,period_ns,1
-maluku_l1d,power_mw,77.6992
-maluku_l1d,setup_slack_ns,0.054548
-maluku_l1d,synth_cells,44590
-maluku_l1d,timed_endpoints,40346
-maluku_l1d,wire_length_um,711477
+maluku_l1d,power_mw,77.7837
+maluku_l1d,setup_slack_ns,0.082201
+maluku_l1d,synth_cells,45443
+maluku_l1d,timed_endpoints,40382
+maluku_l1d,wire_length_um,719941
