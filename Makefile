@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/views.mk
 -include scripts/ir_map.mk
 -include scripts/power_modes.mk
+-include formal/mutants.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \
