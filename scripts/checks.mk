@@ -91,7 +91,7 @@ $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
 
 BAD_DIR ?= $(BUILD)/badcases
 BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-spares bad-scan-trace \
-	bad-scan-shift bad-reset-xcheck bad-ir-map
+	bad-scan-shift bad-reset-xcheck bad-ir-map bad-mutant-proof
 
 .PHONY: check-bad-inputs $(BAD_CASES)
 
@@ -191,6 +191,14 @@ bad-reset-xcheck:
 	$(call expect_failure,$@,$(BAD_RESET_DIR)/make.log,tests/cases/reset_xcheck_unreset.expect,\
 		$(MAKE) --no-print-directory reset-xcheck RTL_FILES=tests/cases/reset_xcheck_unreset.sv \
 		XCHECK_DIR=$(BAD_RESET_DIR),$(BAD_RESET_DIR)/reset_xcheck_rtl.log)
+
+# the proof of mutant 97 run on another reset value of the lookup unit, one that the response port shows
+BAD_PROOF_DIR := $(BAD_DIR)/mutant_proof
+
+bad-mutant-proof:
+	$(call expect_failure,$@,$(BAD_PROOF_DIR)/make.log,tests/cases/mutant_proof_visible.expect,\
+		$(MAKE) --no-print-directory mutant-proof-97 PROOF_EDIT=tests/cases/mutant_proof_visible.sed \
+		FORMAL_DIR=$(BAD_PROOF_DIR))
 
 # every case in turn, one line each
 check-bad-inputs:
