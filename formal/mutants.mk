@@ -40,3 +40,24 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS)): mutant-proof-%: $(LOOKUP_PROOF_RTL)
 		else \
 			echo "$@: FAIL: not proven equivalent (exit $$status, see $(FORMAL_DIR)/$*/dprove.log)"; exit 1; \
 		fi
+
+# mutant 98 changes only the owners of pending allocations, which the unit alone shows, so it is checked on the
+# whole block under the interface's rules, with the mutant modelled beside the RTL (formal/mutant98_check.sv)
+# The engine runs on one thread within the budget in formal/mutant98.sby. Only a full proof passes.
+.PHONY: mutant-proof-98
+
+mutant-proof-98: formal/mutant98.sby formal/mutant98_check.sv $(RTL_FILES)
+	@mkdir -p $(FORMAL_DIR)
+	@start=$$(date +%s); \
+		timeout 3700 sby -f -j 1 -d $(FORMAL_DIR)/98 formal/mutant98.sby > $(FORMAL_DIR)/98.log 2>&1; \
+		status=$$?; seconds=$$(( $$(date +%s) - start )); \
+		frame=$$(sed -n 's/.*engine_0: *\([0-9][0-9]*\) : .*/\1/p' $(FORMAL_DIR)/98.log | sort -n | tail -n 1); \
+		verdict=$$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(FORMAL_DIR)/98.log); \
+		if [ $$status -eq 0 ] && [ "$$verdict" = PASS ]; then \
+			echo "$@: PASS: the release decision of the mutant equals the block's in every cycle ($$seconds s)"; \
+		elif [ "$$verdict" = FAIL ]; then \
+			echo "$@: FAIL: counterexample after $$seconds s (see $(FORMAL_DIR)/98.log and its trace)"; exit 1; \
+		else \
+			echo "$@: FAIL: $${verdict:-no verdict} (exit $$status) after $$seconds s, no counterexample within $${frame:-0} cycles (see $(FORMAL_DIR)/98.log)"; \
+			exit 1; \
+		fi

@@ -99,7 +99,7 @@ are drawn with matplotlib, which `make handoff` installs from PyPI into a virtua
 | `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
 | `make bench`, `make bench-sizes` | the bench runs, and the bench at 6 and 8 line buffers |
 | `make model` | the protocol models |
-| `make mutant-proofs` | sequential equivalence of the surviving mutants that the bench cannot see, each against the released RTL |
+| `make mutant-proofs`, `make mutant-proof-98` | sequential equivalence of mutant 97 against the released lookup unit, and the check of mutant 98 on the block, which ends undecided and is open |
 | `make reset-xcheck`, `make scan-shift`, `make slvt-share NETLIST=...`, `make check-clock-tree` | the four-state reset check, the scan shift through every chain, the SLVT share, skew and insertion delay |
 
 Stages are rebuilt when the content of their inputs changes. `build/` holds every result and is never committed.
