@@ -454,8 +454,9 @@ Requests must meet these conditions:
 * a store has at least one mask bit set,
 * the version of an access has been started, with its start command presented at least one cycle before the access
   is offered,
-* an access of a version is accepted no later than the cycle after the one in which its commit or squash is
-  presented. Such an access is performed, and a store of a squashed version goes to a copy that stays invisible.
+* an access of a version is accepted no later than the cycle after the one in which its commit, or a squash that
+  takes it (its own or an older version's), is presented. Such an access is performed, and a store of a squashed
+  version goes to a copy that stays invisible.
 
 Version commands
 ================

@@ -167,8 +167,8 @@ The core must keep these rules, and the block's behaviour is not defined when on
   is started.
 * The head is never squashed, so a squash names an ID younger than the head. The one exception is a version named by
   ``version_violation_id``, which is squashed even when a commit in flight has made it the head (see Violations).
-* When the commit or squash of version ``x`` is presented in cycle *t*, no access of ``x`` is accepted after cycle
-  *t+1*.
+* When the commit of version ``x``, or a squash that takes ``x`` (a squash of ``x`` or of an older version), is
+  presented in cycle *t*, no access of ``x`` is accepted after cycle *t+1*.
 * After each violation report the core keeps the rules given in the section Violations.
 
 Ring and ages
