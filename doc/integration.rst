@@ -472,6 +472,12 @@ the build directory, together with the two IR maps.
      - timing of the block's netlist in the core
      - each file reads in a fresh session with no file of the sign-off installation, and the arrival and required
        time at every port (891 in the functional mode, 900 in shift) match the project's constraints to 0.001 ps
+   * - spare list
+     - every spare cell of the final layout, one row each: name, cell, place in um, orientation, cluster and kind,
+       the nets of its inputs and clock, and its output
+     - metal-only ECOs (see Spare cells and metal-only ECOs)
+     - the writer refuses a layout with fewer spares of a kind or cluster than the insertion script's recipe, or a
+       spare whose name does not give its cluster and kind
    * - IR map
      - the static drop of VDD and VSS at 1.25 times the workload's power over the bump plan, with the macros
        outlined and the worst point marked
