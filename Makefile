@@ -25,9 +25,10 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \
 		$(RTL_FILES) rtl/models/*.sv
 
-# the landing checks: the bench and its mutants, then the flow through placement
-ci: signoff-ci ci-flow
-	@echo "ci: 2 passed, 0 failed"
+# the landing checks: the bench and its mutants, the proof of the mutant that no port shows, then the flow
+# through placement
+ci: signoff-ci mutant-proofs ci-flow
+	@echo "ci: 3 passed, 0 failed"
 
 # sign-off reads the macro views without their own power
 signoff-ci signoff-early-place: macro-views
