@@ -45,16 +45,62 @@ CI on commit 51aecb3, which holds both cases, ran the bench, coverage and mutati
 Mutants left
 ------------
 
-No bench case was written for mutants 97 and 98, because no port can see them. Both conclusions rest on reading the
-RTL and were not proven by a tool.
+The draw of the RTL of release 1.1 (with the probe-ready fix of Maluku-L1D Design Review, point P1) holds the same
+two survivors, 97 and 98, in run s13. Mutant 97 is proven equivalent to the released design by a sequential
+equivalence run. Mutant 98 remains open, with no bench case and no proof.
 
-* Mutant 97 gives ``oldest_spec_valid_q`` a reset value of 1. The register is loaded in every cycle out of reset, so
-  the value lives only during reset and in the first cycle after it. It is read only by ``miss_report`` and
-  ``miss_blocked``, which reach the ports through ``miss_valid``, and ``miss_valid`` needs ``s3_valid``, which is
-  reset in the same block and is 0 in those cycles.
-* Mutant 98 lets ``pa_owner`` of a pending allocation be rewritten while both entries are valid. ``pa_owner`` feeds
-  only the block on ID release. The wrong owner is always the version of one of the latest accepted accesses, and
-  the lost owner is the version whose store made the entry. Every lookup job, the sweeper's included, writes the
-  pending allocations before it decides, so the entry is written and freed long before either ID can be released,
-  which needs a whole sweeper pass after the ID retired. Only an access long after its version retired, which the
-  interface forbids, could show the difference.
+Mutant 97
+~~~~~~~~~
+
+``make mutant-proofs``, which ``make ci`` runs, copies ``rtl/l1d_lookup.sv`` into the build folder under another
+module name and applies a one-line edit (``formal/mutant97.sed``) that sets the reset value of
+``oldest_spec_valid_q`` to 1. It stops unless the edit changes exactly one line. Yosys builds a miter of the released
+and the mutated unit, with shared inputs and every output compared in every cycle. The unit's own assertions are
+removed, each clock-gate latch becomes the enable of its registers (as ``formalff -declockgate`` does), and every
+register starts at zero, as in the sign-off command's proofs. ABC's ``dprove`` then runs on one thread within 600 s,
+and only "Networks are equivalent" passes. The inputs, the reset and ``scan_en`` among them, are free, so the proof
+needs no rule of the interface. The unit is instantiated once and nothing else differs, so equal outputs of the unit
+for every input sequence give equal ports of the block::
+
+      line 811: oldest_spec_valid_q <= 1'b1;
+      build/formal/97/miter : i/o = 2654/    1  lat = 3768  and =  84193  lev = 51
+    Latch-corr (I=  4):   Latches =  1498. Nodes =  31711. Time =     0.33 sec
+    K-step (K= 1,I=  5):  Latches =     0. Nodes =      0. Time =     4.88 sec
+      Networks are equivalent.  Time =     5.92 sec
+    mutant-proof-97: PASS: equivalent to the released l1d_lookup at its outputs from a start of zeros (25 s)
+
+The proof covers the all-zero start. That any other common start behaves alike rests on reading the RTL: the
+register is loaded in every cycle out of reset. The proof was seen to fail on a bad input: ``bad-mutant-proof`` (in
+``make check-bad-inputs``) runs it with the reset value of ``s3_valid`` at 1, which the response port shows, and
+the run ends "Networks are not equivalent" in under a second.
+
+Mutant 98
+~~~~~~~~~
+
+The same miter of the lookup unit alone is not equivalent. The counterexample takes 5 cycles: two stores of
+different versions fill both pending allocations, and a later access rewrites the owner of entry 1, which changes the
+versions that the pipeline reports as in flight. That output feeds only the block on ID release. A difference at the
+ports therefore needs one of two IDs to be otherwise ready for release while entry 1 is valid: the lost owner, or the
+version written in its place. Both had an access accepted at or after the store that made the entry. No access is
+accepted once a version has retired (Maluku-L1D Specification, section States and commands), and a release needs a
+whole sweeper pass that started after the retirement. The sweeper is not chosen while an allocation waits, and the
+set counter advances only on a decision with none, so no pass ends while such an entry is valid. The lost owner's
+store also waits in the store queue until it drains, and drains come after allocations. Squashes, commits between
+the two stores, ID reuse and replays change only the time of retirement, so no legal sequence was found that shows
+the mutant, and no bench case can be written for it.
+
+``make mutant-proof-98`` checks that claim on the whole block. A checker beside the RTL models the mutant's owners
+and asserts that the mutant's release decision equals the block's in every cycle. The macros, the store queue, the
+line buffers and the fabric side are cut, and their outputs are free in every cycle. There is one core reset at the
+start, ``scan_en`` and ``scan_mode`` are 0, and an accepted access must be of an active version or of one whose start
+is registered (Maluku-L1D Interface, section Load-store port). The engine is property-directed reachability on one
+thread, and the run ended undecided::
+
+    SBY 22:37:44 [build/formal/98] Reached TIMEOUT (3600 seconds). Terminating all subprocesses.
+    mutant-proof-98: FAIL: TIMEOUT (exit 8) after 3601 s, no counterexample within 154 cycles
+
+The reset sweep and one pass take about 450 cycles, so no ID is released within the 154 cycles reached, and the run
+says nothing about the mutant. A run with ABC's own preprocessing (``scorr``, then ``pdr``) reached 139 cycles in
+3,000 s, also undecided. The target is not part of ``make ci`` or ``make signoff``, and it has not been seen to find a
+counterexample on a bad input, since no release lies within its reach. Mutant 98 stays open until a proof with
+invariants of the sweeper and the allocation jobs is written.
