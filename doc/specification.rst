@@ -915,23 +915,26 @@ Cell count
 
 The first estimate was about 48,000 placed standard cells. Synthesis gives 45,985 at four line buffers, the fewest
 allowed, and 49,283 at six, so four comes nearest. With the report check's change (Maluku-L1D Design Review, point
-O2) synthesis gives 44,590 at four, and the routed layout of runs s9 to s12 has 53,931:
+O2) synthesis gave 44,590 at four, and the routed layout of release 1.0 (runs s9 to s12) had 53,931. With the
+probe-ready fix (point P1) synthesis gives 45,443, and the routed layout of release 1.1 (run s13) has 55,522:
 
-======================================================  ========
-Cells                                                   Count
-======================================================  ========
-logic from synthesis, 8,910 registers among them        43,619
-buffers and rebuilt logic of timing repair              5,741
-port buffers                                            743
-scan: enable tree and chain output gates                416
-clock tree: trunk, tree and macro clock buffers         354
-hold repair                                             3,058
-placed standard cells                                   53,931
-======================================================  ========
+======================================================  ===========  ===========
+Cells                                                   Release 1.0  Release 1.1
+======================================================  ===========  ===========
+logic from synthesis                                    43,619       43,727
+of which registers                                      8,910        8,919
+buffers and rebuilt logic of timing repair              5,741        6,659
+port buffers                                            743          731
+scan: enable tree and chain output gates                416          416
+clock tree: trunk, tree and macro clock buffers         354          370
+hold repair                                             3,058        2,835
+spare cells                                             0            784
+placed standard cells                                   53,931       55,522
+======================================================  ===========  ===========
 
-Timing repair added 5,047 buffers, 620 cells of rebuilt logic and 74 buffers for slew, and removed or merged 971 of
-the cells of synthesis. The count leaves out the 13 macros and 101,713 physical cells: 96,001 fill, 4,588 row-end
-and 1,124 tap cells.
+In release 1.1 timing repair added 5,080 buffers, 1,525 cells of rebuilt logic and 54 buffers for slew, and removed
+or merged 1,716 of the cells of synthesis. The count leaves out the 13 macros and 102,027 physical cells: 96,315
+fill and decap cells and 5,712 row-end and tap cells.
 
 Macro placement
 ---------------
