@@ -9,6 +9,7 @@ module l1d_tb;
   localparam int RESET_CYCLES = 40;
   localparam int PROBE_BOUND = 3000;
   localparam int PROBE_ANSWER_BOUND = 512;
+  localparam int REPORT_NEAR_CYCLES = 4;
   localparam int EVENT_ACCESS = 0;
   localparam int EVENT_START = 1;
   localparam int EVENT_COMMIT = 2;
@@ -331,6 +332,7 @@ module l1d_tb;
   int report_ids[$];
   int report_sequences[$];
   int reports;
+  int reports_near_squash;
   logic [33:0] last_writeback_line;
   int last_writeback_cycle;
   int wb_beats_total;
@@ -640,6 +642,9 @@ module l1d_tb;
       end
       else if (issued_state[id] == VERSION_SQUASHED) begin
         reports_ignored++;
+        if (cycle - issued_squash_cycle[id] <= REPORT_NEAR_CYCLES) begin
+          reports_near_squash++;
+        end
         if (cycle - issued_squash_cycle[id] > 1) begin
           fail($sformatf("report of v%0d at cycle %0d, squashed at cycle %0d", id, cycle, issued_squash_cycle[id]));
         end
@@ -4535,6 +4540,8 @@ module l1d_tb;
     probe_answer_plain = 0;
     commits_ignored = 0;
     reports_ignored = 0;
+    reports = 0;
+    reports_near_squash = 0;
     last_writeback_line = '1;
     last_writeback_cycle = 0;
     probes_bounded = 0;
@@ -4648,6 +4655,8 @@ module l1d_tb;
              upgrades_seen);
     $display("%s: %0d commits in the pulse cycle of their report, %0d reports of squashed versions ignored", test_name,
              commits_ignored, reports_ignored);
+    $display("FIGURE report_checks %0d", reports);
+    $display("FIGURE report_checks_near_squash %0d", reports_near_squash);
     if (model.error_count == 0) begin
       $display("BENCH PASS");
       $finish;
