@@ -59,7 +59,14 @@ module l1d_tb;
   typedef struct {
     logic [33:0] line;
     bit invalidate;
+    bit aimed;
   } probe_t;
+
+  typedef struct {
+    logic [33:0] line;
+    int reader;
+    int order;
+  } read_line_t;
 
   typedef struct {
     logic [33:0] line;
@@ -379,6 +386,10 @@ module l1d_tb;
   int commit_per_mille;
   int squash_per_mille;
   int probe_per_mille;
+  bit aim_at_reports;
+  read_line_t speculative_reads[$];
+  int squash_at_cycle[$];
+  int squash_at_id[$];
 
   function automatic int issued_head();
     foreach (issued_live[i]) begin
@@ -490,6 +501,9 @@ module l1d_tb;
     issued_live.delete();
     held_squashes.delete();
     commit_at_cycle.delete();
+    squash_at_cycle.delete();
+    squash_at_id.delete();
+    speculative_reads.delete();
     commit_at_id.delete();
     next_start_id = 0;
     start_wanted = 0;
@@ -532,6 +546,12 @@ module l1d_tb;
       last_accept_cycle = cycle;
       accepted_total++;
       presenting = 0;
+      if (aim_at_reports && !presented.store && presented.version != issued_head()) begin
+        speculative_reads.push_back('{presented.address[39:6], presented.version, issued_sequence[presented.version]});
+        if (speculative_reads.size() > 16) begin
+          void'(speculative_reads.pop_front());
+        end
+      end
     end
     else if (lsu_req_valid && measuring) begin
       refused_offered++;
@@ -902,6 +922,9 @@ module l1d_tb;
       probe_handshake_cycle = cycle;
       probe_handshake_beats = wb_beats_total;
       probe_wb_stalled = 0;
+      if (aim_at_reports && probe_current.aimed) begin
+        plan_report_squash();
+      end
       if (traced(probe_current.line)) begin
         $display("trace %0d: l2 probe line %h invalidate %b", cycle, probe_current.line, probe_current.invalidate);
       end
@@ -1189,6 +1212,19 @@ module l1d_tb;
         last_commit_cycle = cycle;
       end
     end
+    for (int i = squash_at_cycle.size() - 1; i >= 0; i--) begin
+      if (squash_at_cycle[i] <= cycle + 1) begin
+        int id;
+        id = squash_at_id[i];
+        if (squash_at_cycle[i] == cycle + 1 && issued_state[id] == VERSION_ACTIVE && !report_pending[id] &&
+            issued_head() != id) begin
+          squash_queue.push_front(id);
+          squash_closes_doom.push_front(0);
+        end
+        squash_at_cycle.delete(i);
+        squash_at_id.delete(i);
+      end
+    end
     if (squash_queue.size() > 0) begin
       int id;
       bit closes;
@@ -1268,6 +1304,20 @@ module l1d_tb;
     l2_probe_invalidate <= probe_current.invalidate;
   endfunction
 
+  // a squash of the oldest speculative version, which a probe of a line that a live speculative version has read
+  // reports. With the engine idle the pulse comes 8 or 9 cycles after the handshake, so squashes 6 to 8 cycles after
+  // it meet the report's check from the pulse cycle to three cycles before it.
+  function automatic void plan_report_squash();
+    int head;
+    int id;
+    head = issued_head();
+    id = head >= 0 ? issued_younger(head) : -1;
+    if (id >= 0) begin
+      squash_at_cycle.push_back(cycle + 6 + random_below(3));
+      squash_at_id.push_back(id);
+    end
+  endfunction
+
   // random traffic of several versions
   function automatic void generate_traffic();
     request_t request;
@@ -1301,8 +1351,23 @@ module l1d_tb;
     end
     if (probe_queue.size() == 0 && draw_probe < probe_per_mille && working_lines.size() > 0) begin
       probe_t probe;
+      logic [33:0] live[$];
       probe.line = working_lines[random_below(working_lines.size())][39:6];
       probe.invalidate = random_below(2);
+      probe.aimed = 0;
+      if (aim_at_reports) begin
+        foreach (speculative_reads[i]) begin
+          id = speculative_reads[i].reader;
+          if (issued_state[id] == VERSION_ACTIVE && issued_sequence[id] == speculative_reads[i].order && id != head) begin
+            live.push_back(speculative_reads[i].line);
+          end
+        end
+        if (live.size() > 0) begin
+          probe.line = live[random_below(live.size())];
+          probe.invalidate = 1;
+          probe.aimed = 1;
+        end
+      end
       probe_queue.push_back(probe);
     end
     if (lsu_queue.size() == 0 && draw_access < access_percent && working_lines.size() > 0) begin
@@ -4399,6 +4464,7 @@ module l1d_tb;
     commit_per_mille = 30;
     squash_per_mille = 8;
     probe_per_mille = 0;
+    aim_at_reports = 0;
     react_to_violations = 1;
   endtask
 
@@ -4419,8 +4485,9 @@ module l1d_tb;
       1: random_working_set(6, 4);
       default: random_working_set(12, 2);
     endcase
+    probe_per_mille = 20;
+    aim_at_reports = 1;
     if (seed % 3 == 2) begin
-      probe_per_mille = 20;
       store_percent = 55;
     end
     generator_on = 1;
