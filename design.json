@@ -58,6 +58,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
+      "+test=random +seed=1 +plain",
       "+test=directed",
       "+test=probes",
       "+test=resets",

@@ -4485,8 +4485,9 @@ module l1d_tb;
       1: random_working_set(6, 4);
       default: random_working_set(12, 2);
     endcase
-    probe_per_mille = 20;
-    aim_at_reports = 1;
+    // a plain run keeps the long chains of speculative versions that the aimed squashes cut short
+    aim_at_reports = !$test$plusargs("plain");
+    probe_per_mille = aim_at_reports || seed % 3 == 2 ? 20 : 0;
     if (seed % 3 == 2) begin
       store_percent = 55;
     end

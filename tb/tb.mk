@@ -5,8 +5,8 @@ TB_MODELS := $(wildcard rtl/models/*.sv)
 TB_SIZES := 6 8
 
 # one entry per run, plusargs joined by commas
-TB_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=directed test=probes \
-	test=resets test=ahb
+TB_RUNS := test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=1,plain \
+	test=directed test=probes test=resets test=ahb
 
 TB_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(TB_THREADS) --top-module l1d_tb
 
