@@ -770,7 +770,9 @@ Ports in reset
 While the core is in reset, ``lsu_req_ready``, ``l2_fill_ready`` and ``l2_probe_ready`` are low, all valid outputs
 are low and ``version_free`` is zero. The readies fall at the first ``core_clk`` edge after ``core_rst_n`` falls, and
 a transfer at that edge is lost. After release, the reset sweep runs with these readies still low, and all three rise
-66 cycles after ``core_rst_n`` rises (two synchronizer edges and the 64 slots of the sweep).
+together at the 67th rising edge of ``core_clk`` after ``core_rst_n`` rises, 66 whole cycles after the release (two
+synchronizer edges, the 64 slots of the sweep and the edge that registers the readies). The first transfer can
+therefore be taken at the 68th edge.
 
 While the fabric is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the assertion on, and
 ``ahb_hrdata`` is zero from the first ``fabric_clk`` edge. The AHB port takes transfers from the third rising edge of
