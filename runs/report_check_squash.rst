@@ -73,3 +73,43 @@ placed standard cells                   54,348           53,718           53,931
 The s8 column gives the sign-off figures of that run. The other columns give the router's timing after the ECO
 and the project's clock tree check, with the sign-off command's items only as stated above. The whole sign-off of the changed design is run s9, recorded
 in Release runs.
+
+Reach of the check in the random runs
+-------------------------------------
+
+The bench's global check that no report names a version squashed two or more cycles before its pulse was reached by
+few reports in the random runs of release 1.0. Every run now prints how many reports the check examined
+(``FIGURE report_checks``) and how many of them named a version squashed at most four cycles before the pulse
+(``FIGURE report_checks_near_squash``). The random runs aim invalidating probes at lines that a live speculative
+version has read, and squash the oldest speculative version 6 to 8 cycles after such a probe's handshake. Seed 1 also
+runs as before, without the aim (``+test=random +seed=1 +plain``), because the aimed seed 1 no longer caught
+mutant 20 of the sign-off command's draw, which only that run caught.
+
+Reports examined and reports near a squash, at four line buffers, before and after the change:
+
+=======================  ===============  ===============
+Run                      Before           After
+=======================  ===============  ===============
+random, seed 1           0 and 0          54 and 9
+random, seed 2           33 and 1         46 and 4
+random, seed 3           13 and 0         45 and 7
+random, seed 1, plain    (new run)        0 and 0
+directed                 15 and 2         15 and 2
+probes                   276 and 1        276 and 1
+resets                   10 and 0         10 and 0
+ahb                      15 and 0         15 and 0
+workload                 0 and 0          0 and 0
+=======================  ===============  ===============
+
+The resets run's figure includes 8 reports of the case ``log_push_at_fabric_release``. At six and eight line buffers
+the three aimed runs give 47 and 8, 43 and 4, 72 and 18, and 50 and 4, 44 and 4, 59 and 13. Over seeds 1 to 9 the
+aimed runs give 3 to 9 reports near a squash each.
+
+On a copy of the RTL from before commit 0ffe1cc, with the probe-ready fix patched in, the three aimed random runs
+now fail on this check (5, 3 and 7 errors, such as ``report of v56 at cycle 3108, squashed at cycle 3106``), as does
+the directed run (2 errors), and no other run fails.
+
+The aim is coarse. With the engine busy, a probe's report comes 8 to about 80 cycles after the handshake, so many
+aimed squashes land before the pulse and suppress the report, which then does not count. Only kind 1 reports are
+aimed at. Kind 2 reports are reached by the directed case ``o2_miss_check_replay``, and kind 3 reports by no aimed
+case.
