@@ -1,6 +1,8 @@
 name,figure,value
 maluku_l1d,bench_hit_latency,4
 maluku_l1d,bench_lost_cycles,0
+maluku_l1d,bench_report_checks,0
+maluku_l1d,bench_report_checks_near_squash,0
 maluku_l1d,cell_area_um2,8000.94
 maluku_l1d,core_area_um2,39504.6
 maluku_l1d,die_area_um2,40371.4
