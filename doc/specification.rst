@@ -5,9 +5,10 @@ Maluku-L1D Specification
 Maluku-L1D is the level-one data cache of a speculative-thread server core. It holds 32 KiB in 64 sets of eight
 ways with 64-byte lines, accepts one load or store per cycle from the load-store unit, and keeps a separate copy of a
 line for every speculative version that writes it. Versions are the core's speculative threads, named by a 6-bit ID.
-The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and 53,931 placed standard
-cells at ``LINE_BUFFERS`` = 4 (runs s9 to s12), against a first estimate of about 48,000 (see Cell count). Its only
-parameter is ``LINE_BUFFERS``, the number of full-line buffers toward L2 (see Line buffers).
+The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and 55,522 placed standard
+cells at ``LINE_BUFFERS`` = 4, 784 of them spare cells (release 1.1, runs s13 and s14), against a first estimate of
+about 48,000 (see Cell count). Its only parameter is ``LINE_BUFFERS``, the number of full-line buffers toward L2
+(see Line buffers).
 
 The ports, registers and message encodings are given in the Maluku-L1D Interface document. This document gives the
 behaviour behind them, the pipeline, and the physical plan.
@@ -1088,8 +1089,8 @@ The first grid failed this limit, with 10.2% on VDD in run s2 and 8.8% on VDD an
 pairs stood 10.8 um apart, so a metadata macro could miss the M7 straps of one net and then fed its 4.3 mA on that
 net through one M6 strap and one via to M7. Each net also had a single 1.6 um M8 and M9 strap per bump row and
 column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.82% on VDD
-and 1.76% on VSS at sign-off on the routed layout, at 77.7 mW (runs s9 to s12). At 1.25 times that power these are
-2.27% and 2.20%, against the limit of 3%.
+and 1.75% on VSS at sign-off on the routed layout of release 1.1, at 77.8 mW (runs s13 and s14; 1.82% and 1.76% at
+77.7 mW in release 1.0). At 1.25 times that power these are 2.27% and 2.19%, against the limit of 3%.
 
 Clock tree
 ----------
