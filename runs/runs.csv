@@ -11,7 +11,7 @@ r2,e4b277d (frozen outline),route,,,,0,0,57766,8180,55.9,outline 217.728 x 181.4
 s3,e4b277d,signoff,47.0,0,10.2,0,0,57766,8180,55.9,SIGNOFF FAIL on ir only: VDD 8.8% VSS 11.5% at 78.0 mW; 27 checks pass; see signoff_s3.txt
 s4,46810cd (reworked grid),signoff,43.0,0,2.0,0,0,57946,8217,56.0,every check of the design passes; drop VDD 1.82% VSS 1.76% at 78.1 mW; ir failed only on its two pending rows found empty (removed in ee23c36); skew 45.4 ps insertion 339.4 ps (own script)
 s5,38ff50d (layout of s4; outline in the locked limits),signoff,43.0,0,2.0,0,0,57946,8217,56.0,SIGNOFF PASS: 28 checks pass; the layout and every figure are those of s4
-x1,cbe5e0a flow without the slew aim (trial),route,33.7,0,16.8,0,0,54850,,,scan chains regrouped by clock leaf; trunk nets kept from the tree builder; hold padded to 14 ps on the routed layout; 2667 hold cells (5735 in s4); skew 49.5 ps insertion 336.4 ps (own script); flow figures
+x1,765ea21 (probe-ready fix alone; flow of release 1.0),signoff --only slack electrical clocks,15.8,0,12.4,0,0,,,,setup aim 10 ps after the tree; worst setup on east-edge inputs through hold buffers; skew 56.4 ps insertion 341.6 ps; same DEF at 4 and 8 threads; see release_1_1
 x2,cbe5e0a (trial of the slew aim),route,32.6,0,14.7,0,0,54348,,,leaves aim at 55 ps of clock slew: six levels below the trunk; 2389 hold cells; skew 31.9 ps insertion 309.8 ps (own script); flow figures; the layout of s7
 s7,cbe5e0a,signoff,41.3,0,13.5,0,0,54348,7888,54.7,SIGNOFF PASS: 28 checks pass; hold +42.5 ps SS +13.5 ps FF in both modes; drop VDD 1.82% VSS 1.75% at 77.6 mW; skew 31.9 ps insertion 309.8 ps (own script); see hold_closure
 s8,18f2c3b (first release candidate; clean checkout),signoff,41.3,0,13.5,0,0,54348,7888,54.7,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes; every figure equals s7; see release_1_0
@@ -22,3 +22,11 @@ s11,1ab66bc (release candidate; clean checkout),signoff,54.5,0,16.2,0,0,53931,78
 s12,a0dfd52 (release 1.0; clean checkout),signoff,54.5,0,16.2,0,0,53931,7801,54.9,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes (SLVT 8.5%; skew 38.1 ps insertion 318.5 ps); every figure equals s10 and s11; make handoff: every view and check passes (models within 1.1 ps; routing trial of the abstract clean); see release_1_0
 p12,a0dfd52 (build of s12),power-modes,,,,,,53931,,,make power-modes at TT on the layout of s12: shift 8.19 mW (std cells 4.754; macros 3.44 estimated; bound 14.03) and reset 7.48 mW; every pin annotated; equal to the figures on the layout of s10; see power_modes
 p13,a0dfd52 layout (build of s12; power scripts after the release),power-modes,,,,,,53931,,,make power-modes with the capture cycle at TT on the layout of s12: capture cycle 6.07 mW (std cells 4.008: clock 0.281 with 1 of 20 clock gates open; macros 2.06 estimated; bound 13.28); shift and reset equal p12; see power_modes
+x1,765ea21 (probe-ready fix alone; flow of release 1.0),signoff --only slack electrical clocks,15.8,0,12.4,0,0,,,,setup aim 10 ps after the tree; worst setup on east-edge inputs through hold buffers; skew 56.4 ps insertion 341.6 ps; same DEF at 4 and 8 threads; see release_1_1
+x2,765ea21 with SETUP_SLACK_MARGIN 60,flow,89.7,0,17.2,0,0,54259,,,flow's final report (SS setup; FF hold); skew 54.4 ps insertion 338.2 ps; SLVT 7.3%; see release_1_1
+x3,765ea21 with SETUP_SLACK_MARGIN 60 and -max_skew 30,flow,80.8,0,17.0,0,0,,,,tree builder's skew bound 30 ps: insertion 352.2 ps fails the 350 ps limit; rejected; see release_1_1
+x4,62d78c0 with the spares (RTL of release 1.0),signoff --only slack electrical,39.3,0,16.4,0,0,53867,,55.05,spares alone (54.5 ps setup without them): the repair after placement took another course (0 cells resized against 7888); skew 45.6 ps insertion 325.2 ps; SLVT 3.5%; see release_1_1
+s13,57df30e (spares; probe-ready fix; setup aim 60),signoff --record,82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS: 28 checks pass; drop VDD 1.82% VSS 1.75% at 77.8 mW; skew 46.6 ps insertion 316.7 ps; SLVT 5.7%; every own check passes; make handoff on the same layout: every view and check passes; see release_1_1
+b1,76fe32e (bench with report-check counts),signoff --only lock design bench coverage mutants --record,,,,,,,,,9 runs pass; coverage 100% of 1574 lines and 530 branches; mutants 30 of 30 and 18 of 20 (97 and 98 survive); bench figures written to signoff.csv; see report_check_squash
+s14,9721bfb (release 1.1; clean checkout),signoff,82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes (SLVT 5.7%; skew 46.6 ps insertion 316.7 ps); the DEF and every figure equal s13; record 19 of 19; make handoff: every view and check passes (models within 1.27 ps; 784 spares listed); see release_1_1
+p14,9721bfb (build of s14),power-modes,,,,,,55522,,,make power-modes at TT on the layout of s14: shift 8.60 mW (std cells 4.797; macros 3.80 estimated; bound 14.07); capture cycle 3.86 mW (no macro enabled); reset 7.52 mW; every pin annotated; see release_1_1
