@@ -8,11 +8,11 @@ the Maluku-L1D Interface document, and the behaviour, floorplan and power grid i
 notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
 the known limits.
 
-The figures name the run that produced them. Run s12 is the release run of version 1.0, ``make signoff`` and
-``make handoff`` from a clean checkout of commit a0dfd52, which passed. It rebuilt the layout of runs s9, s10 and s11
-exactly and gave the same sign-off figures. Figures marked "s9 layout" were measured on that layout outside the
-sign-off command. Run p12 is ``make power-modes`` on the layout of run s12, and run p13 the same with the capture
-cycle added.
+The figures name the run that produced them. Run s14 is the release run of version 1.1, ``make signoff`` and
+``make handoff`` from a clean checkout of commit 9721bfb, which passed. It rebuilt the layout of run s13 exactly and
+gave the same sign-off figures. Figures marked "s13 layout" were measured on that layout outside the sign-off
+command, and run p14 is ``make power-modes`` on the layout of run s14. Run s12 is the release run of version 1.0,
+at commit a0dfd52.
 
 Clocks and resets
 =================
@@ -56,7 +56,7 @@ this pin with the insertion delays below. ``fabric_clk`` enters at (109.74, 0) u
 registers of the fabric domain.
 
 The insertion delay is the arrival of the rising edge at every clock pin of a register or macro, counted from the
-block's clock port. It was measured by ``make clock-insertion`` on the s9 layout with its
+block's clock port. It was measured by ``make clock-insertion`` on the layout of release 1.1 (s13 layout) with its
 extracted parasitics and the kit's libraries of each corner, with the port driven by ``BUFx2_ASAP7_75t_R`` as at
 sign-off. The main figures are without on-chip variation, and the figures in parentheses apply the sign-off's derates
 (0.95 early and 1.05 late on cells and wires, 0.90 and 1.10 on the macros).
@@ -71,32 +71,32 @@ sign-off. The main figures are without on-chip variation, and the figures in par
      - ``core_clk`` maximum (ps)
      - ``fabric_clk`` minimum, mean and maximum (ps)
    * - SS
-     - 246.1 (233.8)
-     - 281.8 (295.9)
-     - 303.3 (318.5)
-     - 61.6, 68.6 and 69.2 (58.5, 72.0 and 72.7)
+     - 238.3 (226.4)
+     - 274.8 (288.5)
+     - 301.6 (316.7)
+     - 64.2, 70.9 and 71.3 (61.0, 74.5 and 74.8)
    * - TT
-     - 182.4 (173.2)
-     - 212.0 (222.6)
-     - 230.9 (242.5)
-     - 44.6, 49.4 and 50.0 (42.3, 51.8 and 52.5)
+     - 178.2 (169.3)
+     - 205.9 (216.2)
+     - 227.7 (239.1)
+     - 46.6, 51.0 and 51.3 (44.3, 53.5 and 53.8)
    * - FF
-     - 146.9 (139.5)
-     - 173.3 (181.9)
-     - 191.4 (201.0)
-     - 35.0, 38.8 and 39.4 (33.3, 40.7 and 41.4)
+     - 144.2 (137.0)
+     - 167.4 (175.8)
+     - 186.8 (196.2)
+     - 36.7, 40.0 and 40.4 (34.9, 42.0 and 42.4)
 
 The minimum is the earliest arrival at any sink, and the mean and the maximum are taken over the latest arrivals.
 Even without derates the early arrival at a sink lies on average 3 ps (``fabric_clk`` at FF) to 20 ps (``core_clk``
 at SS) before its late arrival, because the early analysis takes the low end of the pin capacitance ranges that the
 kit's libraries give.
 
-The ``core_clk`` figures cover 8,854 sinks: the clock pins of 8,837 registers and the 17 clock pins of the 13
-macros. The earliest sink at every corner is the register ``u_lookup.s2_wdata[1]``. The latest is the read clock of
-the metadata macro ``g_meta[0]`` at SS and TT, and the clock of the data macro of way 2 at FF. The derated maximum
-at SS is the 318.5 ps that the project's clock tree check reports against the specification's limit of 350 ps, with
-a skew of 38.1 ps against 80 ps (s9 layout, and run s12). The macros' own clock-to-output delays are not part of
-these figures and come from their typical-only views.
+The ``core_clk`` figures cover 8,863 sinks: the clock pins of 8,846 registers and the 17 clock pins of the 13
+macros. The spare flip-flops have their clocks tied and are not among them. The earliest sink at every corner is the
+register ``u_lookup.s3_capture[422]``, and the latest is the write clock of the metadata macro ``g_meta[3]``. The
+derated maximum at SS is the 316.7 ps that the project's clock tree check reports against the specification's limit
+of 350 ps, with a skew of 46.6 ps against 80 ps (s13 layout, and run s14). The macros' own clock-to-output delays
+are not part of these figures and come from their typical-only views.
 
 Reset sequence
 --------------
@@ -238,20 +238,20 @@ Scan
 
 The design has full scan with nine chains of ``SDFHx`` cells, ``scan_in[i]`` to ``scan_out[i]``. To shift,
 ``scan_en`` and ``scan_mode`` are set to 1 and both clocks run at 100 MHz. For capture, ``scan_en`` goes to 0 with
-``scan_mode`` still 1, at the shift frequency. The chains below were traced on the final layout in run s12, and a
-shift simulation of that netlist passes through every chain.
+``scan_mode`` still 1, at the shift frequency. The chains below were traced on the final layout of release 1.1
+(s13 layout, rebuilt by run s14), and a shift simulation of that netlist passes through every chain.
 
 =======  ==============  ===========  ==========
 Chain    Clock           Length       Inverting
 =======  ==============  ===========  ==========
-0        ``core_clk``    1,103        yes
-1        ``core_clk``    1,103        yes
+0        ``core_clk``    1,104        no
+1        ``core_clk``    1,105        yes
 2        ``core_clk``    1,104        no
-3        ``core_clk``    1,103        yes
-4        ``core_clk``    1,103        yes
-5        ``core_clk``    1,104        no
-6        ``core_clk``    1,103        yes
-7        ``core_clk``    1,104        no
+3        ``core_clk``    1,105        yes
+4        ``core_clk``    1,104        no
+5        ``core_clk``    1,105        yes
+6        ``core_clk``    1,104        no
+7        ``core_clk``    1,105        yes
 8        ``fabric_clk``  63           yes
 =======  ==============  ===========  ==========
 
@@ -260,9 +260,10 @@ The scan ports sit at the western end of the south edge on M5: ``scan_en`` at x 
 to 19.21 um.
 
 An inverting chain delivers each bit at ``scan_out[i]`` as the complement of the bit shifted in, so the pattern
-generator must know the inversion of every chain. The chains hold 8,890 flip-flops. The 20 flip-flops outside them
+generator must know the inversion of every chain. The chains hold 8,899 flip-flops. The 20 flip-flops outside them
 are the eight stages of the four reset synchronizers, which have an asynchronous reset, and the twelve first stages
-of the data synchronizers. Loading one pattern takes 1,104 cycles, or 11.04 us at 100 MHz. The memory macros are
+of the data synchronizers. The 56 spare flip-flops are in no chain. Loading one pattern takes 1,105 cycles, or
+11.05 us at 100 MHz. The memory macros are
 not covered by scan, and there is no at-speed test.
 
 Power and supply
@@ -288,48 +289,48 @@ workload.
      - Held in reset
      - Capture cycle, 100 MHz
    * - whole block
-     - 77.7
-     - 8.2 (at most 14.0)
+     - 77.8
+     - 8.6 (at most 14.1)
      - 7.5
-     - 6.1 (at most 13.3)
+     - 3.9 (at most 13.1)
    * - memory macros
      - 65.1
-     - 3.4 (at most 9.3)
+     - 3.8 (at most 9.3)
      - 0.0
-     - 2.1 (at most 9.3)
+     - 0.0 (at most 9.3)
    * - standard cells: clock tree and clock gates
-     - 3.0
-     - 0.60
-     - 2.49
-     - 0.28
+     - 3.1
+     - 0.61
+     - 2.52
+     - 0.29
    * - standard cells: registers
      - 6.8
-     - 2.03
-     - 4.92
-     - 1.64
+     - 2.06
+     - 4.94
+     - 1.61
    * - standard cells: other logic
      - 2.8
      - 2.13
-     - 0.07
-     - 2.09
-   * - leakage at TT, contained in the rows above
-     - 0.08
      - 0.06
-     - 0.08
+     - 1.97
+   * - leakage at TT, contained in the rows above
+     - 0.06
+     - 0.05
      - 0.07
+     - 0.06
    * - run
-     - s12
-     - p12
-     - p12
-     - p13
+     - s14
+     - p14
+     - p14
+     - p14
 
 In the functional mode the macros are estimates, 6 mW for each data macro, 5 mW for the tag macro and 3 mW for
 each metadata macro, with 0.12 mW on the macros' nets. In shift the macros are not disabled, so their enables follow
 the contents of the chains, and the bound takes an access in every cycle. Held in reset, no macro is enabled, and
 the power of an idle macro's clock pin and its leakage are not modelled. The activity comes from simulations
 without cell delays, so glitch power is not counted. The drop analysis is made at 1.25 times the workload's power,
-97.0 mW. The capture cycle is the one cycle of a scan pattern with ``scan_en`` at 0, after the chains were shifted
-full, and its figure is the average over that cycle. The clock gates take ``scan_en`` as their test enable, so only
+97.2 mW. The capture cycle is the one cycle of a scan pattern with ``scan_en`` at 0, after the chains were shifted
+full, and its figure is the average over that cycle. In run p14 the shifted state enabled no macro in that cycle. The clock gates take ``scan_en`` as their test enable, so only
 the gates that the shifted state enables are open in it, and it takes less than a shift cycle. A scan test's
 average power is thus the shift figure.
 
@@ -375,12 +376,12 @@ two add.
      - 12.7 mV, 1.82%
      - 15.9 mV, 2.27%
      - data macro of way 7, (210.4, 140.6) um
-     - s12
+     - s14
    * - VSS
-     - 12.3 mV, 1.76%
-     - 15.4 mV, 2.20%
-     - metadata macro ``g_meta[2]``, (137.4, 33.7) um
-     - s12
+     - 12.3 mV, 1.75%
+     - 15.3 mV, 2.19%
+     - data macro of way 7, (210.4, 140.6) um
+     - s14
 
 The maps below show each rail at 1.25 times the workload's power with the bumps, the feed points and the 13 macros.
 The hand-off holds the same maps at full resolution.
@@ -388,12 +389,12 @@ The hand-off holds the same maps at full resolution.
 .. figure:: ../runs/ir_map_vdd.png
    :width: 90%
 
-   VDD drop at 1.25 times the workload's power, run s12.
+   VDD drop at 1.25 times the workload's power, run s14.
 
 .. figure:: ../runs/ir_map_vss.png
    :width: 90%
 
-   VSS rise at 1.25 times the workload's power, run s12.
+   VSS rise at 1.25 times the workload's power, run s14.
 
 The worst points lie at the macros, whose whole power each enters at one supply terminal in the analysis. The macro
 powers are estimates, so the drop figures are estimates too.
@@ -452,19 +453,20 @@ the build directory, together with the two IR maps.
      - timing of the core, with the block's derates of 0.95 and 1.05 applied to the models' delay arcs only
      - compared in a wrapper with flat timing of the final netlist and SPEF at the same corner and mode, at a
        tolerance of 5 ps on every port's worst setup and hold slack, both timed without the arcs from inputs that
-       the mode holds constant (see Known limits). Inputs agree within 0.5 ps on hold and 0.3 ps on setup,
-       outputs within 1.1 ps, and clock pin capacitance within 0.003 fF.
+       the mode holds constant (see Known limits). Inputs agree within 0.7 ps on hold and 1.2 ps on setup,
+       outputs within 1.3 ps, and clock pin capacitance within 0.003 fF (s14).
    * - netlist
      - Verilog of the final design with the scan chains stitched, once with the physical cells (fill, tap, edge
        and decap) and their supply pins, and once without them
      - the first for LVS and physical checks, the second for simulation and timing
-     - instance counts against the DEF (53,944 and 155,657, the difference being 101,713 physical cells), and the
+     - instance counts against the DEF (55,535 and 157,562, the difference being 102,027 physical cells), and the
        second read with each corner's SPEF and timed in both modes
    * - SPEF
      - parasitics of the routed design at SS, TT and FF. The kit has one set of extraction rules, so the three
        files describe the same wires.
      - timing of the block's netlist in the core
-     - every loaded driver is annotated (102 drivers of unloaded nets have no parasitics)
+     - every loaded driver is annotated (759 drivers of unloaded nets have no parasitics, most of them the spare
+       cells' open outputs)
    * - SDC
      - stand-alone constraints, one file for each mode and corner, with the common constraints written in and the
        port delays written as numbers measured on the final layout. The port delays count from the registers'
@@ -552,5 +554,5 @@ Known limits
 * Only the default of ``LINE_BUFFERS`` is built and taken to sign-off. The testbench also runs six and eight
   buffers, and the other legal values are not simulated.
 * Capture runs at the shift frequency only, and there is no at-speed test.
-* Hold at FF has 16.2 ps of margin in both modes (s12). Flat timing across the core may read a few ps less hold
+* Hold at FF has 16.5 ps of margin in both modes (s14). Flat timing across the core may read a few ps less hold
   inside the block than its own sign-off does, so the margin is kept in the block.
