@@ -1,12 +1,109 @@
-=============================
-Maluku-L1D Release 1.0 Notes
-=============================
+==========================
+Maluku-L1D Release Notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 is ``maluku_l1d`` of release 1.0 with a reserve of spare cells in the base layers, for fixes made in the
+metal layers alone, one fix to the RTL, and the verification points that release 1.0 left open. ``LINE_BUFFERS`` is
+4, the outline, pins, bumps and limits are those of release 1.0, and no target was relaxed.
+
+Changes from 1.0
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Area
+     - Change
+   * - RTL
+     - ``l2_probe_ready`` is registered from the copy engine's active flag, like ``lsu_req_ready`` and
+       ``l2_fill_ready``, so all three rise together 66 cycles after ``core_rst_n`` rises, as the interface says
+       (Maluku-L1D Design Review, point P1). No other RTL changed.
+   * - documents
+     - the specification and the interface say when the violation log takes entries after a fabric reset
+       (point P2), and that the rule on late accesses covers a version taken by the squash of an older one. The
+       specification sizes the spare-cell reserve, and the integration notes give the metal-only ECO procedure.
+   * - layout
+     - 784 spare cells in 28 clusters (21 gates, two scan flip-flops and five tie cells each), inserted after the
+       global placement, with inputs and clocks tied low and outputs open. The repair after the clock tree aims at
+       60 ps of setup slack instead of 10.
+   * - verification
+     - the bench checks the edge at which each ready rises after every core reset, places violation events at
+       each edge around the release of a fabric reset, and aims probes and squashes at reported versions in the
+       random runs, so that the check of squashed versions is reached often. Mutant 97 is proven equivalent by a
+       sequential equivalence run in ``make ci``.
+   * - hand-off
+     - ``make handoff`` also writes the list of spare cells.
+
+Sign-off
+--------
+
+Release 1.1 is commit 9721bfb. Run s14, ``make signoff`` from a clean checkout of that commit with an empty
+build folder, rebuilt every stage from synthesis to GDS and printed SIGNOFF PASS with 28 checks passed, and every
+own check of the project passed in the same run. ``make handoff`` then built every view, and every check of the
+views passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Target
+     - Limit
+     - Release 1.0 (s12)
+     - Release 1.1 (s14)
+   * - setup at SS, functional mode
+     - 0
+     - +54.5 ps
+     - +82.2 ps
+   * - hold at SS and FF, both modes
+     - 0
+     - +38.9 and +16.2 ps
+     - +37.8 and +16.5 ps
+   * - static drop at 1.25 times workload power
+     - 3%
+     - VDD 2.27%, VSS 2.20%
+     - VDD 2.27%, VSS 2.19%
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 38.1 and 318.5 ps
+     - 46.6 and 316.7 ps
+   * - SLVT share
+     - 32%
+     - 8.5%
+     - 5.7%
+   * - placed standard cells
+     - about 48,000 (estimate)
+     - 53,931
+     - 55,522, 784 of them spares
+
+``make power-modes`` on the same layout (run p14) gives 8.6 mW in shift, 3.9 mW in the capture cycle and 7.5 mW held
+in reset at TT, with the macros estimated from their enables.
+
+The skew lost more than a tenth of its margin. The tree builder spends skew on data paths up to its bound of 50 ps,
+and with the new netlist it spread the registers' arrivals over 50 ps instead of 40 (record in Release 1.1 runs).
+Every other figure kept its margin of release 1.0 to within a tenth, or gained. Release 1.0 stays buildable from its
+commit, a0dfd52.
+
+Known limitations
+-----------------
+
+The limitations of release 1.0 below still hold, but for the two surviving mutants: mutant 97 is now proven
+equivalent, and mutant 98 stays open, argued invisible at the ports, with a proof on the block that ended undecided
+after an hour (record Surviving mutants of the changed RTL). The spare reserve carries a change of about 140 gates
+and a few registers within reach of the lookup pipeline and the copy engine; a change of the size of the first fix
+of point O2 needs new base layers. No metal-only ECO has been made with the spares.
+
+Release 1.0
+===========
 
 Release 1.0 is the first hand-off of ``maluku_l1d``, the 32 KiB eight-way versioned data cache of the
 speculative-thread core, as one flat hard block in ASAP7 at 1.0 GHz with ``LINE_BUFFERS`` = 4.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +129,7 @@ Contents
      - the Maluku-L1D Specification, Interface, Design Review and Integration Notes, and the run records
 
 Sign-off
-========
+--------
 
 Release 1.0 is commit a0dfd52. Run s12, ``make signoff`` from a clean checkout of that commit with an empty
 build folder, rebuilt every stage from synthesis to GDS and printed SIGNOFF PASS with 28 checks passed. The
@@ -83,7 +180,7 @@ the abstract to the hand-off checks and declares only that symmetry.
 The Maluku-L1D Specification, section Cell count, gives the split of the cell count.
 
 Known limitations
-=================
+-----------------
 
 * The kit's memory views are typical only, so every timing, power and drop figure that touches a macro is an
   estimate. The macros have no layout: the GDS holds their boundaries, and the chip's GDS must take in the memory
@@ -111,7 +208,7 @@ Known limitations
   scan.
 
 Rebuilding
-==========
+----------
 
 The release rebuilds from its checkout with the installed tools that the README lists. ``make signoff`` runs every
 stage to GDS, the whole sign-off run and the project's own checks, and ``make handoff`` then writes the views into
