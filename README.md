@@ -7,36 +7,40 @@ metadata register files. The Maluku-L1D Specification and the Maluku-L1D Interfa
 
 ![Routed layout](runs/maluku_l1d.route.png)
 
-The block is **signed off** at release 1.0. Run s12, `make signoff` from a clean checkout of commit a0dfd52,
+The block is **signed off** at release 1.1. Run s14, `make signoff` from a clean checkout of commit 9721bfb,
 printed **SIGNOFF PASS**, and every own check of the project passed in it. `make handoff` then built every view, and
-every check of the views passed.
+every check of the views passed. Release 1.1 adds 784 spare cells to the base layers for metal-only fixes, registers
+`l2_probe_ready` like the other readies, and closes the verification points that release 1.0 left open, but for
+one mutant. Release 1.0 is commit a0dfd52 (run s12).
 
 ## Targets and results
 
-All figures come from the release run s12 at commit a0dfd52 (`make signoff` and `make handoff` from a clean
-checkout), unless the row says otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s12.txt` holds the
-run's check lines, `runs/release_1_0.rst` records the release runs, and `runs/` holds a record of each run that
-decided something. The release note is in `doc/release.rst`.
+All figures come from the release run s14 at commit 9721bfb (`make signoff` and `make handoff` from a clean
+checkout), unless the row says otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s14.txt` holds the
+run's check lines, `runs/release_1_1.rst` records the runs of release 1.1 and `runs/release_1_0.rst` those of
+release 1.0, and `runs/` holds a record of each run that decided something. The release notes are in
+`doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +54.5 ps | s12 |
-| Hold, SS and FF, func and shift | no negative slack | +38.9 ps at SS, +16.2 ps at FF (both modes) | s12 |
-| Setup in shift (100 MHz), SS | no negative slack | +556.7 ps | s12 |
-| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.20% (1.82% and 1.76% at the workload's 77.7 mW, against 2.4%) | s12 |
-| Core clock skew | 80 ps | 38.1 ps at SS (own script); port registers 15.0 ps (sign-off, 50 ps bar) | s12 |
-| Core clock insertion delay | 350 ps | 318.5 ps at SS (own script) | s12 |
-| Clock slew at registers | 60 ps at TT (sign-off) | 41.1 ps | s12 |
-| SLVT share | at most 32% of cells | 8.5% of 53,931 cells (own script) | s12 |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s12, bench workload |
-| Lost cycles in the workload | 0 | 0 | s12 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s12 |
-| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s12 |
-| Placed cells | about 48,000 (estimate) | 53,931 with `LINE_BUFFERS` = 4, the fewest allowed; the split is in the specification, section Cell count | s12 |
-| Starting utilization | 53% | 52.6% (cells after scan and macros over the core, at the floorplan); 54.9% final | s12 |
-| Coverage | 90% of lines and branches | 100% of 1,572 lines and 530 branches, one guard excluded with its reason | s12 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the two left argued invisible at the ports | s12 |
-| Scan shift through every chain | nine chains | all nine pass on the routed layout (own script) | s12 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps (+54.5 ps in release 1.0) | s14 |
+| Hold, SS and FF, func and shift | no negative slack | +37.8 ps at SS, +16.5 ps at FF (both modes) | s14 |
+| Setup in shift (100 MHz), SS | no negative slack | +582.9 ps | s14 |
+| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.8 mW, against 2.4%) | s14 |
+| Core clock skew | 80 ps | 46.6 ps at SS (own script; 38.1 ps in release 1.0); port registers 18.4 ps (sign-off, 50 ps bar) | s14 |
+| Core clock insertion delay | 350 ps | 316.7 ps at SS (own script) | s14 |
+| Clock slew at registers | 60 ps at TT (sign-off) | 42.1 ps | s14 |
+| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script) | s14 |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s14, bench workload |
+| Lost cycles in the workload | 0 | 0 | s14 |
+| Commit or squash visible to the next access | every access | checked by every bench run | s14 |
+| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s14 |
+| Placed cells | about 48,000 (estimate) | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells; the split is in the specification, section Cell count | s14 |
+| Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s14 |
+| Spare cells | about 1% of the cell area | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2) | s14 |
+| Coverage | 90% of lines and branches | 100% of 1,574 lines and 530 branches, one guard excluded with its reason | s14 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s14 |
+| Scan shift through every chain | nine chains | all nine pass on the routed layout, the 56 spare flip-flops outside them (own script) | s14 |
 
 Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
 estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
@@ -46,55 +50,68 @@ of the drop over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.pn
 
 RTL freeze is declared at commit c09fff6. The outline was then set from the frozen RTL: core 217.728 x 181.44 um,
 die 219.888 x 183.6 um (40,371 um2), as the specification derives, and it stands in the locked limits. A later RTL
-change needs a reason from a report, a review or a failing test. One was made, at commit 0ffe1cc: a new bench case
-found that the report check of a miss did not see a registered squash, which the specification's check names
-(record in `runs/report_check_squash.rst`).
+change needs a reason from a report, a review or a failing test. Two were made. At commit 0ffe1cc a new bench case
+found that the report check of a miss did not see a registered squash (record in `runs/report_check_squash.rst`).
+At commit 0ebdd5f, for release 1.1, the bench's new check of the readies after every core reset found
+`l2_probe_ready` rising one cycle early (Maluku-L1D Design Review, point P1).
 
 Closed:
-- the specification, the interface, the design review with the plan's and the second review's cases and the points
-  found in the RTL (O1 to O4, each with a bench case), and the protocol models (`make model`, outside CI), also in
-  the RTL's miss-request order, in which each review fix fails when it is removed;
-- the RTL of every unit and a self-checking bench of eight runs, all passing at four, six and eight line buffers,
-  with full coverage and mutants caught;
+- the specification, the interface, the design review with the plan's and the second review's cases, the points
+  found in the RTL (O1 to O4) and those found after release 1.0 (P1 and P2), each with a bench case, and the
+  protocol models (`make model`, outside CI), also in the RTL's miss-request order, in which each review fix fails
+  when it is removed;
+- the RTL of every unit and a self-checking bench of nine runs, all passing at four, six and eight line buffers,
+  with full coverage and mutants caught; the bench checks the edge at which each ready rises after every reset, and
+  the check of reports of squashed versions is reached by 45 to 54 reports in each aimed random run (record in
+  `runs/report_check_squash.rst`);
+- mutant 97 proven equivalent to the released design by a sequential equivalence run in `make ci`, seen to fail on
+  a bad input (record in `runs/mutants.rst`);
 - constraints by mode, synthesis, scan (nine chains, regrouped by clock leaf after the tree), floorplan, power grid
-  to M9 under the bumps, placement, clock tree, routing, ECO and GDS;
+  to M9 under the bumps, placement, spare cells, clock tree, routing, ECO and GDS;
+- the spare-cell reserve: 28 clusters of 21 gates, two scan flip-flops and five tie cells, sized in the
+  specification (section Spare cells), inserted after global placement, counted by the floorplan check, listed by
+  `make handoff`, with the metal-only ECO procedure in the integration notes;
 - hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps on the frozen RTL (record in
-  `runs/hold_closure.rst`); the changed netlist has 3,058 and 16.2 ps;
+  `runs/hold_closure.rst`); release 1.1 has 2,835 and 16.5 ps;
 - every own check and every hand-off check seen to fail on a bad input (`make check-bad-inputs`,
-  `make check-handoff-bad`, records in `runs/own_checks.rst` and `runs/release_1_0.rst`);
+  `make check-handoff-bad`, records in `runs/own_checks.rst` and the release records);
 - the hand-off views with their checks: the GDS equal to the flow's outside the macro cells, and the six timing
-  models within 1.1 ps of flat timing on every port, both sides timed without the arcs from inputs that the mode
-  holds constant (record in `runs/handoff_models.rst`);
-- a routing trial of the abstract LEF: two blocks, one mirrored about the vertical axis, joined by 1,457 nets, routed
-  with no DRC fault and no open net (record in `runs/lef_trial.rst`); it runs in `make handoff`;
+  models within a few tenths of a picosecond to about 1 ps of flat timing on every port, both sides timed without
+  the arcs from inputs that the mode holds constant (record in `runs/handoff_models.rst`);
+- a routing trial of the abstract LEF: two blocks, one mirrored about the vertical axis, routed with no DRC fault
+  and no open net (record in `runs/lef_trial.rst`); it runs in `make handoff`;
 - the power of the shift mode, of a capture cycle and of the block held in reset (`make power-modes`, record in
-  `runs/power_modes.rst`); the capture cycle was added after the release commit (run p13 on the layout of s12);
-- the release run s12: `make signoff` and `make handoff` from a clean checkout of the release commit.
+  `runs/power_modes.rst`);
+- the release run s14: `make signoff` and `make handoff` from a clean checkout of the release commit.
 
 Open:
-- two mutants of the control draw survive the bench; both are argued invisible at the ports by reading the RTL,
-  without a proof (record in `runs/mutants.rst`);
-- the bench's global check that no report names a version squashed two or more cycles before its pulse is reached
-  by few reports in the random runs (it fails on the RTL before the fix, in the directed run);
+- mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
+  block (`make mutant-proof-98`) ended undecided after an hour at 154 cycles, short of the first ID release (record
+  in `runs/mutants.rst`);
+- the core clock skew rose from 38.1 to 46.6 ps, more than a tenth of its margin, as the tree builder spent skew on
+  data paths within its 50 ps bound (record in `runs/release_1_1.rst`);
+- no metal-only ECO has been made with the spare cells;
+- the aimed random runs reach only kind 1 reports; kind 2 reports of squashed versions are reached by one directed
+  case and kind 3 by none;
 - the routing trial of the abstract covers two blocks only, not the chip's 32 instances, nor abutment, and only
   routers that take the obstructions as the abstract draws them;
 - the installed timer takes the transition of an arc from a held input into a gate's output, so a top timed with the
-  models can read a few picoseconds more slack than flat timing of the block (5.9 ps on one port in shift at SS);
-  the models were checked with those arcs removed on both sides.
+  models can read a few picoseconds more slack than flat timing of the block; the models were checked with those
+  arcs removed on both sides.
 
 ## Use
 
 The tools the project needs are the `signoff` command (the project's sign-off), Verilator, Yosys, OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Rumur for the protocol models, and the team's synthesis,
-place-and-route, simulation and equivalence tools, whose versions and roles `tools/README.rst` lists. The IR maps
-are drawn with matplotlib, which `make handoff` installs from PyPI into a virtual environment in `build/venv`
-(versions pinned in `scripts/requirements.txt`).
+OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Rumur for the protocol models, SymbiYosys for the check of
+mutant 98, and the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and roles
+`tools/README.rst` lists. The IR maps are drawn with matplotlib, which `make handoff` installs from PyPI into a
+virtual environment in `build/venv` (versions pinned in `scripts/requirements.txt`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, then synthesis, placement, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan and scan checks |
+| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the proof of mutant 97, then synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks |
 | `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs and the IR maps in `build/handoff/`, with their checks |
+| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs, the spare list and the IR maps in `build/handoff/`, with their checks |
 | `make power-modes` | the power of the shift mode, of a capture cycle and of the block held in reset, on the final layout at TT |
 | `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
 | `make bench`, `make bench-sizes` | the bench runs, and the bench at 6 and 8 line buffers |
@@ -111,10 +128,11 @@ Stages are rebuilt when the content of their inputs changes. `build/` holds ever
 | `rtl/` | the RTL, one module per file, and `rtl/models/` with the macro and clock-gate simulation models |
 | `tb/` | the testbench, its reference model and the reset check bench |
 | `model/` | the protocol models |
+| `formal/` | the sequential equivalence runs of the surviving mutants |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, ECO and hand-off scripts |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, ECO and hand-off scripts |
 | `tools/` | everything that names the team's own tools |
-| `scripts/` | the project's own checks and the macro view and bump generators |
+| `scripts/` | the project's own checks, the spare list, and the macro view and bump generators |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the table of runs, run records, sign-off figures and layout pictures |
