@@ -37,7 +37,7 @@ release 1.0, and `runs/` holds a record of each run that decided something. The 
 | Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s14 |
 | Placed cells | about 48,000 (estimate) | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells; the split is in the specification, section Cell count | s14 |
 | Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s14 |
-| Spare cells | about 1% of the cell area | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2) | s14 |
+| Spare cells | the plan of the specification, section Spare cells | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2 of cells) | s14 |
 | Coverage | 90% of lines and branches | 100% of 1,574 lines and 530 branches, one guard excluded with its reason | s14 |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s14 |
 | Scan shift through every chain | nine chains | all nine pass on the routed layout, the 56 spare flip-flops outside them (own script) | s14 |
