@@ -20,6 +20,10 @@ include tools/tools.mk
 -include scripts/ir_map.mk
 -include scripts/power_modes.mk
 -include formal/mutants.mk
+-include eco/eco1.mk
+-include flow/eco1.mk
+-include scripts/eco1_checks.mk
+-include flow/handoff_eco1.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \
