@@ -66,17 +66,18 @@ EQCHECK_PLACE_NETLIST = $(FLOW_RESULTS)/3_place.v
 EQCHECK_PLACE_DIR = $(shell realpath -m $(BUILD))/eqcheck_place
 EQCHECK_PLACE_REMOVED_PORTS :=
 
-# reference from the RTL, the netlist, the job, and the run: netlist, its ports to take off, folder
+# reference from the RTL, the netlist, the job, and the run: netlist, its ports to take off, folder, and
+# optionally the RTL files and synthesis stages in place of the base's
 define eqcheck_run
 	rm -rf $(3)
 	mkdir -p $(3)/inputs
 	gatesyn ref --top maluku_l1d $(addprefix --lib ,$(SYNTH_LIBS)) \
 		$(addprefix --remove-port ,$(2)) \
 		--findings $(3)/inputs/reference.findings \
-		-o $(3)/inputs/reference.v $(RTL_FILES) > $(3)/reference.log 2>&1 \
+		-o $(3)/inputs/reference.v $(or $(4),$(RTL_FILES)) > $(3)/reference.log 2>&1 \
 		|| { tail -20 $(3)/reference.log; exit 1; }
 	python3 tools/drop_ports.py $(1) $(3)/inputs/netlist.v $(2)
-	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(3)/inputs/stages; fi
+	if [ -d $(or $(5),$(SYNTH_DIR)/stages) ]; then cp -r $(or $(5),$(SYNTH_DIR)/stages) $(3)/inputs/stages; fi
 	sed -e 's|@LIBERTY_FILES@|[$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS)))]|' \
 		-e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' \
 		tools/maluku_l1d.eqcheck.yaml > $(3)/job.yaml
@@ -94,3 +95,37 @@ comma := ,
 # the flow names the placed-netlist proof by its purpose
 .PHONY: equivalence-place
 equivalence-place: eqcheck-place
+
+# release 1.2: synthesis of the ECO's patched RTL, which the ECO's netlist must equal, and the proof of that
+# netlist against the patched RTL
+ECO1_SYNTH_DIR := $(BUILD)/eco1/synth
+ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/maluku_l1d.synth.v
+ECO1_SYNTH_STAMP := $(BUILD)/stamps/eco1_synth.sha256
+
+.PHONY: eco1-synth eqcheck-eco1
+
+eco1-synth: $(ECO1_SYNTH_NETLIST)
+
+$(ECO1_SYNTH_STAMP): FORCE
+	$(call content_stamp,$@,$(ECO1_SOURCES) tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl,$(SYNTH_SETTINGS))
+
+$(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_STAMP) $(ECO1_DESIGN)
+	mkdir -p $(ECO1_SYNTH_DIR)
+	SYNTH_TOP=maluku_l1d \
+	SYNTH_DIR=$(ECO1_SYNTH_DIR) \
+	SYNTH_FILES="$(ECO1_RTL_FILES)" \
+	SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_VT="$(SYNTH_VT)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	gatesyn tools/synth.tcl > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(ECO1_SYNTH_DIR)/synth.log
+	cat $(ECO1_SYNTH_DIR)/vt_share.txt
+
+# the ECO's routed netlist keeps its scan outputs, held at 0 by their gates while scan_mode is 0
+ECO1_EQCHECK_NETLIST = $(FLOW_WORK)/results/asap7/maluku_l1d/eco1/6_final.v
+ECO1_EQCHECK_DIR = $(shell realpath -m $(BUILD))/eqcheck_eco1
+
+eqcheck-eco1: $(ECO1_EQCHECK_NETLIST) $(ECO1_SYNTH_NETLIST)
+	$(call eqcheck_run,$(ECO1_EQCHECK_NETLIST),,$(ECO1_EQCHECK_DIR),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages)
