@@ -15,4 +15,4 @@ macro-views:
 .PHONY: bump-sources-check
 
 bump-sources-check:
-	python3 scripts/bump_sources.py --check signoff/maluku_l1d.toml
+	python3 scripts/bump_sources.py --check signoff/maluku_l1d.common.toml
