@@ -31,8 +31,8 @@ lint:
 
 # the landing checks: the bench and its mutants, the proof of the mutant that no port shows, then the flow
 # through placement
-ci: signoff-ci mutant-proofs ci-flow
-	@echo "ci: 3 passed, 0 failed"
+ci: signoff-ci signoff-ci-eco1 mutant-proofs ci-flow
+	@echo "ci: 4 passed, 0 failed"
 
 # sign-off reads the macro views without their own power
 signoff-ci signoff-early-place: macro-views
@@ -40,11 +40,16 @@ signoff-ci signoff-early-place: macro-views
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-# the whole sign-off: every stage to GDS, the sign-off command, then the project's own checks
+# the whole sign-off of release 1.1's layout and of the ECO on it: every stage to GDS, the sign-off command,
+# then the project's own checks
 FINAL_RESULTS := $(BUILD)/flow/results/asap7/maluku_l1d/base
 SIGNOFF_FULL := $(BUILD)/signoff/full
 
-signoff: macro-views gds final
+.PHONY: signoff-base signoff-eco1
+
+signoff: signoff-base signoff-eco1
+
+signoff-base: macro-views gds final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL)
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_NETLIST=$(SIGNOFF_FULL)/layout/final.v
@@ -52,8 +57,17 @@ signoff: macro-views gds final
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan check-clock-tree
 
+# the ECO's layout, proved against the new synthesis by sign-off and against the patched RTL by the project
+ECO1_RESULTS := $(BUILD)/flow/results/asap7/maluku_l1d/eco1
+ECO1_SIGNOFF_FULL := $(BUILD)/signoff/eco1
+
+signoff-eco1: macro-views eco1-synth $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_FULL)
+	$(MAKE) --no-print-directory eqcheck-eco1
+	$(MAKE) --no-print-directory eco1-own-checks
+
 # the IR maps of the sign-off run's drop are part of the hand-off
-handoff: ir-map
+handoff: ir-map handoff-eco1
 
 clean:
 	rm -rf $(BUILD)/*
