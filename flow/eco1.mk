@@ -47,9 +47,21 @@ $(ECO1_FLOW_RESULTS)/6_final.def: $(ECO1_FLOW_RESULTS)/6_1_fill.odb
 	$(ECO1_FLOW_MAKE) do-6_final.sdc do-6_report
 	test -s $@
 
+$(ECO1_FLOW_RESULTS)/6_final.odb $(ECO1_FLOW_RESULTS)/6_final.v $(ECO1_FLOW_RESULTS)/6_final.spef: \
+		$(ECO1_FLOW_RESULTS)/6_final.def
+	test -s $@
+
 $(ECO1_FLOW_RESULTS)/6_final.gds: $(ECO1_FLOW_RESULTS)/6_final.def
 	$(ECO1_FLOW_MAKE) do-gds
 	test -s $@
+
+# other rules name the results through a relative build folder
+ECO1_BUILD_RESULTS := $(BUILD)/flow/results/asap7/maluku_l1d/eco1
+ifneq ($(ECO1_BUILD_RESULTS),$(ECO1_FLOW_RESULTS))
+$(addprefix $(ECO1_BUILD_RESULTS)/,6_final.def 6_final.gds 6_final.odb 6_final.v 6_final.spef): \
+		$(ECO1_BUILD_RESULTS)/%: $(ECO1_FLOW_RESULTS)/%
+	test -s $@
+endif
 
 # every cell, port, supply wire and net of the ECO against the base
 $(ECO1_COMPARE): $(ECO1_FLOW_RESULTS)/6_final.def flow/eco1_compare.py
