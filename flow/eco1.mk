@@ -112,7 +112,7 @@ $(ECO1_PICTURE): $(ECO1_FLOW_RESULTS)/6_final.def flow/eco1_picture.tcl $(ECO1_F
 		PICTURE_FILE=$(FLOW_WORK)/eco1_region.png ECO1_PICTURE_NETS="$$(sed -n 's/^nets eco1 //p' $(ECO1_SUMMARY))" \
 		openroad -no_init -no_splash -exit -gui flow/eco1_picture.tcl > $(FLOW_WORK)/eco1_picture.log 2>&1 \
 		|| { tail -n 5 $(FLOW_WORK)/eco1_picture.log; exit 1; }
-	convert $(FLOW_WORK)/eco1_region.png -colors 64 PNG8:$@
+	convert $(FLOW_WORK)/eco1_region.png -strip -define png:exclude-chunks=date,time -colors 64 PNG8:$@
 	test $$(stat -c %s $@) -lt $(ECO1_PICTURE_MAX_BYTES)
 
 # the comparison must fail on a layout with one filler cell moved
