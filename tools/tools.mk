@@ -124,7 +124,7 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_STAMP) $(ECO1_DESIGN)
 	cat $(ECO1_SYNTH_DIR)/vt_share.txt
 
 # the ECO's routed netlist keeps its scan outputs, held at 0 by their gates while scan_mode is 0
-ECO1_EQCHECK_NETLIST = $(FLOW_WORK)/results/asap7/maluku_l1d/eco1/6_final.v
+ECO1_EQCHECK_NETLIST := $(BUILD)/flow/results/asap7/maluku_l1d/eco1/6_final.v
 ECO1_EQCHECK_DIR = $(shell realpath -m $(BUILD))/eqcheck_eco1
 
 eqcheck-eco1: $(ECO1_EQCHECK_NETLIST) $(ECO1_SYNTH_NETLIST)
