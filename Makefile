@@ -8,6 +8,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 
 all: signoff handoff
 
+-include eco/eco1.mk
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
@@ -20,7 +21,6 @@ include tools/tools.mk
 -include scripts/ir_map.mk
 -include scripts/power_modes.mk
 -include formal/mutants.mk
--include eco/eco1.mk
 -include flow/eco1.mk
 -include scripts/eco1_checks.mk
 -include flow/handoff_eco1.mk

@@ -6,7 +6,7 @@ ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_SIGNOFF_CONFIG := signoff/maluku_l1d_eco1.toml
 ECO1_SOURCES = design.json $(RTL_FILES) $(sort $(wildcard rtl/models/*.sv tb/*)) $(ECO1_PATCHES)
-ECO1_SOURCE_STAMP := $(STAMP_DIR)/eco1_source.sha256
+ECO1_SOURCE_STAMP := $(BUILD)/stamps/eco1_source.sha256
 
 .PHONY: eco1-source signoff-ci-eco1
 
