@@ -10,8 +10,8 @@ gds = "build/flow/results/asap7/maluku_l1d/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/maluku_l1d/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.1's masks are released and shared by every instance on the chip: the fix takes placed spare cells and rewires them, so every cell, filler and tap stays where it was (base_layers), the ports keep their shapes and order and the outline stays; V7, M8, V8 and M9 carry only the supply grid above the signal layers, which the ECO does not touch"
+layers = ["M1", "V7", "M8", "V8", "M9"]
+reason = "release 1.1's masks are released and shared by every instance on the chip: the fix takes placed spare cells and rewires them, so every cell, filler and tap stays where it was (base_layers), the ports keep their shapes and order and the outline stays; M1 holds only the cells' pins and rails, which the router reaches from M2 through V1, and V7, M8, V8 and M9 carry only the supply grid above the signal layers, so none of them changes"
 
 # the ECO's own targets
 [[goal]]
@@ -29,3 +29,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the nets whose pins the ECO changes (the release net, the SWEEP_EN register's output, the two new nets and the
+# five tie nets that lose spare inputs), and the other three tie nets of the two clusters, which run between the
+# rewired pins and may be moved by the router; no other net may be rerouted
+[[goal]]
+figure = "nets_rerouted"
+max = 12
