@@ -1226,3 +1226,47 @@ out of timing. An ECO that takes a spare flip-flop connects its clock pin to the
 spares are stitched into no scan chain, since they are placed after the chains are stitched. The floorplan check
 counts them by kind and cluster, and fails on a spare that is missing or unplaced, or on an input that no tie cell
 of its cluster drives.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 keeps the base layers of release 1.1 and changes only metal and vias. It makes the version table's
+release obey ``SWEEP_EN`` (Maluku-L1D Design Review, point P3). In the RTL the release condition of the tail ID
+gains one term, ``config_q[0]``, the core-side ``SWEEP_EN`` register. The base's RTL, bench and scripts stay as they
+are, and the change is kept as patches that are applied to a copy of the RTL and the bench.
+
+In the netlist the release condition ends in a single net, the inverted release, which is driven by the last gate of
+the 64-term OR of the tail ID's conditions and feeds every tail register and the clearing of the tail ID's flags.
+The ECO puts an OR of that net and the inverted ``SWEEP_EN`` between the gate and its six loads, so that the inverted
+release is 1 while ``SWEEP_EN`` is 0. The ``SWEEP_EN`` register lies about 100 um from the version table, near the
+configuration synchronizer, and its output is an SDFHx1's QN, which cannot drive that wire within the library's slew
+limit. A spare buffer beside the register therefore repeats it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Spare
+     - Cluster
+     - Use
+   * - ``spare_version_ao222_1``
+     - version
+     - the OR. A1 and A2 take the inverted release, B1 and B2 the repeated inverted ``SWEEP_EN``, C1 and C2 stay
+       tied low, and Y drives the six former loads of the inverted release.
+   * - ``spare_fabric_buf4_1``
+     - fabric
+     - repeater of the ``SWEEP_EN`` register's QN, taken from the cluster nearest to the register
+
+The script of the change finds the register by its kept name and the inverted release by walking forward from each
+of the 64 registers of the release block, which feed nothing else, and stops when the walks do not meet on one net
+or the net is not the one that the change expects. It takes the spares' inputs off their tie nets and moves the
+cut loads, so no cell is added, removed, moved or resized and the fill stays. The nets that the change may reroute
+are the nine whose pins change (the inverted release, the register's QN net, the two new nets and the five tie nets
+that lose spare inputs) and the other three tie nets of the two clusters, which run between the rewired pins: 12 in
+all, the bound of the ECO's sign-off.
+
+The reserve left is 27 cells in the version cluster (one ``AO222x2``) and 27 in the fabric cluster (no ``BUFx4``),
+and the full 28 in every other cluster. The change costs the release path through the new gate about 75 ps of its
+setup slack at the slow corner, because the AO222x2 now drives the six loads of the former AND2x4, and the path keeps
+more slack than the block's worst path. The masks that change are V1 to V6 and M2 to M7. The base layers, M1, V7,
+M8, V8 and M9 are unchanged.
