@@ -667,9 +667,13 @@ Transfers
   A value written in the data phase of the transfer just before is forwarded, so the read returns it.
 * A read of ``LOG`` returns the oldest entry and removes it. A read of an empty log returns zero and removes nothing.
 * A write of ``CONFIG`` starts a request/acknowledge handshake to the core. It completes with no wait state when no
-  handshake is in flight. The value takes effect in the core within 5 ``core_clk`` cycles after the data phase. A
-  further ``CONFIG`` write waits with ``ahb_hreadyout`` low until the previous handshake has completed, at most 10
-  ``fabric_clk`` cycles at the functional clocks. Reads of ``CONFIG`` return the fabric copy at once.
+  handshake is in flight. The core register takes the value at the third rising edge of ``core_clk`` after the
+  ``fabric_clk`` edge that ends the data phase. A ``core_clk`` edge at the same instant as that ``fabric_clk`` edge is
+  not counted. Because the request crosses through a two-flop synchronizer, a first edge that falls inside its
+  resolution window can also go uncounted, so with asynchronous clocks the value is taken at the third or the fourth
+  edge. The testbench keeps its clocks clear of each other and shows only the third. A further ``CONFIG`` write waits
+  with ``ahb_hreadyout`` low until the previous handshake has completed, at most 10 ``fabric_clk`` cycles at the
+  functional clocks. Reads of ``CONFIG`` return the fabric copy at once.
 * ``CONFIG`` and ``LOG`` are core-side. A transfer to them whose address phase falls while ``CORE_IN_RESET`` is 1
   gets an ERROR and has no effect, and so does a ``CONFIG`` write that is waiting when ``CORE_IN_RESET`` rises.
   ``ID``, ``STATUS`` and ``IRQ_ENABLE`` are served as usual.

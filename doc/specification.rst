@@ -288,7 +288,9 @@ preference, are:
 * rewrite a reader that names a squashed version to the youngest live version, or clear the read bits and reader
   when no version is live.
 
-No ID is released while ``SWEEP_EN`` is 0.
+No ID is released while ``SWEEP_EN`` is 0. After a write that clears it, an ID can still be released at the
+``core_clk`` edge at which the core register takes the value (see the Maluku-L1D Interface, section Transfers), and
+none is released from the next edge on.
 
 The tail passes ID ``x``, which becomes free and shows in ``version_free``, when all of these hold:
 
