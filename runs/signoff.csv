@@ -16,3 +16,20 @@ maluku_l1d,setup_slack_ns,0.082201
 maluku_l1d,synth_cells,45443
 maluku_l1d,timed_endpoints,40382
 maluku_l1d,wire_length_um,719941
+maluku_l1d_eco1,bench_hit_latency,4
+maluku_l1d_eco1,bench_lost_cycles,0
+maluku_l1d_eco1,bench_report_checks,0
+maluku_l1d_eco1,bench_report_checks_near_squash,0
+maluku_l1d_eco1,cell_area_um2,8000.94
+maluku_l1d_eco1,core_area_um2,39504.6
+maluku_l1d_eco1,die_area_um2,40371.4
+maluku_l1d_eco1,excepted_endpoints,216
+maluku_l1d_eco1,exceptions,10
+maluku_l1d_eco1,hold_slack_ns,0.016479
+maluku_l1d_eco1,max_delays_ns,1
+maluku_l1d_eco1,period_ns,1
+maluku_l1d_eco1,power_mw,77.7838
+maluku_l1d_eco1,setup_slack_ns,0.082201
+maluku_l1d_eco1,synth_cells,45765
+maluku_l1d_eco1,timed_endpoints,40382
+maluku_l1d_eco1,wire_length_um,720094
