@@ -47,6 +47,7 @@ RECORD_FIELDS = {
     "scan_chained": 1,
     "scan_enable_fanout": 1,
     "spare": None,
+    "spare_output": 4,
 }
 REQUIRED_RECORDS = ("die", "core", "area", "macro", "pin", "supply_layers", "scan_flops", "chain",
                     "scan_chained", "scan_enable_fanout", "spare")
@@ -55,6 +56,8 @@ REQUIRED_RECORDS = ("die", "core", "area", "macro", "pin", "supply_layers", "sca
 SPARE_HOOK = "POST_GLOBAL_PLACE_TCL"
 SPARE_NAME = re.compile(r"spare_([a-z0-9]+)_([a-z0-9]+)_([0-9]+)")
 PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED")
+TIE_NET = re.compile(r"spare_[a-z0-9]+_tie_[0-9]+")
+TIE_DRIVER = re.compile(r"spare_[a-z0-9]+_tielo_[0-9]+/L")
 
 
 class Report:
@@ -330,7 +333,35 @@ def read_spare_plan(settings, flow_dir):
     }
 
 
-def check_spares(records, plan, report):
+def read_used_spares(path):
+    """Spares that an ECO takes, each with the inputs that it leaves on their tie net."""
+    used = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if not SPARE_NAME.fullmatch(words[0]):
+                raise ValueError(f"{path}:{number}: '{words[0]}' is not a spare's name")
+            if words[0] in used:
+                raise ValueError(f"{path}:{number}: spare {words[0]} is listed twice")
+            tied = words[1:]
+            if tied == ["-"]:
+                tied = []
+            if "-" in tied:
+                raise ValueError(f"{path}:{number}: '-' stands alone for no tied input")
+            used[words[0]] = set(tied)
+    if not used:
+        raise ValueError(f"{path} lists no spare")
+    return used
+
+
+def tie_driven(cluster, net, driver):
+    return re.fullmatch(r"spare_" + cluster + r"_tielo_[0-9]+/L", driver) is not None \
+        and net.startswith(f"spare_{cluster}_tie_")
+
+
+def check_spares(records, plan, report, used=None):
     # one cluster for each edge with ports other than the test ports
     die = box(records["die"][0])
     edges = set()
@@ -340,6 +371,7 @@ def check_spares(records, plan, report):
     edges.discard("inside")
     wanted_clusters = plan["clusters"] + [edge for edge in ("west", "east", "south", "north") if edge in edges]
     recipe = plan["recipe"]
+    used = used or {}
 
     spares = {}
     for fields in records["spare"]:
@@ -362,8 +394,14 @@ def check_spares(records, plan, report):
                 raise ValueError(f"spare {name}: unreadable pin '{pin}'")
         spares[name] = (match.group(1), match.group(2), master, status, inputs, outputs)
 
+    # loads of each spare output, written from a final layout
+    loads = {}
+    for name, pin, net, count in records["spare_output"]:
+        loads[(name, pin)] = (net, int(count))
+
     counts = {}
     tie_loads = {}
+    in_use = []
     for name, (cluster, kind, master, status, inputs, outputs) in sorted(spares.items()):
         counts.setdefault(cluster, {}).setdefault(kind, 0)
         counts[cluster][kind] += 1
@@ -373,9 +411,12 @@ def check_spares(records, plan, report):
             continue
         report.check(master == recipe[kind][0], f"spare {name} is {master}, not {recipe[kind][0]}")
         report.check(status in PLACED, f"spare {name} is {status}, not placed")
+        if name in used:
+            in_use.append(check_used_spare(name, cluster, kind, master, inputs, outputs, used[name], loads, tie_loads,
+                                           report))
+            continue
         for pin, net, driver in inputs:
-            tie = re.fullmatch(r"spare_" + cluster + r"_tielo_[0-9]+/L", driver)
-            report.check(tie is not None and net.startswith(f"spare_{cluster}_tie_"),
+            report.check(tie_driven(cluster, net, driver),
                          f"input {name}/{pin} is on net {net} driven by {driver}, "
                          f"not by a tie-low cell of cluster {cluster}")
             tie_loads[net] = tie_loads.get(net, 0) + 1
@@ -385,8 +426,10 @@ def check_spares(records, plan, report):
                              f"tie-low cell {name} drives net {net}, not a tie net of cluster {cluster}")
             else:
                 report.check(net == "-", f"output {name}/{pin} of a spare drives net {net}")
-    for net, loads in sorted(tie_loads.items()):
-        report.check(loads <= plan["tie_fanout"], f"tie net {net} drives {loads} inputs, over {plan['tie_fanout']}")
+    for name in sorted(set(used) - set(spares)):
+        report.check(False, f"spare {name} is listed as used, and the layout has no such spare")
+    for net, count in sorted(tie_loads.items()):
+        report.check(count <= plan["tie_fanout"], f"tie net {net} drives {count} inputs, over {plan['tie_fanout']}")
 
     for cluster in wanted_clusters:
         if cluster not in counts:
@@ -401,12 +444,51 @@ def check_spares(records, plan, report):
           f"with {sum(count for _, count in recipe.values())} cells each ({os.path.basename(plan['path'])})")
     print("spares by kind: " + ", ".join(f"{kind} {count}" for kind, count in by_kind.items()))
     print("spares by cluster: " + ", ".join(f"{cluster} {sum(counts[cluster].values())}" for cluster in sorted(counts)))
+    if used:
+        print(f"spares listed as used: {len(used)}, {len(in_use)} of them in the layout, "
+              f"the other {len(spares) - len(in_use)} spares checked as tied and open")
+        for line in in_use:
+            print(f"listed spare: {line}")
+
+
+def check_used_spare(name, cluster, kind, master, inputs, outputs, tied, loads, tie_loads, report):
+    """Inputs on functional nets but those listed as tied, and every output driving a load."""
+    report.check(kind not in ("tielo",), f"spare {name} is a tie-low cell, which an ECO cannot take")
+    functional = []
+    for pin, net, driver in inputs:
+        if pin in tied:
+            report.check(tie_driven(cluster, net, driver),
+                         f"input {name}/{pin} is listed as tied, but is on net {net} driven by {driver}")
+            tie_loads[net] = tie_loads.get(net, 0) + 1
+        elif TIE_NET.fullmatch(net) or TIE_DRIVER.fullmatch(driver):
+            report.check(False, f"input {name}/{pin} of a used spare is still on tie net {net}")
+        elif net == "-" or driver == "-":
+            report.check(False, f"input {name}/{pin} of a used spare is on net {net}, which nothing drives")
+        else:
+            report.passes += 1
+            functional.append(pin)
+    for pin in sorted(tied - {pin for pin, _, _ in inputs}):
+        report.check(False, f"spare {name} ({master}) has no input {pin} to leave tied")
+    driven = []
+    for pin, net in outputs:
+        if (name, pin) not in loads:
+            report.check(False, f"the report gives no load count for output {name}/{pin}")
+            continue
+        counted_net, count = loads[(name, pin)]
+        if counted_net != net:
+            raise ValueError(f"output {name}/{pin} is on net {net} in one record and {counted_net} in another")
+        report.check(net != "-" and count > 0, f"output {name}/{pin} of a used spare drives no load")
+        driven.append(f"{pin} drives {count} load{'s' if count != 1 else ''} on {net}")
+    kept = sorted(tied & {pin for pin, _, _ in inputs})
+    return (f"{name} {master}, inputs {' '.join(functional) or 'none'} on functional nets"
+            + (f", {' '.join(kept)} tied" if kept else "") + ", " + ", ".join(driven or ["no output"]))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the placed floorplan against the floorplan and scan targets.")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--flow-dir", help="folder of the flow's scripts, by default that of config.mk")
+    parser.add_argument("--spares-used", help="table of the spares that an ECO takes, with the inputs it leaves tied")
     parser.add_argument("report", help="floorplan report written after detailed placement")
     arguments = parser.parse_args()
 
@@ -420,7 +502,8 @@ def main():
         check_layers(records, settings, report)
         check_scan(records, report)
         flow_dir = arguments.flow_dir or os.path.dirname(os.path.abspath(arguments.config))
-        check_spares(records, read_spare_plan(settings, flow_dir), report)
+        used = read_used_spares(arguments.spares_used) if arguments.spares_used else None
+        check_spares(records, read_spare_plan(settings, flow_dir), report, used)
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL: {error}")
         return 1

@@ -90,8 +90,8 @@ $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
 # The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-spares bad-scan-trace \
-	bad-scan-shift bad-reset-xcheck bad-ir-map bad-mutant-proof
+BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-spares bad-spares-used \
+	bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map bad-mutant-proof
 
 .PHONY: check-bad-inputs $(BAD_CASES)
 
@@ -163,6 +163,23 @@ bad-spares:
 		|| { echo "$@: FAIL: the report was not changed"; exit 1; }
 	$(call expect_failure,$@,$(BAD_SPARES_DIR)/spares.log,tests/cases/floorplan_spares_broken.expect,\
 		python3 scripts/check_floorplan.py --config flow/config.mk $(BAD_SPARES_DIR)/floorplan.rpt)
+
+# the same report with the way put right and the spares of an ECO: of the three listed as used, one is connected
+# as listed, one keeps its input on the tie net and one is still tied and open, and one spare that is not listed
+# drives a net
+BAD_USED_DIR := $(BAD_DIR)/spares_used
+
+bad-spares-used:
+	@mkdir -p $(BAD_USED_DIR)
+	@sed -E -e 's/^(macro g_way\\\[2\\\]\S* fakeram_256x128) MX /\1 R180 /' -f tests/cases/floorplan_spares_used.sed \
+		tests/cases/floorplan_way_flipped.rpt > $(BAD_USED_DIR)/floorplan.rpt
+	@grep -q '^spare spare_version_ao222_1 .* in:A1:_010487_:' $(BAD_USED_DIR)/floorplan.rpt \
+		&& grep -q '^spare_output spare_c00_inv_1 Y - 0$$' $(BAD_USED_DIR)/floorplan.rpt \
+		&& ! grep -q ' fakeram_256x128 MX LOCKED 55\.512 ' $(BAD_USED_DIR)/floorplan.rpt \
+		|| { echo "$@: FAIL: the report was not changed"; exit 1; }
+	$(call expect_failure,$@,$(BAD_USED_DIR)/spares.log,tests/cases/floorplan_spares_used.expect,\
+		python3 scripts/check_floorplan.py --config flow/config.mk --spares-used tests/cases/floorplan_spares_used.txt \
+		$(BAD_USED_DIR)/floorplan.rpt)
 
 # chain 5 cut after its first flip-flop, and the scan enable of chain 3 put right
 BAD_TRACE_DIR := $(BAD_DIR)/scan_trace
