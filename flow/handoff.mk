@@ -79,9 +79,12 @@ $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST): $(HANDOFF_LEF)
 	test -s $@
 
 # spare cells for metal-only ECOs, with the recipe of the flow's own script
+# An ECO's list adds a column for the spares that it took (HANDOFF_SPARES_OPTIONS=--in-use).
+HANDOFF_SPARES_OPTIONS ?=
+
 $(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spares_list.py scripts/check_floorplan.py flow/spares.tcl flow/config.mk
 	@mkdir -p $(@D)
-	python3 scripts/spares_list.py --config flow/config.mk $(HANDOFF_DEF) $@
+	python3 scripts/spares_list.py --config flow/config.mk $(HANDOFF_SPARES_OPTIONS) $(HANDOFF_DEF) $@
 
 # parasitics, one session a corner
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/maluku_l1d.%.spef: $(HANDOFF_DEF) flow/handoff_parasitics.tcl flow/handoff_names.tcl
@@ -243,7 +246,8 @@ check-handoff-model.%: $(HANDOFF_DIR)/maluku_l1d.%.lib $(HANDOFF_LOGS)/figures.%
 # passes only when the check exits non-zero and every line of its expect file (an extended regular expression)
 # matches a whole line of the output.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
-HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc model lef-trial
+# The cases of the comparisons with an earlier release lie with the ECO's hand-off include.
+HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc model lef-trial masks lef-compare
 
 # case, log, expect file, command
 define handoff_expect_failure
