@@ -519,6 +519,33 @@ stay as they are. The fix is made on the final routed database:
    then compares the changed netlist with the RTL's new synthesis, and the clock check and the project's own skew
    and insertion check judge the flip-flops that joined the tree.
 
+The project's own checks and the hand-off views of the base are made again from the ECO's layout
+(``make eco1-own-checks`` and ``make handoff-eco1`` for ECO 1), each in folders of their own. The floorplan check
+then reads the table of the spares that the ECO takes, committed with the ECO, with the inputs that each leaves on
+its tie net. A listed spare must have every other input on a driven net that no tie cell holds, and its output
+must drive at least one load. A listed spare that is still tied fails, as does a spare that is not listed and is
+no longer tied and open. The spare list of the ECO has a further column, ``in_use``, which is ``yes`` for every
+spare with a connected output or an input off its tie net. Two views compare the ECO with the release that it
+changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - view
+     - contents
+     - check
+   * - mask list
+     - every layer and datatype of the GDS, named from the platform's layer map where it lies there, with whether it
+       changed and the area of the XOR of its merged shapes over the flattened block
+     - fails when a layer other than M2 to M7 and V1 to V6 differs, or when no layer differs
+   * - abstract changes
+     - every difference of outline, pins and obstructions between the two abstracts, each with its reason
+     - fails on a difference without a reason, or on a reason that matches none
+
+The bad input of the spare check is one of ``make check-bad-inputs``, and those of the two views are among
+``make check-handoff-bad``.
+
 A fix that needs more gates than the clusters within reach hold, a new cell kind, or a change to the macros needs
 new base layers.
 
