@@ -382,3 +382,38 @@ A reading of the released RTL against the specification and the interface found 
        release. The log is read back through ``LOG`` and must hold exactly the entries from the release edge on,
        with ``LOG_OVERFLOW`` clear. Copies of the RTL whose write side leaves reset one edge early or one edge late
        each fail only this case.
+
+Points found after release 1.1
+==============================
+
+A reading of the released RTL against the interface found one point. Its fix is made in the metal layers of release
+1.1, with spare cells (Maluku-L1D Specification, section Metal-only change of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - P3
+     - IDs went on being released after ``SWEEP_EN`` was cleared, while the interface (Registers, Fields) and the
+       specification (Sweeper and ID release) say that no ID is released while it is 0. The core-side register
+       reached only the copy engine, which stops new sweeper passes, and the version table released every ID that a
+       finished pass had swept. After a core reset, with ``SWEEP_EN`` written 0, IDs 0 to 19 started and committed,
+       ``SWEEP_EN`` written 1 so that one pass swept all twenty, and ``SWEEP_EN`` written 0 again when
+       ``version_free[0]`` rose, the release 1.1 RTL released IDs 15 to 19 at the five edges after the core
+       register had taken the 0, and 146 checks of the new case failed.
+     - fixed in the metal layers (release 1.2). The release condition of the tail ID takes ``SWEEP_EN`` as one more
+       term, an OR of the inverted release and the inverted ``SWEEP_EN`` in a spare ``AO222x2`` of the version
+       table's cluster, with a spare ``BUFx4`` beside the register as repeater. The interface now gives the exact
+       edge at which a ``CONFIG`` write reaches the core (the third ``core_clk`` edge after the ``fabric_clk`` edge
+       that ends its data phase), and the specification that a release can still happen at that edge and at none
+       after it.
+     - ``+test=ahb``, case ``sweep_hold_release``: nine trials of 20 IDs clear ``SWEEP_EN`` before the first
+       release of a swept run, at it and inside it, from both phases of the clocks, check ``version_free`` edge by
+       edge against the model's ``SWEEP_EN``, and check that the held IDs leave in ring order from the first edge
+       after ``SWEEP_EN`` returns, while starts, loads, stores and a logged store conflict work during the hold.
+       It fails on the release 1.1 RTL and passes on the ECO's RTL and on the ECO's routed netlist by the
+       equivalence proofs.
