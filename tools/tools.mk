@@ -129,3 +129,7 @@ ECO1_EQCHECK_DIR = $(shell realpath -m $(BUILD))/eqcheck_eco1
 
 eqcheck-eco1: $(ECO1_EQCHECK_NETLIST) $(ECO1_SYNTH_NETLIST)
 	$(call eqcheck_run,$(ECO1_EQCHECK_NETLIST),,$(ECO1_EQCHECK_DIR),$(ECO1_RTL_FILES),$(ECO1_SYNTH_DIR)/stages)
+
+# the top Makefile names the ECO's proof by its purpose
+.PHONY: equivalence-eco1
+equivalence-eco1: eqcheck-eco1
