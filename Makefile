@@ -63,7 +63,7 @@ ECO1_SIGNOFF_FULL := $(BUILD)/signoff/eco1
 
 signoff-eco1: macro-views eco1-synth $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_FULL)
-	$(MAKE) --no-print-directory eqcheck-eco1
+	$(MAKE) --no-print-directory equivalence-eco1
 	$(MAKE) --no-print-directory eco1-own-checks
 
 # the IR maps of the sign-off run's drop are part of the hand-off
