@@ -8,11 +8,13 @@ the Maluku-L1D Interface document, and the behaviour, floorplan and power grid i
 notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
 the known limits.
 
-The figures name the run that produced them. Run s14 is the release run of version 1.1, ``make signoff`` and
-``make handoff`` from a clean checkout of commit 9721bfb, which passed. It rebuilt the layout of run s13 exactly and
-gave the same sign-off figures. Figures marked "s13 layout" were measured on that layout outside the sign-off
-command, and run p14 is ``make power-modes`` on the layout of run s14. Run s12 is the release run of version 1.0,
-at commit a0dfd52.
+The figures name the run that produced them. Run s16 is the release run of version 1.2, ``make signoff`` and
+``make handoff`` from a clean checkout of commit 2bd580a, which passed for release 1.1's layout and for the ECO of
+release 1.2 on it. It rebuilt release 1.1's layout exactly, and its sign-off figures of the ECO's layout equal those
+of release 1.1 to within 0.2 ps, 0.01 mW and 0.01% (section ECO 1 of release 1.2). Run s14 is the release run of version 1.1, at commit 9721bfb, and
+it rebuilt the layout of run s13. Figures marked "s13 layout" were measured on that layout outside the sign-off
+command, and run p14 is ``make power-modes`` on the layout of run s14, which was not run again for release 1.2. Run
+s12 is the release run of version 1.0, at commit a0dfd52.
 
 Clocks and resets
 =================
@@ -549,6 +551,50 @@ The bad input of the spare check is one of ``make check-bad-inputs``, and those 
 A fix that needs more gates than the clusters within reach hold, a new cell kind, or a change to the macros needs
 new base layers.
 
+ECO 1 of release 1.2
+--------------------
+
+Release 1.2 is the first such fix (Maluku-L1D Design Review, point P3). It holds the version table's release while
+``SWEEP_EN`` is 0 and changes nothing else at the ports. The ECO stage (``make eco1``) starts from release 1.1's
+final database as ``make`` rebuilds it and writes a flow variant of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Spare
+     - Cluster
+     - Connection
+   * - ``spare_version_ao222_1``
+     - version
+     - A1 and A2 on the inverted release, B1 and B2 on the repeated inverted ``SWEEP_EN``, C1 and C2 tied low, Y on
+       the six former loads of the inverted release
+   * - ``spare_fabric_buf4_1``
+     - fabric
+     - A on the QN output of the ``SWEEP_EN`` register, Y on the 120 um wire to the version cluster
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (run s16)
+     - ECO 1 against release 1.1
+   * - cells added, removed, moved or resized
+     - 0 of 157,562, the 96,315 filler cells included
+   * - nets rerouted
+     - 10 (bound 12): the nine whose pins changed and one tie net of the fabric cluster
+   * - masks changed
+     - V1 to V6 and M2 to M7. The base layers and M1, V7, M8, V8 and M9 are unchanged, by an XOR of every layer.
+   * - reserve left
+     - 27 cells in the version cluster (one ``AO222x2``) and in the fabric cluster (no ``BUFx4``), 28 in every other
+       cluster, 782 in all
+   * - abstract (LEF)
+     - outline, pins and obstructions equal to release 1.1's
+   * - setup slack of the release path through the new gate, SS
+     - 103.9 ps (178.8 ps in release 1.1). The block's worst path is unchanged at 82.2 ps.
+
+The spare list of release 1.2 marks the two spares in use.
+
 Known limits
 ============
 
@@ -577,7 +623,11 @@ Known limits
   (a squash of the named version even as the head, no commit of it after the pulse, no squash for a report of a
   version already squashed).
 * The release of an ID can take up to two sweeper passes, about 4,100 cycles under full load. No ID is released while
-  ``SWEEP_EN`` is 0.
+  ``SWEEP_EN`` is 0, from the ``core_clk`` edge after the one at which the core takes the write (release 1.2). Release
+  1.1 went on releasing IDs that a finished pass had swept (Maluku-L1D Design Review, point P3).
+* After a pass that frees IDs the sweeper starts one more full pass, because the pass-done flag is registered and
+  still shows IDs awaiting a sweep at the pass's end. It breaks no rule of the specification, but costs port slots and
+  power while the core is busy.
 * Only the default of ``LINE_BUFFERS`` is built and taken to sign-off. The testbench also runs six and eight
   buffers, and the other legal values are not simulated.
 * Capture runs at the shift frequency only, and there is no at-speed test.

@@ -2,6 +2,118 @@
 Maluku-L1D Release Notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one fix made in the metal layers alone. The base layers of release 1.1 (every cell,
+filler and tap in its place, and M1's mask), its pins, outline and upper supply layers are kept, and no target was
+relaxed.
+
+Changes from 1.1
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Area
+     - Change
+   * - function
+     - no ID is released while ``SWEEP_EN`` is 0, as the interface and the specification say (Maluku-L1D Design
+       Review, point P3). Release 1.1 went on releasing IDs that a finished sweeper pass had swept. An ID can still
+       be released at the ``core_clk`` edge at which the core takes the write that clears ``SWEEP_EN``, and at no
+       edge after it.
+   * - documents
+     - the interface gives the exact edge at which a ``CONFIG`` write reaches the core (the third ``core_clk`` edge
+       after the ``fabric_clk`` edge that ends its data phase), in place of a bound of five cycles. The
+       specification and the integration notes describe the ECO, its spares, the reserve left and the masks that
+       change.
+   * - RTL and bench
+     - the RTL and bench changes are patches in ``eco/`` that ``make`` applies to a copy. The release condition of
+       the tail ID takes ``SWEEP_EN`` as one more term. The reference model follows ``SWEEP_EN`` at the core from
+       each ``CONFIG`` write, the case ``sweep_hold_release`` clears it before, at and inside a run of releases, and
+       the case ``overflow_report_youngest`` checks a kind 3 report across the wrap of the ID ring. The bench runs on
+       the patched copy in ``make ci``.
+   * - layout
+     - ``make eco1`` rewires two spare cells of release 1.1's routed database: ``spare_version_ao222_1`` as an OR of
+       the inverted release and the inverted ``SWEEP_EN``, and ``spare_fabric_buf4_1`` as repeater of the ``SWEEP_EN``
+       register. No cell is added, removed, moved or resized, 10 nets are rerouted, and the masks V1 to V6 and M2 to
+       M7 change.
+   * - sign-off and hand-off
+     - ``make signoff`` signs off release 1.1's layout and then the ECO, with its own configuration, a ``[frozen]``
+       table and its own goals, a proof of the ECO's netlist against the patched RTL, and every own check on the
+       ECO's layout. ``make handoff`` also writes the ECO's views, the spare list with the spares in use, the list of
+       changed masks and the differences of the abstract.
+
+Sign-off
+--------
+
+Release 1.2 is commit 2bd580a. Run s16, ``make signoff`` from a clean checkout of that commit with an empty build
+folder, rebuilt every stage of release 1.1 from synthesis to GDS and the ECO on it, and printed SIGNOFF PASS for
+both configurations, with every own check of the project passing on both layouts. ``make handoff`` then built the
+views of both, and every check of the views passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Target
+     - Limit
+     - Release 1.1 (s14)
+     - Release 1.2 (s16)
+   * - setup at SS, functional mode
+     - 0
+     - +82.2 ps
+     - +82.2 ps
+   * - hold at SS and FF, both modes
+     - 0
+     - +37.8 and +16.5 ps
+     - +37.8 and +16.5 ps
+   * - static drop at 1.25 times workload power
+     - 3%
+     - VDD 2.27%, VSS 2.19%
+     - VDD 2.27%, VSS 2.19%
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 46.6 and 316.7 ps
+     - 46.6 and 316.7 ps
+   * - SLVT share
+     - 32%
+     - 5.7%
+     - 5.7%
+   * - cells added, removed, moved or resized
+     - 0 (the ECO's goal)
+     -
+     - 0
+   * - nets rerouted
+     - 12 (the ECO's goal)
+     -
+     - 10
+   * - spare cells in use
+     -
+     - 0 of 784
+     - 2 of 784
+
+The base's run in s16 gave release 1.1's figures exactly. On the ECO's layout every timing, power and drop figure
+of sign-off is within 0.2 ps, 0.01 mW or 0.01% of release 1.1's, and the wire length grew by 153 um. The one path that
+moved is the release of the tail ID, whose setup slack at SS fell from 178.8 to 103.9 ps because the spare AO222x2
+now drives its six loads. The masks that change are V1 to V6 and M2 to M7, and the abstract is that of release 1.1.
+
+Limitations
+-----------
+
+* Sign-off counts the new V1 vias onto the spares' pins as changes of M1, so M1 is not among the ECO's kept layers,
+  although the XOR of the two GDS files finds its mask unchanged.
+* After a sweeper pass that frees IDs, the sweeper starts one more full pass, because its pass-done flag is
+  registered. No rule is broken, but the pass costs port slots and power. It was found while the new case was
+  written and is not changed.
+* The bench shows a ``CONFIG`` write taking effect at the third ``core_clk`` edge only. Its clocks never coincide,
+  and simulation has no metastability. A fabric reset while ``SWEEP_EN`` holds swept IDs is modelled and not tested,
+  and the patched copy was not run at six or eight line buffers.
+* ``make power-modes`` was not run again for release 1.2, whose change draws no power in those modes beyond two
+  gates.
+* The limitations of release 1.1 below remain, but for the metal-only ECO, which this release makes.
+
 Release 1.1
 ===========
 

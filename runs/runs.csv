@@ -30,3 +30,6 @@ s13,57df30e (spares; probe-ready fix; setup aim 60),signoff --record,82.2,0,16.5
 b1,76fe32e (bench with report-check counts),signoff --only lock design bench coverage mutants --record,,,,,,,,,9 runs pass; coverage 100% of 1574 lines and 530 branches; mutants 30 of 30 and 18 of 20 (97 and 98 survive); bench figures written to signoff.csv; see report_check_squash
 s14,9721bfb (release 1.1; clean checkout),signoff,82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS from make signoff on a clean checkout: 28 checks pass and every own check passes (SLVT 5.7%; skew 46.6 ps insertion 316.7 ps); the DEF and every figure equal s13; record 19 of 19; make handoff: every view and check passes (models within 1.27 ps; 784 spares listed); see release_1_1
 p14,9721bfb (build of s14),power-modes,,,,,,55522,,,make power-modes at TT on the layout of s14: shift 8.60 mW (std cells 4.797; macros 3.80 estimated; bound 14.07); capture cycle 3.86 mW (no macro enabled); reset 7.52 mW; every pin annotated; see release_1_1
+t16,1385e58 (the ECO's RTL and bench patches),bench,,,,,,,,,bench on the release 1.1 RTL with the ECO's bench patch: 8 of 9 runs pass and +test=ahb fails in sweep_hold_release (146 errors; IDs 15 to 19 released after SWEEP_EN fell); with both patches 9 of 9 pass; base bench unchanged; see release_1_2
+e1,5d6662e (eco1 stage on the rebuilt layout of release 1.1),eco1 (route and GDS),82.0,0,17.0,0,0,55522,8001,55.4,two spares rewired (spare_version_ao222_1 and spare_fabric_buf4_1); 0 cells added removed moved or resized; 10 nets rerouted; release path through the new gate 103.9 ps setup at SS (178.8 before); OpenSTA one corner a session; see release_1_2
+c16,4c276c4 (ECO candidate; frozen rerun at ff46698),signoff --record (ECO configuration),82.2,0,16.5,0,0,55522,8001,55.4,28 checks pass and frozen fails on layer M1 (9 new V1 vias onto the spares' pins); M1 left the kept layers and --only frozen goals then passed (10 nets rerouted against 12); ECO figures written to signoff.csv; own checks pass on the ECO layout; see release_1_2

@@ -7,42 +7,48 @@ metadata register files. The Maluku-L1D Specification and the Maluku-L1D Interfa
 
 ![Routed layout](runs/maluku_l1d.route.png)
 
-The block is **signed off** at release 1.1. Run s14, `make signoff` from a clean checkout of commit 9721bfb,
-printed **SIGNOFF PASS**, and every own check of the project passed in it. `make handoff` then built every view, and
-every check of the views passed. Release 1.1 adds 784 spare cells to the base layers for metal-only fixes, registers
-`l2_probe_ready` like the other readies, and closes the verification points that release 1.0 left open, but for
-one mutant. Release 1.0 is commit a0dfd52 (run s12).
+The block is **signed off** at release 1.2. Run s16, `make signoff` from a clean checkout of commit 2bd580a,
+printed **SIGNOFF PASS** for release 1.1's layout and for the ECO of release 1.2 on it, and every own check of the
+project passed on both layouts. `make handoff` then built the views of both, and every check of the views passed.
+Release 1.2 fixes one fault in the metal layers alone, with two of the spare cells that release 1.1 put in the base:
+no ID is released while `SWEEP_EN` is 0 (Maluku-L1D Design Review, point P3). Release 1.1 is commit 9721bfb (run
+s14) and release 1.0 commit a0dfd52 (run s12); both stay buildable from their commits.
 
 ## Targets and results
 
-All figures come from the release run s14 at commit 9721bfb (`make signoff` and `make handoff` from a clean
-checkout), unless the row says otherwise. The runs are listed in `runs/runs.csv`, `runs/signoff_s14.txt` holds the
-run's check lines, `runs/release_1_1.rst` records the runs of release 1.1 and `runs/release_1_0.rst` those of
-release 1.0, and `runs/` holds a record of each run that decided something. The release notes are in
-`doc/release.rst`.
+All figures come from the release run s16 at commit 2bd580a (`make signoff` and `make handoff` from a clean
+checkout), measured on the ECO's layout, which is the layout of release 1.2, unless the row says otherwise. The
+runs are listed in `runs/runs.csv`, `runs/signoff_s16.txt` holds the run's check lines, `runs/release_1_2.rst`,
+`runs/release_1_1.rst` and `runs/release_1_0.rst` record the runs of each release, and `runs/` holds a record of
+each run that decided something. The release notes are in `doc/release.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps (+54.5 ps in release 1.0) | s14 |
-| Hold, SS and FF, func and shift | no negative slack | +37.8 ps at SS, +16.5 ps at FF (both modes) | s14 |
-| Setup in shift (100 MHz), SS | no negative slack | +582.9 ps | s14 |
-| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.8 mW, against 2.4%) | s14 |
-| Core clock skew | 80 ps | 46.6 ps at SS (own script; 38.1 ps in release 1.0); port registers 18.4 ps (sign-off, 50 ps bar) | s14 |
-| Core clock insertion delay | 350 ps | 316.7 ps at SS (own script) | s14 |
-| Clock slew at registers | 60 ps at TT (sign-off) | 42.1 ps | s14 |
-| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script) | s14 |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s14, bench workload |
-| Lost cycles in the workload | 0 | 0 | s14 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s14 |
-| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s14 |
-| Placed cells | about 48,000 (estimate) | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells; the split is in the specification, section Cell count | s14 |
-| Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s14 |
-| Spare cells | the plan of the specification, section Spare cells | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2 of cells) | s14 |
-| Coverage | 90% of lines and branches | 100% of 1,574 lines and 530 branches, one guard excluded with its reason | s14 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s14 |
-| Scan shift through every chain | nine chains | all nine pass on the routed layout, the 56 spare flip-flops outside them (own script) | s14 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps, as in release 1.1 (+54.5 ps in release 1.0) | s16 |
+| Hold, SS and FF, func and shift | no negative slack | +37.8 ps at SS, +16.5 ps at FF (both modes) | s16 |
+| Setup in shift (100 MHz), SS | no negative slack | +583.0 ps | s16 |
+| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.8 mW, against 2.4%) | s16 |
+| Core clock skew | 80 ps | 46.6 ps at SS (own script; 38.1 ps in release 1.0); port registers 18.4 ps (sign-off, 50 ps bar) | s16 |
+| Core clock insertion delay | 350 ps | 316.7 ps at SS (own script) | s16 |
+| Clock slew at registers | 60 ps at TT (sign-off) | 42.1 ps | s16 |
+| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script) | s16 |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s16, bench workload |
+| Lost cycles in the workload | 0 | 0 | s16 |
+| Commit or squash visible to the next access | every access | checked by every bench run | s16 |
+| No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` (fails on release 1.1) | s16 |
+| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s16 |
+| Placed cells | about 48,000 (estimate) | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells, 2 in use; the split is in the specification, section Cell count | s16 |
+| Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s16 |
+| Spare cells | the plan of the specification, section Spare cells | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2 of cells); 782 left after the ECO | s16 |
+| ECO: cells added, removed, moved or resized | 0 | 0 of 157,562, fill included | s16 |
+| ECO: nets rerouted | at most 12 (the specification, section Metal-only change of release 1.2) | 10 | s16 |
+| ECO: masks | base layers, pins and outline of release 1.1 kept | V1 to V6 and M2 to M7 changed, every other layer equal (XOR of the two GDS files); abstract equal to release 1.1's | s16 |
+| Coverage | 90% of lines and branches | 100% of the lines and branches, one guard excluded with its reason | s16 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s16 |
+| Scan shift through every chain | nine chains | all nine pass on both routed layouts, the 56 spare flip-flops outside them (own script) | s16 |
 
-Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
+The region that the ECO changed is drawn in `runs/eco1_region.png`, with the two spares in use and the new wires
+marked. Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
 estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
 of the drop over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`.
 
@@ -53,11 +59,13 @@ die 219.888 x 183.6 um (40,371 um2), as the specification derives, and it stands
 change needs a reason from a report, a review or a failing test. Two were made. At commit 0ffe1cc a new bench case
 found that the report check of a miss did not see a registered squash (record in `runs/report_check_squash.rst`).
 At commit 0ebdd5f, for release 1.1, the bench's new check of the readies after every core reset found
-`l2_probe_ready` rising one cycle early (Maluku-L1D Design Review, point P1).
+`l2_probe_ready` rising one cycle early (Maluku-L1D Design Review, point P1). Release 1.2 changes no base file: its
+RTL and bench changes are patches in `eco/`, made for point P3, which a reading of the RTL against the interface
+found and the bench case `sweep_hold_release` showed failing on release 1.1.
 
 Closed:
 - the specification, the interface, the design review with the plan's and the second review's cases, the points
-  found in the RTL (O1 to O4) and those found after release 1.0 (P1 and P2), each with a bench case, and the
+  found in the RTL (O1 to O4) and those found after releases 1.0 and 1.1 (P1 to P3), each with a bench case, and the
   protocol models (`make model`, outside CI), also in the RTL's miss-request order, in which each review fix fails
   when it is removed;
 - the RTL of every unit and a self-checking bench of nine runs, all passing at four, six and eight line buffers,
@@ -82,7 +90,15 @@ Closed:
   and no open net (record in `runs/lef_trial.rst`); it runs in `make handoff`;
 - the power of the shift mode, of a capture cycle and of the block held in reset (`make power-modes`, record in
   `runs/power_modes.rst`);
-- the release run s14: `make signoff` and `make handoff` from a clean checkout of the release commit.
+- the metal-only ECO of release 1.2 (point P3): two spares rewired in release 1.1's routed database by a script
+  that finds its nets by query (`make eco1`), no cell added, removed, moved or resized, 10 nets rerouted, signed off
+  with its own configuration and `[frozen]` table, proved against the patched RTL by the team's equivalence tool,
+  every own check passing on its layout, and its views, changed masks and abstract comparison in the hand-off
+  (record in `runs/release_1_2.rst`);
+- the exact edge at which a `CONFIG` write reaches the core, in the interface, and a bench case for kind 3 reports
+  across the wrap of the ID ring (`overflow_report_youngest`), which found no fault;
+- the release run s16: `make signoff` and `make handoff` from a clean checkout of the release commit, for release
+  1.1's layout and for the ECO.
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
@@ -90,9 +106,15 @@ Open:
   in `runs/mutants.rst`);
 - the core clock skew rose from 38.1 to 46.6 ps, more than a tenth of its margin, as the tree builder spent skew on
   data paths within its 50 ps bound (record in `runs/release_1_1.rst`);
-- no metal-only ECO has been made with the spare cells;
-- the aimed random runs reach only kind 1 reports; kind 2 reports of squashed versions are reached by one directed
-  case and kind 3 by none;
+- the aimed random runs reach only kind 1 reports; kind 2 and kind 3 reports of squashed versions are reached by
+  directed cases only;
+- after a pass that frees IDs the sweeper starts one more full pass, since its pass-done flag is registered; no
+  rule is broken, but it costs port slots and power (found while writing `sweep_hold_release`, not changed);
+- the bench shows a `CONFIG` write taking effect at the third `core_clk` edge only, since its clocks never coincide
+  and simulation has no metastability; a fabric reset while `SWEEP_EN` holds released IDs is modelled but not
+  tested, and the patched copy was not run at six and eight line buffers;
+- sign-off counts the ECO's new V1 vias onto the spares' pins as M1 changes, so M1 is not in the ECO's kept layers,
+  though its mask is unchanged by the XOR of the two GDS files;
 - the routing trial of the abstract covers two blocks only, not the chip's 32 instances, nor abutment, and only
   routers that take the obstructions as the abstract draws them;
 - the installed timer takes the transition of an arc from a held input into a gate's output, so a top timed with the
@@ -109,9 +131,10 @@ virtual environment in `build/venv` (versions pinned in `scripts/requirements.tx
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the proof of mutant 97, then synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs, the spare list and the IR maps in `build/handoff/`, with their checks |
+| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the bench on the ECO's patched copy, the proof of mutant 97, then synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks |
+| `make signoff` | every stage of release 1.1 to GDS, the ECO of release 1.2 on it, the whole sign-off run of each, the proof of the ECO's netlist against the patched RTL and the project's own checks on both layouts |
+| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs, the spare list and the IR maps in `build/handoff/` and, for the ECO, in `build/handoff_eco1/` with the changed masks and the abstract's differences, all with their checks |
+| `make eco1`, `make eco1-own-checks`, `make equivalence-eco1` | the ECO stage with its report and picture, the own checks on its layout, and its proof against the patched RTL |
 | `make power-modes` | the power of the shift mode, of a capture cycle and of the block held in reset, on the final layout at TT |
 | `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
 | `make bench`, `make bench-sizes` | the bench runs, and the bench at 6 and 8 line buffers |
@@ -127,12 +150,13 @@ Stages are rebuilt when the content of their inputs changes. `build/` holds ever
 |---|---|
 | `rtl/` | the RTL, one module per file, and `rtl/models/` with the macro and clock-gate simulation models |
 | `tb/` | the testbench, its reference model and the reset check bench |
+| `eco/` | the RTL and bench patches of release 1.2's ECO, its table of spares in use and the make rules of its patched copy |
 | `model/` | the protocol models |
 | `formal/` | the sequential equivalence runs of the surviving mutants |
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, ECO and hand-off scripts |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks, the spare list, and the macro view and bump generators |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of the base and of the ECO, their shared part and the locked limits |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the table of runs, run records, sign-off figures and layout pictures |
