@@ -50,7 +50,7 @@ each run that decided something. The release notes are in `doc/release.rst`.
 The region that the ECO changed is drawn in `runs/eco1_region.png`, with the two spares in use and the new wires
 marked. Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
 estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
-of the drop over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`.
+of the drop over the bump plan, on the ECO's layout of run s16, are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`.
 
 ## Status
 
