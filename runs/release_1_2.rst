@@ -85,3 +85,59 @@ kept while the router reaches a spare's pin. M1 left the kept layers, and ``--on
 wrote the ECO's figures into the record file. The ECO's own checks passed on the same layout: floorplan and
 settings with the two spares in use, scan shift of nine chains, the reset X-check of the routed netlist, SLVT 5.7%,
 skew 46.6 ps and insertion delay 316.7 ps.
+
+The release run, s16
+--------------------
+
+Run s16 is ``make signoff`` and ``make handoff`` from a clean clone of commit 2bd580a with an empty build folder,
+at eight threads. ``make signoff`` started at 03:39 UTC and ended at 04:48 with exit 0: the flow rebuilt release
+1.1's layout from synthesis, and its sign-off printed SIGNOFF PASS with the figures of release 1.1 (record 19 of
+19). ``make eco1`` then rebuilt the ECO's layout, whose DEF equals that of run e1, and the ECO's sign-off printed
+SIGNOFF PASS with 29 checks, ``frozen`` among them (the excerpt is in ``signoff_s16.txt``). The team's equivalence
+tool proved the ECO's routed netlist equal to the patched RTL, and the five own checks passed on the ECO's layout,
+the floorplan check with the two spares listed as used and the other 782 tied and open.
+
+================================  ==================  ==================
+Sign-off figure                   Release 1.1 (s14)   Release 1.2 (s16)
+================================  ==================  ==================
+setup, func, SS                   +82.2 ps            +82.2 ps
+setup, shift, SS                  +582.9 ps           +583.0 ps
+hold, SS and FF                   +37.8 and +16.5 ps  +37.8 and +16.5 ps
+power, workload, TT               77.78 mW            77.78 mW
+drop, VDD and VSS                 1.82% and 1.75%     1.82% and 1.75%
+clock slew at registers, TT       42.1 ps             42.1 ps
+port register skew                18.4 ps             18.4 ps
+skew and insertion, own check     46.6 and 316.7 ps   46.6 and 316.7 ps
+wire length                       719,941 um          720,094 um
+synthesized cells                 45,443              45,765 (patched RTL)
+================================  ==================  ==================
+
+No figure moved by more than a tenth of its margin. The ECO's synthesis of the patched RTL has 322 more cells
+than the base's, since synthesis restructures the whole design for any change; it serves only as the reference of
+``equiv``, and the layout keeps release 1.1's cells.
+
+``make handoff`` wrote and checked the views of both layouts. For the ECO the mask list gives 12 changed layers,
+all within M2 to M7 and V1 to V6::
+
+    mask diff: 45 layers compared, 12 changed: M2 (20/0), 0.2633 um2; V1 (21/0), 0.0178 um2; V2 (25/0), 0.0311 um2;
+    M3 (30/0), 0.5230 um2; V3 (35/0), 0.0156 um2; M4 (40/0), 0.6202 um2; V4 (45/0), 0.0081 um2; M5 (50/0),
+    1.1603 um2; V5 (55/0), 0.0061 um2; M6 (60/0), 2.6122 um2; V6 (65/0), 0.0102 um2; M7 (70/0), 1.1944 um2
+    lef compare: 2760 facts of the reference, 0 differences, 0 explained
+
+The abstract equals release 1.1's, the routing trial of two blocks passed on it, and the spare list marks
+``spare_fabric_buf4_1`` and ``spare_version_ao222_1`` as in use. The parasitics leave 757 drivers unannotated, two
+fewer than release 1.1, since the two spares now drive loads.
+
+``make check-handoff-bad check-handoff-eco1-bad`` then ran the nine bad inputs of the hand-off on the views of
+each layout, the new cases of the mask list (a cell moved by a site, which changes base layers) and of the abstract
+comparison (a pin moved to another layer, without a reason) among them, and all 18 failed as they must.
+``make check-bad-inputs`` ran the 13 bad inputs of the own checks, the new case of the spares in use among them::
+
+    bad-spares-used: fails as it must (exit 1): FAIL: input spare_version_buf4_1/A of a used spare is still on tie net spare_version_tie_1
+    check-bad-inputs: 13 cases, 0 not rejected as they must be
+
+The run ended at 06:10 UTC. A clean clone of 2bd580a also passed the landing checks (``.ci/run`` with an empty
+HOME) in 790 s.
+
+Not run for release 1.2: ``make power-modes``, and the bench of the patched copy at six and eight line buffers.
+Later commits change documents, and the name by which ``make signoff`` calls the ECO's proof.
