@@ -113,6 +113,8 @@ Open:
 - the bench shows a `CONFIG` write taking effect at the third `core_clk` edge only, since its clocks never coincide
   and simulation has no metastability; a fabric reset while `SWEEP_EN` holds released IDs is modelled but not
   tested, and the patched copy was not run at six and eight line buffers;
+- `make power-modes` was not run again for release 1.2, whose two gates draw nothing in those modes beyond their
+  leakage and the toggles of `SWEEP_EN`'s repeater;
 - sign-off counts the ECO's new V1 vias onto the spares' pins as M1 changes, so M1 is not in the ECO's kept layers,
   though its mask is unchanged by the XOR of the two GDS files;
 - the routing trial of the abstract covers two blocks only, not the chip's 32 instances, nor abutment, and only
