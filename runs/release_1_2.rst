@@ -38,11 +38,13 @@ The ECO layout, run e1
 ----------------------
 
 ``make eco1`` reads release 1.1's final database, finds the ``SWEEP_EN`` register by its kept name and the inverted
-release by walking forward from the 64 release-block registers, and checks the polarity of the walk from the
-Liberty arcs. In a first trial without a repeater the register's QN reached 373 ps of slew at SS against the
-library's 320 ps, so the fabric cluster's ``BUFx4`` repeats it. The edit, the incremental global route and the
-detailed route took 10 s, with no overflow, no routing marker and no antenna violation, and the final report and
-GDS about 30 s more. The DEF and the ECO's report are the same in the ECO engineer's build and in the project's.
+release by walking forward from the 64 release-block registers, and checks the polarity of the walk from the Liberty
+arcs. In a first trial without a repeater the register's QN reached 373 ps of slew at SS against the library's 320 ps,
+so the fabric cluster's ``BUFx4`` repeats it. The edit, the incremental global route and the detailed route took 10 s,
+with no overflow, no routing marker and no antenna violation, and the final report and GDS about 30 s more. The final
+DEF is equal byte for byte in three builds: two development build folders written before the release, each from a
+commit between 69a7674 and 79a3b7f (DEFs written at 02:40 and 02:46 UTC), and the clean clone of commit 2bd580a of run
+s16. The ECO's report, which ``make signoff`` does not write, is equal in the two development builds.
 
 =========================  =========  ===========================================================================
 Net                        Length     Change
