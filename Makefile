@@ -2,6 +2,19 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/maluku_l1d.toml
+
+# the core clock's functional period, the one setting of the configuration that every step reads
+# The constraints take it from the environment, which sign-off sets from the configuration's modes.
+CONFIG_PERIOD := $(shell python3 scripts/config_period.py --make $(SIGNOFF_CONFIG) 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(CONFIG_PERIOD))
+endif
+CORE_FUNC_PERIOD_PS := $(word 1,$(CONFIG_PERIOD))
+CORE_FUNC_PERIOD_NS := $(word 2,$(CONFIG_PERIOD))
+ifneq ($(CORE_FUNC_PERIOD_PS),$(word 1,$(CONFIG_PERIOD)))
+$(info CORE_FUNC_PERIOD_PS is $(CORE_FUNC_PERIOD_PS) ps from the command line, not $(word 1,$(CONFIG_PERIOD)) ps from $(SIGNOFF_CONFIG))
+endif
+export CORE_FUNC_PERIOD_PS CORE_FUNC_PERIOD_NS
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint ci signoff-ci signoff-early signoff handoff clean

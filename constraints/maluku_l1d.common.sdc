@@ -1,4 +1,4 @@
-# core_period, fabric_period and the case analysis come from the mode file that sources this one
+# core_period, fabric_period, core_func_period and the case analysis come from the mode file that sources this one
 set_cmd_units -time ps -capacitance fF
 
 # clocks
@@ -72,16 +72,16 @@ set_output_delay {*}$outside -min 0 $south_outputs
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 # each raw reset reaches only the asynchronous pins of its reset synchronizers and has no clock at the port,
 # so its assertion is bounded like a crossing rather than cut
-set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
+set_max_delay -ignore_clock_latency $core_func_period -from $reset_inputs
 # removal after an unclocked reset edge is the synchronizers' job, not a timing check
 set_false_path -hold -from $reset_inputs
 
 # clock domain crossings
 # the clocks are asynchronous and every crossing ends on a two-flop synchronizer or a synchronized FIFO pointer;
 # one core period bounds the skew between the bits of a pointer or a held word
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # the configuration request and acknowledge return the same way, under the same bound
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_func_period -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # hold has no meaning between asynchronous clocks, the synchronizers take the metastability
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # likewise from the fabric clock to the core clock

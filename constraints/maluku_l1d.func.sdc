@@ -1,4 +1,9 @@
-set core_period 1000
+# the core clock's functional period comes from the configuration, through sign-off's mode variables or make
+if {![info exists ::env(CORE_FUNC_PERIOD_PS)]} {
+    error "CORE_FUNC_PERIOD_PS is not set: the sign-off configuration gives the core clock's functional period"
+}
+set core_func_period $::env(CORE_FUNC_PERIOD_PS)
+set core_period $core_func_period
 set fabric_period 2500
 
 # functional mode: scan shift off, so every flip-flop and clock gate takes its functional input

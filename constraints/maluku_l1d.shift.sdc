@@ -1,3 +1,8 @@
+# the core clock's functional period comes from the configuration, through sign-off's mode variables or make
+if {![info exists ::env(CORE_FUNC_PERIOD_PS)]} {
+    error "CORE_FUNC_PERIOD_PS is not set: the sign-off configuration gives the core clock's functional period"
+}
+set core_func_period $::env(CORE_FUNC_PERIOD_PS)
 set core_period 10000
 set fabric_period 10000
 
