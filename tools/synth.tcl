@@ -38,7 +38,21 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A constraint that fails here is only a warning (SDC-002), so the core clock is checked against the
+# configuration's period, which the constraints read from the environment.
+if {![info exists ::env(CORE_FUNC_PERIOD_PS)] || $::env(CORE_FUNC_PERIOD_PS) eq ""} {
+    error "synthesis: CORE_FUNC_PERIOD_PS is not set"
+}
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+set core_clocks [get_clocks -quiet core_clk]
+if {[llength $core_clocks] != 1} {
+    error "synthesis: $::env(SYNTH_SDC) makes no core_clk"
+}
+set synth_core_period [get_property $core_clocks period]
+if {$synth_core_period != $::env(CORE_FUNC_PERIOD_PS)} {
+    error "synthesis: core_clk has a period of $synth_core_period ps, the configuration $::env(CORE_FUNC_PERIOD_PS) ps"
+}
+puts "synthesis: core_clk period $synth_core_period ps, as CORE_FUNC_PERIOD_PS gives"
 
 # instantiated clock gates stay, also those whose enable is constant
 set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]

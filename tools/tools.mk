@@ -29,7 +29,8 @@ synth: $(SYNTH_NETLIST)
 # the stamp's rule lies with the flow's make include
 SYNTH_STAMP := $(BUILD)/stamps/synth.sha256
 SYNTH_INPUTS = design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_SDC) $(FLOW_HOME) $(shell gatesyn --version)
+SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_SDC) $(CORE_FUNC_PERIOD_PS) $(FLOW_HOME) \
+	$(shell gatesyn --version)
 
 $(SYNTH_STAMP): FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -45,7 +46,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
+	grep -E 'FLOW-04[0-2]|PROOF-001|^synthesis: core_clk' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/vt_share.txt
 
 # equivalence
@@ -120,7 +121,7 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_STAMP) $(ECO1_DESIGN)
 	SYNTH_VT="$(SYNTH_VT)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	gatesyn tools/synth.tcl > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(ECO1_SYNTH_DIR)/synth.log
+	grep -E 'FLOW-04[0-2]|PROOF-001|^synthesis: core_clk' $(ECO1_SYNTH_DIR)/synth.log
 	cat $(ECO1_SYNTH_DIR)/vt_share.txt
 
 # the ECO's routed netlist keeps its scan outputs, held at 0 by their gates while scan_mode is 0
