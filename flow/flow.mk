@@ -12,9 +12,15 @@ PLACE_PICTURE ?= runs/maluku_l1d.place.png
 # the platform overwrites its own list, so the list is given on the command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* ICG*
 
+# The stages read the constraints, which take the core clock's period from the environment, so it is passed on
+# to every stage and stops the flow when it is missing.
+ifeq ($(strip $(CORE_FUNC_PERIOD_PS)),)
+$(error CORE_FUNC_PERIOD_PS is not set: the top Makefile takes it from the sign-off configuration)
+endif
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_TOOL_SETTINGS)
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' CORE_FUNC_PERIOD_PS=$(CORE_FUNC_PERIOD_PS) $(FLOW_TOOL_SETTINGS)
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
@@ -40,12 +46,12 @@ FORCE:
 FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.sha256
 FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/netlist_trace.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION)
+FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 
 PLACE_STAMP := $(STAMP_DIR)/place.sha256
 PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/netlist_trace.tcl flow/place_report.tcl \
 	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl flow/write_netlist.tcl flow/place_repair.tcl flow/port_buffers.tcl
-PLACE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION)
+PLACE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 
 PICTURE_STAMP := $(STAMP_DIR)/picture.sha256
 PICTURE_INPUTS := flow/picture.tcl $(PICTURE_LEFS)
@@ -135,7 +141,7 @@ ROUTE_STAMP := $(STAMP_DIR)/route.sha256
 ROUTE_INPUTS := flow/config.mk flow/route_report.tcl flow/layer_rc.tcl flow/write_def.tcl
 ECO_STAMP := $(STAMP_DIR)/eco.sha256
 ECO_INPUTS := flow/config.mk flow/eco.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc)
-LATE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION)
+LATE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 ROUTE_PICTURE ?= runs/maluku_l1d.route.png
 
 $(CTS_STAMP): FORCE
