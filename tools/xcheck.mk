@@ -62,12 +62,13 @@ reset-xcheck-netlist: $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) $(XCHECK_BENCH)
 		--top l1d_reset_xcheck_tb -nospecify $(XCHECK_NETLIST) $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) $(XCHECK_BENCH))
 
 # the scan shift run, called by the scan-shift target of the checks' make include with the netlist and the
-# plusargs of its chain trace
+# plusargs of its chain trace, at the configuration's core clock period
 xcheck-cells: $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS)
 
 define scan_shift_run
 	$(call xcheck_run,scan-shift,SCAN SHIFT,$(XCHECK_DIR)/scan/scan_shift.log,\
-		--top scan_shift_tb -nospecify $(1) $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) scripts/scan_shift_tb.sv -f $(2))
+		--top scan_shift_tb -nospecify $(1) $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) scripts/scan_shift_tb.sv -f $(2) \
+		+core_period_ps=$(CORE_FUNC_PERIOD_PS))
 endef
 
 # activity for the power of the test and reset modes, called by the power make include with the mode, the log,
@@ -80,9 +81,10 @@ define power_mode_run
 		scripts/power_modes_tb.sv $(4) --activity $(5) --activity-scope power_modes_tb.dut --activity-from $(6))
 endef
 
-# the bench's workload run on the RTL with its activity, for the macros' enables in the functional mode
+# the bench's workload run on the RTL with its activity, for the macros' enables in the functional mode, at the
+# configuration's core clock period
 define power_workload_run
 	$(call xcheck_run,power-workload,BENCH,$(1),\
-		--top l1d_tb $(RTL_FILES) $(XCHECK_MODELS) $(TB_FILES) +test=workload +period_ns=1 \
+		--top l1d_tb $(RTL_FILES) $(XCHECK_MODELS) $(TB_FILES) +test=workload +period_ns=$(CORE_FUNC_PERIOD_NS) \
 		--activity $(2) --activity-scope l1d_tb.dut)
 endef
