@@ -2,7 +2,6 @@
 
 module scan_shift_tb;
 
-  localparam real CORE_PERIOD_NS = 1.0;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int CHAINS = 9;
   localparam int CHECK_BITS = 256;
@@ -116,17 +115,6 @@ module scan_shift_tb;
     ahb_hready = 1'b1;
   end
 
-  // clocks
-  initial begin
-    core_clk = 1'b0;
-    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
-  end
-
-  initial begin
-    fabric_clk = 1'b0;
-    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
-  end
-
   // chain lengths, inversions and clocks as traced from the netlist
   int lengths[CHAINS];
   int inversions[CHAINS];
@@ -143,6 +131,30 @@ module scan_shift_tb;
     end
     return value;
   endfunction
+
+  // clocks
+  // The core clock runs at the configuration's functional period, and an odd period in ps is split into whole
+  // picoseconds, so that no edge is rounded. The watchdog counts fabric_clk periods, so a longer one is refused.
+  int core_period_ps;
+
+  initial begin
+    core_clk = 1'b0;
+    core_period_ps = required_plusarg("core_period_ps");
+    if (core_period_ps < 2 || core_period_ps > $rtoi(FABRIC_PERIOD_NS * 1000.0)) begin
+      $display("SCAN SHIFT FAIL");
+      $fatal(1, "a core clock period of %0d ps", core_period_ps);
+    end
+    $display("core_clk period %0d ps", core_period_ps);
+    forever begin
+      #((core_period_ps - core_period_ps / 2) / 1000.0) core_clk = 1'b1;
+      #((core_period_ps / 2) / 1000.0) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+  end
 
   initial begin
     longest_ns = 0;
