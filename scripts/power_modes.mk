@@ -6,7 +6,8 @@ POWER_NETLIST ?= $(BUILD)/handoff/maluku_l1d.v
 POWER_DEF ?= $(FLOW_RESULTS)/6_final.def
 POWER_SPEF ?= $(BUILD)/handoff/maluku_l1d.tt.spef
 POWER_VIEWS ?= $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(BUILD)/views/$(macro).lib)
-POWER_LIMITS := signoff/maluku_l1d.limits.toml
+# the configuration whose limits give the macros' power in the workload
+POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 POWER_THREADS ?= 4
 POWER_WINDOW_CYCLES ?= 200
 POWER_MIN_ANNOTATED ?= 99
@@ -28,10 +29,13 @@ POWER_FROM_NS_capture ?= 12000
 POWER_FROM_NS_reset ?= 100
 POWER_CYCLES_shift ?= $(POWER_WINDOW_CYCLES)
 POWER_CYCLES_capture := 1
-POWER_CYCLES_reset ?= $(POWER_WINDOW_CYCLES)
+# The reset window must also hold whole fabric_clk cycles of 2,500 ps, so it takes the fewest core cycles, at least
+# POWER_WINDOW_CYCLES, that end on a fabric_clk edge (200 at 1,000 ps, 2,500 at 909 ps).
+POWER_CYCLES_reset ?= $(shell python3 -c 'import math; core, fabric = $(CORE_FUNC_PERIOD_PS), 2500; \
+	step = fabric // math.gcd(core, fabric); print(step * -(-$(POWER_WINDOW_CYCLES) // step))')
 POWER_PLUSARGS_shift = -f $(POWER_DIR)/chains.args
 POWER_PLUSARGS_capture = -f $(POWER_DIR)/chains.args
-POWER_PLUSARGS_reset =
+POWER_PLUSARGS_reset = +core_period_ps=$(CORE_FUNC_PERIOD_PS)
 # in shift and capture the macro enables follow the chains' contents, so a bound with an access in every cycle is
 # given
 POWER_BOUND_shift := --bound
@@ -73,7 +77,7 @@ $(addprefix power-mode-,$(POWER_MODES)): power-mode-%: power-workload xcheck-cel
 		POWER_ANALYSIS_DIR=$(POWER_DIR)
 	python3 scripts/power_modes.py mode --mode $* --report $(POWER_DIR)/$*.power.rpt \
 		--annotation $(POWER_DIR)/$*.annotation.rpt --vcd $(POWER_DIR)/$*.vcd --activity $(POWER_DIR)/$*.saif \
-		--workload $(POWER_DIR)/workload.saif --netlist $(POWER_NETLIST) --limits $(POWER_LIMITS) \
+		--workload $(POWER_DIR)/workload.saif --netlist $(POWER_NETLIST) --config $(POWER_CONFIG) \
 		--cycles $(POWER_CYCLES_$*) --from-ns $(POWER_FROM_NS_$*) $(POWER_BOUND_$*) --out $(POWER_DIR)/$*.json \
 		> $(POWER_DIR)/$*.txt; status=$$?; cat $(POWER_DIR)/$*.txt; exit $$status
 

@@ -5,8 +5,12 @@ import argparse
 import json
 import re
 import sys
-import tomllib
 from pathlib import Path
+
+# the limits are read through the configuration, without leaving the reader's bytecode in the checkout
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import config_period  # noqa: E402
 
 # clock pin and access pins of each macro; a write cycle of a RAM is also a read of its row
 MACRO_PINS = {
@@ -144,8 +148,7 @@ def vcd_window(path):
 
 def mode_figures(arguments):
     instances = macro_instances(arguments.netlist)
-    limits = tomllib.loads(Path(arguments.limits).read_text())
-    workload_mw = limits["power"]["macro_mw"]
+    workload_mw = config_period.load(arguments.config)["power"]["macro_mw"]
 
     duration, mode = macro_cycles(arguments.activity, instances, arguments.cycles)
     _, workload = macro_cycles(arguments.workload, instances)
@@ -195,7 +198,7 @@ def mode_figures(arguments):
 def mode_lines(figures):
     cells = figures["cells_mw"]
     lines = [
-        f"power modes: {figures['mode']}: window of {figures['cycles']} core_clk cycles of {figures['period_ns']:.1f} ns "
+        f"power modes: {figures['mode']}: window of {figures['cycles']} core_clk cycles of {figures['period_ns']:.3f} ns "
         f"from {figures['from_ns']:g} ns, {figures['pins_annotated']} of {figures['pins']} pins annotated "
         f"({100.0 * figures['pins_annotated'] / figures['pins']:.2f}%)",
         f"power modes: {figures['mode']}: standard cells {cells['total']:.3f} mW: clock {cells['clock']:.3f}, "
@@ -249,7 +252,8 @@ def main():
     mode.add_argument("--activity", required=True, help="SAIF of the same window")
     mode.add_argument("--workload", required=True, help="SAIF of the bench's workload run")
     mode.add_argument("--netlist", required=True)
-    mode.add_argument("--limits", required=True, help="locked limits with the macros' workload power")
+    mode.add_argument("--config", required=True,
+                      help="sign-off configuration, whose limits give the macros' workload power")
     mode.add_argument("--cycles", type=int, required=True, help="core_clk cycles in the window")
     mode.add_argument("--from-ns", type=float, required=True, help="start of the window")
     mode.add_argument("--bound", action="store_true",
@@ -263,7 +267,7 @@ def main():
     try:
         if arguments.command == "mode":
             for name in (arguments.report, arguments.annotation, arguments.vcd, arguments.activity,
-                         arguments.workload, arguments.netlist, arguments.limits):
+                         arguments.workload, arguments.netlist, arguments.config):
                 if not Path(name).is_file():
                     raise PowerError(f"{name} not found")
             figures = mode_figures(arguments)
@@ -278,7 +282,7 @@ def main():
             lines = table_lines(modes)
             Path(arguments.out).write_text("\n".join(lines) + "\n")
             print("\n".join(lines))
-    except (PowerError, OSError, KeyError, ValueError) as error:
+    except (PowerError, config_period.ConfigError, OSError, KeyError, ValueError) as error:
         print(f"power modes: FAIL: {error}")
         return 1
     return 0

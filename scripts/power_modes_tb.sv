@@ -3,7 +3,6 @@
 module power_modes_tb;
 
   localparam real SHIFT_PERIOD_NS = 10.0;
-  localparam real CORE_PERIOD_NS = 1.0;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int CHAINS = 9;
   localparam int FABRIC_CHAIN = 8;
@@ -129,6 +128,7 @@ module power_modes_tb;
 
   string mode;
   string dump_file;
+  int core_period_ps;
   real core_period_ns;
   real fabric_period_ns;
   int window_from_ns;
@@ -149,7 +149,7 @@ module power_modes_tb;
     window_cycles = required_plusarg("window_cycles");
 
     if (mode == "shift" || mode == "capture") begin
-      core_period_ns = SHIFT_PERIOD_NS;
+      core_period_ps = $rtoi(SHIFT_PERIOD_NS * 1000.0);
       fabric_period_ns = SHIFT_PERIOD_NS;
       scan_en = 1'b1;
       scan_mode = 1'b1;
@@ -163,7 +163,10 @@ module power_modes_tb;
         end
       end
     end else if (mode == "reset") begin
-      core_period_ns = CORE_PERIOD_NS;
+      core_period_ps = required_plusarg("core_period_ps");
+      if (core_period_ps < 2) begin
+        fail($sformatf("a core clock period of %0d ps", core_period_ps));
+      end
       fabric_period_ns = FABRIC_PERIOD_NS;
       scan_en = 1'b0;
       scan_mode = 1'b0;
@@ -173,6 +176,7 @@ module power_modes_tb;
     end else begin
       fail($sformatf("mode %s is not shift, capture or reset", mode));
     end
+    core_period_ns = core_period_ps / 1000.0;
     if (mode == "capture" && window_cycles != 1) begin
       fail($sformatf("a capture window holds one cycle, not %0d", window_cycles));
     end
@@ -188,14 +192,18 @@ module power_modes_tb;
                      window_from_ns));
     end
 
+    // an odd period in ps is split into whole picoseconds, so that no edge is rounded
     fork
-      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever begin
+        #((core_period_ps - core_period_ps / 2) / 1000.0) core_clk = 1'b1;
+        #((core_period_ps / 2) / 1000.0) core_clk = 1'b0;
+      end
       forever #(fabric_period_ns / 2.0) fabric_clk = ~fabric_clk;
     join_none
   end
 
   function automatic bit whole_cycles(real time_ns, real period_ns);
-    return $rtoi(time_ns * 1000.0) % $rtoi(period_ns * 1000.0) == 0;
+    return longint'(time_ns * 1000.0) % longint'(period_ns * 1000.0) == 0;
   endfunction
 
   // pseudo-random data on every chain, driven at the falling edge as the scan shift check does
@@ -246,7 +254,7 @@ module power_modes_tb;
     $dumpfile(dump_file);
     $dumpvars(0, dut);
     #(window_cycles * core_period_ns);
-    $display("power window: mode %s, %0d cycles of %0.1f ns (core_clk) and %0.1f ns (fabric_clk) from %0d ns to %0.1f ns",
+    $display("power window: mode %s, %0d cycles of %0.3f ns (core_clk) and %0.1f ns (fabric_clk) from %0d ns to %0.1f ns",
              mode, window_cycles, core_period_ns, fabric_period_ns, window_from_ns, $realtime);
     $display("POWER SIM PASS");
     $finish;
