@@ -6,13 +6,14 @@ import math
 import re
 import sys
 import textwrap
-import tomllib
 from pathlib import Path
 
-# the grid settings are read through the feed-point script, without leaving its bytecode in the checkout
+# the grid settings are read through the feed-point script and the limits through the configuration's reader,
+# without leaving their bytecode in the checkout
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import bump_sources
+import config_period
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
@@ -327,7 +328,8 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="LEF files of the macros")
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"))
     parser.add_argument("--grid", type=Path, default=Path("flow/pdn.tcl"))
-    parser.add_argument("--limits", type=Path, default=Path("signoff/maluku_l1d.limits.toml"))
+    parser.add_argument("--signoff-config", type=Path, required=True,
+                        help="sign-off configuration of the layout, whose limits give the drop's bar")
     parser.add_argument("--nominal", type=float, default=0.7, help="nominal supply (V)")
     parser.add_argument("--out", required=True, help="picture, with {net} or {rail} for the rail's name")
     parser.add_argument("--dpi", type=int, default=150)
@@ -343,9 +345,9 @@ def main():
                 raise InputError(f"{log} reports the net {net}, not the rail of {path.name}")
             rails.append((net, points, power_w, rail_volts))
         try:
-            limit_pct = float(tomllib.loads(arguments.limits.read_text())["limits"]["ir_drop_pct"])
-        except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-            raise InputError(f"no limits.ir_drop_pct in {arguments.limits}: {error}")
+            limit_pct = float(config_period.load(arguments.signoff_config)["limits"]["ir_drop_pct"])
+        except (config_period.ConfigError, KeyError, ValueError) as error:
+            raise InputError(f"no limits.ir_drop_pct in {arguments.signoff_config}: {error}")
         die, macros = read_layout(arguments.layout, read_macro_sizes(arguments.lef))
         bumps, feeds = bump_plan(arguments.config, arguments.grid)
         for net, points, power_w, rail_volts in rails:
