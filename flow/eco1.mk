@@ -32,7 +32,10 @@ $(ECO1_LAYOUT_STAMP): FORCE
 	$(call content_stamp,$@,$(ECO1_LAYOUT_INPUTS),$(LATE_SETTINGS))
 
 # the spares are wired into release 1.1's final database, and the constraints are the base's
-$(ECO1_FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.def $(ECO1_LAYOUT_STAMP)
+# The ECO's configuration must give the base's core clock period, which the layout keeps.
+$(ECO1_FLOW_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.def $(ECO1_LAYOUT_STAMP) | $(ECO1_DESIGN)
+	test "$$(python3 scripts/config_period.py $(ECO1_SIGNOFF_CONFIG))" = "$(CORE_FUNC_PERIOD_PS)" \
+		|| { echo "eco1: FAIL: $(ECO1_SIGNOFF_CONFIG) does not give the base's period of $(CORE_FUNC_PERIOD_PS) ps"; exit 1; }
 	mkdir -p $(ECO1_FLOW_RESULTS) $(ECO1_FLOW_REPORTS) $(ECO1_FLOW_LOGS)
 	rm -f $@
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO1_FLOW_RESULTS)/5_route.sdc
