@@ -4,6 +4,8 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
+# the configuration whose period and limits the hand-off constraints must hold
+HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 HANDOFF_VIEWS_OF = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/maluku_l1d.$(mode).$(corner).$(1)))
 
 # The port delays are measured, and every view is checked, by the timer that sign-off runs.
@@ -113,10 +115,11 @@ $(HANDOFF_LOGS)/arrivals.%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_SE
 	grep '^handoff:' $(HANDOFF_LOGS)/arrivals_$*.log
 	test -s $@ -a -s $(HANDOFF_LOGS)/ports.$*.project.txt
 
-# constraints of each mode and corner that stand alone
+# constraints of each mode and corner that stand alone, with the period that the port times were measured at
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/maluku_l1d.%.sdc: $(HANDOFF_LOGS)/arrivals.%.txt scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py constraints/maluku_l1d.$(call handoff_mode,$*).sdc $< $(call handoff_corner,$*) $@
-	! grep -n 'source\|/opt/signoff\|at_mean_arrival' $@
+	python3 scripts/handoff_sdc.py constraints/maluku_l1d.$(call handoff_mode,$*).sdc $< $(call handoff_corner,$*) $@ \
+		--core-period-ps $(CORE_FUNC_PERIOD_PS)
+	! grep -n 'source\|/opt/signoff\|at_mean_arrival\|::env' $@
 
 # The timing models come from the constraints without drivers at the ports, since a driving cell on the clock
 # port would be counted into every arc of the model.
@@ -181,23 +184,29 @@ check-handoff-netlists: $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF
 		test $$status -eq 0 || { echo "check-handoff: FAIL (exit $$status, see $$log)"; exit 1; }; \
 	done
 
-# the hand-off SDC alone against the project's constraints with the helper
+# the hand-off SDC alone, its clocks and bounds as the timer read them against the configuration and its limits,
+# then its port times against the project's constraints with the helper
 # call: SDC, mode.corner, label of the run
 define handoff_check_sdc
+	@rm -f $(HANDOFF_LOGS)/timer.$(3).sdc
 	@HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(call handoff_corner,$(2)))" \
 		HANDOFF_NETLIST=$(abspath $(HANDOFF_NETLIST)) \
 		HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/maluku_l1d.$(call handoff_corner,$(2)).spef) HANDOFF_SDC=$(abspath $(1)) \
 		HANDOFF_PORT_REPORT=$(abspath $(HANDOFF_LOGS)/ports.$(3).txt) \
+		HANDOFF_TIMER_SDC=$(abspath $(HANDOFF_LOGS)/timer.$(3).sdc) \
 		$(HANDOFF_STA_EXE) -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_check_sdc.tcl \
 		> $(HANDOFF_LOGS)/check_sdc_$(3).log 2>&1; \
 		status=$$?; grep '^check-handoff:' $(HANDOFF_LOGS)/check_sdc_$(3).log; \
 		test $$status -eq 0 || { echo "check-handoff: FAIL (exit $$status, see $(HANDOFF_LOGS)/check_sdc_$(3).log)"; exit 1; }
+	python3 scripts/handoff_check_clocks.py $(HANDOFF_LOGS)/timer.$(3).sdc --config $(HANDOFF_CONFIG) \
+		--mode $(call handoff_mode,$(2)) --label $(3)
 	python3 scripts/handoff_compare.py ports $(HANDOFF_LOGS)/ports.$(2).project.txt $(HANDOFF_LOGS)/ports.$(3).txt \
 		--tolerance $(HANDOFF_SDC_TOLERANCE)
 endef
 
 check-handoff-sdc.%: $(HANDOFF_DIR)/maluku_l1d.%.sdc $(HANDOFF_LOGS)/arrivals.%.txt flow/handoff_check_sdc.tcl \
-		flow/handoff_port_times.tcl scripts/handoff_compare.py
+		flow/handoff_port_times.tcl scripts/handoff_compare.py scripts/handoff_check_clocks.py scripts/config_period.py \
+		$(HANDOFF_CONFIG)
 	$(call handoff_check_sdc,$<,$*,$*.handoff)
 
 # each model in a wrapper against the flat block, with the same constraints
@@ -247,7 +256,7 @@ check-handoff-model.%: $(HANDOFF_DIR)/maluku_l1d.%.lib $(HANDOFF_LOGS)/figures.%
 # matches a whole line of the output.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
 # The cases of the comparisons with an earlier release lie with the ECO's hand-off include.
-HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc model lef-trial masks lef-compare
+HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc sdc-grade model lef-trial masks lef-compare
 
 # case, log, expect file, command
 define handoff_expect_failure
@@ -308,6 +317,16 @@ check-handoff-bad-sdc: $(HANDOFF_DIR)/maluku_l1d.func.ss.sdc $(HANDOFF_LOGS)/arr
 	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/sdc.log,tests/cases/handoff_sdc_budget_only.expect,\
 		$(MAKE) --no-print-directory handoff-check-sdc-run HANDOFF_RUN_SDC=$(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.sdc \
 		HANDOFF_RUN=func.ss HANDOFF_RUN_LABEL=func.ss.bad)
+
+# the functional constraints at SS with the other grade's core clock, 909 ps, and its bounds
+check-handoff-bad-sdc-grade: $(HANDOFF_DIR)/maluku_l1d.func.ss.sdc $(HANDOFF_LOGS)/arrivals.func.ss.txt \
+		tests/cases/handoff_sdc_other_grade.sed
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	sed -f tests/cases/handoff_sdc_other_grade.sed $< > $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc
+	! cmp -s $< $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/sdc_grade.log,tests/cases/handoff_sdc_other_grade.expect,\
+		$(MAKE) --no-print-directory handoff-check-sdc-run HANDOFF_RUN_SDC=$(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc \
+		HANDOFF_RUN=func.ss HANDOFF_RUN_LABEL=func.ss.grade)
 
 # one setup arc of the functional model at SS made 500 ps
 check-handoff-bad-model: $(HANDOFF_DIR)/maluku_l1d.func.ss.lib $(HANDOFF_LOGS)/figures.func.ss.flat.txt \

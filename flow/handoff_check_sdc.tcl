@@ -22,4 +22,7 @@ if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] 
 }
 puts "check-handoff: [file tail $::env(HANDOFF_SDC)] reads alone, [llength [all_clocks]] clocks"
 
+# the constraints as the timer holds them, for the check of clocks and bounds against the configuration
+write_sdc -no_timestamp $::env(HANDOFF_TIMER_SDC)
+
 source_file [file join [file dirname [info script]] handoff_port_times.tcl]

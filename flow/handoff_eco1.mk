@@ -16,7 +16,7 @@ ECO1_LEF_CHANGES := $(ECO1_HANDOFF_DIR)/maluku_l1d.lef_changes.txt
 ECO1_HANDOFF_STAMP := $(ECO1_HANDOFF_DIR)/layout.sha256
 
 ECO1_HANDOFF_MAKE = $(MAKE) --no-print-directory FLOW_RESULTS=$(ECO1_LAYOUT) HANDOFF_DIR=$(ECO1_HANDOFF_DIR) \
-	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SPARES_OPTIONS=--in-use $(ECO1_READ_ONLY)
+	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SPARES_OPTIONS=--in-use HANDOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) $(ECO1_READ_ONLY)
 
 .PHONY: handoff-eco1 handoff-eco1-masks handoff-eco1-lef-compare check-handoff-eco1-bad
 
@@ -33,7 +33,7 @@ handoff-eco1: eco1-layout-present $(ECO1_REFERENCE_GDS) $(ECO1_REFERENCE_LEF)
 	$(ECO1_HANDOFF_MAKE) handoff-views
 	$(ECO1_HANDOFF_MAKE) check-handoff
 	$(MAKE) --no-print-directory ir-map IR_MAP_RUN=$(ECO1_SIGNOFF) IR_MAP_DIR=$(ECO1_HANDOFF_DIR) \
-		IR_MAP_DEF=$(ECO1_LAYOUT)/6_final.def
+		IR_MAP_DEF=$(ECO1_LAYOUT)/6_final.def IR_MAP_CONFIG=$(ECO1_SIGNOFF_CONFIG)
 	$(MAKE) --no-print-directory handoff-eco1-masks handoff-eco1-lef-compare
 	@echo "$@: the views of $(ECO1_LAYOUT) are in $(ECO1_HANDOFF_DIR) and pass the hand-off checks"
 
