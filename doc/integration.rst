@@ -232,8 +232,8 @@ registers. The minimum delays of zero mean that the neighbours must hold their o
 
 The functional ports keep these budgets in shift. In the functional mode the scan ports are idle and held to the
 west edge's budget of their chain's clock. The rest of each period belongs to the block, for the wire and logic
-between the pin and its first or last register. The raw resets and the crossings are bounded by 1.0 ns
-``set_max_delay -ignore_clock_latency`` constraints and are not timed against either clock.
+between the pin and its first or last register. The raw resets and the crossings are bounded by one core clock
+period (1.0 ns) of ``set_max_delay -ignore_clock_latency`` and are not timed against either clock.
 
 Scan
 ====
@@ -475,7 +475,10 @@ the build directory, together with the two IR maps.
        mean clock arrival, which moves between corners, so each corner has its own file.
      - timing of the block's netlist in the core
      - each file reads in a fresh session with no file of the sign-off installation, and the arrival and required
-       time at every port (891 in the functional mode, 900 in shift) match the project's constraints to 0.001 ps
+       time at every port (891 in the functional mode, 900 in shift) match the project's constraints to 0.001 ps.
+       The clocks and bounds as the timer reads them are checked against the sign-off configuration: ``core_clk``
+       in the functional mode has the configuration's period exactly, each clock's period and uncertainty meet
+       the limits of its mode, and every ``set_max_delay`` is one core period
    * - spare list
      - every spare cell of the final layout, one row each: name, cell, place in um, orientation, cluster and kind,
        the nets of its inputs and clock, and its output

@@ -856,9 +856,9 @@ The clocks are asynchronous to each other.
      - each raw reset through an ``l1d_reset_sync`` clocked by the other domain. In the fabric domain its output
        also gives, through one more register, ``STATUS`` bit 2 and the ERROR answers of core-side registers.
 
-Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns, with hold cut by
-``set_false_path -hold``. The raw reset inputs are bounded the same way, since they reach only the asynchronous pins
-of the reset synchronizers.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core clock period, 1.0 ns, with hold
+cut by ``set_false_path -hold``. The raw reset inputs are bounded the same way, since they reach only the asynchronous
+pins of the reset synchronizers.
 
 Test
 ====

@@ -98,7 +98,11 @@ Closed:
 - the exact edge at which a `CONFIG` write reaches the core, in the interface, and a bench case for kind 3 reports
   across the wrap of the ID ring (`overflow_report_youngest`), which found no fault;
 - the release run s16: `make signoff` and `make handoff` from a clean checkout of the release commit, for release
-  1.1's layout and for the ECO.
+  1.1's layout and for the ECO;
+- the core clock's functional period as one setting of each sign-off configuration, which every step reads and the
+  hand-off SDC check compares with the configuration and its limits. Rebuilt from an empty build folder, the
+  netlist and both DEFs equal those of run s16, and a placement at 0.909 ns carries that period through synthesis
+  and every stage (record in `runs/grade_trial.rst`).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
@@ -122,6 +126,9 @@ Open:
 - the installed timer takes the transition of an arc from a held input into a gate's output, so a top timed with the
   models can read a few picoseconds more slack than flat timing of the block; the models were checked with those
   arcs removed on both sides.
+- a grade at another core period needs a sign-off configuration of its own (modes, `design.json` and limits), which
+  the 1.1 GHz grade does not have yet; the reset X-check bench keeps its own 1.0 ns clock, and placement at
+  0.909 ns misses setup by 61.7 ps at SS (record in `runs/grade_trial.rst`).
 
 ## Use
 
@@ -130,6 +137,15 @@ OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Rumur for the protocol m
 mutant 98, and the team's synthesis, place-and-route, simulation and equivalence tools, whose versions and roles
 `tools/README.rst` lists. The IR maps are drawn with matplotlib, which `make handoff` installs from PyPI into a
 virtual environment in `build/venv` (versions pinned in `scripts/requirements.txt`).
+
+The core clock's functional period belongs to the sign-off configuration. The `vars` of its two `[[mode]]` entries
+give it as `CORE_FUNC_PERIOD_PS` (1000 in both configurations of release 1.2), and sign-off sets it when it reads the
+constraints of each mode. The Makefile reads it from `SIGNOFF_CONFIG` with `scripts/config_period.py`, which fails
+when the modes disagree, when the configuration's `design.json` gives `core_clk` another period or when the period
+is longer than the limits allow, and exports it as `CORE_FUNC_PERIOD_PS` and `CORE_FUNC_PERIOD_NS` to synthesis,
+the layout stages, the hand-off, the power modes and the scan shift. The constraints stop when it is not set. The
+crossings and the raw resets are bounded by one core period in both modes. A grade at another frequency therefore
+needs a configuration of its own (modes, `design.json` and limits), and no edit of the constraints.
 
 | Command | What it does |
 |---|---|
