@@ -11,10 +11,18 @@ $(error $(CONFIG_PERIOD))
 endif
 CORE_FUNC_PERIOD_PS := $(word 1,$(CONFIG_PERIOD))
 CORE_FUNC_PERIOD_NS := $(word 2,$(CONFIG_PERIOD))
+
+# a trial may give another period on the command line, in both units
+ifneq ($(CORE_FUNC_PERIOD_PS) $(CORE_FUNC_PERIOD_NS),$(CONFIG_PERIOD))
 ifneq ($(CORE_FUNC_PERIOD_PS),$(word 1,$(CONFIG_PERIOD)))
 $(info CORE_FUNC_PERIOD_PS is $(CORE_FUNC_PERIOD_PS) ps from the command line, not $(word 1,$(CONFIG_PERIOD)) ps from $(SIGNOFF_CONFIG))
 endif
+ifneq ($(shell python3 -c 'print(abs(float("$(CORE_FUNC_PERIOD_PS)") - 1000 * float("$(CORE_FUNC_PERIOD_NS)")) < 1e-6)' 2>&1),True)
+$(error CORE_FUNC_PERIOD_PS=$(CORE_FUNC_PERIOD_PS) and CORE_FUNC_PERIOD_NS=$(CORE_FUNC_PERIOD_NS) are not the same period)
+endif
+endif
 export CORE_FUNC_PERIOD_PS CORE_FUNC_PERIOD_NS
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all lint ci signoff-ci signoff-early signoff handoff clean
