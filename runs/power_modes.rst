@@ -209,3 +209,19 @@ and a port that the design lacks stops the timer::
 Not analysed: other patterns than the one LFSR content, a capture with the clock gates forced open, and capture at
 the functional frequency, which the design's test does not use.
 
+
+In run t19
+----------
+
+The reset window now runs ``core_clk`` at the period of the sign-off configuration (``+core_period_ps``), over the
+fewest cycles, at least 200, that end on a ``fabric_clk`` edge (200 at 1.0 GHz), and the macros' workload power is
+read through the configuration. ``make power-modes`` on release 1.1's layout, rebuilt in run t19 and equal to that
+of s16, gave the figures of run p14 exactly, every one of the 241,063 pins annotated in each mode (record
+``grade_trial.rst``)::
+
+    power modes: shift: macros 3.802 mW (at most 9.274 mW), block 8.599 mW (at most 14.071 mW)
+    power modes: capture: macros 0.000 mW (at most 9.274 mW), block 3.864 mW (at most 13.138 mW)
+    power modes: reset: window of 200 core_clk cycles of 1.000 ns from 100 ns, 241063 of 241063 pins annotated (100.00%)
+    power modes: reset: macros 0.000 mW, block 7.520 mW
+
+They differ from the figures above, which are release 1.0's layout. The ECO's layout was not analysed.
