@@ -111,6 +111,14 @@ standard cell area                          7,643.5 um2    7,662.9 um2
 The worst paths at 909 ps end on ``u_lookup.s3_meta_write`` and ``u_line_buffers.fill_line``, the paths that bind
 at 1.0 GHz too. This trial lands no closure work.
 
+The simulations were also run at 909 ps on the 1.0 GHz layout, to see the odd period reach them. The scan shift
+passed on all nine chains with ``core_clk period 909 ps``. ``make power-mode-reset`` simulated 2,500 cycles, the
+fewest that end on a ``fabric_clk`` edge, and the timer read the period from the constraints::
+
+    power window: mode reset, 2500 cycles of 0.909 ns (core_clk) and 2.5 ns (fabric_clk) from 100 ns to 2372.5 ns
+    power modes: reset: core_clk period 909.0 ps
+    power modes: reset: standard cells 8.260 mW: clock 2.767, registers 5.435, combinational 0.057, leakage 0.0657 (contained)
+
 Not run or open
 ---------------
 
