@@ -89,6 +89,10 @@ module l1d_tb;
   // clocks and resets
   real period_ns;
   real fabric_period_ns;
+  longint core_period_ps;
+  longint fabric_period_ps;
+  bit clocks_set;
+  string clocks_fault;
   logic core_clk;
   logic fabric_clk;
   logic core_rst_n;
@@ -220,30 +224,128 @@ module l1d_tb;
   endfunction
 
   // clocks
+  // Each clock runs from its own period in whole picoseconds, with half periods that add up to it exactly: halves of
+  // 0.4545 ns would each be rounded by the time step, and the core clock would run at 0.910 ns.
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam longint FABRIC_PHASE_PS = 370;
+
+  longint core_rise_ps[$];
+  longint core_next_rise_ps;
+  longint fabric_last_rise_ps;
+  longint fabric_next_rise_ps;
+
+  // through a real variable, since a cast of an expression with $realtime takes it in whole nanoseconds
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // a period as a whole number of picoseconds, or 0 if the time step cannot give it
+  function automatic longint whole_ps(real value_ns);
+    longint value;
+    if (value_ns <= 0.0) begin
+      return 0;
+    end
+    value = longint'(value_ns * 1000.0);
+    if (value < 2 || value_ns * 1000.0 - value > 1.0e-6 || value - value_ns * 1000.0 > 1.0e-6) begin
+      return 0;
+    end
+    return value;
+  endfunction
+
+  // +period_ns gives the core period (1.0 ns if it is absent) and +fabric_period_ns the fabric period
+  function automatic void set_clocks();
+    period_ns = 1.0;
+    fabric_period_ns = FABRIC_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+    core_period_ps = whole_ps(period_ns);
+    fabric_period_ps = whole_ps(fabric_period_ns);
+    clocks_fault = "";
+    if (core_period_ps == 0) begin
+      clocks_fault = $sformatf("core_clk period %0g ns is not a positive whole number of picoseconds", period_ns);
+    end
+    else if (fabric_period_ps == 0) begin
+      clocks_fault = $sformatf("fabric_clk period %0g ns is not a positive whole number of picoseconds", fabric_period_ns);
+    end
+    else begin
+      period_ns = core_period_ps / 1000.0;
+      fabric_period_ns = fabric_period_ps / 1000.0;
+      $display("clocks: core_clk %.3f ns, fabric_clk %.3f ns, first fabric_clk rise at %.3f ns", period_ns,
+               fabric_period_ns, (FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2) / 1000.0);
+    end
+    clocks_set = clocks_fault == "";
+  endfunction
+
+  // the low half first, so that the first rising edge comes after half a period
   initial begin
     core_clk = 0;
-    period_ns = 1.0;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns <= 0.0) begin
-        period_ns = 1.0;
-      end
-    end
-    fabric_period_ns = 2.5 * period_ns;
+    wait (clocks_set);
+    core_next_rise_ps = (core_period_ps + 1) / 2;
     forever begin
-      #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      #((core_next_rise_ps - now_ps()) / 1000.0);
+      core_clk = 1;
+      core_rise_ps.push_back(now_ps());
+      core_next_rise_ps = now_ps() + core_period_ps;
+      #((core_period_ps / 2) / 1000.0);
+      core_clk = 0;
     end
   end
 
-  // fabric clock runs at its own period with an odd phase
   initial begin
     fabric_clk = 0;
-    #(0.37 * period_ns);
+    wait (clocks_set);
+    fabric_last_rise_ps = -fabric_period_ps;
+    fabric_next_rise_ps = FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2;
     forever begin
-      #(fabric_period_ns / 2.0);
-      fabric_clk = ~fabric_clk;
+      #((fabric_next_rise_ps - now_ps()) / 1000.0);
+      fabric_clk = 1;
+      fabric_last_rise_ps = now_ps();
+      fabric_next_rise_ps = fabric_last_rise_ps + fabric_period_ps;
+      #((fabric_period_ps / 2) / 1000.0);
+      fabric_clk = 0;
     end
   end
+
+  // the cycle whose rising core_clk edge is the first strictly after a time, from the recorded edges and, past the
+  // last of them, from the clock's schedule
+  function automatic int core_cycle_after(longint at_ps);
+    int low;
+    int high;
+    int edge_cycle;
+    longint edge_ps;
+    if (core_rise_ps.size() > 0 && core_rise_ps[core_rise_ps.size() - 1] > at_ps) begin
+      low = 0;
+      high = core_rise_ps.size() - 1;
+      while (low < high) begin
+        int middle;
+        middle = (low + high) / 2;
+        if (core_rise_ps[middle] > at_ps) begin
+          high = middle;
+        end
+        else begin
+          low = middle + 1;
+        end
+      end
+      return low + 1;
+    end
+    edge_cycle = core_rise_ps.size() + 1;
+    edge_ps = core_next_rise_ps;
+    while (edge_ps <= at_ps) begin
+      edge_ps += core_period_ps;
+      edge_cycle++;
+    end
+    return edge_cycle;
+  endfunction
+
+  // time of the rising edge of a cycle, recorded or to come
+  function automatic longint core_edge_ps(int edge_cycle);
+    if (edge_cycle <= core_rise_ps.size()) begin
+      return core_rise_ps[edge_cycle - 1];
+    end
+    return core_next_rise_ps + (edge_cycle - core_rise_ps.size() - 1) * core_period_ps;
+  endfunction
 
   // engine state
   int cycle;
@@ -4580,6 +4682,7 @@ module l1d_tb;
 
   initial begin
     model = new();
+    set_clocks();
     finished = 0;
     cycle = 0;
     reset_edges = 0;
@@ -4687,25 +4790,32 @@ module l1d_tb;
     end
     random_state = 64'h0123_4567_89AB_CDEF ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     default_settings();
-    #(0.2 * period_ns);
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random(run_cycles);
-      "directed": test_directed();
-      "probes": test_probes();
-      "resets": test_resets();
-      "ahb": test_ahb();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    quiesce();
-    wait_cycles(LAG + 8);
-    finish_run();
+    if (clocks_fault != "") begin
+      fail($sformatf("bench: %s", clocks_fault));
+      finish_run();
+    end
+    else begin
+      #(0.2 * period_ns);
+      power_up();
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random(run_cycles);
+        "directed": test_directed();
+        "probes": test_probes();
+        "resets": test_resets();
+        "ahb": test_ahb();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      quiesce();
+      wait_cycles(LAG + 8);
+      finish_run();
+    end
   end
 
   // watchdog
   initial begin
-    #(400000.0 * period_ns);
+    wait (clocks_set);
+    #(400000.0 * (period_ns > 0.4 * fabric_period_ns ? period_ns : 0.4 * fabric_period_ns));
     fail("watchdog: the run did not finish");
     finish_run();
   end
