@@ -91,6 +91,7 @@ module l1d_tb;
   real fabric_period_ns;
   longint core_period_ps;
   longint fabric_period_ps;
+  longint reset_ps;
   bit clocks_set;
   string clocks_fault;
   logic core_clk;
@@ -272,6 +273,7 @@ module l1d_tb;
     else begin
       period_ns = core_period_ps / 1000.0;
       fabric_period_ns = fabric_period_ps / 1000.0;
+      reset_ps = 32 * core_period_ps > 16 * fabric_period_ps ? 32 * core_period_ps : 16 * fabric_period_ps;
       $display("clocks: core_clk %.3f ns, fabric_clk %.3f ns, first fabric_clk rise at %.3f ns", period_ns,
                fabric_period_ns, (FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2) / 1000.0);
     end
@@ -1650,6 +1652,49 @@ module l1d_tb;
         readies_tracked = 0;
       end
     end
+  end
+
+  // length of every reset, at least 32 core_clk and 16 fabric_clk cycles
+  localparam string RESET_NAMES[2] = '{"core_rst_n", "fabric_rst_n"};
+  longint reset_start_ps[2] = '{-1, -1};
+  longint reset_shortest_ps[2];
+  longint reset_longest_ps[2];
+  int reset_pulses[2];
+
+  function automatic void reset_ended(int which);
+    longint length_ps;
+    if (reset_start_ps[which] < 0) begin
+      return;
+    end
+    length_ps = now_ps() - reset_start_ps[which];
+    reset_start_ps[which] = -1;
+    reset_pulses[which]++;
+    if (reset_pulses[which] == 1 || length_ps < reset_shortest_ps[which]) begin
+      reset_shortest_ps[which] = length_ps;
+    end
+    if (length_ps > reset_longest_ps[which]) begin
+      reset_longest_ps[which] = length_ps;
+    end
+    if (length_ps < reset_ps) begin
+      fail($sformatf("%s held low for %.3f ns, under the minimum of %.3f ns", RESET_NAMES[which], length_ps / 1000.0,
+                     reset_ps / 1000.0));
+    end
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    reset_start_ps[0] = now_ps();
+  end
+
+  always @(posedge core_rst_n) begin
+    reset_ended(0);
+  end
+
+  always @(negedge fabric_rst_n) begin
+    reset_start_ps[1] = now_ps();
+  end
+
+  always @(posedge fabric_rst_n) begin
+    reset_ended(1);
   end
 
   // AHB master on the fabric clock
@@ -4833,6 +4878,12 @@ module l1d_tb;
              upgrades_seen);
     $display("%s: %0d commits in the pulse cycle of their report, %0d reports of squashed versions ignored", test_name,
              commits_ignored, reports_ignored);
+    if (clocks_fault == "") begin
+      $display("reset lengths: at least %.3f ns (32 core_clk cycles %.3f ns, 16 fabric_clk cycles %.3f ns); %s %0d times, %.3f to %.3f ns; %s %0d times, %.3f to %.3f ns",
+               reset_ps / 1000.0, 32 * core_period_ps / 1000.0, 16 * fabric_period_ps / 1000.0, RESET_NAMES[0],
+               reset_pulses[0], reset_shortest_ps[0] / 1000.0, reset_longest_ps[0] / 1000.0, RESET_NAMES[1],
+               reset_pulses[1], reset_shortest_ps[1] / 1000.0, reset_longest_ps[1] / 1000.0);
+    end
     $display("FIGURE report_checks %0d", reports);
     $display("FIGURE report_checks_near_squash %0d", reports_near_squash);
     if (model.error_count == 0) begin
