@@ -6,7 +6,6 @@ module l1d_tb;
 
   // responses are judged this many cycles after acceptance, so that reports and answers of the same window are known
   localparam int LAG = 40;
-  localparam int RESET_CYCLES = 40;
   localparam int PROBE_BOUND = 3000;
   localparam int PROBE_ANSWER_BOUND = 512;
   localparam int REPORT_NEAR_CYCLES = 4;
@@ -1680,6 +1679,43 @@ module l1d_tb;
                      reset_ps / 1000.0));
     end
   endfunction
+
+  // reset edges are kept a few picoseconds clear of the rising edges of both clocks, since a reset that changes at
+  // an edge is a race, taken at that edge or the next
+  localparam longint EDGE_CLEARANCE_PS = 10;
+
+  function automatic bit near_rising_edge();
+    longint now;
+    longint core_last_ps;
+    now = now_ps();
+    core_last_ps = core_rise_ps.size() > 0 ? core_rise_ps[core_rise_ps.size() - 1] : -core_period_ps;
+    return now - core_last_ps < EDGE_CLEARANCE_PS || core_next_rise_ps - now < EDGE_CLEARANCE_PS ||
+           now - fabric_last_rise_ps < EDGE_CLEARANCE_PS || fabric_next_rise_ps - now < EDGE_CLEARANCE_PS;
+  endfunction
+
+  int reset_edges_moved;
+
+  task automatic set_resets(bit core, bit fabric, logic level);
+    if (near_rising_edge()) begin
+      reset_edges_moved++;
+    end
+    while (near_rising_edge()) begin
+      #0.001;
+    end
+    if (core) begin
+      core_rst_n = level;
+    end
+    if (fabric) begin
+      fabric_rst_n = level;
+    end
+  endtask
+
+  // from an assertion at since_ps, the minimum length taken up to a falling core_clk edge
+  task automatic wait_reset_length(longint since_ps);
+    while (now_ps() - since_ps < reset_ps) begin
+      @(negedge core_clk);
+    end
+  endtask
 
   always @(negedge core_rst_n) begin
     reset_start_ps[0] = now_ps();
@@ -4008,17 +4044,11 @@ module l1d_tb;
   // reset pulses of the minimum length, with idle AHB reads stopped early to free the bus for the release
   task automatic core_reset_pulse(real delay_ns, bit core, bit fabric);
     #(delay_ns);
-    if (core) begin
-      core_rst_n = 0;
-    end
-    if (fabric) begin
-      fabric_rst_n = 0;
-    end
-    #((RESET_CYCLES - 12) * period_ns);
+    set_resets(core, fabric, 0);
+    #(reset_ps / 1000.0 - 4.8 * fabric_period_ns);
     idle_reads_stop = 1;
-    #(12 * period_ns);
-    core_rst_n = 1;
-    fabric_rst_n = 1;
+    #(4.8 * fabric_period_ns);
+    set_resets(1, 1, 1);
     if (fabric) begin
       ahb_first_transfers();
     end
@@ -4176,8 +4206,9 @@ module l1d_tb;
     since = cycle;
 
     // fabric reset of the minimum length, the misses, then the release placed from the first acceptance
-    fabric_rst_n = 0;
-    wait_cycles(RESET_CYCLES + 2);
+    set_resets(0, 1, 0);
+    wait_reset_length(now_ps());
+    wait_cycles(2);
     tags[0] = issue(missing[0], ids[0], 0, 128'd0, 16'd0, 0);
     if (pair) begin
       tags[1] = issue(missing[1], ids[0], 0, 128'd0, 16'd0, 1);
@@ -4190,7 +4221,7 @@ module l1d_tb;
     while (cycle < accept + 3 - first_offset) begin
       @(negedge core_clk);
     end
-    fabric_rst_n = 1;
+    set_resets(0, 1, 1);
     fabric_release_cycle = cycle;
     fork
       begin
@@ -4270,10 +4301,10 @@ module l1d_tb;
     generator_on = 1;
     wait_cycles(600);
     #(0.37 * period_ns);
-    core_rst_n = 0;
-    #(RESET_CYCLES * period_ns);
+    set_resets(1, 0, 0);
+    #(reset_ps / 1000.0);
     void'(issue(working_lines[0], 0, 0, 128'd0, 16'd0, 0));
-    core_rst_n = 1;
+    set_resets(1, 0, 1);
     wait_port();
     wait_cycles(800);
     case_end_running();
@@ -4576,7 +4607,7 @@ module l1d_tb;
 
     // core-side registers answer ERROR while the core is in reset
     case_begin("r8_ahb_during_core_reset");
-    core_rst_n = 0;
+    set_resets(1, 0, 0);
     wait_cycles(10);
     ahb_expect(REGISTER_STATUS, 32'h4, 32'h4, "STATUS in core reset");
     ahb_read(REGISTER_CONFIG, value, error);
@@ -4587,8 +4618,8 @@ module l1d_tb;
     expect_true(error, "CONFIG write in core reset not answered ERROR");
     ahb_read(REGISTER_ID, value, error);
     expect_true(!error && value === 32'h4D4C_1D00 + line_buffers, "ID read in core reset");
-    wait_cycles(RESET_CYCLES);
-    core_rst_n = 1;
+    wait_reset_length(now_ps());
+    set_resets(1, 0, 1);
     wait_port();
     ahb_expect(REGISTER_STATUS, 32'h0, 32'h4, "STATUS after core reset");
     ahb_expect(REGISTER_CONFIG, 32'd3, 32'h3, "CONFIG after core reset");
@@ -4707,12 +4738,11 @@ module l1d_tb;
   task automatic power_up();
     logic [31:0] value;
     bit error;
-    core_rst_n = 0;
-    fabric_rst_n = 0;
-    #(RESET_CYCLES * period_ns + 3.0 * period_ns);
-    core_rst_n = 1;
+    set_resets(1, 1, 0);
+    #(reset_ps / 1000.0 + 3.0 * period_ns);
+    set_resets(1, 0, 1);
     #(0.6 * period_ns);
-    fabric_rst_n = 1;
+    set_resets(0, 1, 1);
     #(4.0 * fabric_period_ns);
     ahb_read(32'h0, value, error);
     if (error || value[31:8] !== 24'h4D4C1D || value[7:0] < 4 || value[7:0] > 8) begin
@@ -4879,10 +4909,10 @@ module l1d_tb;
     $display("%s: %0d commits in the pulse cycle of their report, %0d reports of squashed versions ignored", test_name,
              commits_ignored, reports_ignored);
     if (clocks_fault == "") begin
-      $display("reset lengths: at least %.3f ns (32 core_clk cycles %.3f ns, 16 fabric_clk cycles %.3f ns); %s %0d times, %.3f to %.3f ns; %s %0d times, %.3f to %.3f ns",
+      $display("reset lengths: at least %.3f ns (32 core_clk cycles %.3f ns, 16 fabric_clk cycles %.3f ns); %s %0d times, %.3f to %.3f ns; %s %0d times, %.3f to %.3f ns; %0d reset edges moved off a clock edge",
                reset_ps / 1000.0, 32 * core_period_ps / 1000.0, 16 * fabric_period_ps / 1000.0, RESET_NAMES[0],
                reset_pulses[0], reset_shortest_ps[0] / 1000.0, reset_longest_ps[0] / 1000.0, RESET_NAMES[1],
-               reset_pulses[1], reset_shortest_ps[1] / 1000.0, reset_longest_ps[1] / 1000.0);
+               reset_pulses[1], reset_shortest_ps[1] / 1000.0, reset_longest_ps[1] / 1000.0, reset_edges_moved);
     end
     $display("FIGURE report_checks %0d", reports);
     $display("FIGURE report_checks_near_squash %0d", reports_near_squash);
