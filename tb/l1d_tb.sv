@@ -1847,6 +1847,16 @@ module l1d_tb;
     end
   endtask
 
+  // a wait for an effect that crosses between the domains, counted on both clocks
+  task automatic wait_crossing(int count, int fabric_count);
+    fork
+      wait_cycles(count);
+      repeat (fabric_count) begin
+        @(negedge fabric_clk);
+      end
+    join
+  endtask
+
   task automatic wait_port();
     int waited;
     waited = 0;
@@ -2969,7 +2979,7 @@ module l1d_tb;
     // the probe meets an idle engine with the sweeper held off, so that the pulse keeps its distance from the
     // probe's acceptance from one trial to the next
     sweeper_enable(0);
-    wait_cycles(40);
+    wait_crossing(40, 1);
     wait_engine_idle();
 
     // the probe is on the port from the next edge, so it is taken two edges from now
@@ -3140,7 +3150,7 @@ module l1d_tb;
       store_hit(lines[i] | 40'(((i + 2) % 4) << 4), owner, random_wide(), 16'hFF00);
     end
     sweeper_enable(0);
-    wait_cycles(40);
+    wait_crossing(40, 1);
     wait_engine_idle();
 
     // the store is taken at the next edge, which a commit at distance 0 meets when it is driven now
@@ -4042,9 +4052,12 @@ module l1d_tb;
   endtask
 
   // reset pulses of the minimum length, with idle AHB reads stopped early to free the bus for the release
+  longint reset_asserted_ps;
+
   task automatic core_reset_pulse(real delay_ns, bit core, bit fabric);
     #(delay_ns);
     set_resets(core, fabric, 0);
+    reset_asserted_ps = now_ps();
     #(reset_ps / 1000.0 - 4.8 * fabric_period_ns);
     idle_reads_stop = 1;
     #(4.8 * fabric_period_ns);
@@ -4228,14 +4241,14 @@ module l1d_tb;
         repeat (2) begin
           @(posedge fabric_clk);
         end
-        fabric_open_cycle = cycle;
+        fabric_open_cycle = core_cycle_after(now_ps()) - 1;
       end
       ahb_first_transfers();
     join
     for (int i = 0; i < count; i++) begin
       wait_result(tags[i]);
     end
-    wait_cycles(20);
+    wait_crossing(20, 7);
 
     // offsets as they came, and the entries the rule keeps
     pulses = 0;
@@ -4338,9 +4351,9 @@ module l1d_tb;
     retire_all();
     case_end();
 
-    // a reset in each cycle of a configuration transfer
+    // a reset in each core cycle of a configuration transfer, over 6.4 fabric cycles from its start
     case_begin("r8_reset_in_crossing");
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int offset = 0; (offset + 0.3) * period_ns < 6.4 * fabric_period_ns; offset++) begin
       fork
         begin
           bit ignored;
@@ -4357,14 +4370,13 @@ module l1d_tb;
 
     waiting_writes = 0;
 
-    // a core reset while a CONFIG write waits behind the previous one. A write whose data phase began before the
-    // reset and that ends more than one and a half fabric cycles after it was still waiting when CORE_IN_RESET rose,
-    // so it must end in ERROR.
-    for (int offset = 0; offset < 12; offset++) begin
+    // a core reset while a CONFIG write waits behind the previous one, in steps of 1.1 core cycles over 4.9 fabric
+    // cycles. A write whose data phase began before the reset and that ends more than one and a half fabric cycles
+    // after it was still waiting when CORE_IN_RESET rose, so it must end in ERROR.
+    for (int offset = 0; offset * 1.1 * period_ns < 4.9 * fabric_period_ns; offset++) begin
       realtime asserted;
       realtime ended;
       bit waiting_error;
-      asserted = $realtime + 2.6 * fabric_period_ns + offset * 1.1 * period_ns;
       fork
         begin
           bit ignored;
@@ -4374,6 +4386,7 @@ module l1d_tb;
         end
         core_reset_pulse(2.6 * fabric_period_ns + offset * 1.1 * period_ns, 1, 0);
       join
+      asserted = reset_asserted_ps / 1000.0;
       if (last_address_time + fabric_period_ns < asserted && ended > asserted + 1.5 * fabric_period_ns) begin
         waiting_writes++;
         expect_true(waiting_error, $sformatf("CONFIG write waiting through a core reset %0d steps in not answered ERROR",
@@ -4390,12 +4403,12 @@ module l1d_tb;
     ahb_write(REGISTER_IRQ_ENABLE, 32'd1, error);
     start_versions(2, v);
     make_conflict(v[0], v[1], line_address(60, 16'h3001), entry);
-    wait_cycles(30);
+    wait_crossing(30, 11);
     ahb_expect(REGISTER_LOG, entry, 32'hFFFF_FFFF, "log entry after the configuration transfers");
     retire_all();
 
-    // a reset in each cycle of a log transfer
-    for (int offset = 0; offset < 12; offset++) begin
+    // a reset in each core cycle of a log transfer, over 4.8 fabric cycles from the push
+    for (int offset = 0; (offset + 0.45) * period_ns < 4.8 * fabric_period_ns; offset++) begin
       start_versions(2, v);
       make_conflict(v[0], v[1], line_address(61, 16'h3100 + offset), entry);
       core_reset_pulse((offset + 0.45) * period_ns, offset % 3 != 1, offset % 3 != 0);
@@ -4465,7 +4478,7 @@ module l1d_tb;
       make_conflict(v[0], v[1], line_address(10 + i, 16'h4001 + 16'h111 * i) | 40'(i << 4), entry);
       expected.push_back(entry);
     end
-    wait_cycles(40);
+    wait_crossing(40, 15);
     expect_true(ahb_irq === 1'b1, "ahb_irq low with entries in the log");
     ahb_expect(REGISTER_STATUS, 32'h1, 32'h7, "STATUS with entries");
     foreach (expected[i]) begin
@@ -4483,7 +4496,7 @@ module l1d_tb;
       make_conflict(v[0], v[1], line_address(20 + i % 4, 16'h4100 + i), entry);
       expected.push_back(entry);
     end
-    wait_cycles(40);
+    wait_crossing(40, 15);
     ahb_expect(REGISTER_STATUS, 32'h3, 32'h3, "STATUS after ten entries");
     for (int i = 0; i < 8; i++) begin
       ahb_expect(REGISTER_LOG, expected[i], 32'hFFFF_FFFF, $sformatf("log entry %0d before the overflow", i));
@@ -4498,12 +4511,12 @@ module l1d_tb;
     // LOG_STORES off keeps store conflicts out of the log
     case_begin("ahb_log_stores_off");
     ahb_write(REGISTER_CONFIG, 32'd1, error);
-    wait_cycles(20);
+    wait_crossing(20, 1);
     make_conflict(v[0], v[1], line_address(30, 16'h4201), entry);
-    wait_cycles(40);
+    wait_crossing(40, 15);
     check_log_empty("store conflict with LOG_STORES off");
     ahb_write(REGISTER_CONFIG, 32'd3, error);
-    wait_cycles(20);
+    wait_crossing(20, 1);
 
     case_end();
 
@@ -4515,7 +4528,7 @@ module l1d_tb;
     store_hit(line | 40'h10, v[1], random_wide(), 16'hFFFF);
     since = cycle;
     probe_line(line[39:6], 1);
-    wait_cycles(40);
+    wait_crossing(40, 15);
     expect_true(reports_of(v[1], since) > 0, "probe over a speculative copy not reported");
     ahb_expect(REGISTER_LOG, {1'b1, 3'd1, 6'(v[1]), line[11:6], line[27:12]}, 32'hFFFF_FFFF, "log entry of a probe report");
     retire_all();
@@ -4590,7 +4603,7 @@ module l1d_tb;
     // SWEEP_EN off holds every release
     case_begin("ahb_sweep_disable");
     ahb_write(REGISTER_CONFIG, 32'd2, error);
-    wait_cycles(20);
+    wait_crossing(20, 1);
     start_versions(1, v);
     store_hit(line_address(32, 16'h4401), v[0], random_wide(), 16'hFFFF);
     releases_before = releases;
