@@ -229,6 +229,11 @@ module l1d_tb;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam longint FABRIC_PHASE_PS = 370;
 
+  // The fabric period must lie between 1.5 and 10 core periods. The log release trials need the fabric side to leave
+  // reset no earlier than the second core_clk edge after the release, and 10 is the largest ratio that was run.
+  localparam real FABRIC_RATIO_MIN = 1.5;
+  localparam real FABRIC_RATIO_MAX = 10.0;
+
   longint core_rise_ps[$];
   longint core_next_rise_ps;
   longint fabric_last_rise_ps;
@@ -268,6 +273,11 @@ module l1d_tb;
     end
     else if (fabric_period_ps == 0) begin
       clocks_fault = $sformatf("fabric_clk period %0g ns is not a positive whole number of picoseconds", fabric_period_ns);
+    end
+    else if (fabric_period_ps < FABRIC_RATIO_MIN * core_period_ps || fabric_period_ps > FABRIC_RATIO_MAX * core_period_ps) begin
+      clocks_fault = $sformatf("fabric_clk period %0g ns is %.3f core_clk periods of %0g ns, outside the %.1f to %.1f that the bench serves",
+                               fabric_period_ns, real'(fabric_period_ps) / core_period_ps, period_ns, FABRIC_RATIO_MIN,
+                               FABRIC_RATIO_MAX);
     end
     else begin
       period_ns = core_period_ps / 1000.0;
