@@ -4931,6 +4931,7 @@ module l1d_tb;
              upgrades_seen);
     $display("%s: %0d commits in the pulse cycle of their report, %0d reports of squashed versions ignored", test_name,
              commits_ignored, reports_ignored);
+    $display("%s: %0d core_clk cycles in %.3f us", test_name, cycle, $realtime / 1000.0);
     if (clocks_fault == "") begin
       $display("reset lengths: at least %.3f ns (32 core_clk cycles %.3f ns, 16 fabric_clk cycles %.3f ns); %s %0d times, %.3f to %.3f ns; %s %0d times, %.3f to %.3f ns; %0d reset edges moved off a clock edge",
                reset_ps / 1000.0, 32 * core_period_ps / 1000.0, 16 * fabric_period_ps / 1000.0, RESET_NAMES[0],
