@@ -82,7 +82,7 @@ index b8f0af1..76a54b6 100644
        if (l2_memory.exists(word)) begin
          return l2_memory[word];
 diff --git a/tb/l1d_tb.sv b/tb/l1d_tb.sv
-index 338277e..9380554 100644
+index 579ca0d..a4129dc 100644
 --- a/tb/l1d_tb.sv
 +++ b/tb/l1d_tb.sv
 @@ -229,16 +229,20 @@ module l1d_tb;
