@@ -2,9 +2,6 @@
 
 module l1d_reset_xcheck_tb;
 
-  localparam real CORE_PERIOD_NS = 1.0;
-  localparam real FABRIC_PERIOD_NS = 2.5;
-  localparam real RESET_NS = 40.0;
   localparam int SYNC_STAGES = 2;
   localparam int CHECK_CYCLES = 100;
   localparam int FABRIC_CHAIN = 8;
@@ -117,24 +114,82 @@ module l1d_reset_xcheck_tb;
     scan_in = '0;
   end
 
-  // clocks
+  // clocks from +period_ns (1.0 ns if it is absent) and +fabric_period_ns (2.5 ns), in whole picoseconds with the
+  // low half first
+  real core_period_ns = 1.0;
+  real fabric_period_ns = 2.5;
+  longint core_period_ps;
+  longint fabric_period_ps;
+  longint reset_ps;
+  bit clocks_set = 1'b0;
+  real core_release_ns;
+  real fabric_release_ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+    core_period_ps = longint'(core_period_ns * 1000.0);
+    fabric_period_ps = longint'(fabric_period_ns * 1000.0);
+    if (core_period_ps < 2 || fabric_period_ps < 2 || core_period_ns * 1000.0 - core_period_ps > 1.0e-6 ||
+        core_period_ps - core_period_ns * 1000.0 > 1.0e-6 || fabric_period_ns * 1000.0 - fabric_period_ps > 1.0e-6 ||
+        fabric_period_ps - fabric_period_ns * 1000.0 > 1.0e-6) begin
+      $display("clocks: periods of %0g and %0g ns are not positive whole numbers of picoseconds", core_period_ns,
+               fabric_period_ns);
+      $display("RESET XCHECK FAIL");
+      $fatal(1, "clock periods that the time step cannot give");
+    end
+    reset_ps = 32 * core_period_ps > 16 * fabric_period_ps ? 32 * core_period_ps : 16 * fabric_period_ps;
+    $display("clocks: core_clk %.3f ns, fabric_clk %.3f ns; resets held at least %.3f ns (32 core_clk cycles %.3f ns, 16 fabric_clk cycles %.3f ns)",
+             core_period_ps / 1000.0, fabric_period_ps / 1000.0, reset_ps / 1000.0, 32 * core_period_ps / 1000.0,
+             16 * fabric_period_ps / 1000.0);
+    clocks_set = 1'b1;
+  end
+
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+    wait (clocks_set);
+    forever begin
+      #(((core_period_ps + 1) / 2) / 1000.0);
+      core_clk = 1'b1;
+      #((core_period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+    end
   end
 
   initial begin
     fabric_clk = 1'b0;
-    forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+    wait (clocks_set);
+    forever begin
+      #(((fabric_period_ps + 1) / 2) / 1000.0);
+      fabric_clk = 1'b1;
+      #((fabric_period_ps / 2) / 1000.0);
+      fabric_clk = 1'b0;
+    end
   end
 
-  // resets: the shortest that the specification allows
+  // resets of the shortest length that the specification allows, each released at the first falling edge of its
+  // own clock from then on
   initial begin
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    #(RESET_NS);
-    core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
+    wait (clocks_set);
+    fork
+      begin
+        do begin
+          @(negedge core_clk);
+          core_release_ns = $realtime;
+        end while (core_release_ns * 1000.0 + 0.5 < reset_ps);
+        core_rst_n = 1'b1;
+      end
+      begin
+        do begin
+          @(negedge fabric_clk);
+          fabric_release_ns = $realtime;
+        end while (fabric_release_ns * 1000.0 + 0.5 < reset_ps);
+        fabric_rst_n = 1'b1;
+      end
+    join
+    $display("resets: core_rst_n released at %.3f ns, fabric_rst_n at %.3f ns", core_release_ns, fabric_release_ns);
   end
 
   // outputs of each clock domain
@@ -219,7 +274,8 @@ module l1d_reset_xcheck_tb;
 
   // watchdog
   initial begin
-    #(RESET_NS + 4.0 * CHECK_CYCLES * FABRIC_PERIOD_NS);
+    wait (clocks_set);
+    #((reset_ps + 4 * CHECK_CYCLES * (core_period_ps > fabric_period_ps ? core_period_ps : fabric_period_ps)) / 1000.0);
     $display("RESET XCHECK FAIL");
     $fatal(1, "watchdog: the check did not finish");
   end
