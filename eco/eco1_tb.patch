@@ -82,7 +82,7 @@ index b8f0af1..76a54b6 100644
        if (l2_memory.exists(word)) begin
          return l2_memory[word];
 diff --git a/tb/l1d_tb.sv b/tb/l1d_tb.sv
-index 579ca0d..a4129dc 100644
+index 579ca0d..0b4910b 100644
 --- a/tb/l1d_tb.sv
 +++ b/tb/l1d_tb.sv
 @@ -229,16 +229,20 @@ module l1d_tb;
@@ -196,7 +196,7 @@ index 579ca0d..a4129dc 100644
    // debug print of the AHB port
    always @(negedge fabric_clk) begin
      if (trace_ahb) begin
-@@ -4436,6 +4490,610 @@ module l1d_tb;
+@@ -4436,6 +4490,618 @@ module l1d_tb;
      test_log_at_fabric_release();
    endtask
  
@@ -555,10 +555,18 @@ index 579ca0d..a4129dc 100644
 +    int held;
 +    int resumed;
 +    real phase;
++    longint common_ps;
++    common_ps = core_period_ps / greatest_divisor(core_period_ps, fabric_period_ps) * fabric_period_ps;
 +    if (coincident_edge(now_ps()) < 0) begin
-+      $display("config_edge_coincident: not made, since no rising fabric_clk edge falls on a rising core_clk edge with core_clk at %.3f ns and fabric_clk at %.3f ns, first rising edges at %.3f and %.3f ns (searched %.3f us)",
-+               period_ns, fabric_period_ns, core_edge_ps(1) / 1000.0,
-+               (FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2) / 1000.0, COINCIDENCE_SEARCH_PS / 1000000.0);
++      if (common_ps <= COINCIDENCE_SEARCH_PS) begin
++        $display("config_edge_coincident: not made, since core_clk at %.3f ns and fabric_clk at %.3f ns never share a rising edge: from first rising edges at %.3f and %.3f ns, their edges repeat every %.3f ns without one",
++                 period_ns, fabric_period_ns, core_edge_ps(1) / 1000.0,
++                 (FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2) / 1000.0, common_ps / 1000.0);
++      end
++      else begin
++        $display("config_edge_coincident: not made, since core_clk at %.3f ns and fabric_clk at %.3f ns share no rising edge within the %.3f us that the bench waits, of the %.3f us after which their edges repeat",
++                 period_ns, fabric_period_ns, COINCIDENCE_SEARCH_PS / 1000000.0, common_ps / 1000000.0);
++      end
 +      return;
 +    end
 +    sweep_hold_trial(count, folds, 0, count / 2, -1, 0, 1, held, resumed, phase);
@@ -807,7 +815,7 @@ index 579ca0d..a4129dc 100644
    task automatic test_ahb();
      logic [31:0] value;
      logic [31:0] entry;
-@@ -4610,6 +5268,8 @@ module l1d_tb;
+@@ -4610,6 +5276,8 @@ module l1d_tb;
      end
      case_end();
  
@@ -816,7 +824,7 @@ index 579ca0d..a4129dc 100644
      // SWEEP_EN off holds every release
      case_begin("ahb_sweep_disable");
      ahb_write(REGISTER_CONFIG, 32'd2, error);
-@@ -4628,6 +5288,9 @@ module l1d_tb;
+@@ -4628,6 +5296,9 @@ module l1d_tb;
  
      case_end();
  
