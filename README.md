@@ -98,7 +98,12 @@ Closed:
 - the exact edge at which a `CONFIG` write reaches the core, in the interface, and a bench case for kind 3 reports
   across the wrap of the ID ring (`overflow_report_youngest`), which found no fault;
 - the release run s16: `make signoff` and `make handoff` from a clean checkout of the release commit, for release
-  1.1's layout and for the ECO.
+  1.1's layout and for the ECO;
+- the testbench at any core clock period: the fabric clock at its own 2.5 ns, resets of the specification's minimum
+  from both periods, cycle numbers counted on clock edges, a `CONFIG` write on a coinciding edge and a fabric reset
+  while `SWEEP_EN` holds swept IDs; every run passes at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the ECO's
+  copy at four, six and eight line buffers, and at 1.0 ns the RTL's runs are as before (run b19, record in
+  `runs/bench_periods.rst`).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
@@ -110,9 +115,8 @@ Open:
   directed cases only;
 - after a pass that frees IDs the sweeper starts one more full pass, since its pass-done flag is registered; no
   rule is broken, but it costs port slots and power (found while writing `sweep_hold_release`, not changed);
-- the bench shows a `CONFIG` write taking effect at the third `core_clk` edge only, since its clocks never coincide
-  and simulation has no metastability; a fabric reset while `SWEEP_EN` holds released IDs is modelled but not
-  tested, and the patched copy was not run at six and eight line buffers;
+- the bench shows a `CONFIG` write taking effect at the third `core_clk` edge only, never the fourth, since
+  simulation has no metastability;
 - `make power-modes` was not run again for release 1.2, whose two gates draw nothing in those modes beyond their
   leakage and the toggles of `SWEEP_EN`'s repeater;
 - sign-off counts the ECO's new V1 vias onto the spares' pins as M1 changes, so M1 is not in the ECO's kept layers,
@@ -139,7 +143,9 @@ virtual environment in `build/venv` (versions pinned in `scripts/requirements.tx
 | `make eco1`, `make eco1-own-checks`, `make equivalence-eco1` | the ECO stage with its report and picture, the own checks on its layout, and its proof against the patched RTL |
 | `make power-modes` | the power of the shift mode, of a capture cycle and of the block held in reset, on the final layout at TT |
 | `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
-| `make bench`, `make bench-sizes` | the bench runs, and the bench at 6 and 8 line buffers |
+| `make bench`, `make bench-sizes` | the bench runs at the configuration's core period (`BENCH_PERIOD_NS`), and the bench at 6 and 8 line buffers |
+| `make bench-eco1`, `make bench-eco1-sizes` | the same on the ECO's patched copy, at 4 line buffers and at 6 and 8 |
+| `make bench-periods` | every run at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the ECO's copy at 4, 6 and 8 line buffers |
 | `make model` | the protocol models |
 | `make mutant-proofs`, `make mutant-proof-98` | sequential equivalence of mutant 97 against the released lookup unit, and the check of mutant 98 on the block, which ends undecided and is open |
 | `make reset-xcheck`, `make scan-shift`, `make slvt-share NETLIST=...`, `make check-clock-tree` | the four-state reset check, the scan shift through every chain, the SLVT share, skew and insertion delay |
