@@ -6,7 +6,6 @@ module l1d_tb;
 
   // responses are judged this many cycles after acceptance, so that reports and answers of the same window are known
   localparam int LAG = 40;
-  localparam int RESET_CYCLES = 40;
   localparam int PROBE_BOUND = 3000;
   localparam int PROBE_ANSWER_BOUND = 512;
   localparam int REPORT_NEAR_CYCLES = 4;
@@ -89,6 +88,11 @@ module l1d_tb;
   // clocks and resets
   real period_ns;
   real fabric_period_ns;
+  longint core_period_ps;
+  longint fabric_period_ps;
+  longint reset_ps;
+  bit clocks_set;
+  string clocks_fault;
   logic core_clk;
   logic fabric_clk;
   logic core_rst_n;
@@ -220,30 +224,139 @@ module l1d_tb;
   endfunction
 
   // clocks
+  // Each clock runs from its own period in whole picoseconds, with half periods that add up to it exactly: halves of
+  // 0.4545 ns would each be rounded by the time step, and the core clock would run at 0.910 ns.
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam longint FABRIC_PHASE_PS = 370;
+
+  // The fabric period must lie between 1.5 and 10 core periods. The log release trials need the fabric side to leave
+  // reset no earlier than the second core_clk edge after the release, and 10 is the largest ratio that was run.
+  localparam real FABRIC_RATIO_MIN = 1.5;
+  localparam real FABRIC_RATIO_MAX = 10.0;
+
+  longint core_rise_ps[$];
+  longint core_next_rise_ps;
+  longint fabric_last_rise_ps;
+  longint fabric_next_rise_ps;
+
+  // through a real variable, since a cast of an expression with $realtime takes it in whole nanoseconds
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // a period as a whole number of picoseconds, or 0 if the time step cannot give it
+  function automatic longint whole_ps(real value_ns);
+    longint value;
+    if (value_ns <= 0.0) begin
+      return 0;
+    end
+    value = longint'(value_ns * 1000.0);
+    if (value < 2 || value_ns * 1000.0 - value > 1.0e-6 || value - value_ns * 1000.0 > 1.0e-6) begin
+      return 0;
+    end
+    return value;
+  endfunction
+
+  // +period_ns gives the core period (1.0 ns if it is absent) and +fabric_period_ns the fabric period
+  function automatic void set_clocks();
+    period_ns = 1.0;
+    fabric_period_ns = FABRIC_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+    core_period_ps = whole_ps(period_ns);
+    fabric_period_ps = whole_ps(fabric_period_ns);
+    clocks_fault = "";
+    if (core_period_ps == 0) begin
+      clocks_fault = $sformatf("core_clk period %0g ns is not a positive whole number of picoseconds", period_ns);
+    end
+    else if (fabric_period_ps == 0) begin
+      clocks_fault = $sformatf("fabric_clk period %0g ns is not a positive whole number of picoseconds", fabric_period_ns);
+    end
+    else if (fabric_period_ps < FABRIC_RATIO_MIN * core_period_ps || fabric_period_ps > FABRIC_RATIO_MAX * core_period_ps) begin
+      clocks_fault = $sformatf("fabric_clk period %0g ns is %.3f core_clk periods of %0g ns, outside the %.1f to %.1f that the bench serves",
+                               fabric_period_ns, real'(fabric_period_ps) / core_period_ps, period_ns, FABRIC_RATIO_MIN,
+                               FABRIC_RATIO_MAX);
+    end
+    else begin
+      period_ns = core_period_ps / 1000.0;
+      fabric_period_ns = fabric_period_ps / 1000.0;
+      reset_ps = 32 * core_period_ps > 16 * fabric_period_ps ? 32 * core_period_ps : 16 * fabric_period_ps;
+      $display("clocks: core_clk %.3f ns, fabric_clk %.3f ns, first fabric_clk rise at %.3f ns", period_ns,
+               fabric_period_ns, (FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2) / 1000.0);
+    end
+    clocks_set = clocks_fault == "";
+  endfunction
+
+  // the low half first, so that the first rising edge comes after half a period
   initial begin
     core_clk = 0;
-    period_ns = 1.0;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      if (period_ns <= 0.0) begin
-        period_ns = 1.0;
-      end
-    end
-    fabric_period_ns = 2.5 * period_ns;
+    wait (clocks_set);
+    core_next_rise_ps = (core_period_ps + 1) / 2;
     forever begin
-      #(period_ns / 2.0);
-      core_clk = ~core_clk;
+      #((core_next_rise_ps - now_ps()) / 1000.0);
+      core_clk = 1;
+      core_rise_ps.push_back(now_ps());
+      core_next_rise_ps = now_ps() + core_period_ps;
+      #((core_period_ps / 2) / 1000.0);
+      core_clk = 0;
     end
   end
 
-  // fabric clock runs at its own period with an odd phase
   initial begin
     fabric_clk = 0;
-    #(0.37 * period_ns);
+    wait (clocks_set);
+    fabric_last_rise_ps = -fabric_period_ps;
+    fabric_next_rise_ps = FABRIC_PHASE_PS + (fabric_period_ps + 1) / 2;
     forever begin
-      #(fabric_period_ns / 2.0);
-      fabric_clk = ~fabric_clk;
+      #((fabric_next_rise_ps - now_ps()) / 1000.0);
+      fabric_clk = 1;
+      fabric_last_rise_ps = now_ps();
+      fabric_next_rise_ps = fabric_last_rise_ps + fabric_period_ps;
+      #((fabric_period_ps / 2) / 1000.0);
+      fabric_clk = 0;
     end
   end
+
+  // the cycle whose rising core_clk edge is the first strictly after a time, from the recorded edges and, past the
+  // last of them, from the clock's schedule
+  function automatic int core_cycle_after(longint at_ps);
+    int low;
+    int high;
+    int edge_cycle;
+    longint edge_ps;
+    if (core_rise_ps.size() > 0 && core_rise_ps[core_rise_ps.size() - 1] > at_ps) begin
+      low = 0;
+      high = core_rise_ps.size() - 1;
+      while (low < high) begin
+        int middle;
+        middle = (low + high) / 2;
+        if (core_rise_ps[middle] > at_ps) begin
+          high = middle;
+        end
+        else begin
+          low = middle + 1;
+        end
+      end
+      return low + 1;
+    end
+    edge_cycle = core_rise_ps.size() + 1;
+    edge_ps = core_next_rise_ps;
+    while (edge_ps <= at_ps) begin
+      edge_ps += core_period_ps;
+      edge_cycle++;
+    end
+    return edge_cycle;
+  endfunction
+
+  // time of the rising edge of a cycle, recorded or to come
+  function automatic longint core_edge_ps(int edge_cycle);
+    if (edge_cycle <= core_rise_ps.size()) begin
+      return core_rise_ps[edge_cycle - 1];
+    end
+    return core_next_rise_ps + (edge_cycle - core_rise_ps.size() - 1) * core_period_ps;
+  endfunction
 
   // engine state
   int cycle;
@@ -1550,6 +1663,86 @@ module l1d_tb;
     end
   end
 
+  // length of every reset, at least 32 core_clk and 16 fabric_clk cycles
+  localparam string RESET_NAMES[2] = '{"core_rst_n", "fabric_rst_n"};
+  longint reset_start_ps[2] = '{-1, -1};
+  longint reset_shortest_ps[2];
+  longint reset_longest_ps[2];
+  int reset_pulses[2];
+
+  function automatic void reset_ended(int which);
+    longint length_ps;
+    if (reset_start_ps[which] < 0) begin
+      return;
+    end
+    length_ps = now_ps() - reset_start_ps[which];
+    reset_start_ps[which] = -1;
+    reset_pulses[which]++;
+    if (reset_pulses[which] == 1 || length_ps < reset_shortest_ps[which]) begin
+      reset_shortest_ps[which] = length_ps;
+    end
+    if (length_ps > reset_longest_ps[which]) begin
+      reset_longest_ps[which] = length_ps;
+    end
+    if (length_ps < reset_ps) begin
+      fail($sformatf("%s held low for %.3f ns, under the minimum of %.3f ns", RESET_NAMES[which], length_ps / 1000.0,
+                     reset_ps / 1000.0));
+    end
+  endfunction
+
+  // reset edges are kept a few picoseconds clear of the rising edges of both clocks, since a reset that changes at
+  // an edge is a race, taken at that edge or the next
+  localparam longint EDGE_CLEARANCE_PS = 10;
+
+  function automatic bit near_rising_edge();
+    longint now;
+    longint core_last_ps;
+    now = now_ps();
+    core_last_ps = core_rise_ps.size() > 0 ? core_rise_ps[core_rise_ps.size() - 1] : -core_period_ps;
+    return now - core_last_ps < EDGE_CLEARANCE_PS || core_next_rise_ps - now < EDGE_CLEARANCE_PS ||
+           now - fabric_last_rise_ps < EDGE_CLEARANCE_PS || fabric_next_rise_ps - now < EDGE_CLEARANCE_PS;
+  endfunction
+
+  int reset_edges_moved;
+
+  task automatic set_resets(bit core, bit fabric, logic level);
+    if (near_rising_edge()) begin
+      reset_edges_moved++;
+    end
+    while (near_rising_edge()) begin
+      #0.001;
+    end
+    if (core) begin
+      core_rst_n = level;
+    end
+    if (fabric) begin
+      fabric_rst_n = level;
+    end
+  endtask
+
+  // from an assertion at since_ps, the minimum length taken up to a falling core_clk edge
+  task automatic wait_reset_length(longint since_ps);
+    while (now_ps() - since_ps < reset_ps) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  always @(negedge core_rst_n) begin
+    reset_start_ps[0] = now_ps();
+  end
+
+  always @(posedge core_rst_n) begin
+    reset_ended(0);
+  end
+
+  always @(negedge fabric_rst_n) begin
+    reset_start_ps[1] = now_ps();
+  end
+
+  always @(posedge fabric_rst_n) begin
+    reset_ended(1);
+  end
+
   // AHB master on the fabric clock
   int fabric_reset_edges;
   bit fabric_reset_reported;
@@ -1662,6 +1855,16 @@ module l1d_tb;
     repeat (count) begin
       @(negedge core_clk);
     end
+  endtask
+
+  // a wait for an effect that crosses between the domains, counted on both clocks
+  task automatic wait_crossing(int count, int fabric_count);
+    fork
+      wait_cycles(count);
+      repeat (fabric_count) begin
+        @(negedge fabric_clk);
+      end
+    join
   endtask
 
   task automatic wait_port();
@@ -2786,7 +2989,7 @@ module l1d_tb;
     // the probe meets an idle engine with the sweeper held off, so that the pulse keeps its distance from the
     // probe's acceptance from one trial to the next
     sweeper_enable(0);
-    wait_cycles(40);
+    wait_crossing(40, 1);
     wait_engine_idle();
 
     // the probe is on the port from the next edge, so it is taken two edges from now
@@ -2957,7 +3160,7 @@ module l1d_tb;
       store_hit(lines[i] | 40'(((i + 2) % 4) << 4), owner, random_wide(), 16'hFF00);
     end
     sweeper_enable(0);
-    wait_cycles(40);
+    wait_crossing(40, 1);
     wait_engine_idle();
 
     // the store is taken at the next edge, which a commit at distance 0 meets when it is driven now
@@ -3859,19 +4062,16 @@ module l1d_tb;
   endtask
 
   // reset pulses of the minimum length, with idle AHB reads stopped early to free the bus for the release
+  longint reset_asserted_ps;
+
   task automatic core_reset_pulse(real delay_ns, bit core, bit fabric);
     #(delay_ns);
-    if (core) begin
-      core_rst_n = 0;
-    end
-    if (fabric) begin
-      fabric_rst_n = 0;
-    end
-    #((RESET_CYCLES - 12) * period_ns);
+    set_resets(core, fabric, 0);
+    reset_asserted_ps = now_ps();
+    #(reset_ps / 1000.0 - 4.8 * fabric_period_ns);
     idle_reads_stop = 1;
-    #(12 * period_ns);
-    core_rst_n = 1;
-    fabric_rst_n = 1;
+    #(4.8 * fabric_period_ns);
+    set_resets(1, 1, 1);
     if (fabric) begin
       ahb_first_transfers();
     end
@@ -4029,8 +4229,9 @@ module l1d_tb;
     since = cycle;
 
     // fabric reset of the minimum length, the misses, then the release placed from the first acceptance
-    fabric_rst_n = 0;
-    wait_cycles(RESET_CYCLES + 2);
+    set_resets(0, 1, 0);
+    wait_reset_length(now_ps());
+    wait_cycles(2);
     tags[0] = issue(missing[0], ids[0], 0, 128'd0, 16'd0, 0);
     if (pair) begin
       tags[1] = issue(missing[1], ids[0], 0, 128'd0, 16'd0, 1);
@@ -4043,21 +4244,21 @@ module l1d_tb;
     while (cycle < accept + 3 - first_offset) begin
       @(negedge core_clk);
     end
-    fabric_rst_n = 1;
+    set_resets(0, 1, 1);
     fabric_release_cycle = cycle;
     fork
       begin
         repeat (2) begin
           @(posedge fabric_clk);
         end
-        fabric_open_cycle = cycle;
+        fabric_open_cycle = core_cycle_after(now_ps()) - 1;
       end
       ahb_first_transfers();
     join
     for (int i = 0; i < count; i++) begin
       wait_result(tags[i]);
     end
-    wait_cycles(20);
+    wait_crossing(20, 7);
 
     // offsets as they came, and the entries the rule keeps
     pulses = 0;
@@ -4123,10 +4324,10 @@ module l1d_tb;
     generator_on = 1;
     wait_cycles(600);
     #(0.37 * period_ns);
-    core_rst_n = 0;
-    #(RESET_CYCLES * period_ns);
+    set_resets(1, 0, 0);
+    #(reset_ps / 1000.0);
     void'(issue(working_lines[0], 0, 0, 128'd0, 16'd0, 0));
-    core_rst_n = 1;
+    set_resets(1, 0, 1);
     wait_port();
     wait_cycles(800);
     case_end_running();
@@ -4160,9 +4361,9 @@ module l1d_tb;
     retire_all();
     case_end();
 
-    // a reset in each cycle of a configuration transfer
+    // a reset in each core cycle of a configuration transfer, over 6.4 fabric cycles from its start
     case_begin("r8_reset_in_crossing");
-    for (int offset = 0; offset < 16; offset++) begin
+    for (int offset = 0; (offset + 0.3) * period_ns < 6.4 * fabric_period_ns; offset++) begin
       fork
         begin
           bit ignored;
@@ -4179,14 +4380,13 @@ module l1d_tb;
 
     waiting_writes = 0;
 
-    // a core reset while a CONFIG write waits behind the previous one. A write whose data phase began before the
-    // reset and that ends more than one and a half fabric cycles after it was still waiting when CORE_IN_RESET rose,
-    // so it must end in ERROR.
-    for (int offset = 0; offset < 12; offset++) begin
+    // a core reset while a CONFIG write waits behind the previous one, in steps of 1.1 core cycles over 4.9 fabric
+    // cycles. A write whose data phase began before the reset and that ends more than one and a half fabric cycles
+    // after it was still waiting when CORE_IN_RESET rose, so it must end in ERROR.
+    for (int offset = 0; offset * 1.1 * period_ns < 4.9 * fabric_period_ns; offset++) begin
       realtime asserted;
       realtime ended;
       bit waiting_error;
-      asserted = $realtime + 2.6 * fabric_period_ns + offset * 1.1 * period_ns;
       fork
         begin
           bit ignored;
@@ -4196,6 +4396,7 @@ module l1d_tb;
         end
         core_reset_pulse(2.6 * fabric_period_ns + offset * 1.1 * period_ns, 1, 0);
       join
+      asserted = reset_asserted_ps / 1000.0;
       if (last_address_time + fabric_period_ns < asserted && ended > asserted + 1.5 * fabric_period_ns) begin
         waiting_writes++;
         expect_true(waiting_error, $sformatf("CONFIG write waiting through a core reset %0d steps in not answered ERROR",
@@ -4212,12 +4413,12 @@ module l1d_tb;
     ahb_write(REGISTER_IRQ_ENABLE, 32'd1, error);
     start_versions(2, v);
     make_conflict(v[0], v[1], line_address(60, 16'h3001), entry);
-    wait_cycles(30);
+    wait_crossing(30, 11);
     ahb_expect(REGISTER_LOG, entry, 32'hFFFF_FFFF, "log entry after the configuration transfers");
     retire_all();
 
-    // a reset in each cycle of a log transfer
-    for (int offset = 0; offset < 12; offset++) begin
+    // a reset in each core cycle of a log transfer, over 4.8 fabric cycles from the push
+    for (int offset = 0; (offset + 0.45) * period_ns < 4.8 * fabric_period_ns; offset++) begin
       start_versions(2, v);
       make_conflict(v[0], v[1], line_address(61, 16'h3100 + offset), entry);
       core_reset_pulse((offset + 0.45) * period_ns, offset % 3 != 1, offset % 3 != 0);
@@ -4287,7 +4488,7 @@ module l1d_tb;
       make_conflict(v[0], v[1], line_address(10 + i, 16'h4001 + 16'h111 * i) | 40'(i << 4), entry);
       expected.push_back(entry);
     end
-    wait_cycles(40);
+    wait_crossing(40, 15);
     expect_true(ahb_irq === 1'b1, "ahb_irq low with entries in the log");
     ahb_expect(REGISTER_STATUS, 32'h1, 32'h7, "STATUS with entries");
     foreach (expected[i]) begin
@@ -4305,7 +4506,7 @@ module l1d_tb;
       make_conflict(v[0], v[1], line_address(20 + i % 4, 16'h4100 + i), entry);
       expected.push_back(entry);
     end
-    wait_cycles(40);
+    wait_crossing(40, 15);
     ahb_expect(REGISTER_STATUS, 32'h3, 32'h3, "STATUS after ten entries");
     for (int i = 0; i < 8; i++) begin
       ahb_expect(REGISTER_LOG, expected[i], 32'hFFFF_FFFF, $sformatf("log entry %0d before the overflow", i));
@@ -4320,12 +4521,12 @@ module l1d_tb;
     // LOG_STORES off keeps store conflicts out of the log
     case_begin("ahb_log_stores_off");
     ahb_write(REGISTER_CONFIG, 32'd1, error);
-    wait_cycles(20);
+    wait_crossing(20, 1);
     make_conflict(v[0], v[1], line_address(30, 16'h4201), entry);
-    wait_cycles(40);
+    wait_crossing(40, 15);
     check_log_empty("store conflict with LOG_STORES off");
     ahb_write(REGISTER_CONFIG, 32'd3, error);
-    wait_cycles(20);
+    wait_crossing(20, 1);
 
     case_end();
 
@@ -4337,7 +4538,7 @@ module l1d_tb;
     store_hit(line | 40'h10, v[1], random_wide(), 16'hFFFF);
     since = cycle;
     probe_line(line[39:6], 1);
-    wait_cycles(40);
+    wait_crossing(40, 15);
     expect_true(reports_of(v[1], since) > 0, "probe over a speculative copy not reported");
     ahb_expect(REGISTER_LOG, {1'b1, 3'd1, 6'(v[1]), line[11:6], line[27:12]}, 32'hFFFF_FFFF, "log entry of a probe report");
     retire_all();
@@ -4412,7 +4613,7 @@ module l1d_tb;
     // SWEEP_EN off holds every release
     case_begin("ahb_sweep_disable");
     ahb_write(REGISTER_CONFIG, 32'd2, error);
-    wait_cycles(20);
+    wait_crossing(20, 1);
     start_versions(1, v);
     store_hit(line_address(32, 16'h4401), v[0], random_wide(), 16'hFFFF);
     releases_before = releases;
@@ -4429,7 +4630,7 @@ module l1d_tb;
 
     // core-side registers answer ERROR while the core is in reset
     case_begin("r8_ahb_during_core_reset");
-    core_rst_n = 0;
+    set_resets(1, 0, 0);
     wait_cycles(10);
     ahb_expect(REGISTER_STATUS, 32'h4, 32'h4, "STATUS in core reset");
     ahb_read(REGISTER_CONFIG, value, error);
@@ -4440,8 +4641,8 @@ module l1d_tb;
     expect_true(error, "CONFIG write in core reset not answered ERROR");
     ahb_read(REGISTER_ID, value, error);
     expect_true(!error && value === 32'h4D4C_1D00 + line_buffers, "ID read in core reset");
-    wait_cycles(RESET_CYCLES);
-    core_rst_n = 1;
+    wait_reset_length(now_ps());
+    set_resets(1, 0, 1);
     wait_port();
     ahb_expect(REGISTER_STATUS, 32'h0, 32'h4, "STATUS after core reset");
     ahb_expect(REGISTER_CONFIG, 32'd3, 32'h3, "CONFIG after core reset");
@@ -4560,12 +4761,11 @@ module l1d_tb;
   task automatic power_up();
     logic [31:0] value;
     bit error;
-    core_rst_n = 0;
-    fabric_rst_n = 0;
-    #(RESET_CYCLES * period_ns + 3.0 * period_ns);
-    core_rst_n = 1;
+    set_resets(1, 1, 0);
+    #(reset_ps / 1000.0 + 3.0 * period_ns);
+    set_resets(1, 0, 1);
     #(0.6 * period_ns);
-    fabric_rst_n = 1;
+    set_resets(0, 1, 1);
     #(4.0 * fabric_period_ns);
     ahb_read(32'h0, value, error);
     if (error || value[31:8] !== 24'h4D4C1D || value[7:0] < 4 || value[7:0] > 8) begin
@@ -4580,6 +4780,7 @@ module l1d_tb;
 
   initial begin
     model = new();
+    set_clocks();
     finished = 0;
     cycle = 0;
     reset_edges = 0;
@@ -4687,25 +4888,32 @@ module l1d_tb;
     end
     random_state = 64'h0123_4567_89AB_CDEF ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     default_settings();
-    #(0.2 * period_ns);
-    power_up();
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random(run_cycles);
-      "directed": test_directed();
-      "probes": test_probes();
-      "resets": test_resets();
-      "ahb": test_ahb();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    quiesce();
-    wait_cycles(LAG + 8);
-    finish_run();
+    if (clocks_fault != "") begin
+      fail($sformatf("bench: %s", clocks_fault));
+      finish_run();
+    end
+    else begin
+      #(0.2 * period_ns);
+      power_up();
+      case (test_name)
+        "workload": test_workload();
+        "random": test_random(run_cycles);
+        "directed": test_directed();
+        "probes": test_probes();
+        "resets": test_resets();
+        "ahb": test_ahb();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      quiesce();
+      wait_cycles(LAG + 8);
+      finish_run();
+    end
   end
 
   // watchdog
   initial begin
-    #(400000.0 * period_ns);
+    wait (clocks_set);
+    #(400000.0 * (period_ns > 0.4 * fabric_period_ns ? period_ns : 0.4 * fabric_period_ns));
     fail("watchdog: the run did not finish");
     finish_run();
   end
@@ -4723,6 +4931,13 @@ module l1d_tb;
              upgrades_seen);
     $display("%s: %0d commits in the pulse cycle of their report, %0d reports of squashed versions ignored", test_name,
              commits_ignored, reports_ignored);
+    $display("%s: %0d core_clk cycles in %.3f us", test_name, cycle, $realtime / 1000.0);
+    if (clocks_fault == "") begin
+      $display("reset lengths: at least %.3f ns (32 core_clk cycles %.3f ns, 16 fabric_clk cycles %.3f ns); %s %0d times, %.3f to %.3f ns; %s %0d times, %.3f to %.3f ns; %0d reset edges moved off a clock edge",
+               reset_ps / 1000.0, 32 * core_period_ps / 1000.0, 16 * fabric_period_ps / 1000.0, RESET_NAMES[0],
+               reset_pulses[0], reset_shortest_ps[0] / 1000.0, reset_longest_ps[0] / 1000.0, RESET_NAMES[1],
+               reset_pulses[1], reset_shortest_ps[1] / 1000.0, reset_longest_ps[1] / 1000.0, reset_edges_moved);
+    end
     $display("FIGURE report_checks %0d", reports);
     $display("FIGURE report_checks_near_squash %0d", reports_near_squash);
     if (model.error_count == 0) begin
