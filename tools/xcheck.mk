@@ -51,15 +51,17 @@ endef
 
 .PHONY: reset-xcheck reset-xcheck-netlist xcheck-cells
 
+# both runs at the configuration's core clock period
 reset-xcheck: $(RTL_FILES) $(XCHECK_MODELS) $(XCHECK_BENCH)
 	$(call xcheck_run,$@,RESET XCHECK,$(XCHECK_DIR)/reset_xcheck_rtl.log,\
-		--top l1d_reset_xcheck_tb $(RTL_FILES) $(XCHECK_MODELS) $(XCHECK_BENCH))
+		--top l1d_reset_xcheck_tb $(RTL_FILES) $(XCHECK_MODELS) $(XCHECK_BENCH) +period_ns=$(CORE_FUNC_PERIOD_NS))
 
 # the check reads the netlist and never starts synthesis
 reset-xcheck-netlist: $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) $(XCHECK_BENCH)
 	@test -f $(XCHECK_NETLIST) || { echo "$@: FAIL: no netlist $(XCHECK_NETLIST)"; exit 1; }
 	$(call xcheck_run,$@,RESET XCHECK,$(XCHECK_DIR)/reset_xcheck_netlist.log,\
-		--top l1d_reset_xcheck_tb -nospecify $(XCHECK_NETLIST) $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) $(XCHECK_BENCH))
+		--top l1d_reset_xcheck_tb -nospecify $(XCHECK_NETLIST) $(XCHECK_CELLS) $(XCHECK_MACRO_MODELS) $(XCHECK_BENCH) \
+		+period_ns=$(CORE_FUNC_PERIOD_NS))
 
 # the scan shift run, called by the scan-shift target of the checks' make include with the netlist and the
 # plusargs of its chain trace, at the configuration's core clock period
