@@ -417,3 +417,72 @@ A reading of the released RTL against the interface found one point. Its fix is 
        after ``SWEEP_EN`` returns, while starts, loads, stores and a logged store conflict work during the hold.
        It fails on the release 1.1 RTL and passes on the ECO's RTL and on the ECO's routed netlist by the
        equivalence proofs.
+
+Review of the 1.1 GHz grade plan
+================================
+
+The plan of a faster grade of the block (``core_clk`` at 0.909 ns, ``fabric_clk`` kept at 2.5 ns) freezes the
+testbench byte for byte during its closure work. A reading of the bench, the ECO's bench patch, the constraints and
+the own checks against that plan found the points below. G1 to G4 are closed before the bench is frozen. The
+failing lines come from release 1.2 (commit a98a367) at ``+period_ns=0.909``, and the covering runs are b19 (the
+bench at four core periods) and t19 (the period setting and the rebuild at 1.0 GHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - G1
+     - The bench derived the fabric clock as 2.5 core periods, so at 0.909 ns it ran at 2.27 ns, and sign-off's
+       bench item failed: ``fabric_clk: period_ns is 2.5; the runs applied 2.272 ns``. Half periods were also
+       rounded to the 1 ps time step, so 0.909 ns was simulated as 0.910 ns.
+     - fixed. Each clock runs from its own period in whole picoseconds, the fabric clock at 2.5 ns whatever the
+       core period (``+fabric_period_ns`` can change it), with its first rising edge at 1.62 ns as before. A period
+       that is not a positive whole number of picoseconds, or a ratio of the clocks that the bench cannot serve,
+       fails the run at once.
+     - ``make bench-periods`` (run b19): every run passes at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the
+       ECO's copy at four, six and eight line buffers. Sign-off's bench item passes on copies whose ``design.json``
+       gives 0.909 ns, with both clocks applied at their stated periods.
+   * - G2
+     - The ECO's bench patch turned the time of a ``CONFIG`` write into a cycle number as a multiple of the nominal
+       period. Against the simulated clock it drifted by a cycle every 0.9 us, so in ``+test=ahb`` the aimed writes
+       landed 12 to 25 edges early (``CONFIG write ended at 11263776, not at 11261542``), no trial cleared
+       ``SWEEP_EN`` at or before a run's first release, and ``sweep_hold_release`` failed for the bench's own
+       reason.
+     - fixed. Every rising ``core_clk`` edge is recorded, and cycle numbers are counted on the recorded edges. The
+       aimed trials choose the enabling edge and a delay of the sweeper's pass, and land exactly at every period
+       run. No other conversion of a time into a cycle number is left in the bench or the model.
+     - ``+test=ahb`` on the ECO's copy, cases ``sweep_hold_release`` and ``config_edge_coincident`` (a write whose
+       last ``fabric_clk`` edge falls on a ``core_clk`` edge, made at 0.909 ns, where the clocks share an edge every
+       10 ns), at the four periods of run b19
+   * - G3
+     - The bench held its resets for 40 core cycles, 36.4 ns at 0.909 ns, under the specification's minimum of
+       32 ``core_clk`` and 16 ``fabric_clk`` cycles, whichever is longer (40 ns). The bench had no check of the
+       length. With one added, every run at 0.909 ns fails (``core_rst_n held low for 36.360 ns, under the minimum
+       of 40.000 ns``). A reset timed from a fabric edge could also meet a ``core_clk`` edge as the clocks drift.
+     - fixed. Every minimum-length reset follows the stated rule from both periods, a check fails any shorter one,
+       and each run prints the minimum with its shortest and longest pulse. A reset edge within 10 ps of a rising
+       edge of either clock is moved past it. The trials of a reset in each cycle of a crossing span their windows
+       in fabric cycles. The reset X-check bench takes the period and applies the same rule.
+     - run b19 at every period (``reset lengths:`` line of each run); ``make reset-xcheck`` at 0.909 ns
+   * - G4
+     - The constraints set the core period and the three crossing and reset bounds as 1000 ps literals. The
+       hand-off wrote its SDC and models from those files and checked them against the same files, so a faster
+       grade's hand-off would have carried a 1.0 ns clock and passed. The power modes, the reset X-check, the scan
+       shift and ``make bench`` fixed 1.0 ns as well.
+     - fixed. The core clock's functional period is a setting of each sign-off configuration
+       (``CORE_FUNC_PERIOD_PS`` in the ``vars`` of its modes). The constraints read it and stop without it, the
+       crossings are bounded by one core period, and make passes it to synthesis, the layout stages, the hand-off,
+       the power modes and every own bench. The hand-off SDC check compares the clocks as the timer reads them with
+       the configuration's period and the limits.
+     - run t19: rebuilt from an empty build folder, the netlist and both final DEFs equal run s16's. The hand-off
+       bad input ``check-handoff-bad-sdc-grade`` (an SDC with a 909 ps ``core_clk``) fails on both layouts. A
+       placement at 0.909 ns carries the period through every stage.
+   * - G5
+     - At 0.909 ns the east-edge input paths, about 180 ps of hold buffers and 160 ps of logic, exceed the
+       roughly 300 ps that the budget leaves, and the 16.5 ps of hold margin at FF shrinks as SLVT cells are added.
+     - open. This belongs to the grade's closure work, which has not started.
+     - none yet
