@@ -671,7 +671,8 @@ Transfers
   ``fabric_clk`` edge that ends the data phase. A ``core_clk`` edge at the same instant as that ``fabric_clk`` edge is
   not counted. Because the request crosses through a two-flop synchronizer, a first edge that falls inside its
   resolution window can also go uncounted, so with asynchronous clocks the value is taken at the third or the fourth
-  edge. The testbench keeps its clocks clear of each other and shows only the third. A further ``CONFIG`` write waits
+  edge. The testbench shows the third edge, including a write whose ending ``fabric_clk`` edge falls on a
+  ``core_clk`` edge, which happens every 10 ns with ``core_clk`` at 0.909 ns. A further ``CONFIG`` write waits
   with ``ahb_hreadyout`` low until the previous handshake has completed, at most 10 ``fabric_clk`` cycles at the
   functional clocks. Reads of ``CONFIG`` return the fabric copy at once.
 * ``CONFIG`` and ``LOG`` are core-side. A transfer to them whose address phase falls while ``CORE_IN_RESET`` is 1

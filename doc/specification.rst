@@ -835,7 +835,10 @@ Clock           Period (func, shift)    Uncertainty (setup, hold)    Domain
 ``fabric_clk``  2.5 ns, 10 ns           75 ps, 10 ps                 AHB slave, registers, log read side
 ==============  ======================  ===========================  =========================================
 
-The clocks are asynchronous to each other.
+The clocks are asynchronous to each other. The functional period of ``core_clk`` is a setting of each sign-off
+configuration, 1.0 ns for releases 1.0 to 1.2, and the constraints, the layout flow, the hand-off and the benches all
+take it from there. ``fabric_clk`` keeps its own 2.5 ns at any core period, and the rules of this document that
+count cycles of both clocks, such as the minimum reset length, hold at any ratio of the two.
 
 .. list-table::
    :header-rows: 1
