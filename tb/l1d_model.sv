@@ -47,6 +47,10 @@ package l1d_model_pkg;
     logic [63:0] written[logic [42:0]];
     bit written_unknown[logic [42:0]];
     logic [36:0] written_words[64][$];
+    int written_cycle[logic [42:0]];
+
+    // cycle of the event being judged
+    int now;
 
     // reads of speculative versions: oldest source, keyed by {reader, word}
     int read_source[logic [42:0]];
@@ -92,6 +96,7 @@ package l1d_model_pkg;
       live.delete();
       written.delete();
       written_unknown.delete();
+      written_cycle.delete();
       read_source.delete();
       doom_low.delete();
       doom_high.delete();
@@ -174,6 +179,7 @@ package l1d_model_pkg;
       for (int i = 0; i < written_words[id].size(); i++) begin
         written.delete({id[5:0], written_words[id][i]});
         written_unknown.delete({id[5:0], written_words[id][i]});
+        written_cycle.delete({id[5:0], written_words[id][i]});
       end
       written_words[id].delete();
       for (int i = 0; i < read_words[id].size(); i++) begin
@@ -313,6 +319,7 @@ package l1d_model_pkg;
       key = {writer[5:0], word};
       if (!written.exists(key)) begin
         written_words[writer].push_back(word);
+        written_cycle[key] = now;
       end
       written[key] = value;
       if (known) begin
@@ -469,6 +476,48 @@ package l1d_model_pkg;
       foreach (live[i]) begin
         if (state[live[i]] == VERSION_ACTIVE && live[i] != current_head) begin
           return live[i];
+        end
+      end
+      return -1;
+    endfunction
+
+    function int older_active(int id);
+      int count;
+      count = 0;
+      foreach (live[i]) begin
+        if (state[live[i]] == VERSION_ACTIVE && sequence_of[live[i]] < sequence_of[id]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    // a copy of the line with this set and these low 16 tag bits, as the violation log names a line
+    function bit holds_copy(int id, logic [5:0] set, logic [15:0] tag);
+      foreach (written_words[id][j]) begin
+        if (written_words[id][j][8:3] == set && written_words[id][j][24:9] == tag) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // an active version younger than id with a copy in the set, or -1. Versions reported before report_cycle are
+    // left out, because a probe may have dropped their copies, and so are copies begun from the cycle recent on,
+    // which the engine's lookup may not have seen.
+    function int younger_copy_owner(int id, logic [5:0] set, int report_cycle, int recent);
+      foreach (live[i]) begin
+        int other;
+        other = live[i];
+        if (state[other] == VERSION_ACTIVE && sequence_of[other] > sequence_of[id] &&
+            !is_doomed_before(other, report_cycle)) begin
+          foreach (written_words[other][j]) begin
+            logic [36:0] word;
+            word = written_words[other][j];
+            if (word[8:3] == set && written_cycle[{other[5:0], word}] < recent) begin
+              return other;
+            end
+          end
         end
       end
       return -1;

@@ -391,6 +391,45 @@ module l1d_tb;
   int squash_at_cycle[$];
   int squash_at_id[$];
 
+  // violation log of the random runs, read back to back and paired in order with the events that push it
+  localparam int EVENT_REPORT_EARLY = 4;
+  localparam int EVENT_REPORT = 5;
+  localparam int REPORT_EARLY_CYCLES = 10;
+  localparam int REPORT_LATE_CYCLES = 2;
+  localparam int LOG_WAIT_CYCLES = 2000;
+
+  typedef struct {
+    int cycle;
+    bit store;
+    int version;
+    logic [33:0] line;
+  } log_expect_t;
+
+  typedef struct {
+    int id;
+    bit miss;
+    int requester;
+    bit miss_hit;
+    logic [33:0] miss_line;
+    bit probing;
+    logic [33:0] probe_line;
+    bit early_active;
+    int early_older;
+    bit logged;
+    logic [31:0] entry;
+  } pulse_t;
+
+  bit log_checking;
+  bit log_lost;
+  bit aimed_kinds[4];
+  log_expect_t log_expected[$];
+  pulse_t pulses[int];
+  int log_kinds[4];
+  int reports_judged[4];
+  int response_cycle;
+  request_t response_request;
+  bit response_hit;
+
   function automatic int issued_head();
     foreach (issued_live[i]) begin
       if (issued_state[issued_live[i]] == VERSION_ACTIVE) begin
@@ -574,6 +613,9 @@ module l1d_tb;
             events[i].hit = lsu_resp_hit;
             events[i].violation = lsu_resp_violation;
             events[i].data = lsu_resp_data;
+            if (log_checking) begin
+              log_note_response(events[i].request, lsu_resp_hit, lsu_resp_violation);
+            end
             if (lsu_resp_hit && cycle - events[i].cycle > hit_latency_max) begin
               hit_latency_max = cycle - events[i].cycle;
             end
@@ -649,6 +691,9 @@ module l1d_tb;
         void'(report_cycles.pop_front());
         void'(report_ids.pop_front());
         void'(report_sequences.pop_front());
+      end
+      if (log_checking) begin
+        log_expect_report(id);
       end
 
       // a report names an active version with no commit presented before the pulse. The check sees the registered
@@ -1032,7 +1077,17 @@ module l1d_tb;
   function automatic void process_events(int upto);
     while (events.size() > 0 && events[0].cycle <= upto) begin
       event_t entry;
+      // a report is judged on its log entry, so the model waits for the entry to be read
+      if (events[0].kind == EVENT_REPORT && !pulses[events[0].order].logged && !log_lost) begin
+        if (cycle - events[0].order <= LOG_WAIT_CYCLES) begin
+          upto = events[0].cycle - 1;
+          break;
+        end
+        fail($sformatf("report of v%0d at cycle %0d: no log entry read in %0d cycles", events[0].id, events[0].order,
+                       LOG_WAIT_CYCLES));
+      end
       entry = events.pop_front();
+      model.now = entry.cycle;
       case (entry.kind)
         EVENT_ACCESS: begin
           if (!entry.responded) begin
@@ -1059,6 +1114,13 @@ module l1d_tb;
             $display("trace %0d: squash v%0d", entry.cycle, entry.id);
           end
           model.squash(entry.id);
+        end
+        EVENT_REPORT_EARLY: begin
+          pulses[entry.order].early_active = model.is_active(entry.id);
+          pulses[entry.order].early_older = model.older_active(entry.id);
+        end
+        EVENT_REPORT: begin
+          judge_report(entry.order);
         end
         default: ;
       endcase
@@ -1105,6 +1167,155 @@ module l1d_tb;
     if (!found) begin
       fail($sformatf("probe of %h took data of speculative v%0d without a violation report", check.line, id));
     end
+  endfunction
+
+  // events that push the violation log: store conflicts at their response, and reports at their pulse, each judged
+  // on the model as it stood a few cycles before the pulse
+  function automatic void log_note_response(request_t request, bit hit, bit violation);
+    response_cycle = cycle;
+    response_request = request;
+    response_hit = hit;
+    if (request.store && violation) begin
+      log_expected.push_back('{cycle, 1, request.version, request.address[39:6]});
+    end
+  endfunction
+
+  function automatic void schedule_report_event(int at, int kind, int id);
+    event_t entry;
+    int position;
+    entry = '{default: 0};
+    entry.cycle = at;
+    entry.kind = kind;
+    entry.id = id;
+    entry.order = cycle;
+    position = events.size();
+    while (position > 0 && events[position - 1].cycle > at) begin
+      position--;
+    end
+    events.insert(position, entry);
+  endfunction
+
+  // a miss that evicts reports in the cycle of its response, and no engine report can share that cycle
+  function automatic void log_expect_report(int id);
+    pulse_t pulse;
+    pulse = '{default: 0};
+    pulse.id = id;
+    pulse.miss = response_cycle == cycle;
+    pulse.requester = response_request.version;
+    pulse.miss_hit = response_hit;
+    pulse.miss_line = response_request.address[39:6];
+    pulse.probing = probe_outstanding;
+    pulse.probe_line = probe_current.line;
+    pulses[cycle] = pulse;
+    log_expected.push_back('{cycle, 0, id, '0});
+    schedule_report_event(cycle - REPORT_EARLY_CYCLES, EVENT_REPORT_EARLY, id);
+    schedule_report_event(cycle - REPORT_LATE_CYCLES, EVENT_REPORT, id);
+  endfunction
+
+  function automatic bit log_entry_read(logic [31:0] value);
+    log_expect_t expected;
+    int kind;
+    bit matched;
+    kind = value[30:28];
+    if (log_expected.size() == 0) begin
+      fail($sformatf("log entry %h with no store conflict or report to match", value));
+      return 0;
+    end
+    expected = log_expected.pop_front();
+    if (expected.store) begin
+      matched = value === {1'b1, 3'd0, 6'(expected.version), expected.line[5:0], expected.line[21:6]};
+      if (!matched) begin
+        fail($sformatf("log entry %h for the store conflict of v%0d to line %h at cycle %0d", value, expected.version,
+                       expected.line, expected.cycle));
+      end
+    end
+    else begin
+      matched = kind >= 1 && kind <= 3 && value[27:22] == 6'(expected.version);
+      if (!matched) begin
+        fail($sformatf("log entry %h for the report of v%0d at cycle %0d", value, expected.version, expected.cycle));
+      end
+      pulses[expected.cycle].logged = 1;
+      pulses[expected.cycle].entry = value;
+    end
+    if (kind <= 3) begin
+      log_kinds[kind]++;
+    end
+    return matched;
+  endfunction
+
+  // the kind and line of the log entry against the pulse and the model: the oldest speculative version for kinds 1
+  // and 2, the probed or missing line, and the owner of the youngest live copy in the set for kind 3
+  function automatic void judge_report(int pulse_cycle);
+    pulse_t pulse;
+    int kind;
+    int id;
+    int younger;
+    logic [5:0] set;
+    logic [15:0] tag;
+    bit oldest;
+    string what;
+    pulse = pulses[pulse_cycle];
+    pulses.delete(pulse_cycle);
+    if (!pulse.logged) begin
+      return;
+    end
+    id = pulse.id;
+    kind = pulse.entry[30:28];
+    if (kind < 1 || kind > 3) begin
+      return;
+    end
+    set = pulse.entry[21:16];
+    tag = pulse.entry[15:0];
+    what = $sformatf("kind %0d report of v%0d at cycle %0d", kind, id, pulse_cycle);
+    if (!model.is_active(id)) begin
+      fail($sformatf("%s: v%0d is not active %0d cycles before the pulse", what, id, REPORT_LATE_CYCLES));
+      return;
+    end
+    oldest = model.older_active(id) <= 1 && (!pulse.early_active || pulse.early_older >= 1);
+    if (pulse.miss) begin
+      if (kind != 2 || {set, tag} !== {pulse.miss_line[5:0], pulse.miss_line[21:6]}) begin
+        fail($sformatf("%s: the pulse came with the response of the miss of v%0d to line %h", what, pulse.requester,
+                       pulse.miss_line));
+      end
+      if (pulse.miss_hit) begin
+        fail($sformatf("%s: the access of v%0d to line %h in the pulse cycle hit", what, pulse.requester,
+                       pulse.miss_line));
+      end
+      if (model.sequence_of[pulse.requester] >= model.sequence_of[id]) begin
+        fail($sformatf("%s: the missing version v%0d is not older than the version reported", what, pulse.requester));
+      end
+      if (!oldest) begin
+        fail($sformatf("%s: v%0d is not the oldest speculative version", what, id));
+      end
+    end
+    else begin
+      case (kind)
+        1: begin
+          if (!pulse.probing || {set, tag} !== {pulse.probe_line[5:0], pulse.probe_line[21:6]}) begin
+            fail($sformatf("%s: no probe of set %0d tag %h outstanding", what, set, tag));
+          end
+          if (!oldest && !model.is_doomed_before(id, pulse_cycle)) begin
+            fail($sformatf("%s: v%0d is neither the oldest speculative version nor reported before", what, id));
+          end
+        end
+        2: begin
+          if (!oldest) begin
+            fail($sformatf("%s: v%0d is not the oldest speculative version", what, id));
+          end
+        end
+        3: begin
+          if (!model.holds_copy(id, set, tag)) begin
+            fail($sformatf("%s: v%0d wrote no word of set %0d tag %h", what, id, set, tag));
+          end
+          younger = model.younger_copy_owner(id, set, pulse_cycle, pulse_cycle - REPORT_EARLY_CYCLES);
+          if (younger >= 0) begin
+            fail($sformatf("%s: v%0d holds a younger copy in set %0d", what, younger, set));
+          end
+        end
+        default: ;
+      endcase
+    end
+    reports_judged[kind]++;
   endfunction
 
   function automatic bit traced(logic [33:0] line);
@@ -4448,6 +4659,59 @@ module l1d_tb;
     case_end();
   endtask
 
+  // a read as ahb_access makes it, but with no random numbers drawn for the idle bus, so that the traffic of a random
+  // run is the same with these reads as without them
+  task automatic log_bus_read(logic [31:0] address, output logic [31:0] value, output bit error);
+    ahb_busy = 1;
+    ahb_address_phase(0, address);
+    @(negedge fabric_clk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fabric_clk);
+    end
+    value = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    ahb_busy = 0;
+  endtask
+
+  // LOG read back to back while the random traffic runs. An entry that does not match may follow entries that a full
+  // log dropped, and the pairing then stops.
+  task automatic log_reader();
+    logic [31:0] value;
+    bit error;
+    while (!log_lost) begin
+      @(negedge fabric_clk);
+      if (!ahb_busy && ahb_hreadyout === 1'b1) begin
+        log_bus_read(REGISTER_LOG, value, error);
+        if (error) begin
+          fail("LOG read answered ERROR in random traffic");
+        end
+        else if (value[31] && !log_entry_read(value)) begin
+          @(negedge fabric_clk);
+          log_bus_read(REGISTER_STATUS, value, error);
+          if (value[1]) begin
+            fail("LOG_OVERFLOW set: entries were dropped, so the log is no longer paired with its events");
+            log_lost = 1;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_log_read();
+    int waited;
+    waited = 0;
+    while (log_expected.size() > 0 && waited < LOG_WAIT_CYCLES && !log_lost) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (log_expected.size() > 0 && !log_lost) begin
+      fail($sformatf("%0d events of the violation log never read, the first at cycle %0d", log_expected.size(),
+                     log_expected[0].cycle));
+    end
+  endtask
+
   task automatic default_settings();
     latency_min = 6;
     latency_max = 40;
@@ -4491,11 +4755,18 @@ module l1d_tb;
     if (seed % 3 == 2) begin
       store_percent = 55;
     end
+    aimed_kinds[1] = aim_at_reports;
+    log_checking = 1;
+    fork
+      log_reader();
+    join_none
     generator_on = 1;
     wait_cycles(cycles);
     generator_on = 0;
     quiesce();
     retire_all();
+    wait_cycles(LAG + 8);
+    wait_log_read();
   endtask
 
   // peak workload: loads of the head every cycle, a streaming miss every 16 cycles
@@ -4725,6 +4996,19 @@ module l1d_tb;
              commits_ignored, reports_ignored);
     $display("FIGURE report_checks %0d", reports);
     $display("FIGURE report_checks_near_squash %0d", reports_near_squash);
+    if (log_checking) begin
+      $display("%s: violation reports kind 1 %0d, kind 2 %0d, kind 3 %0d, store conflicts logged %0d", test_name,
+               log_kinds[1], log_kinds[2], log_kinds[3], log_kinds[0]);
+      for (int kind = 1; kind <= 3; kind++) begin
+        if (reports_judged[kind] != log_kinds[kind] && !log_lost) begin
+          fail($sformatf("%0d of %0d kind %0d reports judged against the model", reports_judged[kind], log_kinds[kind],
+                         kind));
+        end
+        if (aimed_kinds[kind] && log_kinds[kind] == 0) begin
+          fail($sformatf("no kind %0d report, though the run aims at them", kind));
+        end
+      end
+    end
     if (model.error_count == 0) begin
       $display("BENCH PASS");
       $finish;
