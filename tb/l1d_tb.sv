@@ -430,6 +430,16 @@ module l1d_tb;
   request_t response_request;
   bit response_hit;
 
+  // aimed phases of the random runs
+  localparam int AIM_PHASE_CYCLES = 10000;
+  localparam int AIM_PERCENT = 80;
+  localparam int AIM_HEAD_PERCENT = 40;
+  logic [39:0] copy_lines[$];
+  logic [39:0] crowd_lines[$];
+  int aim_kind;
+  int aim_percent;
+  int copy_turn;
+
   function automatic int issued_head();
     foreach (issued_live[i]) begin
       if (issued_state[issued_live[i]] == VERSION_ACTIVE) begin
@@ -453,6 +463,15 @@ module l1d_tb;
   function automatic int issued_younger(int id);
     foreach (issued_live[i]) begin
       if (issued_state[issued_live[i]] == VERSION_ACTIVE && issued_sequence[issued_live[i]] > issued_sequence[id]) begin
+        return issued_live[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int issued_youngest();
+    for (int i = issued_live.size() - 1; i >= 0; i--) begin
+      if (issued_state[issued_live[i]] == VERSION_ACTIVE) begin
         return issued_live[i];
       end
     end
@@ -1529,6 +1548,34 @@ module l1d_tb;
     end
   endfunction
 
+  // an aimed access of the kind 3 phase is a whole store of the youngest version to four lines of one set in turn,
+  // whose copies fill the set so that a load of the head of a fifth line there finds no room, or that load. In the
+  // kind 2 phase it is a load of the youngest version or of the head over ten lines of another set, where a miss of
+  // the head evicts a line that a speculative version has read.
+  function automatic void aim_request(inout request_t request);
+    int head;
+    int youngest;
+    if (random_below(100) >= aim_percent) begin
+      return;
+    end
+    head = issued_head();
+    youngest = issued_youngest();
+    request.version = youngest != head && random_below(100) >= AIM_HEAD_PERCENT ? youngest : head;
+    request.store = 0;
+    if (aim_kind == 2) begin
+      request.address = crowd_lines[random_below(crowd_lines.size())] | 40'(random_below(4) << 4);
+    end
+    else if (request.version == head) begin
+      request.address = copy_lines[4] | 40'(random_below(4) << 4);
+    end
+    else begin
+      request.address = copy_lines[copy_turn % 4] | 40'(random_below(4) << 4);
+      request.store = 1;
+      request.mask = 16'hFFFF;
+      copy_turn++;
+    end
+  endfunction
+
   // random traffic of several versions
   function automatic void generate_traffic();
     request_t request;
@@ -1600,6 +1647,9 @@ module l1d_tb;
       endcase
       if (request.mask == 16'd0) begin
         request.mask = 16'h0F00;
+      end
+      if (aim_percent > 0) begin
+        aim_request(request);
       end
       request.gap = 0;
       request.tag = next_tag++;
@@ -4743,6 +4793,47 @@ module l1d_tb;
     end
   endtask
 
+  // two sets that no working line uses, five lines for copies and ten crowded lines
+  task automatic aim_sets();
+    bit used[64];
+    int sets[$];
+    int copy_set;
+    int crowd_set;
+    foreach (working_lines[i]) begin
+      used[working_lines[i][11:6]] = 1;
+    end
+    for (int set = 0; set < 64; set++) begin
+      if (!used[set]) begin
+        sets.push_back(set);
+      end
+    end
+    copy_set = sets[random_below(sets.size())];
+    crowd_set = sets[random_below(sets.size())];
+    while (crowd_set == copy_set) begin
+      crowd_set = sets[random_below(sets.size())];
+    end
+    copy_lines.delete();
+    crowd_lines.delete();
+    for (int i = 0; i < 5; i++) begin
+      copy_lines.push_back(line_address(copy_set, 16'h2100 + 16'h111 * i));
+    end
+    for (int i = 0; i < 10; i++) begin
+      crowd_lines.push_back(line_address(crowd_set, 16'h2400 + 16'h101 * i));
+    end
+  endtask
+
+  // no probes, and fewer commits and squashes, so that speculative versions live long enough to read the crowded set
+  // or fill the copy set
+  task automatic aim_phase(int kind);
+    probe_per_mille = 0;
+    commit_per_mille = 10;
+    squash_per_mille = 3;
+    aim_kind = kind;
+    aim_percent = AIM_PERCENT;
+    wait_cycles(AIM_PHASE_CYCLES);
+    aim_percent = 0;
+  endtask
+
   task automatic test_random(int cycles);
     case (seed % 3)
       0: random_working_set(2, 6);
@@ -4756,12 +4847,19 @@ module l1d_tb;
       store_percent = 55;
     end
     aimed_kinds[1] = aim_at_reports;
+    aimed_kinds[2] = aim_at_reports;
+    aimed_kinds[3] = aim_at_reports;
     log_checking = 1;
     fork
       log_reader();
     join_none
     generator_on = 1;
     wait_cycles(cycles);
+    if (aim_at_reports) begin
+      aim_sets();
+      aim_phase(2);
+      aim_phase(3);
+    end
     generator_on = 0;
     quiesce();
     retire_all();
