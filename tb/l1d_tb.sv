@@ -415,6 +415,7 @@ module l1d_tb;
     logic [33:0] probe_line;
     bit early_active;
     int early_older;
+    bit near_squash;
     bit logged;
     logic [31:0] entry;
   } pulse_t;
@@ -426,6 +427,7 @@ module l1d_tb;
   pulse_t pulses[int];
   int log_kinds[4];
   int reports_judged[4];
+  int reports_near_squash_of_kind[4];
   int response_cycle;
   request_t response_request;
   bit response_hit;
@@ -434,6 +436,7 @@ module l1d_tb;
   localparam int AIM_PHASE_CYCLES = 10000;
   localparam int AIM_PERCENT = 80;
   localparam int AIM_HEAD_PERCENT = 40;
+  localparam int AIM_SQUASH_PERCENT = 20;
   logic [39:0] copy_lines[$];
   logic [39:0] crowd_lines[$];
   int aim_kind;
@@ -609,6 +612,9 @@ module l1d_tb;
         if (speculative_reads.size() > 16) begin
           void'(speculative_reads.pop_front());
         end
+      end
+      if (aim_percent > 0 && !presented.store && presented.version == issued_head()) begin
+        plan_aimed_squash(presented.address);
       end
     end
     else if (lsu_req_valid && measuring) begin
@@ -1225,6 +1231,7 @@ module l1d_tb;
     pulse.miss_line = response_request.address[39:6];
     pulse.probing = probe_outstanding;
     pulse.probe_line = probe_current.line;
+    pulse.near_squash = issued_state[id] == VERSION_SQUASHED && cycle - issued_squash_cycle[id] <= REPORT_NEAR_CYCLES;
     pulses[cycle] = pulse;
     log_expected.push_back('{cycle, 0, id, '0});
     schedule_report_event(cycle - REPORT_EARLY_CYCLES, EVENT_REPORT_EARLY, id);
@@ -1335,6 +1342,7 @@ module l1d_tb;
       endcase
     end
     reports_judged[kind]++;
+    reports_near_squash_of_kind[kind] += pulse.near_squash;
   endfunction
 
   function automatic bit traced(logic [33:0] line);
@@ -1573,6 +1581,21 @@ module l1d_tb;
       request.store = 1;
       request.mask = 16'hFFFF;
       copy_turn++;
+    end
+  endfunction
+
+  // a squash of the oldest speculative version near the report of a miss of the head in the crowded set, from the
+  // cycle after the acceptance to the pulse 4 cycles after it, so that the miss's check of the registered squash
+  // either suppresses the report or leaves it to be ignored
+  function automatic void plan_aimed_squash(logic [39:0] address);
+    int id;
+    if (aim_kind != 2 || address[11:6] != crowd_lines[0][11:6]) begin
+      return;
+    end
+    id = issued_younger(issued_head());
+    if (id >= 0 && random_below(100) < AIM_SQUASH_PERCENT) begin
+      squash_at_cycle.push_back(cycle + 1 + random_below(4));
+      squash_at_id.push_back(id);
     end
   endfunction
 
@@ -5097,6 +5120,9 @@ module l1d_tb;
     if (log_checking) begin
       $display("%s: violation reports kind 1 %0d, kind 2 %0d, kind 3 %0d, store conflicts logged %0d", test_name,
                log_kinds[1], log_kinds[2], log_kinds[3], log_kinds[0]);
+      $display("%s: reports of versions squashed up to %0d cycles before the pulse: kind 1 %0d, kind 2 %0d, kind 3 %0d",
+               test_name, REPORT_NEAR_CYCLES, reports_near_squash_of_kind[1], reports_near_squash_of_kind[2],
+               reports_near_squash_of_kind[3]);
       for (int kind = 1; kind <= 3; kind++) begin
         if (reports_judged[kind] != log_kinds[kind] && !log_lost) begin
           fail($sformatf("%0d of %0d kind %0d reports judged against the model", reports_judged[kind], log_kinds[kind],
