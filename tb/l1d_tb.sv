@@ -504,6 +504,58 @@ module l1d_tb;
   int squash_at_cycle[$];
   int squash_at_id[$];
 
+  // violation log of the random runs, read back to back and paired in order with the events that push it
+  localparam int EVENT_REPORT_EARLY = 4;
+  localparam int EVENT_REPORT = 5;
+  localparam int REPORT_EARLY_CYCLES = 10;
+  localparam int REPORT_LATE_CYCLES = 2;
+  localparam int LOG_WAIT_CYCLES = 2000;
+
+  typedef struct {
+    int cycle;
+    bit store;
+    int version;
+    logic [33:0] line;
+  } log_expect_t;
+
+  typedef struct {
+    int id;
+    bit miss;
+    int requester;
+    bit miss_hit;
+    logic [33:0] miss_line;
+    bit probing;
+    logic [33:0] probe_line;
+    bit early_active;
+    int early_older;
+    bit near_squash;
+    bit logged;
+    logic [31:0] entry;
+  } pulse_t;
+
+  bit log_checking;
+  bit log_lost;
+  bit aimed_kinds[4];
+  log_expect_t log_expected[$];
+  pulse_t pulses[int];
+  int log_kinds[4];
+  int reports_judged[4];
+  int reports_near_squash_of_kind[4];
+  int response_cycle;
+  request_t response_request;
+  bit response_hit;
+
+  // aimed phases of the random runs
+  localparam int AIM_PHASE_CYCLES = 10000;
+  localparam int AIM_PERCENT = 80;
+  localparam int AIM_HEAD_PERCENT = 40;
+  localparam int AIM_SQUASH_PERCENT = 20;
+  logic [39:0] copy_lines[$];
+  logic [39:0] crowd_lines[$];
+  int aim_kind;
+  int aim_percent;
+  int copy_turn;
+
   function automatic int issued_head();
     foreach (issued_live[i]) begin
       if (issued_state[issued_live[i]] == VERSION_ACTIVE) begin
@@ -527,6 +579,15 @@ module l1d_tb;
   function automatic int issued_younger(int id);
     foreach (issued_live[i]) begin
       if (issued_state[issued_live[i]] == VERSION_ACTIVE && issued_sequence[issued_live[i]] > issued_sequence[id]) begin
+        return issued_live[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int issued_youngest();
+    for (int i = issued_live.size() - 1; i >= 0; i--) begin
+      if (issued_state[issued_live[i]] == VERSION_ACTIVE) begin
         return issued_live[i];
       end
     end
@@ -665,6 +726,9 @@ module l1d_tb;
           void'(speculative_reads.pop_front());
         end
       end
+      if (aim_percent > 0 && !presented.store && presented.version == issued_head()) begin
+        plan_aimed_squash(presented.address);
+      end
     end
     else if (lsu_req_valid && measuring) begin
       refused_offered++;
@@ -687,6 +751,9 @@ module l1d_tb;
             events[i].hit = lsu_resp_hit;
             events[i].violation = lsu_resp_violation;
             events[i].data = lsu_resp_data;
+            if (log_checking) begin
+              log_note_response(events[i].request, lsu_resp_hit, lsu_resp_violation);
+            end
             if (lsu_resp_hit && cycle - events[i].cycle > hit_latency_max) begin
               hit_latency_max = cycle - events[i].cycle;
             end
@@ -762,6 +829,9 @@ module l1d_tb;
         void'(report_cycles.pop_front());
         void'(report_ids.pop_front());
         void'(report_sequences.pop_front());
+      end
+      if (log_checking) begin
+        log_expect_report(id);
       end
 
       // a report names an active version with no commit presented before the pulse. The check sees the registered
@@ -1145,7 +1215,17 @@ module l1d_tb;
   function automatic void process_events(int upto);
     while (events.size() > 0 && events[0].cycle <= upto) begin
       event_t entry;
+      // a report is judged on its log entry, so the model waits for the entry to be read
+      if (events[0].kind == EVENT_REPORT && !pulses[events[0].order].logged && !log_lost) begin
+        if (cycle - events[0].order <= LOG_WAIT_CYCLES) begin
+          upto = events[0].cycle - 1;
+          break;
+        end
+        fail($sformatf("report of v%0d at cycle %0d: no log entry read in %0d cycles", events[0].id, events[0].order,
+                       LOG_WAIT_CYCLES));
+      end
       entry = events.pop_front();
+      model.now = entry.cycle;
       case (entry.kind)
         EVENT_ACCESS: begin
           if (!entry.responded) begin
@@ -1172,6 +1252,13 @@ module l1d_tb;
             $display("trace %0d: squash v%0d", entry.cycle, entry.id);
           end
           model.squash(entry.id);
+        end
+        EVENT_REPORT_EARLY: begin
+          pulses[entry.order].early_active = model.is_active(entry.id);
+          pulses[entry.order].early_older = model.older_active(entry.id);
+        end
+        EVENT_REPORT: begin
+          judge_report(entry.order);
         end
         default: ;
       endcase
@@ -1218,6 +1305,157 @@ module l1d_tb;
     if (!found) begin
       fail($sformatf("probe of %h took data of speculative v%0d without a violation report", check.line, id));
     end
+  endfunction
+
+  // events that push the violation log: store conflicts at their response, and reports at their pulse, each judged
+  // on the model as it stood a few cycles before the pulse
+  function automatic void log_note_response(request_t request, bit hit, bit violation);
+    response_cycle = cycle;
+    response_request = request;
+    response_hit = hit;
+    if (request.store && violation) begin
+      log_expected.push_back('{cycle, 1, request.version, request.address[39:6]});
+    end
+  endfunction
+
+  function automatic void schedule_report_event(int at, int kind, int id);
+    event_t entry;
+    int position;
+    entry = '{default: 0};
+    entry.cycle = at;
+    entry.kind = kind;
+    entry.id = id;
+    entry.order = cycle;
+    position = events.size();
+    while (position > 0 && events[position - 1].cycle > at) begin
+      position--;
+    end
+    events.insert(position, entry);
+  endfunction
+
+  // a miss that evicts reports in the cycle of its response, and no engine report can share that cycle
+  function automatic void log_expect_report(int id);
+    pulse_t pulse;
+    pulse = '{default: 0};
+    pulse.id = id;
+    pulse.miss = response_cycle == cycle;
+    pulse.requester = response_request.version;
+    pulse.miss_hit = response_hit;
+    pulse.miss_line = response_request.address[39:6];
+    pulse.probing = probe_outstanding;
+    pulse.probe_line = probe_current.line;
+    pulse.near_squash = issued_state[id] == VERSION_SQUASHED && cycle - issued_squash_cycle[id] <= REPORT_NEAR_CYCLES;
+    pulses[cycle] = pulse;
+    log_expected.push_back('{cycle, 0, id, '0});
+    schedule_report_event(cycle - REPORT_EARLY_CYCLES, EVENT_REPORT_EARLY, id);
+    schedule_report_event(cycle - REPORT_LATE_CYCLES, EVENT_REPORT, id);
+  endfunction
+
+  function automatic bit log_entry_read(logic [31:0] value);
+    log_expect_t expected;
+    int kind;
+    bit matched;
+    kind = value[30:28];
+    if (log_expected.size() == 0) begin
+      fail($sformatf("log entry %h with no store conflict or report to match", value));
+      return 0;
+    end
+    expected = log_expected.pop_front();
+    if (expected.store) begin
+      matched = value === {1'b1, 3'd0, 6'(expected.version), expected.line[5:0], expected.line[21:6]};
+      if (!matched) begin
+        fail($sformatf("log entry %h for the store conflict of v%0d to line %h at cycle %0d", value, expected.version,
+                       expected.line, expected.cycle));
+      end
+    end
+    else begin
+      matched = kind >= 1 && kind <= 3 && value[27:22] == 6'(expected.version);
+      if (!matched) begin
+        fail($sformatf("log entry %h for the report of v%0d at cycle %0d", value, expected.version, expected.cycle));
+      end
+      pulses[expected.cycle].logged = 1;
+      pulses[expected.cycle].entry = value;
+    end
+    if (kind <= 3) begin
+      log_kinds[kind]++;
+    end
+    return matched;
+  endfunction
+
+  // the kind and line of the log entry against the pulse and the model: the oldest speculative version for kinds 1
+  // and 2, the probed or missing line, and the owner of the youngest live copy in the set for kind 3
+  function automatic void judge_report(int pulse_cycle);
+    pulse_t pulse;
+    int kind;
+    int id;
+    int younger;
+    logic [5:0] set;
+    logic [15:0] tag;
+    bit oldest;
+    string what;
+    pulse = pulses[pulse_cycle];
+    pulses.delete(pulse_cycle);
+    if (!pulse.logged) begin
+      return;
+    end
+    id = pulse.id;
+    kind = pulse.entry[30:28];
+    if (kind < 1 || kind > 3) begin
+      return;
+    end
+    set = pulse.entry[21:16];
+    tag = pulse.entry[15:0];
+    what = $sformatf("kind %0d report of v%0d at cycle %0d", kind, id, pulse_cycle);
+    if (!model.is_active(id)) begin
+      fail($sformatf("%s: v%0d is not active %0d cycles before the pulse", what, id, REPORT_LATE_CYCLES));
+      return;
+    end
+    oldest = model.older_active(id) <= 1 && (!pulse.early_active || pulse.early_older >= 1);
+    if (pulse.miss) begin
+      if (kind != 2 || {set, tag} !== {pulse.miss_line[5:0], pulse.miss_line[21:6]}) begin
+        fail($sformatf("%s: the pulse came with the response of the miss of v%0d to line %h", what, pulse.requester,
+                       pulse.miss_line));
+      end
+      if (pulse.miss_hit) begin
+        fail($sformatf("%s: the access of v%0d to line %h in the pulse cycle hit", what, pulse.requester,
+                       pulse.miss_line));
+      end
+      if (model.sequence_of[pulse.requester] >= model.sequence_of[id]) begin
+        fail($sformatf("%s: the missing version v%0d is not older than the version reported", what, pulse.requester));
+      end
+      if (!oldest) begin
+        fail($sformatf("%s: v%0d is not the oldest speculative version", what, id));
+      end
+    end
+    else begin
+      case (kind)
+        1: begin
+          if (!pulse.probing || {set, tag} !== {pulse.probe_line[5:0], pulse.probe_line[21:6]}) begin
+            fail($sformatf("%s: no probe of set %0d tag %h outstanding", what, set, tag));
+          end
+          if (!oldest && !model.is_doomed_before(id, pulse_cycle)) begin
+            fail($sformatf("%s: v%0d is neither the oldest speculative version nor reported before", what, id));
+          end
+        end
+        2: begin
+          if (!oldest) begin
+            fail($sformatf("%s: v%0d is not the oldest speculative version", what, id));
+          end
+        end
+        3: begin
+          if (!model.holds_copy(id, set, tag)) begin
+            fail($sformatf("%s: v%0d wrote no word of set %0d tag %h", what, id, set, tag));
+          end
+          younger = model.younger_copy_owner(id, set, pulse_cycle, pulse_cycle - REPORT_EARLY_CYCLES);
+          if (younger >= 0) begin
+            fail($sformatf("%s: v%0d holds a younger copy in set %0d", what, younger, set));
+          end
+        end
+        default: ;
+      endcase
+    end
+    reports_judged[kind]++;
+    reports_near_squash_of_kind[kind] += pulse.near_squash;
   endfunction
 
   function automatic bit traced(logic [33:0] line);
@@ -1431,6 +1669,49 @@ module l1d_tb;
     end
   endfunction
 
+  // an aimed access of the kind 3 phase is a whole store of the youngest version to four lines of one set in turn,
+  // whose copies fill the set so that a load of the head of a fifth line there finds no room, or that load. In the
+  // kind 2 phase it is a load of the youngest version or of the head over ten lines of another set, where a miss of
+  // the head evicts a line that a speculative version has read.
+  function automatic void aim_request(inout request_t request);
+    int head;
+    int youngest;
+    if (random_below(100) >= aim_percent) begin
+      return;
+    end
+    head = issued_head();
+    youngest = issued_youngest();
+    request.version = youngest != head && random_below(100) >= AIM_HEAD_PERCENT ? youngest : head;
+    request.store = 0;
+    if (aim_kind == 2) begin
+      request.address = crowd_lines[random_below(crowd_lines.size())] | 40'(random_below(4) << 4);
+    end
+    else if (request.version == head) begin
+      request.address = copy_lines[4] | 40'(random_below(4) << 4);
+    end
+    else begin
+      request.address = copy_lines[copy_turn % 4] | 40'(random_below(4) << 4);
+      request.store = 1;
+      request.mask = 16'hFFFF;
+      copy_turn++;
+    end
+  endfunction
+
+  // a squash of the oldest speculative version near the report of a miss of the head in the crowded set, from the
+  // cycle after the acceptance to the pulse 4 cycles after it, so that the miss's check of the registered squash
+  // either suppresses the report or leaves it to be ignored
+  function automatic void plan_aimed_squash(logic [39:0] address);
+    int id;
+    if (aim_kind != 2 || address[11:6] != crowd_lines[0][11:6]) begin
+      return;
+    end
+    id = issued_younger(issued_head());
+    if (id >= 0 && random_below(100) < AIM_SQUASH_PERCENT) begin
+      squash_at_cycle.push_back(cycle + 1 + random_below(4));
+      squash_at_id.push_back(id);
+    end
+  endfunction
+
   // random traffic of several versions
   function automatic void generate_traffic();
     request_t request;
@@ -1502,6 +1783,9 @@ module l1d_tb;
       endcase
       if (request.mask == 16'd0) begin
         request.mask = 16'h0F00;
+      end
+      if (aim_percent > 0) begin
+        aim_request(request);
       end
       request.gap = 0;
       request.tag = next_tag++;
@@ -4649,6 +4933,59 @@ module l1d_tb;
     case_end();
   endtask
 
+  // a read as ahb_access makes it, but with no random numbers drawn for the idle bus, so that the traffic of a random
+  // run is the same with these reads as without them
+  task automatic log_bus_read(logic [31:0] address, output logic [31:0] value, output bit error);
+    ahb_busy = 1;
+    ahb_address_phase(0, address);
+    @(negedge fabric_clk);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(negedge fabric_clk);
+    end
+    value = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    ahb_busy = 0;
+  endtask
+
+  // LOG read back to back while the random traffic runs. An entry that does not match may follow entries that a full
+  // log dropped, and the pairing then stops.
+  task automatic log_reader();
+    logic [31:0] value;
+    bit error;
+    while (!log_lost) begin
+      @(negedge fabric_clk);
+      if (!ahb_busy && ahb_hreadyout === 1'b1) begin
+        log_bus_read(REGISTER_LOG, value, error);
+        if (error) begin
+          fail("LOG read answered ERROR in random traffic");
+        end
+        else if (value[31] && !log_entry_read(value)) begin
+          @(negedge fabric_clk);
+          log_bus_read(REGISTER_STATUS, value, error);
+          if (value[1]) begin
+            fail("LOG_OVERFLOW set: entries were dropped, so the log is no longer paired with its events");
+            log_lost = 1;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_log_read();
+    int waited;
+    waited = 0;
+    while (log_expected.size() > 0 && waited < LOG_WAIT_CYCLES && !log_lost) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (log_expected.size() > 0 && !log_lost) begin
+      fail($sformatf("%0d events of the violation log never read, the first at cycle %0d", log_expected.size(),
+                     log_expected[0].cycle));
+    end
+  endtask
+
   task automatic default_settings();
     latency_min = 6;
     latency_max = 40;
@@ -4680,6 +5017,47 @@ module l1d_tb;
     end
   endtask
 
+  // two sets that no working line uses, five lines for copies and ten crowded lines
+  task automatic aim_sets();
+    bit used[64];
+    int sets[$];
+    int copy_set;
+    int crowd_set;
+    foreach (working_lines[i]) begin
+      used[working_lines[i][11:6]] = 1;
+    end
+    for (int set = 0; set < 64; set++) begin
+      if (!used[set]) begin
+        sets.push_back(set);
+      end
+    end
+    copy_set = sets[random_below(sets.size())];
+    crowd_set = sets[random_below(sets.size())];
+    while (crowd_set == copy_set) begin
+      crowd_set = sets[random_below(sets.size())];
+    end
+    copy_lines.delete();
+    crowd_lines.delete();
+    for (int i = 0; i < 5; i++) begin
+      copy_lines.push_back(line_address(copy_set, 16'h2100 + 16'h111 * i));
+    end
+    for (int i = 0; i < 10; i++) begin
+      crowd_lines.push_back(line_address(crowd_set, 16'h2400 + 16'h101 * i));
+    end
+  endtask
+
+  // no probes, and fewer commits and squashes, so that speculative versions live long enough to read the crowded set
+  // or fill the copy set
+  task automatic aim_phase(int kind);
+    probe_per_mille = 0;
+    commit_per_mille = 10;
+    squash_per_mille = 3;
+    aim_kind = kind;
+    aim_percent = AIM_PERCENT;
+    wait_cycles(AIM_PHASE_CYCLES);
+    aim_percent = 0;
+  endtask
+
   task automatic test_random(int cycles);
     case (seed % 3)
       0: random_working_set(2, 6);
@@ -4692,11 +5070,25 @@ module l1d_tb;
     if (seed % 3 == 2) begin
       store_percent = 55;
     end
+    aimed_kinds[1] = aim_at_reports;
+    aimed_kinds[2] = aim_at_reports;
+    aimed_kinds[3] = aim_at_reports;
+    log_checking = 1;
+    fork
+      log_reader();
+    join_none
     generator_on = 1;
     wait_cycles(cycles);
+    if (aim_at_reports) begin
+      aim_sets();
+      aim_phase(2);
+      aim_phase(3);
+    end
     generator_on = 0;
     quiesce();
     retire_all();
+    wait_cycles(LAG + 8);
+    wait_log_read();
   endtask
 
   // peak workload: loads of the head every cycle, a streaming miss every 16 cycles
@@ -4940,6 +5332,22 @@ module l1d_tb;
     end
     $display("FIGURE report_checks %0d", reports);
     $display("FIGURE report_checks_near_squash %0d", reports_near_squash);
+    if (log_checking) begin
+      $display("%s: violation reports kind 1 %0d, kind 2 %0d, kind 3 %0d, store conflicts logged %0d", test_name,
+               log_kinds[1], log_kinds[2], log_kinds[3], log_kinds[0]);
+      $display("%s: reports of versions squashed up to %0d cycles before the pulse: kind 1 %0d, kind 2 %0d, kind 3 %0d",
+               test_name, REPORT_NEAR_CYCLES, reports_near_squash_of_kind[1], reports_near_squash_of_kind[2],
+               reports_near_squash_of_kind[3]);
+      for (int kind = 1; kind <= 3; kind++) begin
+        if (reports_judged[kind] != log_kinds[kind] && !log_lost) begin
+          fail($sformatf("%0d of %0d kind %0d reports judged against the model", reports_judged[kind], log_kinds[kind],
+                         kind));
+        end
+        if (aimed_kinds[kind] && log_kinds[kind] == 0) begin
+          fail($sformatf("no kind %0d report, though the run aims at them", kind));
+        end
+      end
+    end
     if (model.error_count == 0) begin
       $display("BENCH PASS");
       $finish;
