@@ -1,8 +1,8 @@
 diff --git a/tb/l1d_model.sv b/tb/l1d_model.sv
-index b8f0af1..76a54b6 100644
+index 0b512de..41e4af3 100644
 --- a/tb/l1d_model.sv
 +++ b/tb/l1d_model.sv
-@@ -57,6 +57,17 @@ package l1d_model_pkg;
+@@ -61,6 +61,17 @@ package l1d_model_pkg;
      int doom_high[$];
      int doom_cycle[$];
  
@@ -20,7 +20,7 @@ index b8f0af1..76a54b6 100644
      // results
      int error_count;
      int loads_checked;
-@@ -72,6 +83,12 @@ package l1d_model_pkg;
+@@ -76,6 +87,12 @@ package l1d_model_pkg;
      function new();
        error_count = 0;
        verbose = 0;
@@ -33,7 +33,7 @@ index b8f0af1..76a54b6 100644
        reset_versions();
      endfunction
  
-@@ -106,6 +123,47 @@ package l1d_model_pkg;
+@@ -111,6 +128,47 @@ package l1d_model_pkg;
        end
      endfunction
  
@@ -82,7 +82,7 @@ index b8f0af1..76a54b6 100644
        if (l2_memory.exists(word)) begin
          return l2_memory[word];
 diff --git a/tb/l1d_tb.sv b/tb/l1d_tb.sv
-index 579ca0d..0b4910b 100644
+index 0ded509..791adb3 100644
 --- a/tb/l1d_tb.sv
 +++ b/tb/l1d_tb.sv
 @@ -229,16 +229,20 @@ module l1d_tb;
@@ -129,7 +129,7 @@ index 579ca0d..0b4910b 100644
  
    // L2 model
    bit request_busy[8];
-@@ -822,8 +832,18 @@ module l1d_tb;
+@@ -892,8 +902,18 @@ module l1d_tb;
          else begin
            void'(issued_live.pop_front());
          end
@@ -148,7 +148,7 @@ index 579ca0d..0b4910b 100644
        end
        if (version_free[id] === 1'b0 && free_previous[id] === 1'b1) begin
          if (issued_state[id] == VERSION_FREE || cycle - issued_start_cycle[id] > 4) begin
-@@ -1520,6 +1540,7 @@ module l1d_tb;
+@@ -1804,6 +1824,7 @@ module l1d_tb;
    // the core clock edge
    always @(posedge core_clk) begin
      cycle++;
@@ -156,7 +156,7 @@ index 579ca0d..0b4910b 100644
      if (core_rst_n !== 1'b1) begin
        if (reset_edges == 0) begin
          core_reset_flush();
-@@ -1761,6 +1782,39 @@ module l1d_tb;
+@@ -2045,6 +2066,39 @@ module l1d_tb;
      end
    end
  
@@ -196,7 +196,7 @@ index 579ca0d..0b4910b 100644
    // debug print of the AHB port
    always @(negedge fabric_clk) begin
      if (trace_ahb) begin
-@@ -4436,6 +4490,618 @@ module l1d_tb;
+@@ -4720,6 +4774,618 @@ module l1d_tb;
      test_log_at_fabric_release();
    endtask
  
@@ -815,7 +815,7 @@ index 579ca0d..0b4910b 100644
    task automatic test_ahb();
      logic [31:0] value;
      logic [31:0] entry;
-@@ -4610,6 +5276,8 @@ module l1d_tb;
+@@ -4894,6 +5560,8 @@ module l1d_tb;
      end
      case_end();
  
@@ -824,7 +824,7 @@ index 579ca0d..0b4910b 100644
      // SWEEP_EN off holds every release
      case_begin("ahb_sweep_disable");
      ahb_write(REGISTER_CONFIG, 32'd2, error);
-@@ -4628,6 +5296,9 @@ module l1d_tb;
+@@ -4912,6 +5580,9 @@ module l1d_tb;
  
      case_end();
  
