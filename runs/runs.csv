@@ -34,3 +34,4 @@ t16,1385e58 (the ECO's RTL and bench patches),bench,,,,,,,,,bench on the release
 e1,5d6662e (eco1 stage on the rebuilt layout of release 1.1),eco1 (route and GDS),82.0,0,17.0,0,0,55522,8001,55.4,two spares rewired (spare_version_ao222_1 and spare_fabric_buf4_1); 0 cells added removed moved or resized; 10 nets rerouted; release path through the new gate 103.9 ps setup at SS (178.8 before); OpenSTA one corner a session; see release_1_2
 c16,4c276c4 (ECO candidate; frozen rerun at ff46698),signoff --record (ECO configuration),82.2,0,16.5,0,0,55522,8001,55.4,28 checks pass and frozen fails on layer M1 (9 new V1 vias onto the spares' pins); M1 left the kept layers and --only frozen goals then passed (10 nets rerouted against 12); ECO figures written to signoff.csv; own checks pass on the ECO layout; see release_1_2
 s16,2bd580a (release 1.2; clean checkout),signoff (base and ECO),82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS for the base (28 checks; release 1.1's figures; record 19 of 19) and for the ECO (29 checks with frozen: 0 cells added removed moved or resized; 10 nets rerouted of at most 12); ECO netlist proved equal to the patched RTL; own checks pass on both layouts; make handoff: every view and check passes on both (masks V1-V6 and M2-M7 changed; abstract equal to release 1.1's); 18 hand-off and 13 own bad inputs fail as they must; see release_1_2
+b2,3abeb3b (bench with report kinds),signoff --only design bench coverage mutants,,,,,,,,,9 runs pass (random runs 0.55 to 0.95 s; all runs 8.0 s of simulation by the sign-off command); coverage 100% of 1574 lines and 530 branches; mutants 30 of 30 and 18 of 20 (97 and 98 survive; 14 and 15 set aside by rule); aimed random runs reach kinds 1 2 3 with 54 17 31 and 46 18 30 and 40 19 29 reports; see report_kinds
