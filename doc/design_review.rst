@@ -129,7 +129,8 @@ Second review
      - A miss evicts a line whose read bits belong to a live speculative version. The reads are forgotten, and a later
        store by an older version is not flagged.
      - Only a miss of the head may evict such a line, and the eviction reports the oldest speculative version.
-     - ``+test=directed``, case ``s2_evict_live_read_bits``, and model variant ``case2``
+     - ``+test=directed``, case ``s2_evict_live_read_bits``, model variant ``case2``, and the kind 2 reports of the
+       aimed ``+test=random`` runs
    * - S3
      - The head's stores each create a copy, and once the head's copies fill a set, no way is free for the head's next
        store or miss, so the oldest version cannot proceed.
@@ -177,7 +178,8 @@ These cases were found while the RTL was written, and each changed the plan as s
        which could make that version the head, and its stores were lost.
      - The copy is kept and its owner reported (kind 3). The core's squash frees the way. The owner is guarded from
        head folds until then (O1).
-     - ``+test=ahb``, case ``overflow_report``
+     - ``+test=ahb``, case ``overflow_report``, and the kind 3 reports of the aimed ``+test=random`` runs, each
+       checked to name a version with a copy of the logged line and no younger live copy in the set
    * - W3
      - A kind 1 or 2 report names the oldest speculative version, and a commit in flight makes it the head. Its
        copies were then folded as head copies, and its squash could not remove those stores.

@@ -112,4 +112,5 @@ the directed run (2 errors), and no other run fails.
 The aim is coarse. With the engine busy, a probe's report comes 8 to about 80 cycles after the handshake, so many
 aimed squashes land before the pulse and suppress the report, which then does not count. Only kind 1 reports are
 aimed at. Kind 2 reports are reached by the directed case ``o2_miss_check_replay``, and kind 3 reports by no aimed
-case.
+case. The aimed runs have since gained phases that reach kinds 2 and 3, with squashes near the kind 2 reports of
+misses (Violation report kinds in the random runs).

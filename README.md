@@ -70,8 +70,11 @@ Closed:
   when it is removed;
 - the RTL of every unit and a self-checking bench of nine runs, all passing at four, six and eight line buffers,
   with full coverage and mutants caught; the bench checks the edge at which each ready rises after every reset, and
-  the check of reports of squashed versions is reached by 45 to 54 reports in each aimed random run (record in
-  `runs/report_check_squash.rst`);
+  the check of reports of squashed versions is reached by 88 to 102 reports in each aimed random run (records in
+  `runs/report_check_squash.rst` and `runs/report_kinds.rst`);
+- violation reports of all three kinds in the aimed random runs (17 to 19 of kind 2 and 29 to 31 of kind 3 beside
+  40 to 54 of kind 1), each paired with its entry in the violation log and judged against the model, and a run fails
+  when it reaches no report of one kind (record in `runs/report_kinds.rst`);
 - mutant 97 proven equivalent to the released design by a sequential equivalence run in `make ci`, seen to fail on
   a bad input (record in `runs/mutants.rst`);
 - constraints by mode, synthesis, scan (nine chains, regrouped by clock leaf after the tree), floorplan, power grid
@@ -106,8 +109,8 @@ Open:
   in `runs/mutants.rst`);
 - the core clock skew rose from 38.1 to 46.6 ps, more than a tenth of its margin, as the tree builder spent skew on
   data paths within its 50 ps bound (record in `runs/release_1_1.rst`);
-- the aimed random runs reach only kind 1 reports; kind 2 and kind 3 reports of squashed versions are reached by
-  directed cases only;
+- kind 3 reports of squashed versions come up in the random runs only now and then (0 or 1 a run), and a kind 2
+  report of the copy engine is checked for its version only (record in `runs/report_kinds.rst`);
 - after a pass that frees IDs the sweeper starts one more full pass, since its pass-done flag is registered; no
   rule is broken, but it costs port slots and power (found while writing `sweep_hold_release`, not changed);
 - the bench shows a `CONFIG` write taking effect at the third `core_clk` edge only, since its clocks never coincide
