@@ -3,8 +3,9 @@ Testbench at any core clock period (run b19)
 
 A faster grade of the block runs ``core_clk`` at 0.909 ns, with ``fabric_clk`` kept at 2.5 ns. Sign-off runs the
 bench with ``+period_ns`` set to the first clock's period of ``design.json``. Release 1.2's testbench served
-1.0 ns only. Run b19 is ``make bench-periods`` at commit ea0828c: every run at 0.8, 0.909, 1.0 and 1.25 ns, on the
-RTL and on the ECO's patched copy at four, six and eight line buffers.
+1.0 ns only. Run b19 is ``make bench-periods`` at commit 766937e, from a clean checkout: every run at 0.8, 0.909,
+1.0 and 1.25 ns, on the RTL and on the ECO's patched copy at four, six and eight line buffers. That commit also holds
+the random runs that reach every report kind (Violation report kinds in the random runs).
 
 Faults
 ------
@@ -72,19 +73,20 @@ Results
 -------
 
 Every run passes, 144 of 144. The seconds are the wall-clock time of the nine runs of a set with four runs at a
-time, built by ``make bench-periods`` (``verilator --binary --timing``).
+time, built by ``make bench-periods`` (``verilator --binary --timing``). The same matrix at commit ea0828c, before
+the random runs changed, also passed 144 of 144, in 6.4 to 8.0 s a set.
 
 ==========  ===========  =========  ==========  ==========  ==========
 Period      Runs passed  RTL (s)    ECO 4 (s)   ECO 6 (s)   ECO 8 (s)
 ==========  ===========  =========  ==========  ==========  ==========
-0.8 ns      36 of 36     8.0        6.8         6.6         7.0
-0.909 ns    36 of 36     7.6        6.5         6.4         6.9
-1.0 ns      36 of 36     7.1        6.4         7.3         7.8
-1.25 ns     36 of 36     7.3        6.7         6.4         6.5
+0.8 ns      36 of 36     8.1        8.2         7.8         7.1
+0.909 ns    36 of 36     7.0        6.9         7.7         7.1
+1.0 ns      36 of 36     7.1        7.1         7.7         6.7
+1.25 ns     36 of 36     6.7        7.4         8.0         7.7
 ==========  ===========  =========  ==========  ==========  ==========
 
-``signoff run --only design,bench`` passes on the RTL and on the ECO's copy at 1.0 ns, and on copies whose
-``design.json`` states 0.909 ns and, for the ECO, 1.25 ns. Its bench item reads the periods that the runs applied.
+At commit ea0828c, ``signoff run --only design,bench`` passes on the RTL and on the ECO's copy at 1.0 ns, and on
+copies whose ``design.json`` states 0.909 ns and, for the ECO, 1.25 ns. Its bench item reads the periods that the runs applied.
 The simulation time varies by a few seconds between repeated runs of the same bench (6.3 and 8.6 s for the ECO's
 copy at 1.0 ns).
 
@@ -98,9 +100,14 @@ ECO, 0.909     0.909 ns          2.5 ns          5.3
 ECO, 1.25      1.25 ns           2.5 ns          5.6
 =============  ================  ==============  ================
 
-``signoff run --only coverage,mutants`` at 1.0 ns gives 100% of 1,574 lines and 530 branches, 30 of 30 mutants and
-18 of 20 control mutants, with 97 and 98 surviving as in release 1.2. Mutants 27, 93 and 107 now fail a run where
-they hung, and mutant 109 hangs where it failed, so every mutant that was caught is still caught.
+Coverage and mutants were run again with ``--record`` on both configurations at commit 766937e, which holds this
+bench together with the random runs that reach every report kind (Violation report kinds in the random runs). Each
+gives 100% of 1,574 lines and 530 branches, 30 of 30 mutants and 18 of 20 control mutants, with 97 and 98 surviving
+as in release 1.2, and the recorded bench figures are unchanged. Against run s16, no mutant changed between caught
+and surviving. On the RTL, mutants 8, 27, 93 and 107 now fail a run where they hung, and for 24 other caught mutants
+sign-off names another run than before, mostly ``+test=resets``, whose resets now take the minimum length from both
+periods. On the ECO's copy, mutants 2, 27, 99 and 109 now fail a run where they hung, 107 hangs where it failed, and 30 and 106 are caught by another run.
+A mutant that hangs a run counts as caught.
 
 Lines from the logs at 0.909 ns, and at 1.0 and 1.25 ns where the line belongs to that period:
 

@@ -35,5 +35,5 @@ e1,5d6662e (eco1 stage on the rebuilt layout of release 1.1),eco1 (route and GDS
 c16,4c276c4 (ECO candidate; frozen rerun at ff46698),signoff --record (ECO configuration),82.2,0,16.5,0,0,55522,8001,55.4,28 checks pass and frozen fails on layer M1 (9 new V1 vias onto the spares' pins); M1 left the kept layers and --only frozen goals then passed (10 nets rerouted against 12); ECO figures written to signoff.csv; own checks pass on the ECO layout; see release_1_2
 s16,2bd580a (release 1.2; clean checkout),signoff (base and ECO),82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS for the base (28 checks; release 1.1's figures; record 19 of 19) and for the ECO (29 checks with frozen: 0 cells added removed moved or resized; 10 nets rerouted of at most 12); ECO netlist proved equal to the patched RTL; own checks pass on both layouts; make handoff: every view and check passes on both (masks V1-V6 and M2-M7 changed; abstract equal to release 1.1's); 18 hand-off and 13 own bad inputs fail as they must; see release_1_2
 t19,da7a3d1 (core clock period from the command line: 909 ps),place,-61.7,-12555,,,,52909,7663,,placement at 0.909 ns with CORE_FUNC_PERIOD_PS=909 against the 1.0 GHz configuration: synthesis and every stage's constraints carry 909 ps and the crossing bounds follow (45582 synthesized cells against 45456); before it the 1.0 GHz rebuild from an empty build folder gave a netlist and base and ECO DEFs equal to s16 and every hand-off check and bad input passed; see grade_trial
-b19,ea0828c (bench at any core period),make bench-periods; signoff --only design bench and --only coverage mutants,,,,,,,,,144 of 144 runs pass at 0.8 0.909 1.0 and 1.25 ns on the RTL and on the ECO's copy at 4 6 and 8 line buffers (6.4 to 8.0 s a set of 9 runs); sign-off bench passes at 1.0 and 0.909 ns with the clocks applied at their stated periods; coverage 100% and mutants 30 of 30 and 18 of 20 as in s16; see bench_periods
+b19,766937e (bench at any core period; clean checkout),make bench-periods; signoff --only design bench coverage mutants --record on both configurations,,,,,,,,,144 of 144 runs pass at 0.8 0.909 1.0 and 1.25 ns on the RTL and on the ECO's copy at 4 6 and 8 line buffers (6.7 to 8.2 s a set of 9 runs); sign-off bench passes at 1.0 ns and (at ea0828c) at 0.909 ns with the clocks applied at their stated periods; coverage 100% and mutants 30 of 30 and 18 of 20 on both configurations as in s16; see bench_periods
 b2,3abeb3b (bench with report kinds),signoff --only design bench coverage mutants,,,,,,,,,9 runs pass (random runs 0.55 to 0.95 s; all runs 8.0 s of simulation by the sign-off command); coverage 100% of 1574 lines and 530 branches; mutants 30 of 30 and 18 of 20 (97 and 98 survive; 14 and 15 set aside by rule); aimed random runs reach kinds 1 2 3 with 54 17 31 and 46 18 30 and 40 19 29 reports; see report_kinds
