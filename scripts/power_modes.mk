@@ -99,7 +99,9 @@ power-analysis:
 		|| { echo "power modes: $(POWER_MODE): FAIL (exit $$status, see $(POWER_ANALYSIS_DIR)/$(POWER_MODE).sta.log)"; exit 1; }
 
 # a dump of another design, which annotates no pin of the layout
-bad-power-modes:
+# The analysis reads the run-time macro views and the final layout with its TT parasitics, which a checkout
+# without a sign-off run lacks.
+bad-power-modes: macro-views $(POWER_DEF) $(POWER_SPEF)
 	$(call expect_failure,$@,$(BAD_DIR)/power_modes/make.log,tests/cases/power_modes_foreign.expect,\
 		$(MAKE) --no-print-directory power-analysis POWER_MODE=shift POWER_ANALYSIS_VCD=tests/cases/power_modes_foreign.vcd \
 		POWER_ANALYSIS_DIR=$(BAD_DIR)/power_modes)
