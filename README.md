@@ -14,10 +14,19 @@ Release 1.2 fixes one fault in the metal layers alone, with two of the spare cel
 no ID is released while `SWEEP_EN` is 0 (Maluku-L1D Design Review, point P3). Release 1.1 is commit 9721bfb (run
 s14) and release 1.0 commit a0dfd52 (run s12); both stay buildable from their commits.
 
+Since release 1.2 the testbench serves any core clock period with the fabric clock at its own 2.5 ns, and the core
+period is one setting of each sign-off configuration, ahead of a 1.1 GHz grade (Maluku-L1D Design Review, section
+Review of the 1.1 GHz grade plan). The design did not change. Run s19, `make signoff` from a clean checkout of commit
+766937e, rebuilt the netlist and both final DEFs equal byte for byte to those of run s16 and printed **SIGNOFF PASS**
+for both layouts, with every own check passing.
+
 ## Targets and results
 
 All figures come from the release run s16 at commit 2bd580a (`make signoff` and `make handoff` from a clean
-checkout), measured on the ECO's layout, which is the layout of release 1.2, unless the row says otherwise. The
+checkout), measured on the ECO's layout, which is the layout of release 1.2, unless the row says otherwise. Run s19
+at commit 766937e gave every one of them again. Of all the figures that sign-off reports, only the most reports of
+squashed versions in one bench run (11, from 9) and the simulation time moved, since the random runs changed
+(`runs/signoff_s19.txt`). The
 runs are listed in `runs/runs.csv`, `runs/signoff_s16.txt` holds the run's check lines, `runs/release_1_2.rst`,
 `runs/release_1_1.rst` and `runs/release_1_0.rst` record the runs of each release, and `runs/` holds a record of
 each run that decided something. The release notes are in `doc/release.rst`.
@@ -105,7 +114,7 @@ Closed:
 - the core clock's functional period as one setting of each sign-off configuration, which every step reads and the
   hand-off SDC check compares with the configuration and its limits. Rebuilt from an empty build folder, the
   netlist and both DEFs equal those of run s16, and a placement at 0.909 ns carries that period through synthesis
-  and every stage (record in `runs/grade_trial.rst`).
+  and every stage (record in `runs/grade_trial.rst`);
 - the testbench at any core clock period: the fabric clock at its own 2.5 ns, resets of the specification's minimum
   from both periods, cycle numbers counted on clock edges, a `CONFIG` write on a coinciding edge and a fabric reset
   while `SWEEP_EN` holds swept IDs; every run passes at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the ECO's
@@ -132,10 +141,20 @@ Open:
   routers that take the obstructions as the abstract draws them;
 - the installed timer takes the transition of an arc from a held input into a gate's output, so a top timed with the
   models can read a few picoseconds more slack than flat timing of the block; the models were checked with those
-  arcs removed on both sides.
+  arcs removed on both sides;
 - a grade at another core period needs a sign-off configuration of its own (modes, `design.json` and limits), which
-  the 1.1 GHz grade does not have yet; the reset X-check bench keeps its own 1.0 ns clock, and placement at
-  0.909 ns misses setup by 61.7 ps at SS (record in `runs/grade_trial.rst`).
+  the 1.1 GHz grade does not have yet, and its closure has not started: placement at 0.909 ns misses setup by
+  61.7 ps at SS (record in `runs/grade_trial.rst`), and the east-edge input paths with their hold buffers exceed
+  the budget that 0.909 ns leaves (Maluku-L1D Design Review, point G5); the hand-off bad input with the other
+  grade's clock writes 909 ps, which that grade will have to change, and the power modes' reset window assumes the
+  fabric clock at 2.5 ns;
+- the ECO's bench reaches its sweep hold trials at 1.25 ns only by running the fabric clock at 2.501 ns for 625
+  periods, half a core period of phase, and its aimed trials rely on the sweeper waiting one cycle for each
+  request on the port, which the bench assumes and does not check; the bench serves fabric periods of 1.5 to 10
+  core periods (1.5 to 5 on the ECO's copy), and the upper bounds are the largest ratios run, not derived;
+- a reset meeting a `core_clk` edge was not reproduced on release 1.2's bench at 0.909 ns (the closest came 11 ps
+  after an edge); the bench now moves any reset edge within 10 ps of a clock edge (record in
+  `runs/bench_periods.rst`).
 
 ## Use
 
