@@ -85,19 +85,19 @@ Period      Runs passed  RTL (s)    ECO 4 (s)   ECO 6 (s)   ECO 8 (s)
 1.25 ns     36 of 36     6.7        7.4         8.0         7.7
 ==========  ===========  =========  ==========  ==========  ==========
 
-At commit ea0828c, ``signoff run --only design,bench`` passes on the RTL and on the ECO's copy at 1.0 ns, and on
-copies whose ``design.json`` states 0.909 ns and, for the ECO, 1.25 ns. Its bench item reads the periods that the runs applied.
-The simulation time varies by a few seconds between repeated runs of the same bench (6.3 and 8.6 s for the ECO's
-copy at 1.0 ns).
+``signoff run --only design,bench`` passes on the RTL and on the ECO's copy at 1.0 ns, and on copies whose
+``design.json`` states 0.909 ns. Its bench item reads the periods that the runs applied. The 1.0 ns rows come from
+run s19 and the 0.909 ns rows from copies of commit 766937e. At commit ea0828c the ECO's copy also passed with
+``design.json`` at 1.25 ns (5.6 s). The simulation time varies by a few seconds between repeated runs of the same
+bench (6.3 and 8.6 s for the ECO's copy at 1.0 ns at commit ea0828c).
 
 =============  ================  ==============  ================
 Bench          core_clk applied  fabric_clk      Simulation (s)
 =============  ================  ==============  ================
-RTL, 1.0       1.0 ns            2.5 ns          5.1
-ECO, 1.0       1.0 ns            2.5 ns          8.6
-RTL, 0.909     0.909 ns          2.5 ns          6.5
-ECO, 0.909     0.909 ns          2.5 ns          5.3
-ECO, 1.25      1.25 ns           2.5 ns          5.6
+RTL, 1.0       1.0 ns            2.5 ns          6.2
+ECO, 1.0       1.0 ns            2.5 ns          7.4
+RTL, 0.909     0.909 ns          2.5 ns          8.1
+ECO, 0.909     0.909 ns          2.5 ns          7.1
 =============  ================  ==============  ================
 
 Coverage and mutants were run again with ``--record`` on both configurations at commit 766937e, which holds this
@@ -109,7 +109,7 @@ sign-off names another run than before, mostly ``+test=resets``, whose resets no
 periods. On the ECO's copy, mutants 2, 27, 99 and 109 now fail a run where they hung, 107 hangs where it failed, and 30 and 106 are caught by another run.
 A mutant that hangs a run counts as caught.
 
-Lines from the logs at 0.909 ns, and at 1.0 and 1.25 ns where the line belongs to that period:
+Lines from the logs of commit ea0828c at 0.909 ns, and at 1.0 and 1.25 ns where the line belongs to that period:
 
 .. code-block:: text
 
