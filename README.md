@@ -111,6 +111,11 @@ Closed:
   across the wrap of the ID ring (`overflow_report_youngest`), which found no fault;
 - the release run s16: `make signoff` and `make handoff` from a clean checkout of the release commit, for release
   1.1's layout and for the ECO;
+- run s19 from a clean checkout of commit 766937e: `make signoff` gave SIGNOFF PASS for both layouts with the
+  netlist and both final DEFs equal to s16's, `make handoff` passed every check on both layouts with the clocks of
+  each hand-off SDC checked against the configuration, and every hand-off and own bad input failed as it must, the
+  hand-off SDC with the other grade's clock among them; the own bad input of the power analysis did so once commit
+  9080579 made it build its inputs first (`runs/signoff_s19.txt`);
 - the core clock's functional period as one setting of each sign-off configuration, which every step reads and the
   hand-off SDC check compares with the configuration and its limits. Rebuilt from an empty build folder, the
   netlist and both DEFs equal those of run s16, and a placement at 0.909 ns carries that period through synthesis
