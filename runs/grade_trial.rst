@@ -122,13 +122,13 @@ fewest that end on a ``fabric_clk`` edge, and the timer read the period from the
 Not run or open
 ---------------
 
-* The reset X-check bench keeps its own 1.0 ns ``core_clk`` (a local parameter of ``tb/l1d_reset_xcheck_tb.sv``,
-  which this change does not touch). Its four-state check does not depend on the period.
-* ``make bench`` runs at ``+period_ns=1`` until ``tb/tb.mk`` takes ``CORE_FUNC_PERIOD_NS``. The bench derives
-  ``fabric_clk`` as 2.5 core periods, so at 0.909 ns the bench and the workload run of the power modes would run
-  ``fabric_clk`` at 2.27 ns, not 2.5 ns.
+* At the time of this run the reset X-check bench kept its own 1.0 ns ``core_clk`` and ``make bench`` ran at
+  ``+period_ns=1`` with ``fabric_clk`` derived as 2.5 core periods. Both were changed afterwards: the X-check and
+  ``make bench`` take the configuration's period, and the fabric clock runs at its own 2.5 ns (run b19, Testbench
+  at any core clock period).
 * No configuration of the 1.1 GHz grade exists, so nothing ran through sign-off, the hand-off or the power modes
   at 0.909 ns. The trial stops at placement.
 * ``check-handoff-bad-sdc-grade`` writes 909 ps, which is the right period of the faster grade. There its sed
   changes nothing and the case stops on its guard, so it needs the other grade's period then.
-* No whole sign-off run was made. The hand-off's IR maps come from s16's drop results.
+* No whole sign-off run was made in this run. The hand-off's IR maps come from s16's drop results. Run s19 later
+  made the whole sign-off and hand-off at 1.0 GHz from a clean checkout.

@@ -37,4 +37,4 @@ s16,2bd580a (release 1.2; clean checkout),signoff (base and ECO),82.2,0,16.5,0,0
 t19,da7a3d1 (core clock period from the command line: 909 ps),place,-61.7,-12555,,,,52909,7663,,placement at 0.909 ns with CORE_FUNC_PERIOD_PS=909 against the 1.0 GHz configuration: synthesis and every stage's constraints carry 909 ps and the crossing bounds follow (45582 synthesized cells against 45456); before it the 1.0 GHz rebuild from an empty build folder gave a netlist and base and ECO DEFs equal to s16 and every hand-off check and bad input passed; see grade_trial
 b19,766937e (bench at any core period; clean checkout),make bench-periods; signoff --only design bench coverage mutants --record on both configurations,,,,,,,,,144 of 144 runs pass at 0.8 0.909 1.0 and 1.25 ns on the RTL and on the ECO's copy at 4 6 and 8 line buffers (6.7 to 8.2 s a set of 9 runs); sign-off bench passes at 1.0 ns and (at ea0828c) at 0.909 ns with the clocks applied at their stated periods; coverage 100% and mutants 30 of 30 and 18 of 20 on both configurations as in s16; see bench_periods
 b2,3abeb3b (bench with report kinds),signoff --only design bench coverage mutants,,,,,,,,,9 runs pass (random runs 0.55 to 0.95 s; all runs 8.0 s of simulation by the sign-off command); coverage 100% of 1574 lines and 530 branches; mutants 30 of 30 and 18 of 20 (97 and 98 survive; 14 and 15 set aside by rule); aimed random runs reach kinds 1 2 3 with 54 17 31 and 46 18 30 and 40 19 29 reports; see report_kinds
-s19,766937e (bench and flow at a second core period; clean checkout),signoff (base and ECO),82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS for the base (28 checks) and for the ECO (29 checks with frozen; 10 nets rerouted of at most 12); netlist and both final DEFs equal byte for byte to s16's; every figure as in s16 but bench_max_report_checks_near_squash 11 (9) from the changed random runs; ECO netlist proved equal to the patched RTL; own checks pass on both layouts; see signoff_s19
+s19,766937e (bench and flow at a second core period; clean checkout),signoff (base and ECO),82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS for the base (28 checks) and for the ECO (29 checks with frozen; 10 nets rerouted of at most 12); netlist and both final DEFs equal byte for byte to s16's; every figure as in s16 but bench_max_report_checks_near_squash 11 (9) from the changed random runs; ECO netlist proved equal to the patched RTL; own checks pass on both layouts; make handoff: every view and check passes on both with the clocks checked against the configuration; 20 hand-off bad inputs (the new sdc-grade case among them) and 13 own bad inputs fail as they must (bad-power-modes after 9080579); see signoff_s19
