@@ -1,7 +1,9 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/maluku_l1d.toml
+SIGNOFF_CONFIG ?= signoff/maluku_l1d.toml
+# the design description: the base's, or a generated one that names a patched copy of the sources
+DESIGN_JSON ?= design.json
 
 # the core clock's functional period, the one setting of the configuration that every step reads
 # The constraints take it from the environment, which sign-off sets from the configuration's modes.
@@ -23,7 +25,7 @@ endif
 endif
 export CORE_FUNC_PERIOD_PS CORE_FUNC_PERIOD_NS
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 .PHONY: all lint ci signoff-ci signoff-early signoff handoff clean
 
@@ -45,6 +47,8 @@ include tools/tools.mk
 -include flow/eco1.mk
 -include scripts/eco1_checks.mk
 -include flow/handoff_eco1.mk
+-include flow/grade1100.mk
+-include flow/handoff_grade.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \
@@ -52,8 +56,8 @@ lint:
 
 # the landing checks: the bench and its mutants, the proof of the mutant that no port shows, then the flow
 # through placement
-ci: signoff-ci signoff-ci-eco1 mutant-proofs ci-flow
-	@echo "ci: 4 passed, 0 failed"
+ci: signoff-ci signoff-ci-eco1 signoff-ci-grade mutant-proofs ci-flow
+	@echo "ci: 5 passed, 0 failed"
 
 # sign-off reads the macro views without their own power
 signoff-ci signoff-early-place: macro-views
@@ -68,7 +72,7 @@ SIGNOFF_FULL := $(BUILD)/signoff/full
 
 .PHONY: signoff-base signoff-eco1
 
-signoff: signoff-base signoff-eco1
+signoff: signoff-base signoff-eco1 signoff-grade
 
 signoff-base: macro-views gds final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL)
@@ -88,7 +92,7 @@ signoff-eco1: macro-views eco1-synth $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)
 	$(MAKE) --no-print-directory eco1-own-checks
 
 # the IR maps of the sign-off run's drop are part of the hand-off
-handoff: ir-map handoff-eco1
+handoff: ir-map handoff-eco1 handoff-grade
 
 clean:
 	rm -rf $(BUILD)/*

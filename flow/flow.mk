@@ -1,6 +1,8 @@
 BUILD ?= build
 
-FLOW_CONFIG := $(CURDIR)/flow/config.mk
+# a grade's settings file includes the base's and is one more input of every stage
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_CONFIG_INPUTS := $(filter-out flow/config.mk,$(patsubst $(CURDIR)/%,%,$(FLOW_CONFIG)))
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_NETLIST ?= $(BUILD)/synth/maluku_l1d.synth.v
 FLOW_CORES ?= 6
@@ -44,12 +46,12 @@ endef
 FORCE:
 
 FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.sha256
-FLOORPLAN_INPUTS := flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/netlist_trace.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/pins.tcl flow/scan_swap.tcl flow/netlist_trace.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 
 PLACE_STAMP := $(STAMP_DIR)/place.sha256
-PLACE_INPUTS := flow/config.mk flow/scan_stitch.tcl flow/spares.tcl flow/netlist_trace.tcl flow/place_report.tcl \
+PLACE_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/scan_stitch.tcl flow/spares.tcl flow/netlist_trace.tcl flow/place_report.tcl \
 	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl flow/write_netlist.tcl flow/place_repair.tcl flow/port_buffers.tcl
 PLACE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 
@@ -81,7 +83,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.v $(PLACE_PICTURE)
 
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	python3 scripts/check_floorplan.py --config flow/config.mk $(FLOW_REPORTS)/3_place_floorplan.rpt
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) $(FLOW_REPORTS)/3_place_floorplan.rpt
 
 # the synthesized netlist enters the flow as its synthesis result, with the functional constraints
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOORPLAN_STAMP)
@@ -135,12 +137,12 @@ ci-flow: synth floorplan place check-constraints equivalence-place check-floorpl
 
 # stages after placement: clock tree, routing, the routed repair, the final report and the GDS
 CTS_STAMP := $(STAMP_DIR)/cts.sha256
-CTS_INPUTS := flow/config.mk flow/cts_trunk.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/layer_rc.tcl flow/write_def.tcl \
+CTS_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/cts_trunk.tcl flow/cts_repair.tcl flow/port_buffers.tcl flow/layer_rc.tcl flow/write_def.tcl \
 	$(wildcard constraints/*.sdc)
 ROUTE_STAMP := $(STAMP_DIR)/route.sha256
-ROUTE_INPUTS := flow/config.mk flow/route_report.tcl flow/layer_rc.tcl flow/write_def.tcl
+ROUTE_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/route_report.tcl flow/layer_rc.tcl flow/write_def.tcl
 ECO_STAMP := $(STAMP_DIR)/eco.sha256
-ECO_INPUTS := flow/config.mk flow/eco.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/eco.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc)
 LATE_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 ROUTE_PICTURE ?= runs/maluku_l1d.route.png
 

@@ -72,10 +72,15 @@ class Report:
             self.failures.append(message)
 
 
+# a grade's settings include the base's from the same folder, and its later lines win
 def read_config(path):
     settings = {}
     with open(path) as config:
         for line in config:
+            included = re.match(r"^include\s+.*?([\w.]+\.mk)\s*$", line)
+            if included:
+                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                continue
             match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -1,6 +1,6 @@
 TB_BUILD ?= $(BUILD)/tb
 TB_THREADS ?= 2
-TB_FILES := tb/l1d_model.sv tb/l1d_tb.sv
+TB_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(or $(DESIGN_JSON),design.json)'))['bench']['files']))")
 TB_MODELS := $(wildcard rtl/models/*.sv)
 TB_SIZES := 6 8
 
