@@ -28,7 +28,7 @@ synth: $(SYNTH_NETLIST)
 
 # the stamp's rule lies with the flow's make include
 SYNTH_STAMP := $(BUILD)/stamps/synth.sha256
-SYNTH_INPUTS = design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 SYNTH_SETTINGS = $(SYNTH_EFFORT) $(SYNTH_VT) $(SYNTH_DONT_USE) $(SYNTH_SDC) $(CORE_FUNC_PERIOD_PS) $(FLOW_HOME) \
 	$(shell gatesyn --version)
 
@@ -134,3 +134,15 @@ eqcheck-eco1: $(ECO1_EQCHECK_NETLIST) $(ECO1_SYNTH_NETLIST)
 # the top Makefile names the ECO's proof by its purpose
 .PHONY: equivalence-eco1
 equivalence-eco1: eqcheck-eco1
+
+# the routed netlist of a layout against its own RTL, with the scan outputs kept: their gates hold them at 0 while
+# scan_mode is 0, as the RTL does
+EQCHECK_FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+EQCHECK_FINAL_DIR = $(shell realpath -m $(BUILD))/eqcheck_final
+
+.PHONY: eqcheck-final equivalence-final
+
+eqcheck-final: $(EQCHECK_FINAL_NETLIST)
+	$(call eqcheck_run,$(EQCHECK_FINAL_NETLIST),,$(EQCHECK_FINAL_DIR))
+
+equivalence-final: eqcheck-final

@@ -1,7 +1,7 @@
 # reset and scan simulations in Poppy; included by the top Makefile
 
 BUILD ?= build
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(or $(DESIGN_JSON),design.json)'))['files']))")
 XCHECK_DIR ?= $(BUILD)/checks
 XCHECK_THREADS ?= 2
 XCHECK_NETLIST ?= $(BUILD)/synth/maluku_l1d.synth.v
