@@ -318,13 +318,25 @@ check-handoff-bad-sdc: $(HANDOFF_DIR)/maluku_l1d.func.ss.sdc $(HANDOFF_LOGS)/arr
 		$(MAKE) --no-print-directory handoff-check-sdc-run HANDOFF_RUN_SDC=$(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.sdc \
 		HANDOFF_RUN=func.ss HANDOFF_RUN_LABEL=func.ss.bad)
 
-# the functional constraints at SS with the other grade's core clock, 909 ps, and its bounds
+# the functional constraints at SS with the other grade's core clock and bounds
+# The period written and the expected messages follow the layout's configuration, so the case writes 909 ps on
+# a layout of the 1.0 GHz grade and 1000 ps on one of the 1.1 GHz grade.
+HANDOFF_GRADE_PERIODS_PS := 1000 909
+HANDOFF_CONFIG_PERIOD_PS = $(shell python3 scripts/config_period.py $(HANDOFF_CONFIG) 2>&1)
+HANDOFF_OTHER_PERIOD_PS = $(filter-out $(HANDOFF_CONFIG_PERIOD_PS),$(HANDOFF_GRADE_PERIODS_PS))
+
 check-handoff-bad-sdc-grade: $(HANDOFF_DIR)/maluku_l1d.func.ss.sdc $(HANDOFF_LOGS)/arrivals.func.ss.txt \
-		tests/cases/handoff_sdc_other_grade.sed
+		tests/cases/handoff_sdc_other_grade.expect $(HANDOFF_CONFIG)
+	@test "$(words $(HANDOFF_CONFIG_PERIOD_PS)) $(words $(HANDOFF_OTHER_PERIOD_PS))" = "1 1" \
+		|| { echo "$@: FAIL: no other grade for '$(HANDOFF_CONFIG_PERIOD_PS)' of $(HANDOFF_CONFIG) among $(HANDOFF_GRADE_PERIODS_PS) ps"; exit 1; }
 	@mkdir -p $(HANDOFF_BAD_DIR)
-	sed -f tests/cases/handoff_sdc_other_grade.sed $< > $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc
+	sed 's/^set core_func_period [0-9.]*$$/set core_func_period $(HANDOFF_OTHER_PERIOD_PS)/' $< \
+		> $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc
 	! cmp -s $< $(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc
-	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/sdc_grade.log,tests/cases/handoff_sdc_other_grade.expect,\
+	sed -e 's/@OTHER@/$(HANDOFF_OTHER_PERIOD_PS)/g' -e 's/@OWN@/$(HANDOFF_CONFIG_PERIOD_PS)/g' \
+		-e 's|@CONFIG@|$(subst .,\\.,$(HANDOFF_CONFIG))|g' tests/cases/handoff_sdc_other_grade.expect \
+		> $(HANDOFF_BAD_DIR)/sdc_grade.expect
+	$(call handoff_expect_failure,$@,$(HANDOFF_BAD_DIR)/sdc_grade.log,$(HANDOFF_BAD_DIR)/sdc_grade.expect,\
 		$(MAKE) --no-print-directory handoff-check-sdc-run HANDOFF_RUN_SDC=$(HANDOFF_BAD_DIR)/maluku_l1d.func.ss.grade.sdc \
 		HANDOFF_RUN=func.ss HANDOFF_RUN_LABEL=func.ss.grade)
 
