@@ -84,9 +84,10 @@ $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL_NETLIST): $(HANDOFF_LEF)
 # An ECO's list adds a column for the spares that it took (HANDOFF_SPARES_OPTIONS=--in-use).
 HANDOFF_SPARES_OPTIONS ?=
 
-$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spares_list.py scripts/check_floorplan.py flow/spares.tcl flow/config.mk
+$(HANDOFF_SPARES): $(HANDOFF_DEF) scripts/spares_list.py scripts/check_floorplan.py flow/spares.tcl flow/config.mk \
+		$(FLOW_CONFIG)
 	@mkdir -p $(@D)
-	python3 scripts/spares_list.py --config flow/config.mk $(HANDOFF_SPARES_OPTIONS) $(HANDOFF_DEF) $@
+	python3 scripts/spares_list.py --config $(FLOW_CONFIG) $(HANDOFF_SPARES_OPTIONS) $(HANDOFF_DEF) $@
 
 # parasitics, one session a corner
 $(HANDOFF_SPEFS): $(HANDOFF_DIR)/maluku_l1d.%.spef: $(HANDOFF_DEF) flow/handoff_parasitics.tcl flow/handoff_names.tcl
