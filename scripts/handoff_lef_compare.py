@@ -7,6 +7,9 @@ import shlex
 import sys
 from pathlib import Path
 
+# facts that --keep holds equal to the reference, whatever the reasons say
+KEPT_FACTS = {"outline": ("size ", "origin "), "pins": ("pin ",)}
+
 
 def read_abstract(path):
     """The block's outline, pins and obstructions as a set of lines, one for each fact or shape."""
@@ -79,6 +82,8 @@ def main():
     parser.add_argument("changed", type=Path, help="abstract of the changed block")
     parser.add_argument("--reasons", type=Path, help="differences that are expected, each with its reason")
     parser.add_argument("--list", type=Path, required=True, help="every difference, with its reason, written here")
+    parser.add_argument("--keep", nargs="+", choices=sorted(KEPT_FACTS), default=[],
+                        help="what must equal the reference, even where a reason matches")
     arguments = parser.parse_args()
 
     try:
@@ -94,11 +99,18 @@ def main():
     failures = []
     used = set()
     lines = []
+    explained = 0
     for difference in differences:
         matches = [(reason, number) for pattern, reason, number in reasons if pattern.fullmatch(difference)]
         used.update(number for _, number in matches)
-        if matches:
+        fact = difference.split(" ", 1)[1]
+        kept = [kind for kind in arguments.keep if fact.startswith(KEPT_FACTS[kind])]
+        if kept:
+            lines.append(f"{difference}: kept, the {kept[0]} must equal the reference's")
+            failures.append(f"{difference} changes the {kept[0]}, which must equal the reference's")
+        elif matches:
             lines.append(f"{difference}: {matches[0][0]}")
+            explained += 1
         else:
             lines.append(f"{difference}: unexplained")
             failures.append(f"{difference} is unexplained")
@@ -113,7 +125,7 @@ def main():
         if not lines:
             listing.write("no difference in outline, pins or obstructions\n")
     print(f"lef compare: {len(reference)} facts of the reference, {len(differences)} differences, "
-          f"{len(differences) - sum(1 for line in lines if line.endswith(': unexplained'))} explained")
+          f"{explained} explained")
     for line in lines:
         print(f"lef compare: {line}")
     for failure in failures:
