@@ -1,8 +1,8 @@
 BUILD ?= build
 
-# a grade's settings file includes the base's and is one more input of every stage
+# a grade's settings file includes the base's, and it and the grade's hooks are inputs of every stage
 FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
-FLOW_CONFIG_INPUTS := $(filter-out flow/config.mk,$(patsubst $(CURDIR)/%,%,$(FLOW_CONFIG)))
+FLOW_CONFIG_INPUTS := $(FLOW_GRADE_INPUTS)
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_NETLIST ?= $(BUILD)/synth/maluku_l1d.synth.v
 FLOW_CORES ?= 6

@@ -7,7 +7,10 @@ GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_FLOW_CONFIG := $(CURDIR)/flow/config_1100.mk
 GRADE_PICTURES := PLACE_PICTURE=runs/maluku_l1d_1100.place.png ROUTE_PICTURE=runs/maluku_l1d_1100.route.png
 
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN_JSON=$(GRADE_DESIGN) \
+GRADE_FLOW_INPUTS := flow/config_1100.mk flow/place_repair_1100.tcl flow/cts_repair_1100.tcl flow/eco_1100.tcl \
+	tools/pnr_repair_1100.tcl
+
+GRADE_MAKE = FLOW_GRADE_INPUTS='$(GRADE_FLOW_INPUTS)' $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=$(GRADE_CONFIG) DESIGN_JSON=$(GRADE_DESIGN) \
 	FLOW_CONFIG=$(GRADE_FLOW_CONFIG) GRADE=1100 $(GRADE_PICTURES)
 
 .PHONY: grade-source signoff-ci-grade grade-layout signoff-grade
