@@ -12,6 +12,11 @@ FLOW_TOOL_VERSION = $(shell $(OPENROAD_EXE) --version)
 # 27 ps of insertion delay at the slow corner.
 FLOW_TOOL_SETTINGS := CTS_ARGS='-max_skew 50 -max_slew 55'
 
+# the 1.1 GHz grade's repair hooks read the router's own settings of the grade from a file
+ifeq ($(GRADE),1100)
+FLOW_TOOL_SETTINGS += FLOW_REPAIR_SETTINGS=$(CURDIR)/tools/pnr_repair_1100.tcl
+endif
+
 # the router's timer settings for writing the hand-off timing models
 HANDOFF_MODEL_SETTINGS := tools/handoff_model.tcl
 
