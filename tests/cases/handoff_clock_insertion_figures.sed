@@ -1,0 +1,3 @@
+/^clock fabric_clk$/,$ {
+/^derate none /d
+}
