@@ -69,13 +69,15 @@ signoff-ci:
 # then the project's own checks
 FINAL_RESULTS := $(BUILD)/flow/results/asap7/maluku_l1d/base
 SIGNOFF_FULL := $(BUILD)/signoff/full
+# --record once a change moves the figures
+SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-base signoff-eco1
 
 signoff: signoff-base signoff-eco1 signoff-grade
 
 signoff-base: macro-views gds final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_OPTIONS)
 	$(MAKE) --no-print-directory reset-xcheck
 	$(MAKE) --no-print-directory reset-xcheck-netlist XCHECK_NETLIST=$(SIGNOFF_FULL)/layout/final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_LAYOUT=$(FINAL_RESULTS)/6_final.def

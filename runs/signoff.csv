@@ -16,6 +16,23 @@ maluku_l1d,setup_slack_ns,0.082201
 maluku_l1d,synth_cells,45443
 maluku_l1d,timed_endpoints,40382
 maluku_l1d,wire_length_um,719941
+maluku_l1d_1100,bench_hit_latency,4
+maluku_l1d_1100,bench_lost_cycles,0
+maluku_l1d_1100,bench_report_checks,0
+maluku_l1d_1100,bench_report_checks_near_squash,0
+maluku_l1d_1100,cell_area_um2,8060.04
+maluku_l1d_1100,core_area_um2,39504.6
+maluku_l1d_1100,die_area_um2,40371.4
+maluku_l1d_1100,excepted_endpoints,216
+maluku_l1d_1100,exceptions,10
+maluku_l1d_1100,hold_slack_ns,0.016103
+maluku_l1d_1100,max_delays_ns,0.909
+maluku_l1d_1100,period_ns,0.909
+maluku_l1d_1100,power_mw,85.9409
+maluku_l1d_1100,setup_slack_ns,0.008608
+maluku_l1d_1100,synth_cells,44527
+maluku_l1d_1100,timed_endpoints,40350
+maluku_l1d_1100,wire_length_um,714433
 maluku_l1d_eco1,bench_hit_latency,4
 maluku_l1d_eco1,bench_lost_cycles,0
 maluku_l1d_eco1,bench_report_checks,0
