@@ -142,7 +142,8 @@ EQCHECK_FINAL_DIR = $(shell realpath -m $(BUILD))/eqcheck_final
 
 .PHONY: eqcheck-final equivalence-final
 
-eqcheck-final: $(EQCHECK_FINAL_NETLIST)
+eqcheck-final:
+	@test -s $(EQCHECK_FINAL_NETLIST) || { echo "$@: FAIL: no netlist $(EQCHECK_FINAL_NETLIST)"; exit 1; }
 	$(call eqcheck_run,$(EQCHECK_FINAL_NETLIST),,$(EQCHECK_FINAL_DIR))
 
 equivalence-final: eqcheck-final
