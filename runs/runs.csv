@@ -38,3 +38,8 @@ t19,da7a3d1 (core clock period from the command line: 909 ps),place,-61.7,-12555
 b19,766937e (bench at any core period; clean checkout),make bench-periods; signoff --only design bench coverage mutants --record on both configurations,,,,,,,,,144 of 144 runs pass at 0.8 0.909 1.0 and 1.25 ns on the RTL and on the ECO's copy at 4 6 and 8 line buffers (6.7 to 8.2 s a set of 9 runs); sign-off bench passes at 1.0 ns and (at ea0828c) at 0.909 ns with the clocks applied at their stated periods; coverage 100% and mutants 30 of 30 and 18 of 20 on both configurations as in s16; see bench_periods
 b2,3abeb3b (bench with report kinds),signoff --only design bench coverage mutants,,,,,,,,,9 runs pass (random runs 0.55 to 0.95 s; all runs 8.0 s of simulation by the sign-off command); coverage 100% of 1574 lines and 530 branches; mutants 30 of 30 and 18 of 20 (97 and 98 survive; 14 and 15 set aside by rule); aimed random runs reach kinds 1 2 3 with 54 17 31 and 46 18 30 and 40 19 29 reports; see report_kinds
 s19,766937e (bench and flow at a second core period; clean checkout),signoff (base and ECO),82.2,0,16.5,0,0,55522,8001,55.4,SIGNOFF PASS for the base (28 checks) and for the ECO (29 checks with frozen; 10 nets rerouted of at most 12); netlist and both final DEFs equal byte for byte to s16's; every figure as in s16 but bench_max_report_checks_near_squash 11 (9) from the changed random runs; ECO netlist proved equal to the patched RTL; own checks pass on both layouts; make handoff: every view and check passes on both with the clocks checked against the configuration; 20 hand-off bad inputs (the new sdc-grade case among them) and 13 own bad inputs fail as they must (bad-power-modes after 9080579); see signoff_s19
+t1,7b4288e (base RTL at 909 ps; release 1.1's flow),place,-61.7,-12555,,,,52909,7663,54.8,placement at 909 ps with release 1.1's repair: 350 ends fail in four groups (lookup S3 from the metadata read -61.7 ps; line buffers' fill state from version_commit_id -55.1 ps; lookup S2 oldest speculative version -41.4 ps; copy engine -19.4 ps); see grade_closure
+t2,7b4288e (trial repair hook),place,-55.6,-8681,,,,,,,as t1 with speed priced at 20 times the default and the ends within reach closed: 244 ends fail; see grade_closure
+t3,7b4288e (trial repair hook),place,-55.2,-9331,,,,,,,as t2 at 30 times: 234 ends fail and all start at version_commit_id (19 SLVT cells behind the 400 ps port budget); see grade_closure
+t4,7b4288e (trial repair hooks),route,18.6,0,16.2,0,0,,,,as t3 with the placed repair free to rebuild cones of logic (376 rebuilt): placement +22.9 ps; after the routed repair +18.6 ps setup at SS and +16.2 ps hold at FF (flow); skew 42.3 ps insertion 330.3 ps; see grade_closure
+g1,6749995 (the grade: release 1.2's RTL at 909 ps),signoff --record (grade configuration),8.6,0,16.1,0,0,55111,8060,55.6,SIGNOFF PASS for maluku_l1d_1100 (29 checks): setup +8.6 ps SS func and +488.1 ps in shift; hold +16.1 ps FF and +31.8 ps SS in both modes; drop 2.00% at 85.9 mW; port skew 29.0 ps; every own check passes (SLVT 20.5%; skew 52.0 ps insertion 335.2 ps; nine chains shift); routed netlist proved equal to release 1.2's RTL; see grade_closure
