@@ -427,7 +427,8 @@ The plan of a faster grade of the block (``core_clk`` at 0.909 ns, ``fabric_clk`
 testbench byte for byte during its closure work. A reading of the bench, the ECO's bench patch, the constraints and
 the own checks against that plan found the points below. G1 to G4 are closed before the bench is frozen. The
 failing lines come from release 1.2 (commit a98a367) at ``+period_ns=0.909``, and the covering runs are b19 (the
-bench at four core periods) and t19 (the period setting and the rebuild at 1.0 GHz).
+bench at four core periods) and t19 (the period setting and the rebuild at 1.0 GHz). G5 and G6 come from the grade's
+own layout, run g1.
 
 .. list-table::
    :header-rows: 1
@@ -486,5 +487,16 @@ bench at four core periods) and t19 (the period setting and the rebuild at 1.0 G
    * - G5
      - At 0.909 ns the east-edge input paths, about 180 ps of hold buffers and 160 ps of logic, exceed the
        roughly 300 ps that the budget leaves, and the 16.5 ps of hold margin at FF shrinks as SLVT cells are added.
-     - open. This belongs to the grade's closure work, which has not started.
-     - none yet
+     - closed without a change to the RTL. On the grade's layout each east-edge data input carries one hold cell
+       (about 49 ps), since the tree clocks the beat registers 51 ps before the mean arrival that the budgets count
+       from. The worst data input keeps 27.2 ps of setup at SS and the worst east-edge hold path 23.3 ps at FF.
+       Hold at FF is 16.1 ps in both modes with 20.5% SLVT.
+     - run g1 (the grade's sign-off): ``l2_fill_data[105]`` setup +27.2 ps at SS, ``l2_fill_data[71]`` hold
+       +23.3 ps at FF, read on its layout and parasitics (record of the grade's closure)
+   * - G6
+     - New, found in run g1. ``l2_wb_ready`` enables the clock gate of the write-back beat, which the tree clocks
+       184 ps before the registers' mean arrival, so the gate's check loses that much of the 550 ps budget. At
+       909 ps the path keeps 8.6 ps at SS and is the grade's worst setup path.
+     - open, no change. The margin is thin, not negative. Moving the gate later in the tree, or registering
+       ``l2_wb_ready``, which changes a port's cycle, is left to a later release.
+     - run g1 (sign-off's slack item, ``setup_slack_func_SS_ns`` 0.008608)
