@@ -8,7 +8,8 @@ line for every speculative version that writes it. Versions are the core's specu
 The block is one flat level, ``maluku_l1d``, in ASAP7 at 1.0 GHz, with 13 SRAM macros and 55,522 placed standard
 cells at ``LINE_BUFFERS`` = 4, 784 of them spare cells (release 1.1, runs s13 and s14), against a first estimate of
 about 48,000 (see Cell count). Its only parameter is ``LINE_BUFFERS``, the number of full-line buffers toward L2
-(see Line buffers).
+(see Line buffers). Release 1.3 adds a faster grade of the same function, ``maluku_l1d_1100``, laid out anew for
+``core_clk`` at 909 ps (see Speed grade at 1.1 GHz).
 
 The ports, registers and message encodings are given in the Maluku-L1D Interface document. This document gives the
 behaviour behind them, the pipeline, and the physical plan.
@@ -836,7 +837,7 @@ Clock           Period (func, shift)    Uncertainty (setup, hold)    Domain
 ==============  ======================  ===========================  =========================================
 
 The clocks are asynchronous to each other. The functional period of ``core_clk`` is a setting of each sign-off
-configuration, 1.0 ns for releases 1.0 to 1.2, and the constraints, the layout flow, the hand-off and the benches all
+configuration, 1.0 ns for releases 1.0 to 1.2 and 909 ps for the grade of release 1.3, and the constraints, the layout flow, the hand-off and the benches all
 take it from there. ``fabric_clk`` keeps its own 2.5 ns at any core period, and the rules of this document that
 count cycles of both clocks, such as the minimum reset length, hold at any ratio of the two.
 
@@ -859,7 +860,8 @@ count cycles of both clocks, such as the minimum reset length, hold at any ratio
      - each raw reset through an ``l1d_reset_sync`` clocked by the other domain. In the fabric domain its output
        also gives, through one more register, ``STATUS`` bit 2 and the ERROR answers of core-side registers.
 
-Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core clock period, 1.0 ns, with hold
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core clock period, 1.0 ns (909 ps in
+the 1.1 GHz grade), with hold
 cut by ``set_false_path -hold``. The raw reset inputs are bounded the same way, since they reach only the asynchronous
 pins of the reset synchronizers.
 
@@ -1275,3 +1277,34 @@ and the full 28 in every other cluster. The change costs the release path throug
 setup slack at the slow corner, because the AO222x2 now drives the six loads of the former AND2x4, and the path keeps
 more slack than the block's worst path. The masks that change are V1 to V6 and M2 to M7. The base layers, M1, V7,
 M8, V8 and M9 are unchanged.
+
+Speed grade at 1.1 GHz
+----------------------
+
+``maluku_l1d_1100`` is release 1.2's RTL, laid out for ``core_clk`` at 909 ps in the functional mode.
+``fabric_clk`` keeps 2.5 ns, both clocks run at 10 ns in shift, and the uncertainties and port budgets are those of
+the 1.0 GHz block, whose neighbours stay. The crossings are bounded by one core period. The grade takes the slot of
+release 1.1 on the chip, so its outline, pins and pin order are release 1.1's, while its cells, wires and masks are
+its own. The floorplan, power grid, bump feed, spare reserve, scan chains and clock tree are release 1.1's, and no
+report of the grade showed a position that binds.
+
+At 909 ps the S2 budget of Timing budgets shrinks to about 510 ps for the logic behind the macro read. The paths
+from the metadata macros to the S3 registers close by sizing and threshold swaps. The replay check of a commit
+presented on the port in the same cycle does not: its compare enters at the head of a cone of 19 cells, 400 ps into
+the cycle, and decides which line buffer takes a fill at the east edge. The grade's placed repair is therefore free
+to rebuild cones of logic, which puts the late compare near the registers. The grade's RTL and the port behaviour
+are those of release 1.2.
+
+=====================================  ==============================  ==============================
+Figure (sign-off unless noted)         1.0 GHz, release 1.2 (s16)      1.1 GHz grade (g1)
+=====================================  ==============================  ==============================
+setup at SS, hold at FF                +82.2 ps, +16.5 ps              +8.6 ps, +16.1 ps
+placed standard cells                  55,522                          55,111
+SLVT share (own script)                5.7%                            20.5%
+clock skew, insertion at SS (own)      46.6 ps, 316.7 ps               52.0 ps, 335.2 ps
+workload power, drop VDD and VSS       77.8 mW, 1.82% and 1.75%        85.9 mW, 2.00% and 1.94%
+=====================================  ==============================  ==============================
+
+The macro powers of the drop analysis are scaled by the access rate, to 6.601, 5.501 and 3.301 mW. The macro
+figures rest on typical-only views, so every margin that contains them is an estimate.
+
