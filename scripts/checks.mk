@@ -90,7 +90,7 @@ $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
 # The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-spares bad-spares-used \
+BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-settings-grade bad-spares bad-spares-used \
 	bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map bad-mutant-proof
 
 .PHONY: check-bad-inputs $(BAD_CASES)
@@ -147,6 +147,21 @@ bad-settings:
 		|| { echo "$@: FAIL: the settings or the report were not changed"; exit 1; }
 	$(call expect_failure,$@,$(BAD_SETTINGS_DIR)/settings.log,tests/cases/floorplan_routing_m8.expect,\
 		python3 scripts/check_floorplan.py --config $(BAD_SETTINGS_DIR)/config.mk --flow-dir flow $(BAD_SETTINGS_DIR)/floorplan.rpt)
+
+# a grade's settings that include the base's and override its top routing layer, against the base's report with
+# the way put right
+bad-settings-grade:
+	@mkdir -p $(BAD_SETTINGS_DIR)/grade
+	@cp flow/config.mk $(BAD_SETTINGS_DIR)/grade/config.mk
+	@printf 'include $$(dir $$(lastword $$(MAKEFILE_LIST)))config.mk\nexport MAX_ROUTING_LAYER = M8\n' \
+		> $(BAD_SETTINGS_DIR)/grade/config_grade.mk
+	@sed -E 's/^(macro g_way\\\[2\\\]\S* fakeram_256x128) MX /\1 R180 /' tests/cases/floorplan_way_flipped.rpt \
+		> $(BAD_SETTINGS_DIR)/grade/floorplan.rpt
+	@! grep -q 'MAX_ROUTING_LAYER = M8' $(BAD_SETTINGS_DIR)/grade/config.mk \
+		|| { echo "$@: FAIL: the base's settings were changed"; exit 1; }
+	$(call expect_failure,$@,$(BAD_SETTINGS_DIR)/grade/settings.log,tests/cases/floorplan_routing_m8.expect,\
+		python3 scripts/check_floorplan.py --config $(BAD_SETTINGS_DIR)/grade/config_grade.mk --flow-dir flow \
+		$(BAD_SETTINGS_DIR)/grade/floorplan.rpt)
 
 # the same report with the way put right, one spare taken out, one left unplaced and one input moved onto a
 # functional net
