@@ -2,6 +2,97 @@
 Maluku-L1D Release Notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 adds a faster grade of the block, ``maluku_l1d_1100``, with ``core_clk`` at 909 ps (1.1 GHz) in the
+functional mode. Its function is release 1.2's, its testbench is release 1.2's and was not changed, and it is laid
+out anew with its own masks for the slot of release 1.1 on the chip, with release 1.1's outline, pins and pin
+order. The 1.0 GHz block of release 1.2 is built and signed off beside it, unchanged. No target was relaxed.
+
+Changes from 1.2
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Area
+     - Change
+   * - configuration
+     - the grade has a sign-off configuration of its own, with the locked limits of the grade (``core_clk`` at
+       909 ps, the crossings bounded by 909 ps, the macro powers of the drop scaled by 1.0 / 0.909), a design
+       description made from release 1.2's patched copy with the grade's period, and a ``[frozen]`` table that keeps
+       release 1.1's pins, pin order and outline. The grade is built in a folder of its own.
+   * - layout
+     - release 1.1's floorplan, power grid, bump feed, spare reserve, scan chains and clock tree. The placed repair
+       of the grade is free to rebuild cones of logic and prices speed higher than the base's, and every repair of
+       the grade reads that price. It closes the miss's replay check of a commit presented on the port, which
+       sizing alone left 55 ps short (record of the grade's closure).
+   * - RTL and bench
+     - none. The grade's routed netlist is proved equal to release 1.2's RTL, and the bench, frozen for the grade's
+       work, passes on the grade's RTL at 0.909 ns in every landing's checks.
+   * - sign-off and hand-off
+     - ``make signoff`` signs off the 1.0 GHz base, its ECO and the grade. ``make handoff`` also writes and checks
+       the grade's views, its abstract against release 1.1's, its clock insertion delay beside release 1.1's, its
+       IR maps, and the power of its test and reset modes.
+
+Sign-off
+--------
+
+Run g1 signed off the grade's first layout in the development tree (SIGNOFF PASS, 29 checks). The release run is
+recorded in the release 1.3 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Target
+     - Limit
+     - 1.0 GHz, release 1.2 (s16)
+     - 1.1 GHz grade (g1)
+   * - setup at SS, functional mode
+     - 0
+     - +82.2 ps
+     - +8.6 ps
+   * - setup at SS, shift mode
+     - 0
+     - +583.0 ps
+     - +488.1 ps
+   * - hold at SS and FF, both modes
+     - 0
+     - +37.8 and +16.5 ps
+     - +31.8 and +16.1 ps
+   * - static drop at workload power (sign-off)
+     - 2.4%
+     - VDD 1.82%, VSS 1.75% at 77.8 mW
+     - VDD 2.00%, VSS 1.94% at 85.9 mW
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 46.6 and 316.7 ps
+     - 52.0 and 335.2 ps
+   * - SLVT share
+     - 32%
+     - 5.7%
+     - 20.5%
+   * - hit latency, lost cycles
+     - 5, 0
+     - 4, 0
+     - 4, 0
+   * - placed cells
+     - 96,000
+     - 55,522
+     - 55,111
+
+Limitations
+-----------
+
+* The grade's setup margin at SS is 8.6 ps, on the enable of the write-back beat's clock gate, which the tree
+  clocks 184 ps before the registers' mean arrival (Maluku-L1D Design Review, point G6).
+* The grade's layout was built from one draw of the flow. Its figures rest, as the 1.0 GHz block's do, on the
+  kit's typical-only macro views.
+* The limitations of release 1.2 below remain for both grades.
+
 Release 1.2
 ===========
 
