@@ -3,58 +3,60 @@
 Maluku-L1D is the level-one data cache of a speculative-thread server core: 32 KiB in 64 sets of eight ways with
 64-byte lines, one load or store per cycle, and a private copy of a line for every speculative version that writes
 it. It is built as one flat block, `maluku_l1d`, in ASAP7 at 1.0 GHz, with eight data macros, one tag macro and four
-metadata register files. The Maluku-L1D Specification and the Maluku-L1D Interface in `doc/` describe it.
+metadata register files, and since release 1.3 also as a faster grade of the same function, `maluku_l1d_1100`, with
+`core_clk` at 909 ps (1.1 GHz). The Maluku-L1D Specification and the Maluku-L1D Interface in `doc/` describe it.
 
 ![Routed layout](runs/maluku_l1d.route.png)
 
-The block is **signed off** at release 1.2. Run s16, `make signoff` from a clean checkout of commit 2bd580a,
+The 1.0 GHz block is **signed off** at release 1.2. Run s16, `make signoff` from a clean checkout of commit 2bd580a,
 printed **SIGNOFF PASS** for release 1.1's layout and for the ECO of release 1.2 on it, and every own check of the
-project passed on both layouts. `make handoff` then built the views of both, and every check of the views passed.
-Release 1.2 fixes one fault in the metal layers alone, with two of the spare cells that release 1.1 put in the base:
-no ID is released while `SWEEP_EN` is 0 (Maluku-L1D Design Review, point P3). Release 1.1 is commit 9721bfb (run
-s14) and release 1.0 commit a0dfd52 (run s12); both stay buildable from their commits.
+project passed on both layouts. Release 1.2 fixes one fault in the metal layers alone, with two of the spare cells
+that release 1.1 put in the base: no ID is released while `SWEEP_EN` is 0 (Maluku-L1D Design Review, point P3).
+Release 1.1 is commit 9721bfb (run s14) and release 1.0 commit a0dfd52 (run s12); both stay buildable from their
+commits.
 
-Since release 1.2 the testbench serves any core clock period with the fabric clock at its own 2.5 ns, and the core
-period is one setting of each sign-off configuration, ahead of a 1.1 GHz grade (Maluku-L1D Design Review, section
-Review of the 1.1 GHz grade plan). The design did not change. Run s19, `make signoff` from a clean checkout of commit
-766937e, rebuilt the netlist and both final DEFs equal byte for byte to those of run s16 and printed **SIGNOFF PASS**
-for both layouts, with every own check passing.
+The 1.1 GHz grade of release 1.3 is release 1.2's RTL laid out anew for the slot of release 1.1, with release 1.1's
+outline, pins and pin order and its own masks (Maluku-L1D Specification, section Speed grade at 1.1 GHz). Its
+testbench is release 1.2's, unchanged. Run g1, `make signoff-grade` at commit 6749995, printed **SIGNOFF PASS** for
+`maluku_l1d_1100` on the grade's first layout, every own check passed on it, and its routed netlist was proved equal
+to release 1.2's RTL. The release run of release 1.3 from a clean checkout, which also rebuilds the 1.0 GHz block, is
+recorded in `runs/release_1_3.rst`. The grade's routed layout is `runs/maluku_l1d_1100.route.png`.
 
 ## Targets and results
 
-All figures come from the release run s16 at commit 2bd580a (`make signoff` and `make handoff` from a clean
+The 1.0 GHz figures come from the release run s16 at commit 2bd580a (`make signoff` and `make handoff` from a clean
 checkout), measured on the ECO's layout, which is the layout of release 1.2, unless the row says otherwise. Run s19
-at commit 766937e gave every one of them again. Of all the figures that sign-off reports, only the most reports of
-squashed versions in one bench run (11, from 9) and the simulation time moved, since the random runs changed
-(`runs/signoff_s19.txt`). The
-runs are listed in `runs/runs.csv`, `runs/signoff_s16.txt` holds the run's check lines, `runs/release_1_2.rst`,
-`runs/release_1_1.rst` and `runs/release_1_0.rst` record the runs of each release, and `runs/` holds a record of
-each run that decided something. The release notes are in `doc/release.rst`.
+at commit 766937e gave every one of them again (`runs/signoff_s19.txt`). The grade's figures come from run g1 at
+commit 6749995 (`runs/signoff_g1.txt`, `runs/grade_closure.rst`) unless the row says otherwise. The runs are listed
+in `runs/runs.csv`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst` record the runs of each
+release, and `runs/` holds a record of each run that decided something. The release notes are in `doc/release.rst`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps, as in release 1.1 (+54.5 ps in release 1.0) | s16 |
-| Hold, SS and FF, func and shift | no negative slack | +37.8 ps at SS, +16.5 ps at FF (both modes) | s16 |
-| Setup in shift (100 MHz), SS | no negative slack | +583.0 ps | s16 |
-| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.8 mW, against 2.4%) | s16 |
-| Core clock skew | 80 ps | 46.6 ps at SS (own script; 38.1 ps in release 1.0); port registers 18.4 ps (sign-off, 50 ps bar) | s16 |
-| Core clock insertion delay | 350 ps | 316.7 ps at SS (own script) | s16 |
-| Clock slew at registers | 60 ps at TT (sign-off) | 42.1 ps | s16 |
-| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script) | s16 |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s16, bench workload |
-| Lost cycles in the workload | 0 | 0 | s16 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s16 |
-| No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` (fails on release 1.1) | s16 |
-| Macro power for the drop analysis | 6, 5 and 3 mW | 65 mW in all, as stated | s16 |
-| Placed cells | about 48,000 (estimate) | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells, 2 in use; the split is in the specification, section Cell count | s16 |
-| Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s16 |
-| Spare cells | the plan of the specification, section Spare cells | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2 of cells); 782 left after the ECO | s16 |
-| ECO: cells added, removed, moved or resized | 0 | 0 of 157,562, fill included | s16 |
-| ECO: nets rerouted | at most 12 (the specification, section Metal-only change of release 1.2) | 10 | s16 |
-| ECO: masks | base layers, pins and outline of release 1.1 kept | V1 to V6 and M2 to M7 changed, every other layer equal (XOR of the two GDS files); abstract equal to release 1.1's | s16 |
-| Coverage | 90% of lines and branches | 100% of the lines and branches, one guard excluded with its reason | s16 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s16 |
-| Scan shift through every chain | nine chains | all nine pass on both routed layouts, the 56 spare flip-flops outside them (own script) | s16 |
+| Target | Limit | 1.0 GHz, release 1.2 | Run | 1.1 GHz grade | Run |
+|---|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps at 1.0 ns | s16 | +8.6 ps at 909 ps | g1 |
+| Hold, SS and FF, func and shift | no negative slack | +37.8 ps at SS, +16.5 ps at FF (both modes) | s16 | +31.8 ps at SS, +16.1 ps at FF (both modes) | g1 |
+| Setup in shift (100 MHz), SS | no negative slack | +583.0 ps | s16 | +488.1 ps | g1 |
+| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.8 mW, against 2.4%) | s16 | VDD 2.50%, VSS 2.42% (2.00% and 1.94% at the workload's 85.9 mW, against 2.4%) | g1 |
+| Core clock skew | 80 ps | 46.6 ps at SS (own script); port registers 18.4 ps (sign-off, 50 ps bar) | s16 | 52.0 ps at SS (own script); port registers 29.0 ps (sign-off, 45.5 ps bar) | g1 |
+| Core clock insertion delay | 350 ps | 316.7 ps at SS (own script) | s16 | 335.2 ps at SS (own script) | g1 |
+| Clock slew at registers | 60 ps at TT (sign-off) | 42.1 ps | s16 | 41.6 ps | g1 |
+| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script) | s16 | 20.5% of 55,111 cells (own script) | g1 |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s16, bench at 1.0 ns | 4 cycles | g1, bench at 0.909 ns |
+| Lost cycles in the workload | 0 | 0 | s16 | 0 | g1 |
+| Commit or squash visible to the next access | every access | checked by every bench run | s16 | checked by every bench run at 0.909 ns | g1 |
+| No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` (fails on release 1.1) | s16 | the same case at 0.909 ns | g1 |
+| Macro power for the drop analysis | 6, 5 and 3 mW; 6.601, 5.501 and 3.301 mW in the grade | 65 mW in all, as stated | s16 | 71.6 mW in all (stated: 71.5 mW) | g1 |
+| Placed cells | about 48,000 (estimate); at most 96,000 | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells, 2 in use; the split is in the specification, section Cell count | s16 | 55,111, the same `LINE_BUFFERS` and spares | g1 |
+| Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s16 | 54.4% at placement (own script); 55.6% final | g1 |
+| Die area | 40,371 to 40,372 um2 | 40,371 um2 | s16 | 40,371 um2, outline, pins and pin order equal to release 1.1's (`[frozen]`) | g1 |
+| Spare cells | the plan of the specification, section Spare cells | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2 of cells); 782 left after the ECO | s16 | 784 cells in 28 clusters, none in use | g1 |
+| ECO: cells added, removed, moved or resized | 0 | 0 of 157,562, fill included | s16 | not applicable | |
+| ECO: nets rerouted | at most 12 (the specification, section Metal-only change of release 1.2) | 10 | s16 | not applicable | |
+| ECO: masks | base layers, pins and outline of release 1.1 kept | V1 to V6 and M2 to M7 changed, every other layer equal (XOR of the two GDS files); abstract equal to release 1.1's | s16 | not applicable: every mask is the grade's own | |
+| Equivalence of the routed netlist | proved | ECO's netlist against the patched RTL | s16 | the grade's netlist against release 1.2's RTL | g1 |
+| Coverage | 90% of lines and branches | 100% of the lines and branches, one guard excluded with its reason | s16 | 100%, the same guard excluded | g1 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s16 | 30 of 30, 18 of 20, the same survivors | g1 |
+| Scan shift through every chain | nine chains | all nine pass on both routed layouts, the 56 spare flip-flops outside them (own script) | s16 | all nine pass at 909 ps (own script) | g1 |
 
 The region that the ECO changed is drawn in `runs/eco1_region.png`, with the two spares in use and the new wires
 marked. Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
@@ -124,7 +126,14 @@ Closed:
   from both periods, cycle numbers counted on clock edges, a `CONFIG` write on a coinciding edge and a fabric reset
   while `SWEEP_EN` holds swept IDs; every run passes at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the ECO's
   copy at four, six and eight line buffers, and at 1.0 ns the RTL's runs are as before (run b19, record in
-  `runs/bench_periods.rst`).
+  `runs/bench_periods.rst`);
+- the 1.1 GHz grade of release 1.3 (run g1): its own sign-off configuration with the locked grade limits and a
+  `[frozen]` table on release 1.1's pins, pin order and outline, its own build folder, a layout that meets 909 ps
+  with release 1.1's floorplan and a placed repair free to rebuild cones of logic, SIGNOFF PASS, every own check,
+  the proof of its routed netlist against release 1.2's RTL, coverage and mutants recorded on its configuration,
+  and the locked bench on its RTL at 0.909 ns in `make ci` (record in `runs/grade_closure.rst`);
+- the east-edge input paths of the grade (Maluku-L1D Design Review, point G5): one hold cell on each data input,
+  27.2 ps of setup at SS and 23.3 ps of hold at FF on the worst (run g1).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
@@ -147,12 +156,9 @@ Open:
 - the installed timer takes the transition of an arc from a held input into a gate's output, so a top timed with the
   models can read a few picoseconds more slack than flat timing of the block; the models were checked with those
   arcs removed on both sides;
-- a grade at another core period needs a sign-off configuration of its own (modes, `design.json` and limits), which
-  the 1.1 GHz grade does not have yet, and its closure has not started: placement at 0.909 ns misses setup by
-  61.7 ps at SS (record in `runs/grade_trial.rst`), and the east-edge input paths with their hold buffers exceed
-  the budget that 0.909 ns leaves (Maluku-L1D Design Review, point G5); the hand-off bad input with the other
-  grade's clock writes 909 ps, which that grade will have to change, and the power modes' reset window assumes the
-  fabric clock at 2.5 ns;
+- the grade's setup margin at SS is 8.6 ps (run g1), on the enable of the write-back beat's clock gate, which the
+  tree clocks 184 ps before the registers' mean arrival (Maluku-L1D Design Review, point G6); the grade's layout
+  comes from one draw of the flow;
 - the ECO's bench reaches its sweep hold trials at 1.25 ns only by running the fabric clock at 2.501 ns for 625
   periods, half a core period of phase, and its aimed trials rely on the sweeper waiting one cycle for each
   request on the port, which the bench assumes and does not check; the bench serves fabric periods of 1.5 to 10
@@ -170,19 +176,24 @@ mutant 98, and the team's synthesis, place-and-route, simulation and equivalence
 virtual environment in `build/venv` (versions pinned in `scripts/requirements.txt`).
 
 The core clock's functional period belongs to the sign-off configuration. The `vars` of its two `[[mode]]` entries
-give it as `CORE_FUNC_PERIOD_PS` (1000 in both configurations of release 1.2), and sign-off sets it when it reads the
-constraints of each mode. The Makefile reads it from `SIGNOFF_CONFIG` with `scripts/config_period.py`, which fails
+give it as `CORE_FUNC_PERIOD_PS` (1000 in both configurations of release 1.2, 909 in the grade's), and sign-off
+sets it when it reads the constraints of each mode. The Makefile reads it from `SIGNOFF_CONFIG` with `scripts/config_period.py`, which fails
 when the modes disagree, when the configuration's `design.json` gives `core_clk` another period or when the period
 is longer than the limits allow, and exports it as `CORE_FUNC_PERIOD_PS` and `CORE_FUNC_PERIOD_NS` to synthesis,
 the layout stages, the hand-off, the power modes and the scan shift. The constraints stop when it is not set. The
 crossings and the raw resets are bounded by one core period in both modes. A grade at another frequency therefore
-needs a configuration of its own (modes, `design.json` and limits), and no edit of the constraints.
+needs a configuration of its own (modes, `design.json` and limits), and no edit of the constraints. The 1.1 GHz
+grade's design description is generated into `build/grade1100/` from the ECO's patched copy of the RTL and bench,
+with the grade's period, and its flow settings (`flow/config_1100.mk`) include the base's and change only the
+repair hooks.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the bench on the ECO's patched copy, the proof of mutant 97, then synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks |
-| `make signoff` | every stage of release 1.1 to GDS, the ECO of release 1.2 on it, the whole sign-off run of each, the proof of the ECO's netlist against the patched RTL and the project's own checks on both layouts |
+| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the bench on the ECO's patched copy, the bench on the grade's RTL at 0.909 ns, the proof of mutant 97, then synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks |
+| `make signoff` | every stage of release 1.1 to GDS, the ECO of release 1.2 on it, and the 1.1 GHz grade to GDS in `build/grade1100/`, the whole sign-off run of each, the proofs of the ECO's and the grade's routed netlists against release 1.2's RTL and the project's own checks on all three layouts |
+| `make signoff-grade`, `make grade-TARGET` | the grade alone: its layout, sign-off, proof and own checks; and any other target of this Makefile run on the grade, with its configuration, design description and settings (for example `make grade-place`, `make grade-check-clock-tree`) |
 | `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs, the spare list and the IR maps in `build/handoff/` and, for the ECO, in `build/handoff_eco1/` with the changed masks and the abstract's differences, all with their checks |
+| `make handoff-grade`, `make check-handoff-grade-bad`, `make grade-power-modes` | the views of the 1.1 GHz grade with the same checks in `build/grade1100/handoff/`, its abstract against release 1.1's with the outline and pins kept, its clock insertion at every corner beside release 1.1's and its IR maps (`make handoff` runs this too), then every hand-off bad input on the grade's views, the other grade's clock at 1000 ps among them, and the grade's power in shift, capture and reset |
 | `make eco1`, `make eco1-own-checks`, `make equivalence-eco1` | the ECO stage with its report and picture, the own checks on its layout, and its proof against the patched RTL |
 | `make power-modes` | the power of the shift mode, of a capture cycle and of the block held in reset, on the final layout at TT |
 | `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
@@ -208,6 +219,6 @@ Stages are rebuilt when the content of their inputs changes. `build/` holds ever
 | `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, ECO and hand-off scripts |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks, the spare list, and the macro view and bump generators |
-| `signoff/` | the sign-off configurations of the base and of the ECO, their shared part and the locked limits |
+| `signoff/` | the sign-off configurations of the base, of the ECO and of the 1.1 GHz grade, their shared part and the locked limits |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the table of runs, run records, sign-off figures and layout pictures |
