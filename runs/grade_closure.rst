@@ -98,7 +98,10 @@ hold cells                                                      2,549
 ==============================================  ==============  ==============  ==============
 
 After the tree the one failing end was the enable of the write-back beat's clock gate, which the routed repair
-closed. Release 1.1 has 2,835 hold cells, and hold at FF stays at its 16 ps (16.5 ps in release 1.1).
+closed. Release 1.1 has 2,835 hold cells, and hold at FF stays at its 16 ps (16.5 ps in release 1.1). The hold
+repair never trades setup for hold. Of the grade's 2,549 hold cells 2,532 are RVT (1,327 BUFx2, 480 HB1, 374 HB2
+and 351 BUFx4), the flavour that gives the most delay for a cell, so the SLVT cells that setup needed did not
+multiply the hold cells.
 
 East-edge inputs (design review, point G5)
 ------------------------------------------
