@@ -598,6 +598,69 @@ final database as ``make`` rebuilds it and writes a flow variant of its own.
 
 The spare list of release 1.2 marks the two spares in use.
 
+The 1.1 GHz grade
+=================
+
+Release 1.3 is a speed grade of release 1.2's function with ``core_clk`` at 909 ps (1.1 GHz) in the functional
+mode. ``fabric_clk`` stays at 2.5 ns, and both clocks run at 10 ns in shift. The grade is laid out anew from release
+1.2's RTL and signed off with a configuration of its own, in which the crossings and the raw resets are bounded by
+one core period of 909 ps. It takes the slot of release 1.1 on the chip. Its outline, its signal pins with their
+shapes, layers and order, and its supply pins on the bump straps are those of release 1.1, and its cells, wires and
+masks are its own. The port budgets of section Pins and port budgets are the same number of picoseconds as in
+release 1.1, so the block's own part of each core period is 91 ps shorter.
+
+The grade's views keep the cell name ``maluku_l1d`` and the file names of the 1.0 GHz block, so a chip's library
+holds one grade or the other.
+
+Hand-off of the grade
+---------------------
+
+``make handoff-grade``, which ``make handoff`` also runs, builds every view of section Views from the grade's final
+layout with the same rules and checks, in a folder of its own. Each hand-off SDC is checked against the grade's
+configuration: ``core_clk`` in the functional mode must have a period of 909 ps, and every ``set_max_delay`` must
+bound by 909 ps. Three further views set the grade beside release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - View
+     - Contents
+     - Check
+   * - abstract changes
+     - every difference of outline, pins and obstructions from the abstract of release 1.1, each with its reason
+     - fails on any change of the outline or of a pin, even one that is given a reason, and on any other
+       difference without a reason
+   * - clock insertion
+     - the minimum, mean and maximum insertion delay of ``core_clk`` and ``fabric_clk`` at SS, TT and FF on the
+       grade's layout and on release 1.1's, measured as in section Clock entry and insertion delay, and the change
+       of the mean at each corner
+     - fails when a report of either layout lacks a corner, a clock or its figures without derates, or holds a
+       line that cannot be read
+   * - IR maps
+     - the static drop of both rails over the bump plan, drawn from the drop result of the grade's sign-off run
+     - as for release 1.1
+
+``make check-handoff-grade-bad`` runs every bad input of ``make check-handoff-bad`` on the grade's views, and two of
+the grade's own. The first is an abstract with one pin on another layer and a taller outline, in which every
+difference is given a reason. The second is a clock insertion report at TT without the figures of ``fabric_clk``.
+The bad input with the other grade's clock writes the period of the 1.0 GHz block, 1000 ps, into the grade's
+functional constraints at SS, and 909 ps into those of release 1.1 and of ECO 1.
+
+``make grade-power-modes`` gives the power of shift, of a capture cycle and of the block held in reset on the grade's
+layout, as section Power by mode describes for release 1.1. Its reset window holds 2,500 core cycles, the fewest
+that end on a ``fabric_clk`` edge at 909 ps.
+
+Clock balancing at the slot
+---------------------------
+
+The port budgets count from the block's mean clock arrival at its registers. A grade whose clock tree is longer or
+shorter than release 1.1's therefore moves the times at which its ports launch and capture by the change of that
+mean, against neighbours that were balanced for release 1.1. When the grade is dropped into the slot, the chip's
+clock branch to the slot's ``core_clk`` pin is rebalanced by the change of the mean ``core_clk`` arrival at each
+corner. The branch is shortened by a positive change and lengthened by a negative one. The branch to ``fabric_clk``
+is rebalanced by the change of the mean ``fabric_clk`` arrival in the same way.
+
 Known limits
 ============
 
