@@ -661,6 +661,25 @@ clock branch to the slot's ``core_clk`` pin is rebalanced by the change of the m
 corner. The branch is shortened by a positive change and lengthened by a negative one. The branch to ``fabric_clk``
 is rebalanced by the change of the mean ``fabric_clk`` arrival in the same way.
 
+The insertion delays below are the latest arrivals at the registers and macro clock pins, without derates, in ps,
+from the hand-off of run g1's layout (run h1, ``make handoff-grade``) beside release 1.1's layout of run s16.
+
+==============  ======  ========================  ========================  ==============
+Clock           Corner  Release 1.1, min / mean   Grade, min / mean / max   Change of mean
+                        / max
+==============  ======  ========================  ========================  ==============
+``core_clk``    SS      238.3 / 274.8 / 301.6     253.8 / 289.0 / 319.2     +14.2
+``core_clk``    TT      178.2 / 205.9 / 227.7     189.8 / 215.2 / 236.9     +9.3
+``core_clk``    FF      144.2 / 167.4 / 186.8     153.6 / 173.9 / 190.4     +6.5
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        66.8 / 73.7 / 74.5        +2.8
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        48.1 / 52.6 / 53.4        +1.6
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        37.8 / 41.2 / 42.0        +1.2
+==============  ======  ========================  ========================  ==============
+
+When the grade takes the slot, the chip's ``core_clk`` branch to it is therefore shortened by 14.2 ps at SS, 9.3 ps
+at TT and 6.5 ps at FF, and its ``fabric_clk`` branch by 2.8, 1.6 and 1.2 ps. The grade has 8,855 clock sinks of
+``core_clk`` (8,838 registers and 17 macro clock pins) against release 1.1's 8,863.
+
 Known limits
 ============
 
