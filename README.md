@@ -133,7 +133,12 @@ Closed:
   the proof of its routed netlist against release 1.2's RTL, coverage and mutants recorded on its configuration,
   and the locked bench on its RTL at 0.909 ns in `make ci` (record in `runs/grade_closure.rst`);
 - the east-edge input paths of the grade (Maluku-L1D Design Review, point G5): one hold cell on each data input,
-  27.2 ps of setup at SS and 23.3 ps of hold at FF on the worst (run g1).
+  27.2 ps of setup at SS and 23.3 ps of hold at FF on the worst (run g1);
+- the grade's hand-off (run h1 on g1's layout): every view and check of release 1.2's hand-off with the hand-off
+  SDC checked against the grade's 909 ps, an abstract equal to release 1.1's, the insertion delay at SS, TT and FF
+  beside release 1.1's (the slot's `core_clk` branch is shortened by 14.2, 9.3 and 6.5 ps), the IR maps, every
+  hand-off bad input failing as it must with the other grade's 1000 ps among them, and the power of shift
+  (8.81 mW), a capture cycle (2.96 mW) and reset (8.52 mW) at TT (run p22).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
