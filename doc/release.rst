@@ -40,8 +40,12 @@ Changes from 1.2
 Sign-off
 --------
 
-Run g1 signed off the grade's first layout in the development tree (SIGNOFF PASS, 29 checks). The release run is
-recorded in the release 1.3 run record.
+Release 1.3 is commit 6b946eb. Run r22, ``make signoff`` from a clean checkout of that commit with an empty build
+folder, printed SIGNOFF PASS for release 1.1's layout, for the ECO of release 1.2 and for the grade, with every own
+check passing on all three layouts. The run stopped once in the ECO's sign-off when the machine's disk filled, and
+``make signoff-eco1 signoff-grade`` finished it in the same clone. The 1.0 GHz netlist and both of its final DEFs
+are equal byte for byte to those of run s16, and the grade's netlist and DEF to those of run g1, the grade's first
+sign-off, so every figure below is that of both runs.
 
 .. list-table::
    :header-rows: 1

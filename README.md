@@ -19,8 +19,12 @@ The 1.1 GHz grade of release 1.3 is release 1.2's RTL laid out anew for the slot
 outline, pins and pin order and its own masks (Maluku-L1D Specification, section Speed grade at 1.1 GHz). Its
 testbench is release 1.2's, unchanged. Run g1, `make signoff-grade` at commit 6749995, printed **SIGNOFF PASS** for
 `maluku_l1d_1100` on the grade's first layout, every own check passed on it, and its routed netlist was proved equal
-to release 1.2's RTL. The release run of release 1.3 from a clean checkout, which also rebuilds the 1.0 GHz block, is
-recorded in `runs/release_1_3.rst`. The grade's routed layout is `runs/maluku_l1d_1100.route.png`.
+to release 1.2's RTL. Release 1.3 is commit 6b946eb. Its release run r22, `make signoff` from a clean checkout of
+that commit, printed **SIGNOFF PASS** for release 1.1's layout, for the ECO of release 1.2 and for the grade, with
+every own check passing on all three layouts. It rebuilt the 1.0 GHz netlist and both of its final DEFs equal byte
+for byte to run s16's and the grade's netlist and DEF equal to run g1's. The run stopped once in the ECO's sign-off
+when the machine's disk filled, and `make signoff-eco1 signoff-grade` finished it in the same clone
+(`runs/release_1_3.rst`, `runs/signoff_r22.txt`). The grade's routed layout is `runs/maluku_l1d_1100.route.png`.
 
 ## Targets and results
 
