@@ -45,7 +45,9 @@ folder, printed SIGNOFF PASS for release 1.1's layout, for the ECO of release 1.
 check passing on all three layouts. The run stopped once in the ECO's sign-off when the machine's disk filled, and
 ``make signoff-eco1 signoff-grade`` finished it in the same clone. The 1.0 GHz netlist and both of its final DEFs
 are equal byte for byte to those of run s16, and the grade's netlist and DEF to those of run g1, the grade's first
-sign-off, so every figure below is that of both runs.
+sign-off, so every figure below is that of both runs. In the same clone the hand-off of all three layouts passed
+every check, every hand-off bad input and every own bad input failed as it must, and the grade's power by mode was
+measured (release 1.3 run record).
 
 .. list-table::
    :header-rows: 1
