@@ -142,7 +142,11 @@ Closed:
   SDC checked against the grade's 909 ps, an abstract equal to release 1.1's, the insertion delay at SS, TT and FF
   beside release 1.1's (the slot's `core_clk` branch is shortened by 14.2, 9.3 and 6.5 ps), the IR maps, every
   hand-off bad input failing as it must with the other grade's 1000 ps among them, and the power of shift
-  (8.81 mW), a capture cycle (2.96 mW) and reset (8.52 mW) at TT (run p22).
+  (8.81 mW), a capture cycle (2.96 mW) and reset (8.52 mW) at TT (run p22);
+- the release run r22 of release 1.3 from a clean checkout of commit 6b946eb: SIGNOFF PASS for the base, the ECO and
+  the grade with every own check, the 1.0 GHz files equal to run s16's and the grade's to run g1's, the hand-off of
+  all three layouts, 32 hand-off and 14 own bad inputs failing as they must, and the grade's power by mode equal to
+  run p22's (`runs/release_1_3.rst`).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
