@@ -76,7 +76,8 @@ found that the report check of a miss did not see a registered squash (record in
 At commit 0ebdd5f, for release 1.1, the bench's new check of the readies after every core reset found
 `l2_probe_ready` rising one cycle early (Maluku-L1D Design Review, point P1). Release 1.2 changes no base file: its
 RTL and bench changes are patches in `eco/`, made for point P3, which a reading of the RTL against the interface
-found and the bench case `sweep_hold_release` showed failing on release 1.1.
+found and the bench case `sweep_hold_release` showed failing on release 1.1. Release 1.3 changes no RTL and no
+bench file: the grade is release 1.2's RTL, and its timing was closed in the layout alone.
 
 Closed:
 - the specification, the interface, the design review with the plan's and the second review's cases, the points
