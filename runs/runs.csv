@@ -44,6 +44,6 @@ t3,7b4288e (trial repair hook),place,-55.2,-9331,,,,,,,as t2 at 30 times: 234 en
 t4,7b4288e (trial repair hooks),route,18.6,0,16.2,0,0,,,,as t3 with the placed repair free to rebuild cones of logic (376 rebuilt): placement +22.9 ps; after the routed repair +18.6 ps setup at SS and +16.2 ps hold at FF (flow); skew 42.3 ps insertion 330.3 ps; see grade_closure
 g1,6749995 (the grade: release 1.2's RTL at 909 ps),signoff --record (grade configuration),8.6,0,16.1,0,0,55111,8060,55.6,SIGNOFF PASS for maluku_l1d_1100 (29 checks): setup +8.6 ps SS func and +488.1 ps in shift; hold +16.1 ps FF and +31.8 ps SS in both modes; drop 2.00% at 85.9 mW; port skew 29.0 ps; every own check passes (SLVT 20.5%; skew 52.0 ps insertion 335.2 ps; nine chains shift); routed netlist proved equal to release 1.2's RTL; see grade_closure
 h1,b6c6a76 (layout of g1),make handoff-grade and check-handoff-grade-bad,,,,,,,,,every view of the grade made and checked against the grade's configuration (core_clk 909 ps; three set_max_delay bounds at 909 ps); abstract equal to release 1.1's (2760 facts; 0 differences); LEF trial clean; IR map VDD 2.00% VSS 1.94% at 85.9 mW and 2.50% 2.42% at 1.25 x; mean core_clk insertion +14.2 +9.3 +6.5 ps at SS TT FF against release 1.1; 12 of 12 bad inputs fail as they must (the other grade's clock at 1000 ps among them)
-p22,b6c6a76 (layout of g1),make grade-power-modes,,,,,,,,,the grade's power at TT: shift 8.805 mW (bound 14.315); capture cycle 2.955 mW (bound 12.235); reset 8.522 mW; every pin annotated; a first attempt ended on an empty shift report with exit 0 and failed, and the cause was not found
+p22,b6c6a76 (layout of g1),make grade-power-modes,,,,,,,,,the grade's power at TT: shift 8.805 mW (bound 14.315); capture cycle 2.955 mW (bound 12.235); reset 8.522 mW; every pin annotated; a first attempt ended on an empty shift report with exit 0 and failed and its cause was not found
 r22,6b946eb (release 1.3; clean clone),signoff (base ECO and grade),8.6,0,16.1,0,0,55111,8060,55.6,SIGNOFF PASS for the base (28 checks) the ECO (29 checks with frozen; 10 nets rerouted of at most 12) and the grade (29 checks with frozen pins pin order and outline); make signoff stopped in the ECO's sign-off when the disk filled and make signoff-eco1 signoff-grade finished it in the same clone; base netlist and both 1.0 GHz DEFs equal byte for byte to s16's and the grade's netlist and DEF to g1's; every figure as in s16 and g1 but the bench's simulation time and most near-squash report checks (11); both routed netlists proved against release 1.2's RTL; own checks pass on all three layouts; see release_1_3
 r22h,6b946eb (build of r22),make handoff-views check-handoff ir-map handoff-eco1; make handoff-grade grade-power-modes; bad inputs,,,,,,,,,every view and check passes on the base the ECO and the grade (abstract of the grade equal to release 1.1's; IR maps 1.82/1.75% and 2.00/1.94% at workload power); 20 hand-off bad inputs of the 1.0 GHz layouts and 12 of the grade and 14 own bad inputs fail as they must; grade power at TT: shift 8.805 mW capture 2.955 mW reset 8.522 mW; see release_1_3
