@@ -8,11 +8,28 @@ import sys
 # placed utilization, cells and taps and macros over the core, in percent
 UTILIZATION_RANGE = (50.0, 60.0)
 
+# slots, each with the core's long side 1.2 times its short side
+SLOTS = ("wide", "tall")
+TALL_ROWS = ("split", "north")
+SLOT_ASPECT = 1.2
+ASPECT_TOLERANCE = 0.01
+
 DATA_MACRO = "fakeram_256x128"
-SOUTH_MACROS = ("fakeram7_64x256", "fakeregfile_64x64")
+TAG_MACRO = "fakeram7_64x256"
+META_MACRO = "fakeregfile_64x64"
 DATA_WAYS = 8
 MIN_PAIR_CHANNEL = 10.0
-NORTH_EDGE_TOLERANCE = 0.1
+EDGE_TOLERANCE = 0.1
+
+# the kit's poly runs one way only, so a macro may be turned or mirrored but never rotated by 90 degrees
+UPRIGHT_ORIENTATIONS = ("R0", "R180", "MX", "MY")
+
+# tall slot
+# A row's orientations run from west to east and depend on the side that its clock ends face.
+ROW_ORIENTATIONS = {"south": ("R180", "MX", "R180", "MX"), "north": ("MY", "R0", "MY", "R0")}
+MIN_EDGE_STRIP = 20.0
+# The die reaches past the last bump row in the north, so the register files keep out of that strip.
+META_NORTH_CLEARANCE = 40.0
 
 # pins by edge
 EDGE_PATTERNS = {
@@ -73,18 +90,36 @@ class Report:
 
 
 # a grade's settings include the base's from the same folder, and its later lines win
-def read_config(path):
-    settings = {}
+# As in make, a conditional setting gives way to the environment, which is how a run picks the tall slot's rows.
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
             included = re.match(r"^include\s+.*?([\w.]+\.mk)\s*$", line)
             if included:
-                settings.update(read_config(os.path.join(os.path.dirname(path), included.group(1))))
+                read_config(os.path.join(os.path.dirname(path), included.group(1)), settings)
                 continue
-            match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+            match = re.match(r"^export\s+(\w+)\s*(\??)=\s*(.*?)\s*$", line)
+            if not match:
+                continue
+            name, conditional, value = match.groups()
+            if conditional and name in os.environ:
+                settings[name] = os.environ[name]
+            elif not conditional or name not in settings:
+                settings[name] = value
     return settings
+
+
+def read_slot(settings):
+    slot = settings.get("FLOORPLAN_SLOT")
+    if slot not in SLOTS:
+        raise ValueError(f"FLOORPLAN_SLOT is {slot}, not one of {', '.join(SLOTS)}")
+    if slot == "wide":
+        return slot, None
+    rows = settings.get("FLOORPLAN_ROWS")
+    if rows not in TALL_ROWS:
+        raise ValueError(f"FLOORPLAN_ROWS is {rows}, not one of {', '.join(TALL_ROWS)}")
+    return slot, rows
 
 
 def read_records(path):
@@ -111,7 +146,7 @@ def box(fields):
     return tuple(float(value) for value in fields)
 
 
-def check_utilization(records, report):
+def check_utilization(records, slot, report):
     die = box(records["die"][0])
     core = box(records["core"][0])
     area = records["area"][0]
@@ -125,19 +160,29 @@ def check_utilization(records, report):
                  f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}%")
     report.check(die[0] <= core[0] and die[1] <= core[1] and core[2] <= die[2] and core[3] <= die[3],
                  "core lies outside the die")
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    aspect, ratio = (width / height, "width over height") if slot == "wide" else (height / width, "height over width")
+    report.check(abs(aspect / SLOT_ASPECT - 1) <= ASPECT_TOLERANCE,
+                 f"core of the {slot} slot is {width:.3f} x {height:.3f} um, {ratio} {aspect:.3f}, "
+                 f"not {SLOT_ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%")
     print(f"utilization {utilization:.1f}% (cells {area[1]}, taps {area[3]}, macros {area[5]} um2, core {core_area:.1f} um2)")
+    print(f"core {width:.3f} x {height:.3f} um, {ratio} {aspect:.4f} ({slot} slot)")
 
 
-def check_macros(records, settings, report):
+def check_macros(records, settings, slot, rows, report):
+    die = box(records["die"][0])
     core = box(records["core"][0])
     keepout = min(float(settings.get("MACRO_ROWS_HALO_X", "nan")), float(settings.get("MACRO_ROWS_HALO_Y", "nan")))
     report.check(keepout == keepout, "config.mk sets no MACRO_ROWS_HALO_X or MACRO_ROWS_HALO_Y")
     data = {}
-    south = []
+    band = []
     for name, master, orientation, status, *rest in records["macro"]:
         bounds = box(rest[:4])
         gap = float(rest[4])
         report.check(status in ("FIRM", "LOCKED", "FIXED"), f"macro {name} is {status}, not fixed")
+        report.check(orientation in UPRIGHT_ORIENTATIONS,
+                     f"macro {name} is {orientation}, across the kit's poly direction")
         report.check(core[0] <= bounds[0] and core[1] <= bounds[1] and bounds[2] <= core[2] and bounds[3] <= core[3],
                      f"macro {name} lies outside the core")
         report.check(gap >= keepout - 0.001, f"a standard cell lies {gap:.3f} um from macro {name}, within its keep-out")
@@ -146,38 +191,128 @@ def check_macros(records, settings, report):
             if not match:
                 raise ValueError(f"no way index in data macro {name}")
             data[int(match.group(1))] = (name, orientation, bounds)
-        elif master in SOUTH_MACROS:
-            south.append((name, orientation, bounds))
+        elif master in (TAG_MACRO, META_MACRO):
+            band.append((name, master, orientation, bounds))
         else:
             report.check(False, f"macro {name} of {master} has no place in the floorplan")
     report.check(sorted(data) == list(range(DATA_WAYS)), f"data ways found: {sorted(data)}")
     if sorted(data) != list(range(DATA_WAYS)):
         return
 
+    blockages = [(fields[0], box(fields[1:])) for fields in records["blockage"]]
+    if slot == "wide":
+        check_wide_macros(core, data, band, blockages, report)
+    else:
+        # a pin lane reaches past the halo that the placer blocks around every macro anyway
+        check_tall_macros(die, core, rows, data, band, blockages, 2 * keepout, report)
+
+
+def check_wide_macros(core, data, band, blockages, report):
     # north row, four facing pairs from west to east
     for way in range(DATA_WAYS):
         name, orientation, bounds = data[way]
         expected = "R180" if way % 2 == 0 else "MX"
         report.check(orientation == expected, f"way {way} ({name}) is {orientation}, not {expected}")
-        report.check(core[3] - bounds[3] <= NORTH_EDGE_TOLERANCE, f"way {way} ({name}) is not on the north edge")
+        report.check(core[3] - bounds[3] <= EDGE_TOLERANCE, f"way {way} ({name}) is not on the north edge")
         if way > 0:
             report.check(data[way - 1][2][2] <= bounds[0], f"way {way} is not east of way {way - 1}")
     data_bottom = min(bounds[1] for _, _, bounds in data.values())
-    blockages = [box(fields[1:]) for fields in records["blockage"]]
     for pair in range(DATA_WAYS // 2):
         west = data[2 * pair][2]
         east = data[2 * pair + 1][2]
         channel = east[0] - west[2]
         report.check(channel >= MIN_PAIR_CHANNEL, f"channel of pair {pair} is {channel:.2f} um wide")
         covered = any(blockage[0] <= west[2] + 0.01 and blockage[2] >= east[0] - 0.01
-                      and blockage[1] <= west[1] + 0.1 and blockage[3] >= west[3] - 0.1 for blockage in blockages)
+                      and blockage[1] <= west[1] + 0.1 and blockage[3] >= west[3] - 0.1 for _, blockage in blockages)
         report.check(covered, f"channel of pair {pair} has no placement blockage")
 
     # south band, pins facing west
-    report.check(len(south) == 5, f"{len(south)} tag and metadata macros found, not 5")
-    for name, orientation, bounds in south:
+    report.check(len(band) == 5, f"{len(band)} tag and metadata macros found, not 5")
+    for name, _, orientation, bounds in band:
         report.check(orientation in ("R0", "MX"), f"macro {name} is {orientation}, its pins do not face west")
         report.check(bounds[3] <= data_bottom, f"macro {name} is not in the south band")
+
+
+def check_tall_macros(die, core, rows, data, band, blockages, min_lane, report):
+    # two rows of four, the northern one first
+    by_y = {}
+    for way, (name, orientation, bounds) in data.items():
+        by_y.setdefault(round(bounds[1], 3), []).append(way)
+    row_size = DATA_WAYS // 2
+    in_rows = len(by_y) == 2 and all(len(ways) == row_size for ways in by_y.values())
+    sizes = ", ".join(str(len(by_y[y])) for y in sorted(by_y, reverse=True))
+    report.check(in_rows, f"data macros stand in rows of {sizes}, not in two rows of {row_size}")
+    if not in_rows:
+        return
+    data_rows = [sorted(by_y[y], key=lambda way: data[way][2][0]) for y in sorted(by_y, reverse=True)]
+    north_row, south_row = data_rows
+    bottom = [min(data[way][2][1] for way in row) for row in data_rows]
+    top = [max(data[way][2][3] for way in row) for row in data_rows]
+
+    # rows and band by arrangement
+    report.check(core[3] - top[0] <= EDGE_TOLERANCE, "the northern data row is not on the north edge")
+    if rows == "split":
+        facing = ("south", "north")
+        report.check(bottom[1] - core[1] <= EDGE_TOLERANCE, "the southern data row is not on the south edge")
+        band_y = (top[1], bottom[0])
+    else:
+        facing = ("south", "south")
+        report.check(top[1] <= bottom[0], "the data rows overlap")
+        band_y = (core[1], bottom[1])
+
+    # each row two facing pairs, back to back
+    for row_name, row, clock_side in zip(("north", "south"), data_rows, facing):
+        for column, way in enumerate(row):
+            name, orientation, bounds = data[way]
+            expected = ROW_ORIENTATIONS[clock_side][column]
+            report.check(orientation == expected,
+                         f"way {way} ({name}) in column {column} of the {row_name} row is {orientation}, "
+                         f"not {expected}, with its clock end to the {clock_side}")
+            if column > 0:
+                report.check(data[row[column - 1]][2][2] <= bounds[0], f"way {way} overlaps way {row[column - 1]}")
+        for pair in range(row_size // 2):
+            check_pair_channel(row_name, pair, data[row[2 * pair]], data[row[2 * pair + 1]], blockages, min_lane,
+                               report)
+
+    # strips along the west and east edges, free of macros
+    macros = [(name, bounds) for name, _, bounds in data.values()] + [(name, bounds) for name, _, _, bounds in band]
+    for name, bounds in macros:
+        report.check(bounds[0] - core[0] >= MIN_EDGE_STRIP - 0.001,
+                     f"macro {name} stands {bounds[0] - core[0]:.2f} um from the west core edge, "
+                     f"within the strip of {MIN_EDGE_STRIP:.0f} um")
+        report.check(core[2] - bounds[2] >= MIN_EDGE_STRIP - 0.001,
+                     f"macro {name} stands {core[2] - bounds[2]:.2f} um from the east core edge, "
+                     f"within the strip of {MIN_EDGE_STRIP:.0f} um")
+
+    # tag and metadata macros
+    tags = [(name, bounds) for name, master, _, bounds in band if master == TAG_MACRO]
+    metas = [(name, bounds) for name, master, _, bounds in band if master == META_MACRO]
+    report.check(len(tags) == 1 and len(metas) == 4,
+                 f"{len(tags)} tag and {len(metas)} metadata macros found, not 1 and 4")
+    place = "between the data rows" if rows == "split" else "below the data rows"
+    for name, bounds in tags:
+        report.check(band_y[0] <= bounds[1] and bounds[3] <= band_y[1], f"tag macro {name} is not {place}")
+    for name, bounds in metas:
+        report.check(bounds[3] <= die[3] - META_NORTH_CLEARANCE,
+                     f"metadata macro {name} reaches {die[3] - bounds[3]:.2f} um from the die's north edge, "
+                     f"within {META_NORTH_CLEARANCE:.0f} um")
+    print(f"floorplan: tall slot, {rows} rows, ways " + " ".join(map(str, north_row)) + " north and "
+          + " ".join(map(str, south_row)) + f" south, band {band_y[0]:.3f} to {band_y[1]:.3f} um")
+
+
+# a soft blockage along each pin edge of a pair channel, over the macro's height
+def check_pair_channel(row_name, pair, west_macro, east_macro, blockages, min_lane, report):
+    west = west_macro[2]
+    east = east_macro[2]
+    channel = east[0] - west[2]
+    report.check(channel >= MIN_PAIR_CHANNEL, f"channel of pair {pair} of the {row_name} row is {channel:.2f} um wide")
+    lanes = ((west_macro, west[2], west[2] + min_lane), (east_macro, east[0] - min_lane, east[0]))
+    for (name, _, bounds), lane_x0, lane_x1 in lanes:
+        covered = any(kind == "soft" and blockage[0] <= lane_x0 + 0.01 and blockage[2] >= lane_x1 - 0.01
+                      and blockage[1] <= bounds[1] + 0.1 and blockage[3] >= bounds[3] - 0.1
+                      for kind, blockage in blockages)
+        report.check(covered, f"channel of pair {pair} of the {row_name} row has no soft blockage lane of "
+                              f"{min_lane:.1f} um along the pin edge of {name}")
 
 
 def pin_edge(bounds, die):
@@ -193,7 +328,7 @@ def pin_edge(bounds, die):
     return "inside"
 
 
-def check_pins(records, report):
+def check_pins(records, slot, report):
     die = box(records["die"][0])
     pins = {}
     for name, layer, *rest in records["pin"]:
@@ -234,19 +369,39 @@ def check_pins(records, report):
     report.check({name for _, name in west[:2]} == {"core_clk", "core_rst_n"},
                  "core_clk and core_rst_n are not at the southern end of the west edge")
 
-    # test ports at the western end of the south edge, the bus port's clock and reset at the middle
+    # test ports at the western end of the south edge
     south = [(along(name), name) for name, pin in pins.items() if pin[2] == "south"]
     scan = [position for position, name in south if name.startswith("scan_")]
     others = [position for position, name in south if not name.startswith("scan_")]
     report.check(bool(scan) and bool(others) and max(scan) < min(others),
                  "scan ports are not at the western end of the south edge")
+
+    # the bus port's clock and reset at the middle of the edge, or among the bus port's pins in the tall slot
     middle = (die[0] + die[2]) / 2
+    ahb = [along(name) for name, pin in pins.items() if pin[2] == "south" and name.startswith("ahb_")]
     for name in ("fabric_clk", "fabric_rst_n"):
-        if name in pins:
+        if name not in pins:
+            report.check(False, f"no pin {name}")
+        elif slot == "wide":
             report.check(abs(along(name) - middle) <= SOUTH_CENTRE_TOLERANCE * (die[2] - die[0]),
                          f"{name} is not at the middle of the south edge")
         else:
-            report.check(False, f"no pin {name}")
+            report.check(bool(ahb) and min(ahb) < along(name) < max(ahb), f"{name} is not among the AHB pins")
+    if slot == "tall":
+        check_pins_beside_macros(records, pins, report)
+
+
+# south-edge pins other than the test ports clear of the macros that stand on the south core edge
+def check_pins_beside_macros(records, pins, report):
+    core = box(records["core"][0])
+    standing = [(name, box(rest[:4])) for name, _, _, _, *rest in records["macro"]
+                if float(rest[1]) - core[1] <= EDGE_TOLERANCE]
+    for name, (layer, bounds, edge) in sorted(pins.items()):
+        if edge != "south" or name.startswith("scan_"):
+            continue
+        under = [macro for macro, extent in standing if bounds[0] < extent[2] and extent[0] < bounds[2]]
+        report.check(not under, f"pin {name} at x {bounds[0]:.3f} um faces macro {under[0] if under else ''} "
+                                f"on the south core edge")
 
 
 def check_layers(records, settings, report):
@@ -501,9 +656,10 @@ def main():
         settings = read_config(arguments.config)
         records = read_records(arguments.report)
         report = Report()
-        check_utilization(records, report)
-        check_macros(records, settings, report)
-        check_pins(records, report)
+        slot, rows = read_slot(settings)
+        check_utilization(records, slot, report)
+        check_macros(records, settings, slot, rows, report)
+        check_pins(records, slot, report)
         check_layers(records, settings, report)
         check_scan(records, report)
         flow_dir = arguments.flow_dir or os.path.dirname(os.path.abspath(arguments.config))

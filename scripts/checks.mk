@@ -90,8 +90,8 @@ $(addprefix clock-insertion-,$(CLOCK_INSERTION_CORNERS)): clock-insertion-%:
 # The clock tree case reads the placed layout; every other case reads small inputs from tests/cases only.
 
 BAD_DIR ?= $(BUILD)/badcases
-BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-settings bad-settings-grade bad-spares bad-spares-used \
-	bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map bad-mutant-proof
+BAD_CASES := bad-slvt-share bad-clock-tree bad-clock-insertion bad-floorplan bad-floorplan-turned bad-floorplan-tall bad-settings \
+	bad-settings-grade bad-spares bad-spares-used bad-scan-trace bad-scan-shift bad-reset-xcheck bad-ir-map bad-mutant-proof
 
 .PHONY: check-bad-inputs $(BAD_CASES)
 
@@ -132,6 +132,32 @@ bad-clock-insertion:
 bad-floorplan:
 	$(call expect_failure,$@,$(BAD_DIR)/floorplan/way_flipped.log,tests/cases/floorplan_way_flipped.expect,\
 		python3 scripts/check_floorplan.py --config flow/config.mk tests/cases/floorplan_way_flipped.rpt)
+
+# the same report with the way put right and the tag macro turned a quarter turn
+BAD_TURNED_DIR := $(BAD_DIR)/floorplan_turned
+
+bad-floorplan-turned:
+	@mkdir -p $(BAD_TURNED_DIR)
+	@sed -E -e 's/^(macro g_way\\\[2\\\]\S* fakeram_256x128) MX /\1 R180 /' -e 's/^(macro u_tag\.u_macro fakeram7_64x256) R0 /\1 R90 /' \
+		tests/cases/floorplan_way_flipped.rpt > $(BAD_TURNED_DIR)/floorplan.rpt
+	@grep -q '^macro u_tag\.u_macro fakeram7_64x256 R90 ' $(BAD_TURNED_DIR)/floorplan.rpt \
+		&& ! grep -q ' fakeram_256x128 MX LOCKED 55\.512 ' $(BAD_TURNED_DIR)/floorplan.rpt \
+		|| { echo "$@: FAIL: the report was not changed"; exit 1; }
+	$(call expect_failure,$@,$(BAD_TURNED_DIR)/turned.log,tests/cases/floorplan_macro_turned.expect,\
+		python3 scripts/check_floorplan.py --config flow/config.mk $(BAD_TURNED_DIR)/floorplan.rpt)
+
+# the tall slot's split rows with a way mirrored, a lane and a tag macro out of place, a register file in the
+# west strip and near the north edge, and the bus port's clock below a macro of the south row
+# The rows are named on the command line, since the settings let the environment choose them.
+BAD_TALL_DIR := $(BAD_DIR)/floorplan_tall
+
+bad-floorplan-tall:
+	@mkdir -p $(BAD_TALL_DIR)
+	@sed -E -f tests/cases/floorplan_tall_broken.sed tests/cases/floorplan_tall.rpt > $(BAD_TALL_DIR)/floorplan.rpt
+	@test $$(diff tests/cases/floorplan_tall.rpt $(BAD_TALL_DIR)/floorplan.rpt | grep -c '^<') -eq 5 \
+		|| { echo "$@: FAIL: the report was not changed in five lines"; exit 1; }
+	$(call expect_failure,$@,$(BAD_TALL_DIR)/tall.log,tests/cases/floorplan_tall_broken.expect,\
+		FLOORPLAN_ROWS=split python3 scripts/check_floorplan.py --config flow/config_tall.mk $(BAD_TALL_DIR)/floorplan.rpt)
 
 # the same report with the way put right, and the flow's settings with signal routing up to M8
 # The settings are a copy outside the flow's folder, so the check is told where the flow's scripts lie.
