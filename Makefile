@@ -49,6 +49,7 @@ include tools/tools.mk
 -include flow/handoff_eco1.mk
 -include flow/grade1100.mk
 -include flow/handoff_grade.mk
+-include flow/tall.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \
@@ -74,7 +75,7 @@ SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-base signoff-eco1
 
-signoff: signoff-base signoff-eco1 signoff-grade
+signoff: signoff-base signoff-eco1 signoff-grade signoff-tall
 
 signoff-base: macro-views gds final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_OPTIONS)

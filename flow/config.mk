@@ -32,6 +32,9 @@ export DIE_AREA = 0 0 219.888 183.6
 export CORE_AREA = 1.08 1.08 218.808 182.52
 
 # floorplan
+# The floorplan scripts hold one description for each slot: release 1.1's, 1.2 times as wide as tall, with one
+# row of data macros along the north edge.
+export FLOORPLAN_SLOT = wide
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -26,16 +26,28 @@ if {[llength $::cts_macro_clock_pins] == 0} {
   error "no macro clock pin on core_clk"
 }
 
-# trunk end, the centre of the south band
-# The band runs from the core's south edge to the data macros' row.
-set data_row_y [$core yMax]
+# trunk end, the centre of the band that the data macros' clock ends face
+# The band is the tallest stretch of the core's height that no data macro covers: below the one row of release
+# 1.1's slot, between the rows of the tall slot.
+set data_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] == "fakeram_256x128"} {
-    set data_row_y [expr {min($data_row_y, [[$inst getBBox] yMin])}]
+    lappend data_rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
   }
 }
+set band_y0 [$core yMin]
+set band_y1 [$core yMin]
+set covered [$core yMin]
+foreach row [concat [lsort -integer -index 0 $data_rows] [list [list [$core yMax] [$core yMax]]]] {
+  lassign $row row_y0 row_y1
+  if {$row_y0 - $covered > $band_y1 - $band_y0} {
+    set band_y0 $covered
+    set band_y1 $row_y0
+  }
+  set covered [expr {max($covered, $row_y1)}]
+}
 set trunk_end_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $units}]
-set trunk_end_y [expr {([$core yMin] + $data_row_y) / 2.0 / $units}]
+set trunk_end_y [expr {($band_y0 + $band_y1) / 2.0 / $units}]
 
 # trunk start, beside the clock pin
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -50,13 +62,28 @@ set trunk_span 200.0
 set route_length [expr {abs($trunk_end_x - $trunk_start_x) + abs($trunk_end_y - $trunk_start_y)}]
 set trunk_count [expr {int(ceil($route_length / $trunk_span)) + 1}]
 
+# In the tall slot the trunk runs up the west strip, which is free of macros, and then along the band, so its
+# buffers stand on that path rather than on the straight line across the macros.
+proc trunk_point {share start_x start_y end_x end_y} {
+  if {$::env(FLOORPLAN_SLOT) != "tall"} {
+    return [list [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]]
+  }
+  set rise [expr {abs($end_y - $start_y)}]
+  set run [expr {abs($end_x - $start_x)}]
+  set distance [expr {$share * ($rise + $run)}]
+  if {$distance <= $rise} {
+    return [list $start_x [expr {$start_y + ($end_y > $start_y ? $distance : -$distance)}]]
+  }
+  set along [expr {$distance - $rise}]
+  return [list [expr {$start_x + ($end_x > $start_x ? $along : -$along)}] $end_y]
+}
+
 set sinks [$clock_net getITerms]
 set input_net $clock_net
 set ::cts_trunk_cells {}
 for {set index 0} {$index < $trunk_count} {incr index} {
   set share [expr {$index / double($trunk_count - 1)}]
-  set x [expr {$trunk_start_x + $share * ($trunk_end_x - $trunk_start_x)}]
-  set y [expr {$trunk_start_y + $share * ($trunk_end_y - $trunk_start_y)}]
+  lassign [trunk_point $share $trunk_start_x $trunk_start_y $trunk_end_x $trunk_end_y] x y
   set inst [odb::dbInst_create $block $trunk_master "core_clk_trunk_$index"]
   set output_net [odb::dbNet_create $block "core_clk_trunk_net_$index"]
   $output_net setSigType CLOCK
@@ -75,6 +102,16 @@ foreach iterm $sinks {
   $iterm connect $input_net
 }
 puts "cts: trunk of $trunk_count cells from ($trunk_start_x, $trunk_start_y) to ($trunk_end_x, $trunk_end_y) um, [llength $sinks] sinks on $::cts_trunk_net"
+
+# In the tall slot the trunk is about 200 um long, a third longer than in release 1.1's slot, and on the lower
+# clock layers its wire alone would take about 65 ps. Its net is held to the two upper signal layers at twice
+# their width and spacing, which cuts its resistance to about a third.
+if {$::env(FLOORPLAN_SLOT) == "tall"} {
+  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  for {set index 0} {$index < $trunk_count - 1} {incr index} {
+    assign_ndr -ndr clock_trunk -net core_clk_trunk_net_$index
+  }
+}
 
 # the trunk cells are legalized and kept as placed
 detailed_placement

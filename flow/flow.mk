@@ -46,7 +46,8 @@ endef
 FORCE:
 
 FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.sha256
-FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/pins.tcl flow/scan_swap.tcl flow/netlist_trace.tcl flow/macros.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/pins.tcl flow/scan_swap.tcl flow/netlist_trace.tcl flow/macros.tcl \
+	flow/macros_wide.tcl flow/macros_tall.tcl flow/floorplan_tall.tcl flow/pdn.tcl \
 	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
 

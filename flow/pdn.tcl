@@ -42,6 +42,21 @@ for {set pair 0} {$pair < $bump_strap_pairs} {incr pair} {
   add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_gap -pitch $bump_pitch -offset [expr {$bump_x_offset + $shift}]
 }
 
+# In the tall slot the die reaches about 45 um beyond the last bump row, where M8 straps on the bump rows alone
+# would leave the north macro row fed by M7 runs of up to 40 um. Strap pairs like those of a bump row cross that
+# strip halfway to the die's edge, joined to every M9 column, so that no M7 run to an M8 strap is longer than
+# about 22 um.
+if {$::env(FLOORPLAN_SLOT) == "tall"} {
+  set die_y1 [expr {[$die yMax] / double($units)}]
+  set last_bump_row [expr {$bump_first + $bump_pitch * floor(($die_y1 - $bump_first) / $bump_pitch)}]
+  set north_strap_y [expr {($last_bump_row + $die_y1) / 2.0}]
+  for {set pair 0} {$pair < $bump_strap_pairs} {incr pair} {
+    set shift [expr {($pair - ($bump_strap_pairs - 1) / 2.0) * $pair_pitch}]
+    add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_gap -pitch $bump_pitch -number_of_straps 1 \
+      -offset [expr {$bump_y_offset + $north_strap_y - $bump_first + $shift}]
+  }
+}
+
 # vias above M6 at the pitches that keep the cut spacing rules
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -58,10 +58,26 @@ proc place_side_pins {names side start end lower upper wide_buses edge} {
   }
 }
 
-# west and east edges, beside the logic below the data macro row
-set data_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($units)}]
-set side_start [expr {$core_y0 + 2.0}]
-set side_end [expr {$core_y1 - $data_height - 2.0 * $::env(MACRO_ROWS_HALO_Y)}]
+# west and east edges
+switch $::env(FLOORPLAN_SLOT) {
+  wide {
+    # beside the logic below the data macro row
+    set data_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / double($units)}]
+    set side_start [expr {$core_y0 + 2.0}]
+    set side_end [expr {$core_y1 - $data_height - 2.0 * $::env(MACRO_ROWS_HALO_Y)}]
+  }
+  tall {
+    # over the whole edge, which faces a strip free of macros
+    set core_x0 [expr {[$core xMin] / double($units)}]
+    set core_x1 [expr {[$core xMax] / double($units)}]
+    source [file join [file dirname [info script]] floorplan_tall.tcl]
+    set side_start [expr {$core_y0 + 2.0}]
+    set side_end [expr {$core_y1 - 2.0}]
+  }
+  default {
+    error "no pin plan for slot $::env(FLOORPLAN_SLOT)"
+  }
+}
 
 place_side_pins [edge_ports $block $west_groups] x $side_start $side_end M4 M6 $wide_buses $die_x0
 place_side_pins [edge_ports $block $east_groups] x $side_start $side_end M4 M6 $wide_buses $die_x1
@@ -76,7 +92,16 @@ set ahb_names [edge_ports $block $ahb_groups]
 set half [expr {[llength $ahb_names] / 2}]
 set south_names [concat [lrange $ahb_names 0 [expr {$half - 1}]] fabric_clk fabric_rst_n [lrange $ahb_names $half end]]
 set south_middle [expr {($die_x0 + $die_x1) / 2.0}]
-set south_span [expr {0.4 * ([llength $south_names] - 1)}]
+set south_pitch 0.4
+# In a tall slot whose second data row stands on the south edge, the bus port takes the channel of that row's
+# eastern pair, so that its pins face logic, at the closest pitch that fits the channel.
+if {$::env(FLOORPLAN_SLOT) == "tall" && [lindex $rows 1 1] == 0} {
+  set channel_x0 [expr {[lindex $column_x 2] + $data_width}]
+  set channel_x1 [lindex $column_x 3]
+  set south_middle [expr {($channel_x0 + $channel_x1) / 2.0}]
+  set south_pitch [expr {min($south_pitch, ($channel_x1 - $channel_x0 - 4.0) / ([llength $south_names] - 1))}]
+}
+set south_span [expr {$south_pitch * ([llength $south_names] - 1)}]
 place_side_pins $south_names y [expr {$south_middle - $south_span / 2.0}] [expr {$south_middle + $south_span / 2.0}] M5 M7 {} $die_y0
 
 # every port has a place

@@ -1,0 +1,40 @@
+# release 1.4: the tall-slot derivative, release 1.2's function at 1.0 GHz in a slot 1.2 times as tall as wide
+# The derivative is built by this Makefile in a folder of its own, with its configuration, design description and
+# settings, so that no result of the other configurations moves.
+TALL_CONFIG := signoff/maluku_l1d_tall.toml
+TALL_BUILD := $(BUILD)/tall
+TALL_DESIGN := $(TALL_BUILD)/design.json
+TALL_FLOW_CONFIG := $(CURDIR)/flow/config_tall.mk
+TALL_PICTURES := PLACE_PICTURE=runs/maluku_l1d_tall.place.png ROUTE_PICTURE=runs/maluku_l1d_tall.route.png
+
+TALL_FLOW_INPUTS := flow/config_tall.mk
+
+TALL_MAKE = FLOW_GRADE_INPUTS='$(TALL_FLOW_INPUTS)' $(MAKE) --no-print-directory BUILD=$(TALL_BUILD) \
+	SIGNOFF_CONFIG=$(TALL_CONFIG) DESIGN_JSON=$(TALL_DESIGN) FLOW_CONFIG=$(TALL_FLOW_CONFIG) $(TALL_PICTURES)
+
+.PHONY: tall-source signoff-ci-tall ci-flow-tall tall-layout signoff-tall
+
+# release 1.2's RTL and bench, patched into the derivative's folder by the ECO's own rule, with its core period
+tall-source:
+	$(MAKE) --no-print-directory BUILD=$(TALL_BUILD) eco1-source
+	python3 scripts/grade_design.py --config $(TALL_CONFIG) $(TALL_BUILD)/eco1/design.json $(TALL_DESIGN)
+
+# the lock and the design description of the derivative, on every landing
+signoff-ci-tall: macro-views tall-source
+	signoff run $(TALL_CONFIG) --only lock,design -j $(THREADS) --out $(TALL_BUILD)/signoff/ci
+
+# the derivative's flow through placement, its floorplan and scan check and sign-off's early checks
+ci-flow-tall: tall-source
+	$(TALL_MAKE) synth floorplan place check-constraints check-floorplan signoff-early-place
+
+# synthesis to GDS
+tall-layout: tall-source
+	$(TALL_MAKE) synth final gds
+
+# the whole sign-off of the derivative, the proof of its routed netlist against release 1.2's RTL, and the own checks
+signoff-tall: macro-views tall-layout
+	$(TALL_MAKE) signoff-base equivalence-final
+
+# any other target of this Makefile, on the derivative (make tall-place, make tall-check-clock-tree)
+tall-%: tall-source
+	$(TALL_MAKE) $*
