@@ -33,8 +33,8 @@ POWER_CYCLES_capture := 1
 # POWER_WINDOW_CYCLES, that end on a fabric_clk edge (200 at 1,000 ps, 2,500 at 909 ps).
 POWER_CYCLES_reset ?= $(shell python3 -c 'import math; core, fabric = $(CORE_FUNC_PERIOD_PS), 2500; \
 	step = fabric // math.gcd(core, fabric); print(step * -(-$(POWER_WINDOW_CYCLES) // step))')
-POWER_PLUSARGS_shift = -f $(POWER_DIR)/chains.args
-POWER_PLUSARGS_capture = -f $(POWER_DIR)/chains.args
+POWER_PLUSARGS_shift = -f $(POWER_DIR)/shift.chains.args
+POWER_PLUSARGS_capture = -f $(POWER_DIR)/capture.chains.args
 POWER_PLUSARGS_reset = +core_period_ps=$(CORE_FUNC_PERIOD_PS)
 # in shift and capture the macro enables follow the chains' contents, so a bound with an access in every cycle is
 # given
@@ -67,8 +67,8 @@ $(addprefix power-mode-,$(POWER_MODES)): power-mode-%: power-workload xcheck-cel
 	done
 	@mkdir -p $(POWER_DIR)
 	@rm -f $(addprefix $(POWER_DIR)/$*,.vcd .saif .json .txt .power.rpt .annotation.rpt .sta.log)
-	$(if $(filter shift capture,$*),python3 scripts/scan_chains.py $(POWER_NETLIST) --plusargs $(POWER_DIR)/chains.args \
-		> $(POWER_DIR)/chains.log || { cat $(POWER_DIR)/chains.log; exit 1; })
+	$(if $(filter shift capture,$*),python3 scripts/scan_chains.py $(POWER_NETLIST) --plusargs $(POWER_DIR)/$*.chains.args \
+		> $(POWER_DIR)/$*.chains.log || { cat $(POWER_DIR)/$*.chains.log; exit 1; })
 	$(call power_mode_run,$*,$(POWER_DIR)/$*.sim.log,$(POWER_NETLIST),$(POWER_PLUSARGS_$*) +mode=$* \
 		+window_from_ns=$(POWER_FROM_NS_$*) +window_cycles=$(POWER_CYCLES_$*) +dump_file=$(POWER_DIR)/$*.vcd,\
 		$(POWER_DIR)/$*.saif,$(POWER_FROM_NS_$*)000)
