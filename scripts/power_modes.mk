@@ -11,6 +11,9 @@ POWER_CONFIG ?= $(SIGNOFF_CONFIG)
 POWER_THREADS ?= 4
 POWER_WINDOW_CYCLES ?= 200
 POWER_MIN_ANNOTATED ?= 99
+# The shift window's dump alone takes 162 MB, and the timer leaves an empty report and exits 0 when its disk is
+# full, so a mode does not start with less free space than this.
+POWER_MIN_FREE_MB ?= 1024
 POWER_MODES := shift capture reset
 
 # The timer reads the DEF, since OpenROAD cannot read the router's database.
@@ -51,10 +54,18 @@ power-modes: $(addprefix power-mode-,$(POWER_MODES))
 	python3 scripts/power_modes.py table $(foreach mode,$(POWER_MODES),$(POWER_DIR)/$(mode).json) \
 		--out $(POWER_DIR)/power_modes.txt
 
+define power_free_space
+	@free=$$(df -Pm $(POWER_DIR) | awk 'NR == 2 {print $$4}'); \
+	test -n "$$free" || { echo "$@: FAIL: df gives no free space for $(POWER_DIR)"; exit 1; }; \
+	test $$free -ge $(POWER_MIN_FREE_MB) \
+		|| { echo "$@: FAIL: $$free MB free for $(POWER_DIR), under $(POWER_MIN_FREE_MB) MB"; exit 1; }
+endef
+
 # the macros' enables in the bench's workload run
 power-workload:
 	@test -n "$(XCHECK_SIM)" || { echo "$@: FAIL: no simulation command (tools/xcheck.mk is not included)"; exit 1; }
 	@mkdir -p $(POWER_DIR)
+	$(power_free_space)
 	@rm -f $(POWER_DIR)/workload.saif
 	$(call power_workload_run,$(POWER_DIR)/workload.log,$(POWER_DIR)/workload.saif)
 	@test -s $(POWER_DIR)/workload.saif || { echo "$@: FAIL: no activity in $(POWER_DIR)/workload.saif"; exit 1; }
@@ -67,6 +78,7 @@ $(addprefix power-mode-,$(POWER_MODES)): power-mode-%: power-workload xcheck-cel
 	done
 	@mkdir -p $(POWER_DIR)
 	@rm -f $(addprefix $(POWER_DIR)/$*,.vcd .saif .json .txt .power.rpt .annotation.rpt .sta.log)
+	$(power_free_space)
 	$(if $(filter shift capture,$*),python3 scripts/scan_chains.py $(POWER_NETLIST) --plusargs $(POWER_DIR)/$*.chains.args \
 		> $(POWER_DIR)/$*.chains.log || { cat $(POWER_DIR)/$*.chains.log; exit 1; })
 	$(call power_mode_run,$*,$(POWER_DIR)/$*.sim.log,$(POWER_NETLIST),$(POWER_PLUSARGS_$*) +mode=$* \
@@ -95,7 +107,12 @@ power-analysis:
 		$(POWER_STA_EXE) -no_init -no_splash -exit -threads $(POWER_THREADS) scripts/power_modes.tcl \
 		> $(POWER_ANALYSIS_DIR)/$(POWER_MODE).sta.log 2>&1; \
 		status=$$?; grep '^power modes:' $(POWER_ANALYSIS_DIR)/$(POWER_MODE).sta.log; \
-		test $$status -eq 0 -a -s $(POWER_ANALYSIS_DIR)/$(POWER_MODE).power.rpt \
+		report=$(POWER_ANALYSIS_DIR)/$(POWER_MODE).power.rpt; \
+		if [ -f $$report ] && [ ! -s $$report ]; then \
+			free=$$(df -Pm $(POWER_ANALYSIS_DIR) | awk 'NR == 2 {print $$4}'); \
+			echo "power modes: $(POWER_MODE): $$report is empty, with $$free MB free where it was written"; \
+		fi; \
+		test $$status -eq 0 -a -s $$report \
 		|| { echo "power modes: $(POWER_MODE): FAIL (exit $$status, see $(POWER_ANALYSIS_DIR)/$(POWER_MODE).sta.log)"; exit 1; }
 
 # a dump of another design, which annotates no pin of the layout

@@ -71,4 +71,10 @@ if {$share < $::env(POWER_MIN_ANNOTATED)} {
 
 read_spef $::env(POWER_SPEF)
 report_power -digits 6 > $::env(POWER_REPORT)
+
+# The timer does not check its write, so a full disk leaves an empty report behind a status of 0.
+if {![file exists $::env(POWER_REPORT)] || [file size $::env(POWER_REPORT)] == 0} {
+  puts "power modes: $mode: FAIL: the report $::env(POWER_REPORT) is empty"
+  exit 1
+}
 puts "power modes: $mode: report written to $::env(POWER_REPORT)"
