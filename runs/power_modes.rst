@@ -225,3 +225,65 @@ of s16, gave the figures of run p14 exactly, every one of the 241,063 pins annot
     power modes: reset: macros 0.000 mW, block 7.520 mW
 
 They differ from the figures above, which are release 1.0's layout. The ECO's layout was not analysed.
+
+
+The empty shift report of run p22
+---------------------------------
+
+The first attempt of ``make grade-power-modes`` in run p22 stopped on an empty ``shift.power.rpt`` after the timer
+had exited with status 0. Its log was not kept, and the second attempt rewrote every file of
+``build/grade1100/checks/power_modes``, so the cause was inferred from the times of the files and of the release run
+r22, whose clone lies on the same file system. The first attempt created that folder at 14:20:23. In r22 the same
+step wrote the shift annotation 2.7 minutes and the shift report 5.0 minutes after creating its folder, which puts
+the first attempt's report at about 14:25. In those minutes r22's sign-off of the ECO (started at 14:16:55) failed
+item after item from 14:22:56 to 14:24:52 for want of space, which came back when old build folders were removed at
+about 14:28::
+
+    ERROR mutants      0 of 1 items passed, 399 s
+            error run: signoff itself failed (OSError(28, 'No space left on device')); see build/signoff/eco1/mutants.traceback
+    ERROR rtl          0 of 1 items passed, 453 s
+            error run: signoff itself failed (OSError(28, 'No space left on device')); see build/signoff/eco1/rtl.traceback
+
+No file of the main build outside that folder bears a time between the first attempt's start and the second attempt
+at 14:42:56, so no other make call in the clone left a trace of running beside it. The timer does not check the
+write of a redirected report. On a full file system it says that the report was written, leaves it empty and exits
+with status 0. The rule's test for a non-empty report stopped the step, but its message gave no reason.
+
+The failure was reproduced with the grade's shift dump and the analysis folder on a 1 MB file system that is
+filled as soon as the annotation has been written::
+
+    power modes: shift: 243218 of 243218 pins annotated by the dump (100.00%)
+    power modes: shift: report written to .../shift.power.rpt
+    power modes: shift: FAIL (exit 0, see .../shift.sta.log)
+
+The timer's script now fails on an empty report, the rule then gives the free space where it was written, and no
+mode starts with less than ``POWER_MIN_FREE_MB`` (1024 MB) free, since the shift dump alone takes 162 MB. The same
+case now ends with::
+
+    power modes: shift: FAIL: the report .../shift.power.rpt is empty
+    power modes: shift: .../shift.power.rpt is empty, with 0 MB free where it was written
+    power modes: shift: FAIL (exit 1, see .../shift.sta.log)
+
+and a limit above the free space stops the step before its first simulation::
+
+    power-workload: FAIL: 79759 MB free for build/checks/power_modes, under 100000000 MB
+
+======================================  ==========================================  ==========================================
+Case                                    Before                                      After
+======================================  ==========================================  ==========================================
+disk full when the report is written    timer exits 0, step fails without a reason  timer exits 1, step names the free space
+less than 1024 MB free at the start     runs until a write fails                    fails before the workload run
+run p22's layout on a disk with space   shift 8.805, capture 2.955, reset 8.522 mW  shift 8.805, capture 2.955, reset 8.522 mW
+======================================  ==========================================  ==========================================
+
+Three hazards of make calls side by side were found by reading. None was seen to fail, and 30 paired calls of the
+grade's hand-off stamp with its present rule did not hit the second. Only the first is changed with this fix:
+
+- shift and capture wrote the same chain plusargs file, which under ``make -j`` one mode could rewrite while the
+  other's simulation read it. Each mode now writes its own.
+- two calls of the grade's hand-off write the layout's new stamp under one name, so one call's move can make the
+  other's comparison fail and empty the grade's hand-off folder. Not changed.
+- every ``make macro-views`` rewrites the shared macro views in place while a sign-off or power analysis of
+  another call may be reading them. Not changed.
+
+A disk filled by another run while the timer writes its report still fails the step, now with its reason.
