@@ -50,6 +50,7 @@ include tools/tools.mk
 -include flow/grade1100.mk
 -include flow/handoff_grade.mk
 -include flow/tall.mk
+-include flow/handoff_tall.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module maluku_l1d \
@@ -57,8 +58,24 @@ lint:
 
 # the landing checks: the bench and its mutants, the proof of the mutant that no port shows, then the flow
 # through placement
-ci: signoff-ci signoff-ci-eco1 signoff-ci-grade mutant-proofs ci-flow
-	@echo "ci: 5 passed, 0 failed"
+# The tall-slot derivative's checks run beside the others in a make of their own, in its own build folder, and
+# their log follows once both have ended.
+CI_TALL_LOG := $(BUILD)/ci_tall.log
+
+.PHONY: ci-main ci-tall
+
+ci: macro-views
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory ci-tall > $(CI_TALL_LOG) 2>&1 & tall=$$!; \
+		$(MAKE) --no-print-directory ci-main; main=$$?; \
+		wait $$tall; tall_status=$$?; \
+		echo "ci: the tall-slot derivative's checks, exit $$tall_status:"; cat $(CI_TALL_LOG); \
+		test $$main -eq 0 -a $$tall_status -eq 0 || { echo "ci: FAIL (exit $$main, and $$tall_status for the derivative)"; exit 1; }
+	@echo "ci: 7 passed, 0 failed"
+
+ci-main: signoff-ci signoff-ci-eco1 signoff-ci-grade mutant-proofs ci-flow
+
+ci-tall: signoff-ci-tall ci-flow-tall
 
 # sign-off reads the macro views without their own power
 signoff-ci signoff-early-place: macro-views
@@ -95,7 +112,7 @@ signoff-eco1: macro-views eco1-synth $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)
 	$(MAKE) --no-print-directory eco1-own-checks
 
 # the IR maps of the sign-off run's drop are part of the hand-off
-handoff: ir-map handoff-eco1 handoff-grade
+handoff: ir-map handoff-eco1 handoff-grade handoff-tall
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,6 +16,7 @@ export FLOORPLAN_SLOT = tall
 export FLOORPLAN_ROWS ?= split
 
 # clock tree
-# The nets above the leaves, the trunk among them, route on M6 and M7, whose resistance is about two thirds of
-# M4's and M5's.
+# The trunk is about 200 um long, a third longer than in release 1.1's slot, and estimated on M5 its wire alone takes
+# about 67 ps at SS. The nets above the leaves, the trunk among them, therefore route on M6 and M7, whose
+# resistance is about two thirds of M4's and M5's.
 export MIN_CLK_ROUTING_LAYER = M6

@@ -103,16 +103,6 @@ foreach iterm $sinks {
 }
 puts "cts: trunk of $trunk_count cells from ($trunk_start_x, $trunk_start_y) to ($trunk_end_x, $trunk_end_y) um, [llength $sinks] sinks on $::cts_trunk_net"
 
-# In the tall slot the trunk is about 200 um long, a third longer than in release 1.1's slot, and on the lower
-# clock layers its wire alone would take about 65 ps. Its net is held to the two upper signal layers at twice
-# their width and spacing, which cuts its resistance to about a third.
-if {$::env(FLOORPLAN_SLOT) == "tall"} {
-  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-  for {set index 0} {$index < $trunk_count - 1} {incr index} {
-    assign_ndr -ndr clock_trunk -net core_clk_trunk_net_$index
-  }
-}
-
 # the trunk cells are legalized and kept as placed
 detailed_placement
 foreach name $::cts_trunk_cells {

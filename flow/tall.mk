@@ -5,7 +5,7 @@ TALL_CONFIG := signoff/maluku_l1d_tall.toml
 TALL_BUILD := $(BUILD)/tall
 TALL_DESIGN := $(TALL_BUILD)/design.json
 TALL_FLOW_CONFIG := $(CURDIR)/flow/config_tall.mk
-TALL_PICTURES := PLACE_PICTURE=runs/maluku_l1d_tall.place.png ROUTE_PICTURE=runs/maluku_l1d_tall.route.png
+TALL_PICTURES ?= PLACE_PICTURE=runs/maluku_l1d_tall.place.png ROUTE_PICTURE=runs/maluku_l1d_tall.route.png
 
 TALL_FLOW_INPUTS := flow/config_tall.mk
 
@@ -25,7 +25,8 @@ signoff-ci-tall: macro-views tall-source
 
 # the derivative's flow through placement, its floorplan and scan check and sign-off's early checks
 ci-flow-tall: tall-source
-	$(TALL_MAKE) synth floorplan place check-constraints check-floorplan signoff-early-place
+	$(TALL_MAKE) synth floorplan place check-constraints equivalence-place check-floorplan signoff-early-place \
+		bump-sources-check
 
 # synthesis to GDS
 tall-layout: tall-source

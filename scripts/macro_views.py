@@ -2,6 +2,7 @@
 """Write copies of macro Liberty views without their own power."""
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -82,10 +83,15 @@ def main():
     if failed:
         return 1
 
+    # Sign-off and the power analysis of another make call may be reading a view, so a view is replaced whole
+    # and only when its content changes.
     arguments.out.mkdir(parents=True, exist_ok=True)
     for view, stripped, groups, attributes in results:
         target = arguments.out / view.name
-        target.write_text(stripped)
+        if not target.is_file() or target.read_text() != stripped:
+            temporary = target.with_name(f".{target.name}.{os.getpid()}")
+            temporary.write_text(stripped)
+            temporary.replace(target)
         print(f"macro views: {target}: {groups} power groups and {attributes} cell leakage removed")
     return 0
 

@@ -11,8 +11,8 @@ macro-views:
 	@test -n "$(FLOW_HOME)" || { echo "macro-views: FLOW_HOME is not set"; exit 1; }
 	python3 scripts/macro_views.py --out $(VIEWS_DIR) $(MACRO_VIEW_SOURCES)
 
-# the bump feed points in the sign-off configuration follow the die and the grid script
+# the bump feed points in the sign-off configuration follow the die and the grid script of the flow's settings
 .PHONY: bump-sources-check
 
 bump-sources-check:
-	python3 scripts/bump_sources.py --check signoff/maluku_l1d.common.toml
+	python3 scripts/bump_sources.py --config $(FLOW_CONFIG) --check signoff/maluku_l1d.common.toml
