@@ -11,13 +11,52 @@ GRADE_LEF_REASONS ?=
 GRADE_LEF_CHANGES := $(GRADE_HANDOFF_DIR)/maluku_l1d.lef_changes.txt
 GRADE_CLOCK_INSERTION_DIR := $(GRADE_HANDOFF_DIR)/clock_insertion
 GRADE_CLOCK_INSERTION := $(GRADE_HANDOFF_DIR)/maluku_l1d.clock_insertion.txt
+GRADE_CLOCK_INSERTION_NAME := grade_1100
+GRADE_LAYOUT_INPUTS := grade-source
+# The macro views are the main build's, which the grade's sign-off reads too.
+GRADE_POWER_INPUTS := macro-views
 
-# The hand-off reads the grade's layout and never builds it, so the sub-make takes the layout's stages as old.
-GRADE_READ_ONLY := $(foreach stage,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_1_fill.odb 6_final.def 6_final.gds,\
-	-o $(GRADE_LAYOUT)/$(stage))
+# The hand-off reads a derivative's layout and never builds it, so the sub-make takes the layout's stages as old.
+derivative_read_only = $(foreach stage,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_1_fill.odb 6_final.def 6_final.gds,\
+	-o $(1)/$(stage))
+GRADE_READ_ONLY := $(call derivative_read_only,$(GRADE_LAYOUT))
 
 GRADE_HANDOFF_MAKE = $(GRADE_MAKE) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_CONFIG=$(GRADE_CONFIG) \
 	HANDOFF_THREADS=$(HANDOFF_THREADS) $(GRADE_READ_ONLY)
+
+# rules of every derivative's hand-off, made for one by $(eval $(call derivative_handoff_rules,NAME,PREFIX)) from
+# the variables that begin with its prefix
+define derivative_handoff_rules
+$(1)-layout-present: $$($(2)_LAYOUT_INPUTS)
+	@for file in $$($(2)_LAYOUT_FILES); do \
+		test -s $$($(2)_LAYOUT)/$$$$file || { echo "$$@: FAIL: no $$($(2)_LAYOUT)/$$$$file"; exit 1; }; \
+	done
+
+# The sub-make sees the layout's files as old, so a view made from an earlier layout would be kept. The folder
+# is therefore emptied whenever the layout's content differs from the one that its views were made from.
+$(1)-handoff-layout: $(1)-layout-present
+	@mkdir -p $$($(2)_HANDOFF_DIR)
+	@cd $$($(2)_LAYOUT) && sha256sum $$($(2)_LAYOUT_FILES) > $$(abspath $$($(2)_HANDOFF_STAMP)).new
+	@if ! cmp -s $$($(2)_HANDOFF_STAMP).new $$($(2)_HANDOFF_STAMP); then \
+		echo "$$@: the views are written anew from the layout in $$($(2)_LAYOUT)"; \
+		find $$($(2)_HANDOFF_DIR) -mindepth 1 -maxdepth 1 ! -name $$(notdir $$($(2)_HANDOFF_STAMP)).new -exec rm -rf {} +; \
+	fi
+	@mv $$($(2)_HANDOFF_STAMP).new $$($(2)_HANDOFF_STAMP)
+
+# insertion delay at every corner beside release 1.1's, with the change of the mean arrival
+handoff-$(1)-clock-insertion: $(1)-layout-present
+	$$(MAKE) --no-print-directory clock-insertion CLOCK_INSERTION_DIR=$$($(2)_CLOCK_INSERTION_DIR)/release_1.1
+	$$($(2)_HANDOFF_MAKE) clock-insertion CLOCK_INSERTION_DIR=$$($(2)_CLOCK_INSERTION_DIR)/$$($(2)_CLOCK_INSERTION_NAME)
+	python3 scripts/handoff_clock_insertion.py $$($(2)_CLOCK_INSERTION_DIR)/release_1.1 \
+		$$($(2)_CLOCK_INSERTION_DIR)/$$($(2)_CLOCK_INSERTION_NAME) --reference-name release_1.1 \
+		--name $$($(2)_CLOCK_INSERTION_NAME) --out $$($(2)_CLOCK_INSERTION)
+
+# shift, capture and reset on the hand-off netlist and TT parasitics
+$(1)-power-modes: $$($(2)_POWER_INPUTS) $(1)-handoff-layout
+	$$($(2)_HANDOFF_MAKE) $$($(2)_HANDOFF_DIR)/maluku_l1d.v $$($(2)_HANDOFF_DIR)/maluku_l1d.tt.spef
+	$$($(2)_HANDOFF_MAKE) power-modes POWER_NETLIST=$$($(2)_HANDOFF_DIR)/maluku_l1d.v \
+		POWER_SPEF=$$($(2)_HANDOFF_DIR)/maluku_l1d.tt.spef POWER_VIEWS="$$(POWER_VIEWS)"
+endef
 
 .PHONY: handoff-grade grade-layout-present grade-handoff-layout handoff-grade-lef-compare \
 	handoff-grade-clock-insertion grade-power-modes check-handoff-grade-bad check-handoff-bad-lef-kept \
@@ -34,40 +73,12 @@ handoff-grade: grade-handoff-layout $(GRADE_REFERENCE_LEF)
 		IR_MAP_DIR=$(GRADE_HANDOFF_DIR) IR_MAP_DEF=$(GRADE_LAYOUT)/6_final.def IR_MAP_CONFIG=$(GRADE_CONFIG)
 	@echo "$@: the views of $(GRADE_LAYOUT) are in $(GRADE_HANDOFF_DIR) and pass the hand-off checks"
 
-grade-layout-present: grade-source
-	@for file in $(GRADE_LAYOUT_FILES); do \
-		test -s $(GRADE_LAYOUT)/$$file || { echo "$@: FAIL: no $(GRADE_LAYOUT)/$$file"; exit 1; }; \
-	done
-
-# The sub-make sees the layout's files as old, so a view made from an earlier layout would be kept. The folder
-# is therefore emptied whenever the layout's content differs from the one that its views were made from.
-grade-handoff-layout: grade-layout-present
-	@mkdir -p $(GRADE_HANDOFF_DIR)
-	@cd $(GRADE_LAYOUT) && sha256sum $(GRADE_LAYOUT_FILES) > $(abspath $(GRADE_HANDOFF_STAMP)).new
-	@if ! cmp -s $(GRADE_HANDOFF_STAMP).new $(GRADE_HANDOFF_STAMP); then \
-		echo "$@: the views are written anew from the layout in $(GRADE_LAYOUT)"; \
-		find $(GRADE_HANDOFF_DIR) -mindepth 1 -maxdepth 1 ! -name $(notdir $(GRADE_HANDOFF_STAMP)).new -exec rm -rf {} +; \
-	fi
-	@mv $(GRADE_HANDOFF_STAMP).new $(GRADE_HANDOFF_STAMP)
+$(eval $(call derivative_handoff_rules,grade,GRADE))
 
 # outline and pins equal to release 1.1's, and every other difference with its reason
 handoff-grade-lef-compare:
 	python3 scripts/handoff_lef_compare.py $(GRADE_REFERENCE_LEF) $(GRADE_HANDOFF_DIR)/maluku_l1d.lef --keep outline pins \
 		$(if $(GRADE_LEF_REASONS),--reasons $(GRADE_LEF_REASONS)) --list $(GRADE_LEF_CHANGES)
-
-# insertion delay at every corner beside release 1.1's, with the change of the mean arrival
-handoff-grade-clock-insertion: grade-layout-present
-	$(MAKE) --no-print-directory clock-insertion CLOCK_INSERTION_DIR=$(GRADE_CLOCK_INSERTION_DIR)/release_1.1
-	$(GRADE_HANDOFF_MAKE) clock-insertion CLOCK_INSERTION_DIR=$(GRADE_CLOCK_INSERTION_DIR)/grade_1100
-	python3 scripts/handoff_clock_insertion.py $(GRADE_CLOCK_INSERTION_DIR)/release_1.1 \
-		$(GRADE_CLOCK_INSERTION_DIR)/grade_1100 --reference-name release_1.1 --name grade_1100 --out $(GRADE_CLOCK_INSERTION)
-
-# shift, capture and reset on the grade's hand-off netlist and TT parasitics
-# The macro views are the main build's, which the grade's sign-off reads too.
-grade-power-modes: macro-views grade-handoff-layout
-	$(GRADE_HANDOFF_MAKE) $(GRADE_HANDOFF_DIR)/maluku_l1d.v $(GRADE_HANDOFF_DIR)/maluku_l1d.tt.spef
-	$(GRADE_HANDOFF_MAKE) power-modes POWER_NETLIST=$(GRADE_HANDOFF_DIR)/maluku_l1d.v \
-		POWER_SPEF=$(GRADE_HANDOFF_DIR)/maluku_l1d.tt.spef POWER_VIEWS="$(POWER_VIEWS)"
 
 # bad inputs
 # the base's cases on the grade's views, then the grade's own
