@@ -18,9 +18,11 @@ proc microns {value} {
 # floorplan: the two blocks east edge to east edge, the right one mirrored
 # The margins of 20.16 um are whole multiples of the M4, M5 and M6 pitches, so the unmirrored block's pins lie on
 # the chip's tracks. The mirrored block's M5 pins, at 0.012 um + k * 0.048 um in the block, land on the chip's M5
-# tracks only with the block's lower left corner at 0.024 um + k * 0.048 um, hence the channel of 20.184 um.
+# tracks only with the block's west edge, which the mirror puts on the right, at 0.024 um + k * 0.048 um. The
+# channel is therefore the narrowest from 20.16 um that puts that edge there for the abstract's width (20.184 um
+# for the widths of both slots).
 set margin 20160
-set channel 20184
+set channel [expr {$margin + (24 - 2 * ($margin + $width)) % 48}]
 set right_x [expr {$margin + $width + $channel}]
 set die_width [expr {$right_x + $width + $margin}]
 set die_height [expr {2 * $margin + $height}]
