@@ -6,6 +6,8 @@ IR_MAP_NAME ?= $(notdir $(IR_MAP_RUN))
 IR_MAP_DIR ?= $(BUILD)/handoff
 IR_MAP_DEF ?= $(BUILD)/flow/results/asap7/maluku_l1d/base/6_final.def
 IR_MAP_CONFIG ?= $(SIGNOFF_CONFIG)
+# the flow settings whose die the bump plan covers
+IR_MAP_FLOW_CONFIG ?= $(FLOW_CONFIG)
 IR_MAP_LEFS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # The pictures need matplotlib, which neither the system's Python nor the tools' own has, so they are drawn by a
@@ -21,7 +23,7 @@ $(IR_MAP_VENV)/requirements.txt: scripts/requirements.txt
 	cp $< $@
 
 ir_map_run = $(IR_MAP_PYTHON) scripts/ir_map.py $(IR_MAP_RUN)/ir/VDD.voltage.csv $(IR_MAP_RUN)/ir/VSS.voltage.csv \
-	--run $(IR_MAP_NAME) --def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --signoff-config $(IR_MAP_CONFIG) $(1)
+	--run $(IR_MAP_NAME) --def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --config $(IR_MAP_FLOW_CONFIG) --signoff-config $(IR_MAP_CONFIG) $(1)
 
 .PHONY: ir-map ir-map-record bad-ir-map
 
@@ -40,4 +42,5 @@ ir-map-record: $(IR_MAP_VENV_PYTHON)
 bad-ir-map: $(IR_MAP_VENV_PYTHON)
 	$(call expect_failure,$@,$(BAD_DIR)/ir_map/truncated.log,tests/cases/ir_map_truncated.expect,\
 		$(IR_MAP_PYTHON) scripts/ir_map.py tests/cases/ir_map_truncated.voltage.csv --run bad-input \
-		--def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --signoff-config $(IR_MAP_CONFIG) --out $(BAD_DIR)/ir_map/ir_map_{net}.png)
+		--def $(IR_MAP_DEF) --lef $(IR_MAP_LEFS) --config $(IR_MAP_FLOW_CONFIG) --signoff-config $(IR_MAP_CONFIG) \
+		--out $(BAD_DIR)/ir_map/ir_map_{net}.png)
