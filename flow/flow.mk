@@ -49,7 +49,8 @@ FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.sha256
 FLOORPLAN_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/pins.tcl flow/scan_swap.tcl flow/netlist_trace.tcl flow/macros.tcl \
 	flow/macros_wide.tcl flow/macros_tall.tcl flow/floorplan_tall.tcl flow/pdn.tcl \
 	flow/grid_check.tcl flow/layer_rc.tcl flow/write_def.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS)
+# a trial may choose the row arrangement of the tall slot on the command line
+FLOORPLAN_SETTINGS = $(FLOW_HOME) $(FLOW_DONT_USE) $(FLOW_TOOL_SETTINGS) $(FLOW_TOOL_VERSION) $(CORE_FUNC_PERIOD_PS) $(FLOORPLAN_ROWS)
 
 PLACE_STAMP := $(STAMP_DIR)/place.sha256
 PLACE_INPUTS := flow/config.mk $(FLOW_CONFIG_INPUTS) flow/scan_stitch.tcl flow/spares.tcl flow/netlist_trace.tcl flow/place_report.tcl \

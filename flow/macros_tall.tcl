@@ -39,8 +39,10 @@ set tag [macros_of $block fakeram7_64x256 1]
 place_macro -macro_name [$tag getName] -location [list $tag_x [expr {$band_middle - $tag_height / 2.0}]] -orientation R0
 
 # metadata macros in the band, two at each end with their pins facing the band's middle
+# They stand against the band's northern edge, so that the M8 straps of the bump row that crosses the band run over
+# them: centred in the band, they lay 15 um from those straps and had the deepest drop of the block on both rails.
 set meta_channel 8.0
-set meta_y [expr {$band_middle - $meta_height / 2.0}]
+set meta_y [expr {$band_y1 - 1.0 - $meta_height}]
 set west_x [lindex $column_x 0]
 set east_x [expr {[lindex $column_x 3] + $data_width}]
 set meta_places [list \
