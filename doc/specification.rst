@@ -1308,3 +1308,124 @@ workload power, drop VDD and VSS       77.8 mW, 1.82% and 1.75%        85.9 mW, 
 The macro powers of the drop analysis are scaled by the access rate, to 6.601, 5.501 and 3.301 mW. The macro
 figures rest on typical-only views, so every margin that contains them is an estimate.
 
+
+Derivative in a tall slot
+-------------------------
+
+``maluku_l1d_tall`` is release 1.2's RTL and bench at 1.0 GHz, laid out for a core tile that leaves the cache a
+slot 1.2 times as tall as it is wide. Its clocks, modes, uncertainties, port budgets, corners, limits and targets
+are those of the 1.0 GHz block. It is a new base: its outline, pins, masks and abstract are its own and share
+nothing with release 1.1's slot.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of Outline from the same cells and macros, 20,908.7 um2 at 53%, or 39,450 um2. With
+a height of 1.2 times the width, width = sqrt(39,450 / 1.2) = 181.3 um and height = 217.6 um. On the kit's sites
+and rows the core is 3,360 sites (181.44 um) by 806 rows (217.62 um), 39,485.0 um2, which gives 52.95%. The die adds
+1.08 um on each side:
+
+============  ===========  ===========  ==============
+Outline       Width (um)   Height (um)  Area (um2)
+============  ===========  ===========  ==============
+core          181.440      217.620      39,485.0
+die           183.600      219.780      40,351.6
+============  ===========  ===========  ==============
+
+The same 16 bumps fall on the die at x and y = 25, 75, 125 and 175 um, so the bump column at x = 175 um keeps
+8.6 um to the east edge, as release 1.1's top bump row kept to the north edge.
+
+Floorplan
+~~~~~~~~~
+
+One row of eight data macros no longer fits: across 181.44 um it leaves channels of 11.9 um, each of which needs
+about 12 um of free vertical tracks for its 396 wires. The data macros therefore stand in two rows of two facing
+pairs, one row on the north edge and one on the south edge, with their clock and address ends toward a band of
+49.5 um between them. The pairs of a row stand back to back. Strips 25 um wide along the west and east edges hold
+no macro over the whole height, so that the load-store and L2 pins face placeable logic along their whole edges and
+the south-west corner is free for the clock and reset pins, the first trunk buffer and the reset synchronizers.
+Each row then has two channels of (181.44 - 2 x 25 - 4 x 16.72) / 2 = 32.28 um. A soft blockage 6 um wide along
+each pin edge of a channel keeps a lane for the macros' wires, and the middle 20 um take logic.
+
+========  ============  ===========  ===========
+Macro     Orientation   x (um)       y (um)
+========  ============  ===========  ===========
+way 0     R180          26.08        134.66
+way 1     MX            75.08        134.66
+way 2     R180          91.80        134.66
+way 3     MX            140.80       134.66
+way 4     MY            26.08        1.15
+way 5     R0            75.08        1.15
+way 6     MY            91.80        1.15
+way 7     R0            140.80       1.15
+tag       R0            75.18        86.50
+meta 0    MY            26.08        105.70
+meta 1    MY            42.44        105.70
+meta 2    R0            132.80       105.70
+meta 3    R0            149.16       105.70
+========  ============  ===========  ===========
+
+Positions are die coordinates of the lower-left corner. Every macro keeps the kit's poly direction (R0, R180, MX,
+MY). The north row's macros turn their clock ends south (R180 and MX) and the south row's north (MY and R0). The
+tag macro (46.8 um tall, more than the band with its keep-out) stands in the band under the back-to-back macros, with
+its pins facing west toward its compare logic. The metadata macros stand two at each end of the band with their
+pins facing its middle, against the band's northern edge, where the M8 straps of the bump row at y = 125 um run over
+them. Both stay out of the northern 40 um of the die. The way buses, the S1 address fan-out, the capture registers
+and the way select meet in the band.
+
+The alternative, both rows stacked on the north edge with the band along the south edge, was placed and routed as
+well. It routed the upper row's way buses and every S1 address through the lower row's channels, and its global
+route ended with 12,748 gcell edges over the router's reserve against 2, so the split rows are kept (record of the
+tall-slot floorplan, runs f1 to f3).
+
+Pins
+~~~~
+
+Pins are placed by script in bus order, on the same edges as in release 1.1, and now over the whole length of the
+side edges. ``core_clk`` and ``core_rst_n`` lead the west edge at its southern end. The scan ports sit at the western
+end of the south edge, inside the west strip, and the AHB port with ``fabric_clk`` and ``fabric_rst_n`` in its
+middle stands in the channel of the south row's eastern pair, so that its pins face logic. The widest buses
+alternate between M4 and M6 as before.
+
+==========  ======  ===================  =====================  ======================================
+Edge        Pins    Layers               Span and mean pitch     Track use
+==========  ======  ===================  =====================  ======================================
+west        418     290 M4, 128 M6       213.6 um, 0.51 um       7% of M4 and 4% of M6 tracks
+east        349     221 M4, 128 M6       213.6 um, 0.61 um       5% of M4 and 4% of M6 tracks
+south       136     M5                   20 scan pins at 0.8 um  116 bus pins in 27.6 um at 0.24 um,
+                                                                 one in five M5 tracks
+==========  ======  ===================  =====================  ======================================
+
+In release 1.1's slot the side edges held the same pins in 91.5 um, at a pitch of 0.22 and 0.26 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of Power grid, with M8 pairs on the four bump rows and M9 pairs on
+the four bump columns. The die reaches 44.8 um beyond the last bump row at y = 175 um, where the north row's macros
+would be fed by M7 runs of up to 40 um, about 13 mV on their own. Two further M8 pairs, like those of a bump row,
+therefore cross that strip halfway to the die's edge, at y = 197.4 um, joined to every M9 column, so that no M7 run
+to an M8 strap is longer than about 22 um. No bump lies under them. The bump feed points of the sign-off
+configuration are those of release 1.1, since the bumps stand at the same points, and the build checks them against
+the derivative's grid.
+
+Clock trunk
+~~~~~~~~~~~
+
+``core_clk`` enters at the south-west corner. The trunk of two BUFx16f buffers runs from beside the pin to the centre
+of the band, which the tag macro covers, so the end buffer is legalized at the tag's east edge, (110.6, 109.9) um,
+about 210 um of route from the pin against 152.6 um in release 1.1. The budget below is counted from release 1.1's
+extracted trunk. On release 1.1's layers (M4 to M7 for the nets above the leaves) the longer wire alone would add
+about 30 ps, leaving about 2 ps under the limit. The nets above the leaves are therefore held to M6 and M7, whose
+resistance is about two thirds of M4's and M5's. The tree keeps LVT cells and the 80 ps skew bound, and the
+farthest register, near the north-west corner, lies 142 um from the trunk's end in a straight line. The budget was
+written from release 1.1's trunk and the routed trial of run f1, before the derivative's sign-off layout.
+
+=================================  ======================  ======================  ======================
+At SS, extracted                   Release 1.1 (r22)       Budget                  Tall slot (f3)
+=================================  ======================  ======================  ======================
+trunk to the end buffer's output   106.1 ps                at most 125 ps          123.7 ps
+tree below the trunk               210.6 ps                at most 225 ps          217.6 ps
+insertion delay                    316.7 ps                at most 350 ps          341.3 ps
+skew                               46.6 ps                 at most 80 ps           40.6 ps
+=================================  ======================  ======================  ======================

@@ -47,3 +47,8 @@ h1,b6c6a76 (layout of g1),make handoff-grade and check-handoff-grade-bad,,,,,,,,
 p22,b6c6a76 (layout of g1),make grade-power-modes,,,,,,,,,the grade's power at TT: shift 8.805 mW (bound 14.315); capture cycle 2.955 mW (bound 12.235); reset 8.522 mW; every pin annotated; a first attempt ended on an empty shift report with exit 0 and failed and its cause was not found
 r22,6b946eb (release 1.3; clean clone),signoff (base ECO and grade),8.6,0,16.1,0,0,55111,8060,55.6,SIGNOFF PASS for the base (28 checks) the ECO (29 checks with frozen; 10 nets rerouted of at most 12) and the grade (29 checks with frozen pins pin order and outline); make signoff stopped in the ECO's sign-off when the disk filled and make signoff-eco1 signoff-grade finished it in the same clone; base netlist and both 1.0 GHz DEFs equal byte for byte to s16's and the grade's netlist and DEF to g1's; every figure as in s16 and g1 but the bench's simulation time and most near-squash report checks (11); both routed netlists proved against release 1.2's RTL; own checks pass on all three layouts; see release_1_3
 r22h,6b946eb (build of r22),make handoff-views check-handoff ir-map handoff-eco1; make handoff-grade grade-power-modes; bad inputs,,,,,,,,,every view and check passes on the base the ECO and the grade (abstract of the grade equal to release 1.1's; IR maps 1.82/1.75% and 2.00/1.94% at workload power); 20 hand-off bad inputs of the 1.0 GHz layouts and 12 of the grade and 14 own bad inputs fail as they must; grade power at TT: shift 8.805 mW capture 2.955 mW reset 8.522 mW; see release_1_3
+v1,6bdd528 (floorplan scripts with the tall slot beside release 1.1's; clean clone),route (base ECO and grade),,,,,,,,,the 1.0 GHz netlist and both final DEFs and the grade's netlist and DEF rebuilt from a clean clone equal byte for byte to run r22's (and so to s16's and g1's): the wide slot's floorplan is unchanged by the move of its description
+f1,6bdd528 (tall slot; split rows; metadata at the band's middle),route,99.2,0,11.5,0,0,57572,,55.1,tall-slot candidate with rows on the north and south edges: placed worst +64.7 ps (S3); routed setup +99.2 ps SS and hold +23.3 SS +11.5 FF (flow); 2 edges over the router's reserve; skew 41.6 ps insertion 336.6 ps; drop 2.05% VDD 2.30% VSS at 78.5 mW at the metadata macros; SLVT 8.9%; see tall_floorplan
+f2,6bdd528 (tall slot; both rows north),route,39.0,0,6.4,0,12,,,,tall-slot candidate with both rows on the north edge: S1 address wire half as long again as f1's; 12748 gcell edges over the router's reserve and 12 detailed route violations; 5 slew or load misses; skew 39.9 ps insertion 337.1 ps; drop 1.75% VDD 1.87% VSS; rejected; see tall_floorplan
+f2b,ec5088f (tall slot; both rows north; rerun to the tree),cts,,,,,,,,,f2's trial tree on placement estimates after its placed database was overwritten: skew 37.7 ps insertion 385.7 ps (f1 411.4 ps on the same estimates); see tall_floorplan
+f3,ec5088f (tall slot; split rows; metadata against the band's northern edge),route,91.2,0,14.1,0,0,,,55.1,the chosen floorplan: routed setup +91.2 ps SS and hold +29.7 SS +14.1 FF (flow); 39 edges over the router's reserve; skew 40.6 ps insertion 341.3 ps; drop 1.44% VDD 1.91% VSS at 78.4 mW; see tall_floorplan
