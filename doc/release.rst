@@ -2,13 +2,159 @@
 Maluku-L1D Release Notes
 ==========================
 
+Release 1.4
+===========
+
+Release 1.4 adds ``maluku_l1d_tall``, a derivative of the block for a core tile that leaves the cache a slot 1.2
+times as tall as it is wide. Its function and testbench are release 1.2's, ``core_clk`` runs at 1.0 GHz, and its
+clocks, modes, corners, limits and targets are those of the 1.0 GHz block. It is a new base: its outline
+(183.6 x 219.78 um die, 40,351.6 um2), pins, masks and abstract are its own and share nothing with release 1.1's
+slot (Maluku-L1D Specification, section Derivative in a tall slot). The three levels of release 1.3 are built and
+signed off beside it, unchanged. No target was relaxed.
+
+Changes from 1.3
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Area
+     - Change
+   * - configuration
+     - the derivative has a sign-off configuration of its own, with its locked limits (those of the 1.0 GHz block
+       but for the die area of the tall outline), both modes at 1000 ps and no ``[frozen]`` table, since it keeps no
+       pin, outline or mask of another level. It is built in a folder of its own by ``make tall-TARGET``.
+   * - layout
+     - a floorplan laid out from the data flow. Two row arrangements were placed and routed from the frozen RTL and
+       compared: both data macro rows on the north edge, and the rows split between the north and south edges with
+       the tag and metadata macros in a band between them. The split rows are taken, since the stacked rows routed
+       every way bus of the upper row and every S1 address through the lower row's channels and left 12,748 gcell
+       edges over the router's reserve. The metadata macros stand against the band's northern edge, under the M8
+       straps of the bump row at y = 125 um. The grid keeps release 1.1's layers, widths and pitches and adds two M8
+       pairs across the strip north of the last bump row, at y = 197.4 um. The clock nets above the leaves are held
+       to M6 and M7. The pins are the derivative's own, over the whole length of the side edges, with the bus port in
+       the channel of the south row's eastern pair (run record Floorplan of the tall slot). Release 1.1's floorplan
+       is kept unchanged as the wide slot, and run v1 rebuilt the 1.0 GHz and grade netlists and DEFs from it equal
+       byte for byte to run r22's.
+   * - RTL and bench
+     - none. The derivative's design description is made from release 1.2's patched copy, like the grade's.
+   * - CI
+     - the derivative's lock and design items and its flow through placement (the proof of the placed netlist, the
+       floorplan and scan check, the early sign-off and the bump feed points against its grid) run in a make of their
+       own beside the other landing checks, whose log follows theirs. The macro views are replaced whole, and only
+       when they change, so that a sign-off running beside the call never reads a view half written.
+   * - power modes
+     - the empty shift report of run p22's first attempt was traced to the disk that the release run r22's sign-off
+       had filled: the timer does not check the write of a redirected report, and on a full file system it leaves the
+       report empty and exits with status 0. The timer's script now fails on an empty report, the rule then names the
+       free space, and no mode starts with less than 1024 MB free. Shift and capture write their own chain plusargs,
+       so that neither reads a file that the other rewrites under ``make -j`` (run record Power of the shift mode and
+       of the block held in reset, section The empty shift report of run p22).
+   * - floorplan check
+     - each layout is held to the floorplan of its own slot and row arrangement, with every macro upright. Two new
+       bad inputs fail as they must: release 1.1's placement with the tag macro turned R90, and a tall placement
+       with a way mirrored, a lane removed, the tag and a register file moved and the bus port's clock under a macro.
+   * - sign-off and hand-off
+     - ``make signoff`` also signs off the derivative, proves its routed netlist against release 1.2's RTL and runs
+       the own checks on its layout. ``make handoff`` also writes and checks the derivative's views, its abstract on
+       its own, its clock insertion delay beside release 1.1's and its IR maps over its own bump plan. The grade's
+       hand-off rules became one template for any derivative, the routing trial of the abstract follows the
+       abstract's width, and the hand-off bad inputs of the abstract fit an abstract of any width.
+
+Sign-off
+--------
+
+Run d1, ``make signoff-tall`` at commit ec5088f in the working checkout, is the derivative's first whole sign-off
+run. It rebuilt the derivative from synthesis to GDS and printed SIGNOFF PASS for ``maluku_l1d_tall`` with 28
+checks passed. In the same run the four-state reset check passed on the RTL and on the routed netlist, the scan
+shift passed through all nine chains at 1000 ps, the floorplan check passed 8,264 checks of the tall slot's split
+rows with the 784 spare cells in their 28 clusters, and the routed netlist was proved equal to release 1.2's RTL.
+The worst setup path at SS is an L2 input on the east edge, and the worst node of VSS is a macro clock buffer in the
+band. The release commit, its release run r25 from a clean clone, and the derivative's hand-off, hand-off bad inputs
+and power by mode are pending r25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Target
+     - Limit
+     - Tall slot (d1)
+     - Release run r25
+   * - setup at SS, functional mode
+     - 0
+     - +99.7 ps
+     - pending r25
+   * - setup at SS, shift mode
+     - 0
+     - +571.7 ps
+     - pending r25
+   * - hold at SS and FF, both modes
+     - 0
+     - +39.7 and +16.4 ps
+     - pending r25
+   * - static drop at workload power (sign-off)
+     - 2.4%
+     - VDD 1.44%, VSS 1.91% at 78.4 mW
+     - pending r25
+   * - static drop at 1.25 times workload power (IR map)
+     - 3%
+     - not run in d1
+     - pending r25
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 40.6 and 341.3 ps
+     - pending r25
+   * - clock slew at registers, TT
+     - 60 ps
+     - 38.5 ps
+     - pending r25
+   * - SLVT share
+     - 32%
+     - 6.9%
+     - pending r25
+   * - hit latency, lost cycles
+     - 5, 0
+     - 4, 0
+     - pending r25
+   * - placed cells
+     - 96,000
+     - 56,984
+     - pending r25
+   * - die area
+     - 40,300 to 40,402 um2
+     - 40,351.6 um2
+     - pending r25
+
+The flow's figures of run f3, on the same floorplan at the same commit, were +91.2 ps of routed setup at SS and the
+same skew and insertion delay.
+
+Limitations
+-----------
+
+* The insertion delay at SS is 341.3 ps, 8.7 ps under the limit of 350 ps (run f3, and the own script on run d1's
+  layout). The trunk from the south-west clock pin to the band's centre costs 17.6 ps more than release 1.1's.
+* Standing the metadata macros under the M8 straps cut the band's drop from 2.05% and 2.30% to 1.44% and 1.91%, and
+  cost 8 ps of routed setup and 4.7 ps of insertion delay (runs f1 and f3). No third arrangement was tried.
+* A non-default rule of double width on the trunk had no effect, because the router tapered every segment of it to
+  the default width (run f1), and it was dropped. The trunk keeps only the M6 to M7 range.
+* Two calls of a derivative's hand-off side by side write the layout's new stamp under one name, so one call can
+  empty the other's hand-off folder. It was found by reading and has not been seen to fail.
+* The derivative's layout comes from one draw of the flow, and its figures rest on the kit's typical-only macro
+  views.
+* The limitations of release 1.3 below remain for the three other levels. Those of release 1.2's function and bench
+  (the sweeper's extra pass, the ``CONFIG`` write seen at one edge only, and mutant 98) hold for the derivative too,
+  as do the limitations of the views and models of release 1.0.
+
 Release 1.3
 ===========
 
 Release 1.3 adds a faster grade of the block, ``maluku_l1d_1100``, with ``core_clk`` at 909 ps (1.1 GHz) in the
-functional mode. Its function is release 1.2's, its testbench is release 1.2's and was not changed, and it is laid
-out anew with its own masks for the slot of release 1.1 on the chip, with release 1.1's outline, pins and pin
-order. The 1.0 GHz block of release 1.2 is built and signed off beside it, unchanged. No target was relaxed.
+functional mode. Its function is release 1.2's, and it is laid out anew with its own masks for the slot of release
+1.1 on the chip, with release 1.1's outline, pins and pin order. Its testbench is release 1.2's, made to run at any
+core clock period before the grade's work and then frozen. The 1.0 GHz block of release 1.2 is built and signed off
+beside it, unchanged. No target was relaxed.
 
 Changes from 1.2
 ----------------
@@ -29,13 +175,45 @@ Changes from 1.2
        of the grade is free to rebuild cones of logic and prices speed higher than the base's, and every repair of
        the grade reads that price. It closes the miss's replay check of a commit presented on the port, which
        sizing alone left 55 ps short (record of the grade's closure).
-   * - RTL and bench
-     - none. The grade's routed netlist is proved equal to release 1.2's RTL, and the bench, frozen for the grade's
-       work, passes on the grade's RTL at 0.909 ns in every landing's checks.
+   * - RTL
+     - none. The grade's routed netlist is proved equal to release 1.2's RTL.
+   * - bench
+     - before the grade's work, the random runs read the violation log back and pair each entry with the event that
+       pushed it, and the aimed random runs add a phase for kind 2 and one for kind 3 reports, so that every run
+       reaches 40 to 54 reports of kind 1, 17 to 19 of kind 2 and 29 to 31 of kind 3, and fails when it reaches no
+       report of one kind (run record Violation report kinds in the random runs). The bench then runs at any core
+       clock period: the fabric clock keeps its own 2.5 ns, resets last the specification's minimum of both periods,
+       cycle numbers are counted on clock edges, and a ``CONFIG`` write on a coinciding edge and a fabric reset while
+       ``SWEEP_EN`` holds swept IDs are tried. Every run passes at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the
+       ECO's copy at four, six and eight line buffers, and at 1.0 ns the RTL's runs are as before (run b19, run
+       record Testbench at any core clock period). The bench was frozen for the grade's work, and it passes on the
+       grade's RTL at 0.909 ns in every landing's checks.
+   * - core clock period
+     - the functional period is one setting of each sign-off configuration, which every step reads and the hand-off
+       SDC check compares with the configuration and its limits. Rebuilt from an empty build folder, the 1.0 GHz
+       netlist and both DEFs equal those of run s16, and a placement at 0.909 ns carries that period through
+       synthesis and every stage (run t19, run record Core clock period per configuration, and a placement at
+       0.909 ns).
    * - sign-off and hand-off
      - ``make signoff`` signs off the 1.0 GHz base, its ECO and the grade. ``make handoff`` also writes and checks
        the grade's views, its abstract against release 1.1's, its clock insertion delay beside release 1.1's, its
        IR maps, and the power of its test and reset modes.
+
+Before the grade, run s19 from a clean checkout of commit 766937e (the bench at any period) printed SIGNOFF PASS for
+release 1.1's layout and the ECO, with the netlist and both final DEFs equal to run s16's. ``make handoff`` passed
+every check on both layouts with the clocks of each hand-off SDC checked against the configuration, and every
+hand-off and own bad input failed as it must, the hand-off SDC with the other grade's clock among them. The own bad
+input of the power analysis did so once commit 9080579 made it build its inputs first.
+
+Run g1, ``make signoff-grade`` at commit 6749995, printed SIGNOFF PASS for the grade's first layout, with every own
+check passing and its routed netlist proved equal to release 1.2's RTL. The grade keeps release 1.1's floorplan, and
+a placed repair free to rebuild cones of logic meets 909 ps (run record Closure of the 1.1 GHz grade). The east-edge
+input paths (Maluku-L1D Design Review, point G5) take one hold cell on each data input, and the worst of them has
+27.2 ps of setup at SS and 23.3 ps of hold at FF. The grade's hand-off (run h1 on g1's layout) passed every check
+with its SDC checked against 909 ps and its abstract equal to release 1.1's. Its mean ``core_clk`` insertion delay is
+14.2, 9.3 and 6.5 ps longer than release 1.1's at SS, TT and FF, by which the chip shortens the slot's branch. At TT
+it draws 8.81 mW in shift, 2.96 mW in a capture cycle and 8.52 mW in reset (run p22). A picture of the grade's routed
+layout is kept with the run records.
 
 Sign-off
 --------
@@ -97,6 +275,14 @@ Limitations
   clocks 184 ps before the registers' mean arrival (Maluku-L1D Design Review, point G6).
 * The grade's layout was built from one draw of the flow. Its figures rest, as the 1.0 GHz block's do, on the
   kit's typical-only macro views.
+* A reset meeting a ``core_clk`` edge was not reproduced on release 1.2's bench at 0.909 ns (the closest came 11 ps
+  after an edge). The bench moves any reset edge within 10 ps of a clock edge.
+* The ECO's bench reaches its sweep hold trials at 1.25 ns only by running the fabric clock at 2.501 ns for 625
+  periods, half a core period of phase, and its aimed trials rely on the sweeper waiting one cycle for each request
+  on the port, which the bench assumes and does not check. The bench serves fabric periods of 1.5 to 10 core periods
+  (1.5 to 5 on the ECO's copy), and the upper bounds are the largest ratios run, not derived.
+* Kind 3 reports of squashed versions come up in the random runs only now and then (0 or 1 a run), and a kind 2
+  report of the copy engine is checked for its version only.
 * The limitations of release 1.2 below remain for both grades.
 
 Release 1.2
@@ -117,7 +303,9 @@ Changes from 1.1
      - Change
    * - function
      - no ID is released while ``SWEEP_EN`` is 0, as the interface and the specification say (Maluku-L1D Design
-       Review, point P3). Release 1.1 went on releasing IDs that a finished sweeper pass had swept. An ID can still
+       Review, point P3). Release 1.1 went on releasing IDs that a finished sweeper pass had swept. A reading of the
+       RTL against the interface found the fault, and the bench case ``sweep_hold_release`` showed it failing on
+       release 1.1. An ID can still
        be released at the ``core_clk`` edge at which the core takes the write that clears ``SWEEP_EN``, and at no
        edge after it.
    * - documents
@@ -135,7 +323,8 @@ Changes from 1.1
      - ``make eco1`` rewires two spare cells of release 1.1's routed database: ``spare_version_ao222_1`` as an OR of
        the inverted release and the inverted ``SWEEP_EN``, and ``spare_fabric_buf4_1`` as repeater of the ``SWEEP_EN``
        register. No cell is added, removed, moved or resized, 10 nets are rerouted, and the masks V1 to V6 and M2 to
-       M7 change.
+       M7 change. The script finds the ECO's nets by query in the routed database, and the region that it changed is
+       drawn with the two spares in use and the new wires in the release 1.2 run record.
    * - sign-off and hand-off
      - ``make signoff`` signs off release 1.1's layout and then the ECO, with its own configuration, a ``[frozen]``
        table and its own goals, a proof of the ECO's netlist against the patched RTL, and every own check on the
@@ -148,7 +337,8 @@ Sign-off
 Release 1.2 is commit 2bd580a. Run s16, ``make signoff`` from a clean checkout of that commit with an empty build
 folder, rebuilt every stage of release 1.1 from synthesis to GDS and the ECO on it, and printed SIGNOFF PASS for
 both configurations, with every own check of the project passing on both layouts. ``make handoff`` then built the
-views of both, and every check of the views passed.
+views of both, and every check of the views passed. The 18 hand-off bad inputs and the 13 own bad inputs of the
+project failed as they must. Release 1.1 stays buildable from its commit, 9721bfb.
 
 .. list-table::
    :header-rows: 1
@@ -230,20 +420,23 @@ Changes from 1.0
    * - RTL
      - ``l2_probe_ready`` is registered from the copy engine's active flag, like ``lsu_req_ready`` and
        ``l2_fill_ready``, so all three rise together 66 cycles after ``core_rst_n`` rises, as the interface says
-       (Maluku-L1D Design Review, point P1). No other RTL changed.
+       (Maluku-L1D Design Review, point P1). The bench's new check of the readies after every core reset found it,
+       and the fix is commit 0ebdd5f. No other RTL changed.
    * - documents
      - the specification and the interface say when the violation log takes entries after a fabric reset
        (point P2), and that the rule on late accesses covers a version taken by the squash of an older one. The
        specification sizes the spare-cell reserve, and the integration notes give the metal-only ECO procedure.
    * - layout
      - 784 spare cells in 28 clusters (21 gates, two scan flip-flops and five tie cells each), inserted after the
-       global placement, with inputs and clocks tied low and outputs open. The repair after the clock tree aims at
-       60 ps of setup slack instead of 10.
+       global placement, with inputs and clocks tied low and outputs open, and counted by the floorplan check. The
+       repair after the clock tree aims at 60 ps of setup slack instead of 10.
    * - verification
      - the bench checks the edge at which each ready rises after every core reset, places violation events at
        each edge around the release of a fabric reset, and aims probes and squashes at reported versions in the
-       random runs, so that the check of squashed versions is reached often. Mutant 97 is proven equivalent by a
-       sequential equivalence run in ``make ci``.
+       random runs, so that the check of squashed versions is reached by 88 to 102 reports in each aimed random
+       run (run record Report check and the registered squash). Mutant 97 is proven equivalent by a sequential
+       equivalence run in ``make ci``, which was seen to fail on a bad input (record Surviving mutants of the changed
+       RTL).
    * - hand-off
      - ``make handoff`` also writes the list of spare cells.
 
@@ -311,6 +504,13 @@ Release 1.0
 Release 1.0 is the first hand-off of ``maluku_l1d``, the 32 KiB eight-way versioned data cache of the
 speculative-thread core, as one flat hard block in ASAP7 at 1.0 GHz with ``LINE_BUFFERS`` = 4.
 
+The RTL was frozen at commit c09fff6, and the outline was then set from the frozen RTL: core 217.728 x 181.44 um,
+die 219.888 x 183.6 um (40,371 um2), as the specification derives, and it stands in the locked limits. The points
+that the RTL's writing found (O1 to O4) and those of the plan's and the second review's cases each have a bench
+case (Maluku-L1D Design Review). The message model is also checked in the RTL's miss-request order, in which each
+review fix fails when it is removed. Hold cells were cut from 5,735 to 2,389, and hold at FF raised from 2.0 to
+13.5 ps, on the frozen RTL (run record Hold cells, hold margin and insertion delay).
+
 Contents
 --------
 
@@ -345,7 +545,10 @@ build folder, rebuilt every stage from synthesis to GDS and printed SIGNOFF PASS
 project's own checks passed in the same run: the four-state reset check on the RTL and on the routed netlist, the
 scan shift through all nine chains, the SLVT share (8.5%), the floorplan and settings check, and the skew
 (38.1 ps) and insertion delay (318.5 ps) of the clock tree. ``make handoff`` then built every view from that layout,
-and every check of the views passed.
+and every check of the views passed. The GDS of the views equals the flow's outside the macro cells, and the six
+timing models come within a few tenths of a picosecond to about 1 ps of flat timing on every port (run record Timing
+models against the flat block). Every own check and every check of the views was seen to fail on a bad input (run
+record Own checks on bad inputs, and the release run record).
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +581,8 @@ and every check of the views passed.
 
 Three candidates came before it. Commit 18f2c3b (run s8) printed SIGNOFF PASS, but its timing models failed their
 comparison with flat timing. The bench cases added after it found that the report check of a miss did not see a
-registered squash, and the RTL was changed once after the freeze to fix it (Maluku-L1D Design Review, point O2).
+registered squash, and the RTL was changed once after the freeze, at commit 0ffe1cc, to fix it (Maluku-L1D Design
+Review, point O2).
 Commit b39bdfe (run s10) built the same layout as the release and printed SIGNOFF PASS, but the shift model at SS
 missed its comparison with flat timing on one port, because the timer took the transition of an input that the
 mode holds constant. The model check now times both sides without those arcs. Commit 1ab66bc (run s11) built the
