@@ -2,184 +2,132 @@
 
 Maluku-L1D is the level-one data cache of a speculative-thread server core: 32 KiB in 64 sets of eight ways with
 64-byte lines, one load or store per cycle, and a private copy of a line for every speculative version that writes
-it. It is built as one flat block, `maluku_l1d`, in ASAP7 at 1.0 GHz, with eight data macros, one tag macro and four
-metadata register files, and since release 1.3 also as a faster grade of the same function, `maluku_l1d_1100`, with
-`core_clk` at 909 ps (1.1 GHz). The Maluku-L1D Specification and the Maluku-L1D Interface in `doc/` describe it.
+it. It is one flat hard block, `maluku_l1d`, in ASAP7, with eight data macros, one tag macro and four metadata
+register files. The Maluku-L1D Specification and the Maluku-L1D Interface in `doc/` describe it.
 
-![Routed layout](runs/maluku_l1d.route.png)
+![Routed layout at 1.0 GHz](runs/maluku_l1d.route.png)
 
-The 1.0 GHz block is **signed off** at release 1.2. Run s16, `make signoff` from a clean checkout of commit 2bd580a,
-printed **SIGNOFF PASS** for release 1.1's layout and for the ECO of release 1.2 on it, and every own check of the
-project passed on both layouts. Release 1.2 fixes one fault in the metal layers alone, with two of the spare cells
-that release 1.1 put in the base: no ID is released while `SWEEP_EN` is 0 (Maluku-L1D Design Review, point P3).
-Release 1.1 is commit 9721bfb (run s14) and release 1.0 commit a0dfd52 (run s12); both stay buildable from their
-commits.
+The block is signed off in four configurations. The 1.0 GHz base and the metal-only ECO of release 1.2 share release
+1.1's slot and layout, the 1.1 GHz grade of release 1.3 keeps that slot's outline and pins with masks of its own, and
+the derivative of release 1.4 is release 1.2's function at 1.0 GHz in a slot 1.2 times as tall as wide, with its own
+outline, pins, masks and abstract (Maluku-L1D Specification, section Derivative in a tall slot).
 
-The 1.1 GHz grade of release 1.3 is release 1.2's RTL laid out anew for the slot of release 1.1, with release 1.1's
-outline, pins and pin order and its own masks (Maluku-L1D Specification, section Speed grade at 1.1 GHz). Its
-testbench is release 1.2's, unchanged. Run g1, `make signoff-grade` at commit 6749995, printed **SIGNOFF PASS** for
-`maluku_l1d_1100` on the grade's first layout, every own check passed on it, and its routed netlist was proved equal
-to release 1.2's RTL. Release 1.3 is commit 6b946eb. Its release run r22, `make signoff` from a clean checkout of
-that commit, printed **SIGNOFF PASS** for release 1.1's layout, for the ECO of release 1.2 and for the grade, with
-every own check passing on all three layouts. It rebuilt the 1.0 GHz netlist and both of its final DEFs equal byte
-for byte to run s16's and the grade's netlist and DEF equal to run g1's. The run stopped once in the ECO's sign-off
-when the machine's disk filled, and `make signoff-eco1 signoff-grade` finished it in the same clone
-(`runs/release_1_3.rst`, `runs/signoff_r22.txt`). The grade's routed layout is `runs/maluku_l1d_1100.route.png`.
+| Level | Slot (die) | Core clock | Release | Commit | Run | Verdict |
+|---|---|---|---|---|---|---|
+| `maluku_l1d` | release 1.1's, 219.888 x 183.6 um | 1.0 GHz | 1.1 (layout), signed off for 1.2 | 2bd580a | s16 | SIGNOFF PASS |
+| `maluku_l1d_eco1` | release 1.1's, 219.888 x 183.6 um | 1.0 GHz | 1.2 | 2bd580a | s16 | SIGNOFF PASS |
+| `maluku_l1d_1100` | release 1.1's, 219.888 x 183.6 um | 1.1 GHz (909 ps) | 1.3 | 6749995 | g1 | SIGNOFF PASS |
+| `maluku_l1d_tall` | tall, 183.6 x 219.78 um | 1.0 GHz | 1.4 | ec5088f | d1 | SIGNOFF PASS |
+
+Release 1.3 is commit 6b946eb. Its release run r22, `make signoff` from a clean clone of that commit, printed SIGNOFF
+PASS for the first three levels and rebuilt their netlists and DEFs equal byte for byte to those of runs s16 and g1.
+The figures below are those of run s16 at commit 2bd580a for the base and the ECO, of run g1 at commit 6749995 for
+the grade, and of run d1 at commit ec5088f for the derivative, unless a cell names another run. The history of each
+release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 
 ## Targets and results
 
-The 1.0 GHz figures come from the release run s16 at commit 2bd580a (`make signoff` and `make handoff` from a clean
-checkout), measured on the ECO's layout, which is the layout of release 1.2, unless the row says otherwise. Run s19
-at commit 766937e gave every one of them again (`runs/signoff_s19.txt`). The grade's figures come from run g1 at
-commit 6749995 (`runs/signoff_g1.txt`, `runs/grade_closure.rst`) unless the row says otherwise. The runs are listed
-in `runs/runs.csv`, `runs/release_1_2.rst`, `runs/release_1_1.rst` and `runs/release_1_0.rst` record the runs of each
-release, and `runs/` holds a record of each run that decided something. The release notes are in `doc/release.rst`.
-
-| Target | Limit | 1.0 GHz, release 1.2 | Run | 1.1 GHz grade | Run |
+| Target | Limit | `maluku_l1d` | `maluku_l1d_eco1` | `maluku_l1d_1100` | `maluku_l1d_tall` |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps at 1.0 ns | s16 | +8.6 ps at 909 ps | g1 |
-| Hold, SS and FF, func and shift | no negative slack | +37.8 ps at SS, +16.5 ps at FF (both modes) | s16 | +31.8 ps at SS, +16.1 ps at FF (both modes) | g1 |
-| Setup in shift (100 MHz), SS | no negative slack | +583.0 ps | s16 | +488.1 ps | g1 |
-| Static IR drop per rail at 1.25 x workload power | 3% | VDD 2.27%, VSS 2.19% (1.82% and 1.75% at the workload's 77.8 mW, against 2.4%) | s16 | VDD 2.50%, VSS 2.42% (2.00% and 1.94% at the workload's 85.9 mW, against 2.4%) | g1 |
-| Core clock skew | 80 ps | 46.6 ps at SS (own script); port registers 18.4 ps (sign-off, 50 ps bar) | s16 | 52.0 ps at SS (own script); port registers 29.0 ps (sign-off, 45.5 ps bar) | g1 |
-| Core clock insertion delay | 350 ps | 316.7 ps at SS (own script) | s16 | 335.2 ps at SS (own script) | g1 |
-| Clock slew at registers | 60 ps at TT (sign-off) | 42.1 ps | s16 | 41.6 ps | g1 |
-| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script) | s16 | 20.5% of 55,111 cells (own script) | g1 |
-| Hit data after acceptance | at most 5 cycles | 4 cycles (`FIGURE hit_latency`) | s16, bench at 1.0 ns | 4 cycles | g1, bench at 0.909 ns |
-| Lost cycles in the workload | 0 | 0 | s16 | 0 | g1 |
-| Commit or squash visible to the next access | every access | checked by every bench run | s16 | checked by every bench run at 0.909 ns | g1 |
-| No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` (fails on release 1.1) | s16 | the same case at 0.909 ns | g1 |
-| Macro power for the drop analysis | 6, 5 and 3 mW; 6.601, 5.501 and 3.301 mW in the grade | 65 mW in all, as stated | s16 | 71.6 mW in all (stated: 71.5 mW) | g1 |
-| Placed cells | about 48,000 (estimate); at most 96,000 | 55,522 with `LINE_BUFFERS` = 4, the fewest allowed, 784 of them spare cells, 2 in use; the split is in the specification, section Cell count | s16 | 55,111, the same `LINE_BUFFERS` and spares | g1 |
-| Starting utilization | 53% | 52.8% (cells after scan and macros over the core, at the floorplan); 55.4% final | s16 | 54.4% at placement (own script); 55.6% final | g1 |
-| Die area | 40,371 to 40,372 um2 | 40,371 um2 | s16 | 40,371 um2, outline, pins and pin order equal to release 1.1's (`[frozen]`) | g1 |
-| Spare cells | the plan of the specification, section Spare cells | 784 cells in 28 clusters, 84.9 um2 (1.1% of release 1.0's 7,800.8 um2 of cells); 782 left after the ECO | s16 | 784 cells in 28 clusters, none in use | g1 |
-| ECO: cells added, removed, moved or resized | 0 | 0 of 157,562, fill included | s16 | not applicable | |
-| ECO: nets rerouted | at most 12 (the specification, section Metal-only change of release 1.2) | 10 | s16 | not applicable | |
-| ECO: masks | base layers, pins and outline of release 1.1 kept | V1 to V6 and M2 to M7 changed, every other layer equal (XOR of the two GDS files); abstract equal to release 1.1's | s16 | not applicable: every mask is the grade's own | |
-| Equivalence of the routed netlist | proved | ECO's netlist against the patched RTL | s16 | the grade's netlist against release 1.2's RTL | g1 |
-| Coverage | 90% of lines and branches | 100% of the lines and branches, one guard excluded with its reason | s16 | 100%, the same guard excluded | g1 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent (`make mutant-proofs`), mutant 98 open | s16 | 30 of 30, 18 of 20, the same survivors | g1 |
-| Scan shift through every chain | nine chains | all nine pass on both routed layouts, the 56 spare flip-flops outside them (own script) | s16 | all nine pass at 909 ps (own script) | g1 |
+| Setup at SS 0.63 V 100 C, 5% OCV, func | no negative slack | +82.2 ps at 1.0 ns (s16) | +82.2 ps (s16) | +8.6 ps at 909 ps (g1) | +99.7 ps at 1.0 ns (d1) |
+| Setup in shift (100 MHz) at SS | no negative slack | +582.9 ps (s16) | +583.0 ps (s16) | +488.1 ps (g1) | +571.7 ps (d1) |
+| Hold at SS, both modes | no negative slack | +37.8 ps (s16) | +37.8 ps (s16) | +31.8 ps (g1) | +39.7 ps (d1) |
+| Hold at FF, both modes | no negative slack | +16.5 ps (s16) | +16.5 ps (s16) | +16.1 ps (g1) | +16.4 ps (d1) |
+| Static drop at workload power (sign-off) | 2.4% per rail | VDD 1.82%, VSS 1.75% at 77.8 mW (s16) | VDD 1.82%, VSS 1.75% at 77.8 mW (s16) | VDD 2.00%, VSS 1.94% at 85.9 mW (g1) | VDD 1.44%, VSS 1.91% at 78.4 mW (d1) |
+| Static drop at 1.25 x workload power (IR map) | 3% per rail | VDD 2.27%, VSS 2.19% (s16) | VDD 2.27%, VSS 2.19% (s16) | VDD 2.50%, VSS 2.42% (g1, map of h1) | pending (`make handoff-tall` on d1's layout) |
+| Core clock skew at SS | 80 ps | 46.6 ps (own script, s16); port registers 18.4 ps against 50 ps (sign-off, s16) | 46.6 ps (own script, s16); port registers 18.4 ps (sign-off, s16) | 52.0 ps (own script, g1); port registers 29.0 ps against 45.5 ps (sign-off, g1) | 40.6 ps (own script, d1); port registers 17.4 ps against 50 ps (sign-off, d1) |
+| Core clock insertion delay at SS | 350 ps | 316.7 ps (own script, s16) | 316.7 ps (own script, s16) | 335.2 ps (own script, g1) | 341.3 ps (own script, d1, as in run f3); port registers' mean arrival 295.3 ps (sign-off, d1) |
+| Clock slew at registers, TT | 60 ps | 42.1 ps (s16) | 42.1 ps (s16) | 41.6 ps (g1) | 38.5 ps (d1) |
+| SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script, s16) | 5.7% (own script, s16) | 20.5% of 55,111 cells (own script, g1) | 6.9% of 56,984 cells (own script, d1) |
+| Hit data after acceptance | at most 5 cycles | 4 cycles (s16, bench at 1.0 ns) | 4 cycles (s16) | 4 cycles (g1, bench at 0.909 ns) | 4 cycles (d1, bench at 1.0 ns) |
+| Lost cycles in the workload | 0 | 0 (s16) | 0 (s16) | 0 (g1) | 0 (d1) |
+| Commit or squash visible to the next access | every access | checked by every bench run (s16) | checked by every bench run on the patched copy (s16) | checked by every bench run on release 1.2's bench (d1) |
+| No ID released while `SWEEP_EN` is 0 | every release | not met: `sweep_hold_release` fails on release 1.1 (point P3), fixed by the ECO | checked edge by edge by `sweep_hold_release` (s16) | the same case at 0.909 ns (g1) | the same case at 1.0 ns (d1) |
+| Macro power for the drop analysis | 6, 5 and 3 mW (6.601, 5.501 and 3.301 mW in the grade) | 65 mW in all (s16) | 65 mW in all (s16) | 71.6 mW in all (g1) | 65.0 mW in all (d1) |
+| Placed cells | at most 96,000 (about 48,000 estimated) | 55,522 with `LINE_BUFFERS` = 4, 784 of them spares (s16) | 55,522, 2 spares in use (s16) | 55,111 (g1) | 56,984, 784 of them spares (d1) |
+| Starting utilization | 53% | 52.8% at the floorplan, 55.4% final (s16) | 55.4% final (s16) | 54.4% at placement, 55.6% final (g1) | 52.95% by the outline (specification); 55.1% at placement (own script), 55.7% final (d1) |
+| Die area | 40,371 to 40,372 um2; tall slot 40,300 to 40,402 um2 | 40,371 um2 (s16) | 40,371 um2, outline and pins of release 1.1 kept (s16) | 40,371 um2, outline, pins and pin order of release 1.1 (`[frozen]`, g1) | 40,351.6 um2 (d1) |
+| Spare cells | the plan of the specification, section Spare cells | 784 in 28 clusters, 84.9 um2 (s16) | 782 left after the ECO (s16) | 784 in 28 clusters, none in use (g1) | 784 in 28 clusters (own script, d1) |
+| ECO: cells added, removed, moved or resized | 0 | not applicable | 0 of 157,562, fill included (s16) | not applicable | not applicable |
+| ECO: nets rerouted | at most 12 | not applicable | 10 (s16) | not applicable | not applicable |
+| ECO: masks | base layers, pins and outline of release 1.1 kept | not applicable | V1 to V6 and M2 to M7 changed, every other layer equal by XOR; abstract equal to release 1.1's (s16) | every mask its own | every mask its own |
+| Equivalence of the routed netlist | proved | against release 1.1's RTL by sign-off (s16) | against the patched RTL (s16) | against release 1.2's RTL (g1) | against release 1.2's RTL, by sign-off and by the project's proof (d1) |
+| Coverage | 90% of lines and branches | 100%, one guard excluded with its reason (s16) | 100% (s16) | 100%, the same guard excluded (g1) | 100%, the same guard excluded (d1) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; mutant 97 proven equivalent, mutant 98 open (s16) | 30 of 30, 18 of 20 (s16) | 30 of 30, 18 of 20, the same survivors (g1) | 30 of 30, 18 of 20, the same survivors (d1) |
+| Scan shift through every chain | nine chains | all nine pass, the 56 spare flip-flops outside them (own script, s16) | all nine pass (own script, s16) | all nine pass at 909 ps (own script, g1) | all nine pass at 1000 ps, the 56 spare flip-flops outside them (own script, d1) |
+| Four-state reset check, RTL and routed netlist | no X after reset | passes (s16) | passes (s16) | passes (g1) | passes on the RTL and the routed netlist (d1) |
+| Floorplan, spare and settings check | every rule of the slot | passes (s16) | passes (s16) | passes (g1) | 8,264 checks of the tall slot's split rows pass, none fails (own script, d1) |
 
-The region that the ECO changed is drawn in `runs/eco1_region.png`, with the two spares in use and the new wires
-marked. Every macro path rests on the kit's typical-only SRAM views, so the slack and power figures that touch them are
-estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR maps
-of the drop over the bump plan, on the ECO's layout of run s16, are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png`.
+Every macro path rests on the kit's typical-only SRAM views, so the slack, power and drop figures that touch them
+are estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR
+maps over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png` (ECO of run s16) and
+`runs/ir_map_1100_vdd.png` and `runs/ir_map_1100_vss.png` (grade). The table of runs is `runs/runs.csv`, and
+`runs/` holds a record of each run that decided something.
 
 ## Status
 
-RTL freeze is declared at commit c09fff6. The outline was then set from the frozen RTL: core 217.728 x 181.44 um,
-die 219.888 x 183.6 um (40,371 um2), as the specification derives, and it stands in the locked limits. A later RTL
-change needs a reason from a report, a review or a failing test. Two were made. At commit 0ffe1cc a new bench case
-found that the report check of a miss did not see a registered squash (record in `runs/report_check_squash.rst`).
-At commit 0ebdd5f, for release 1.1, the bench's new check of the readies after every core reset found
-`l2_probe_ready` rising one cycle early (Maluku-L1D Design Review, point P1). Release 1.2 changes no base file: its
-RTL and bench changes are patches in `eco/`, made for point P3, which a reading of the RTL against the interface
-found and the bench case `sweep_hold_release` showed failing on release 1.1. Release 1.3 changes no RTL and no
-bench file: the grade is release 1.2's RTL, and its timing was closed in the layout alone.
+The RTL was frozen at commit c09fff6 and has changed twice since, each time for a failing test (points O2 and P1).
+Release 1.2's fix is a patch in `eco/`, and releases 1.3 and 1.4 change no RTL.
 
 Closed:
-- the specification, the interface, the design review with the plan's and the second review's cases, the points
-  found in the RTL (O1 to O4) and those found after releases 1.0 and 1.1 (P1 to P3), each with a bench case, and the
-  protocol models (`make model`, outside CI), also in the RTL's miss-request order, in which each review fix fails
-  when it is removed;
-- the RTL of every unit and a self-checking bench of nine runs, all passing at four, six and eight line buffers,
-  with full coverage and mutants caught; the bench checks the edge at which each ready rises after every reset, and
-  the check of reports of squashed versions is reached by 88 to 102 reports in each aimed random run (records in
-  `runs/report_check_squash.rst` and `runs/report_kinds.rst`);
-- violation reports of all three kinds in the aimed random runs (17 to 19 of kind 2 and 29 to 31 of kind 3 beside
-  40 to 54 of kind 1), each paired with its entry in the violation log and judged against the model, and a run fails
-  when it reaches no report of one kind (record in `runs/report_kinds.rst`);
-- mutant 97 proven equivalent to the released design by a sequential equivalence run in `make ci`, seen to fail on
-  a bad input (record in `runs/mutants.rst`);
-- constraints by mode, synthesis, scan (nine chains, regrouped by clock leaf after the tree), floorplan, power grid
-  to M9 under the bumps, placement, spare cells, clock tree, routing, ECO and GDS;
-- the spare-cell reserve: 28 clusters of 21 gates, two scan flip-flops and five tie cells, sized in the
-  specification (section Spare cells), inserted after global placement, counted by the floorplan check, listed by
-  `make handoff`, with the metal-only ECO procedure in the integration notes;
-- hold cells cut from 5,735 to 2,389 and hold at FF raised from 2.0 to 13.5 ps on the frozen RTL (record in
-  `runs/hold_closure.rst`); release 1.1 has 2,835 and 16.5 ps;
-- every own check and every hand-off check seen to fail on a bad input (`make check-bad-inputs`,
-  `make check-handoff-bad`, records in `runs/own_checks.rst` and the release records);
-- the hand-off views with their checks: the GDS equal to the flow's outside the macro cells, and the six timing
-  models within a few tenths of a picosecond to about 1 ps of flat timing on every port, both sides timed without
-  the arcs from inputs that the mode holds constant (record in `runs/handoff_models.rst`);
-- a routing trial of the abstract LEF: two blocks, one mirrored about the vertical axis, routed with no DRC fault
-  and no open net (record in `runs/lef_trial.rst`); it runs in `make handoff`;
-- the power of the shift mode, of a capture cycle and of the block held in reset (`make power-modes`, record in
-  `runs/power_modes.rst`);
-- the metal-only ECO of release 1.2 (point P3): two spares rewired in release 1.1's routed database by a script
-  that finds its nets by query (`make eco1`), no cell added, removed, moved or resized, 10 nets rerouted, signed off
-  with its own configuration and `[frozen]` table, proved against the patched RTL by the team's equivalence tool,
-  every own check passing on its layout, and its views, changed masks and abstract comparison in the hand-off
-  (record in `runs/release_1_2.rst`);
-- the exact edge at which a `CONFIG` write reaches the core, in the interface, and a bench case for kind 3 reports
-  across the wrap of the ID ring (`overflow_report_youngest`), which found no fault;
-- the release run s16: `make signoff` and `make handoff` from a clean checkout of the release commit, for release
-  1.1's layout and for the ECO;
-- run s19 from a clean checkout of commit 766937e: `make signoff` gave SIGNOFF PASS for both layouts with the
-  netlist and both final DEFs equal to s16's, `make handoff` passed every check on both layouts with the clocks of
-  each hand-off SDC checked against the configuration, and every hand-off and own bad input failed as it must, the
-  hand-off SDC with the other grade's clock among them; the own bad input of the power analysis did so once commit
-  9080579 made it build its inputs first (`runs/signoff_s19.txt`);
-- the core clock's functional period as one setting of each sign-off configuration, which every step reads and the
-  hand-off SDC check compares with the configuration and its limits. Rebuilt from an empty build folder, the
-  netlist and both DEFs equal those of run s16, and a placement at 0.909 ns carries that period through synthesis
-  and every stage (record in `runs/grade_trial.rst`);
-- the testbench at any core clock period: the fabric clock at its own 2.5 ns, resets of the specification's minimum
-  from both periods, cycle numbers counted on clock edges, a `CONFIG` write on a coinciding edge and a fabric reset
-  while `SWEEP_EN` holds swept IDs; every run passes at 0.8, 0.909, 1.0 and 1.25 ns on the RTL and on the ECO's
-  copy at four, six and eight line buffers, and at 1.0 ns the RTL's runs are as before (run b19, record in
-  `runs/bench_periods.rst`);
-- the 1.1 GHz grade of release 1.3 (run g1): its own sign-off configuration with the locked grade limits and a
-  `[frozen]` table on release 1.1's pins, pin order and outline, its own build folder, a layout that meets 909 ps
-  with release 1.1's floorplan and a placed repair free to rebuild cones of logic, SIGNOFF PASS, every own check,
-  the proof of its routed netlist against release 1.2's RTL, coverage and mutants recorded on its configuration,
-  and the locked bench on its RTL at 0.909 ns in `make ci` (record in `runs/grade_closure.rst`);
-- the east-edge input paths of the grade (Maluku-L1D Design Review, point G5): one hold cell on each data input,
-  27.2 ps of setup at SS and 23.3 ps of hold at FF on the worst (run g1);
-- the grade's hand-off (run h1 on g1's layout): every view and check of release 1.2's hand-off with the hand-off
-  SDC checked against the grade's 909 ps, an abstract equal to release 1.1's, the insertion delay at SS, TT and FF
-  beside release 1.1's (the slot's `core_clk` branch is shortened by 14.2, 9.3 and 6.5 ps), the IR maps, every
-  hand-off bad input failing as it must with the other grade's 1000 ps among them, and the power of shift
-  (8.81 mW), a capture cycle (2.96 mW) and reset (8.52 mW) at TT (run p22);
-- the release run r22 of release 1.3 from a clean checkout of commit 6b946eb: SIGNOFF PASS for the base, the ECO and
-  the grade with every own check, the 1.0 GHz files equal to run s16's and the grade's to run g1's, the hand-off of
-  all three layouts, 32 hand-off and 14 own bad inputs failing as they must, and the grade's power by mode equal to
-  run p22's (`runs/release_1_3.rst`).
+- every level of releases 1.0 to 1.3, with the runs and changes that the release notes list;
+- the derivative's floorplan, chosen from two row arrangements placed and routed from the frozen RTL (runs f1 to f3,
+  record in `runs/tall_floorplan.rst`): split rows, the metadata macros under the M8 straps of the bump row at
+  125 um, M8 pairs across the strip north of the last bump row, and the nets above the clock leaves held to M6 and
+  M7;
+- the derivative's lock, design description and flow through placement in `make ci`, in a make of its own beside
+  the other checks;
+- the floorplan check for each slot, seen to fail on the tag macro turned R90 and on a broken tall floorplan;
+- the derivative's first sign-off, run d1 (`make signoff-tall` at commit ec5088f): SIGNOFF PASS with 28 checks,
+  every own check passing on its layout and its routed netlist proved equal to release 1.2's RTL;
+- the empty shift report of run p22, traced to the disk filled by the release run r22's sign-off, with the guards
+  that stop a power mode on a full disk (record in `runs/power_modes.rst`).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
   block (`make mutant-proof-98`) ended undecided after an hour at 154 cycles, short of the first ID release (record
   in `runs/mutants.rst`);
-- the core clock skew rose from 38.1 to 46.6 ps, more than a tenth of its margin, as the tree builder spent skew on
-  data paths within its 50 ps bound (record in `runs/release_1_1.rst`);
+- the 1.0 GHz core clock skew rose from 38.1 to 46.6 ps in release 1.1 (run s14), more than a tenth of its margin,
+  as the tree builder spent skew on data paths within its 50 ps bound (record in `runs/release_1_1.rst`);
 - kind 3 reports of squashed versions come up in the random runs only now and then (0 or 1 a run), and a kind 2
   report of the copy engine is checked for its version only (record in `runs/report_kinds.rst`);
 - after a pass that frees IDs the sweeper starts one more full pass, since its pass-done flag is registered; no
   rule is broken, but it costs port slots and power (found while writing `sweep_hold_release`, not changed);
 - the bench shows a `CONFIG` write taking effect at the third `core_clk` edge only, never the fourth, since
   simulation has no metastability;
-- `make power-modes` was not run again for release 1.2, whose two gates draw nothing in those modes beyond their
+- `make power-modes` was not run on release 1.2's layout, whose two gates draw nothing in those modes beyond their
   leakage and the toggles of `SWEEP_EN`'s repeater;
-- sign-off counts the ECO's new V1 vias onto the spares' pins as M1 changes, so M1 is not in the ECO's kept layers,
-  though its mask is unchanged by the XOR of the two GDS files;
+- sign-off counts the ECO's new V1 vias onto the spares' pins as M1 changes, so M1 is not among the ECO's kept
+  layers, though its mask is unchanged by the XOR of the two GDS files (run s16);
 - the routing trial of the abstract covers two blocks only, not the chip's 32 instances, nor abutment, and only
   routers that take the obstructions as the abstract draws them;
 - the installed timer takes the transition of an arc from a held input into a gate's output, so a top timed with the
   models can read a few picoseconds more slack than flat timing of the block; the models were checked with those
   arcs removed on both sides;
-- the grade's setup margin at SS is 8.6 ps (run g1), on the enable of the write-back beat's clock gate, which the
-  tree clocks 184 ps before the registers' mean arrival (Maluku-L1D Design Review, point G6); the grade's layout
-  comes from one draw of the flow;
+- the grade's setup margin at SS is 8.6 ps (run g1, commit 6749995), on the enable of the write-back beat's clock
+  gate, which the tree clocks 184 ps before the registers' mean arrival (Maluku-L1D Design Review, point G6); the
+  grade's layout comes from one draw of the flow;
 - the ECO's bench reaches its sweep hold trials at 1.25 ns only by running the fabric clock at 2.501 ns for 625
   periods, half a core period of phase, and its aimed trials rely on the sweeper waiting one cycle for each
   request on the port, which the bench assumes and does not check; the bench serves fabric periods of 1.5 to 10
   core periods (1.5 to 5 on the ECO's copy), and the upper bounds are the largest ratios run, not derived;
 - a reset meeting a `core_clk` edge was not reproduced on release 1.2's bench at 0.909 ns (the closest came 11 ps
-  after an edge); the bench now moves any reset edge within 10 ps of a clock edge (record in
-  `runs/bench_periods.rst`).
+  after an edge); the bench moves any reset edge within 10 ps of a clock edge (record in `runs/bench_periods.rst`);
+- two calls of a derivative's hand-off side by side write the layout's new stamp under one name, so one call can
+  empty the other's hand-off folder (found by reading, not seen to fail; record in `runs/power_modes.rst`);
+- the derivative's insertion delay at SS is 341.3 ps, 8.7 ps under the 350 ps limit (flow figure of run f3 at
+  commit ec5088f, and the own script on run d1's layout); the trunk from the south-west pin to the band's centre
+  costs 17.6 ps more than release 1.1's;
+- moving the derivative's metadata macros against the band's northern edge, under the M8 straps, cut the band's drop
+  from 2.05% and 2.30% to 1.44% and 1.91% but cost 8 ps of routed setup and 4.7 ps of insertion delay (runs f1 and
+  f3); no third arrangement was tried;
+- the trunk's non-default rule of double width on M6 and M7 had no effect, since the router tapered every segment to
+  the default width (run f1), so it was dropped and the trunk keeps only the M6 to M7 range;
+- the derivative's worst drop is 1.91% on VSS at workload power, against 2.4%, at a macro clock buffer in the band
+  (run d1);
+- run d1 ran in the working checkout, not a clean clone; the derivative's hand-off (`make handoff-tall`, with its
+  IR maps at 1.25 times), the hand-off bad inputs on its views and its power by mode were not part of it, and the
+  release run r25 of release 1.4 is to come.
 
 ## Use
 
@@ -189,25 +137,27 @@ mutant 98, and the team's synthesis, place-and-route, simulation and equivalence
 `tools/README.rst` lists. The IR maps are drawn with matplotlib, which `make handoff` installs from PyPI into a
 virtual environment in `build/venv` (versions pinned in `scripts/requirements.txt`).
 
-The core clock's functional period belongs to the sign-off configuration. The `vars` of its two `[[mode]]` entries
-give it as `CORE_FUNC_PERIOD_PS` (1000 in both configurations of release 1.2, 909 in the grade's), and sign-off
-sets it when it reads the constraints of each mode. The Makefile reads it from `SIGNOFF_CONFIG` with `scripts/config_period.py`, which fails
-when the modes disagree, when the configuration's `design.json` gives `core_clk` another period or when the period
-is longer than the limits allow, and exports it as `CORE_FUNC_PERIOD_PS` and `CORE_FUNC_PERIOD_NS` to synthesis,
-the layout stages, the hand-off, the power modes and the scan shift. The constraints stop when it is not set. The
-crossings and the raw resets are bounded by one core period in both modes. A grade at another frequency therefore
-needs a configuration of its own (modes, `design.json` and limits), and no edit of the constraints. The 1.1 GHz
-grade's design description is generated into `build/grade1100/` from the ECO's patched copy of the RTL and bench,
-with the grade's period, and its flow settings (`flow/config_1100.mk`) include the base's and change only the
-repair hooks.
+A full `make signoff` needs free disk and memory as measured in the release run r25: pending.
+
+The core clock's functional period belongs to the sign-off configuration, as `CORE_FUNC_PERIOD_PS` in the `vars` of
+both `[[mode]]` entries (1000 for the base, the ECO and the derivative, 909 for the grade). The Makefile reads it
+from `SIGNOFF_CONFIG` with `scripts/config_period.py`, which fails when the modes disagree, when the configuration's
+`design.json` gives `core_clk` another period or when the period is longer than the limits allow, and exports it to
+synthesis, the layout stages, the hand-off, the power modes and the scan shift. A level at another frequency or in
+another slot therefore needs a configuration of its own, and no edit of the constraints. The grade and the
+derivative have their design descriptions generated into `build/grade1100/` and `build/tall/` from the ECO's patched
+copy of the RTL and bench, and flow settings of their own (`flow/config_1100.mk`, `flow/config_tall.mk`). The
+derivative's floorplan is selected by `FLOORPLAN_SLOT` and `FLOORPLAN_ROWS`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the bench on the ECO's patched copy, the bench on the grade's RTL at 0.909 ns, the proof of mutant 97, then synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks |
-| `make signoff` | every stage of release 1.1 to GDS, the ECO of release 1.2 on it, and the 1.1 GHz grade to GDS in `build/grade1100/`, the whole sign-off run of each, the proofs of the ECO's and the grade's routed netlists against release 1.2's RTL and the project's own checks on all three layouts |
-| `make signoff-grade`, `make grade-TARGET` | the grade alone: its layout, sign-off, proof and own checks; and any other target of this Makefile run on the grade, with its configuration, design description and settings (for example `make grade-place`, `make grade-check-clock-tree`) |
-| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs, the spare list and the IR maps in `build/handoff/` and, for the ECO, in `build/handoff_eco1/` with the changed masks and the abstract's differences, all with their checks |
-| `make handoff-grade`, `make check-handoff-grade-bad`, `make grade-power-modes` | the views of the 1.1 GHz grade with the same checks in `build/grade1100/handoff/`, its abstract against release 1.1's with the outline and pins kept, its clock insertion at every corner beside release 1.1's and its IR maps (`make handoff` runs this too), then every hand-off bad input on the grade's views, the other grade's clock at 1000 ps among them, and the grade's power in shift, capture and reset |
+| `make ci` | the landing checks (the CI test command): lock, design, bench, coverage and mutants by the sign-off command, the bench on the ECO's patched copy and on the grade's RTL at 0.909 ns, the proof of mutant 97, synthesis, placement with the spare cells, equivalence of the placed netlist, the early sign-off of the placed layout and the floorplan, spare and scan checks; beside them, in a make of its own, the derivative's lock and design items and its flow through placement with the same checks and its bump feed points |
+| `make signoff` | release 1.1's layout to GDS, the ECO of release 1.2 on it, the grade and the derivative to GDS in their own folders, the whole sign-off run of each, the proofs of the routed netlists against release 1.2's RTL and the project's own checks on all four layouts |
+| `make signoff-grade`, `make grade-TARGET` | the grade alone (layout, sign-off, proof and own checks), and any other target run on the grade with its configuration, design description and settings (for example `make grade-place`) |
+| `make signoff-tall`, `make tall-TARGET` | the derivative alone, in `build/tall/`, and any other target run on it (for example `make tall-place`, `make tall-check-clock-tree`) |
+| `make handoff` | GDS, abstract LEF, timing models and SPEF per corner, netlists, stand-alone SDCs, the spare list and the IR maps in `build/handoff/`, the ECO's in `build/handoff_eco1/` with the changed masks and the abstract's differences, and the hand-offs of the grade and the derivative, all with their checks |
+| `make handoff-grade`, `make check-handoff-grade-bad`, `make grade-power-modes` | the grade's views with the same checks, its abstract against release 1.1's, its clock insertion beside release 1.1's and its IR maps; every hand-off bad input on its views; its power in shift, capture and reset |
+| `make handoff-tall`, `make check-handoff-tall-bad`, `make tall-power-modes` | the derivative's views in `build/tall/handoff/` with the same checks, its abstract checked on its own, its clock insertion beside release 1.1's and its IR maps; every hand-off bad input on its views; its power in shift, capture and reset |
 | `make eco1`, `make eco1-own-checks`, `make equivalence-eco1` | the ECO stage with its report and picture, the own checks on its layout, and its proof against the patched RTL |
 | `make power-modes` | the power of the shift mode, of a capture cycle and of the block held in reset, on the final layout at TT |
 | `make check-bad-inputs` | every own check on its bad input, each expected to fail with its message |
@@ -230,9 +180,9 @@ Stages are rebuilt when the content of their inputs changes. `build/` holds ever
 | `model/` | the protocol models |
 | `formal/` | the sequential equivalence runs of the surviving mutants |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, pins, power grid, scan, spare cells, clock tree, ECO and hand-off scripts |
+| `flow/` | floorplan of each slot, pins, power grid, scan, spare cells, clock tree, ECO, the grade's and the derivative's settings and makes, and hand-off scripts |
 | `tools/` | everything that names the team's own tools |
 | `scripts/` | the project's own checks, the spare list, and the macro view and bump generators |
-| `signoff/` | the sign-off configurations of the base, of the ECO and of the 1.1 GHz grade, their shared part and the locked limits |
+| `signoff/` | the sign-off configurations of the base, the ECO, the 1.1 GHz grade and the tall-slot derivative, their shared part and the locked limits |
 | `doc/` | specification, interface, design review, integration notes and release notes |
 | `runs/` | the table of runs, run records, sign-off figures and layout pictures |
