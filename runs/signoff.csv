@@ -50,3 +50,20 @@ maluku_l1d_eco1,setup_slack_ns,0.082201
 maluku_l1d_eco1,synth_cells,45765
 maluku_l1d_eco1,timed_endpoints,40382
 maluku_l1d_eco1,wire_length_um,720094
+maluku_l1d_tall,bench_hit_latency,4
+maluku_l1d_tall,bench_lost_cycles,0
+maluku_l1d_tall,bench_report_checks,0
+maluku_l1d_tall,bench_report_checks_near_squash,0
+maluku_l1d_tall,cell_area_um2,8066.31
+maluku_l1d_tall,core_area_um2,39485
+maluku_l1d_tall,die_area_um2,40351.6
+maluku_l1d_tall,excepted_endpoints,216
+maluku_l1d_tall,exceptions,10
+maluku_l1d_tall,hold_slack_ns,0.016352
+maluku_l1d_tall,max_delays_ns,1
+maluku_l1d_tall,period_ns,1
+maluku_l1d_tall,power_mw,78.4055
+maluku_l1d_tall,setup_slack_ns,0.099653
+maluku_l1d_tall,synth_cells,45765
+maluku_l1d_tall,timed_endpoints,40386
+maluku_l1d_tall,wire_length_um,768247
