@@ -500,3 +500,58 @@ own layout, run g1.
      - open, no change. The margin is thin, not negative. Moving the gate later in the tree, or registering
        ``l2_wb_ready``, which changes a port's cycle, is left to a later release.
      - run g1 (sign-off's slack item, ``setup_slack_func_SS_ns`` 0.008608)
+
+Review of the tall-slot derivative plan
+=======================================
+
+The plan of a derivative for a slot 1.2 times as tall as it is wide was read against the requirements, the figures of
+release 1.1 and the macro views, and its geometry, trunk and grid were recomputed. Nothing was run for that reading.
+T1 to T3 were taken into the plan before the first placement, and the covering runs are f1 to f3 (the candidate
+floorplans) and d1 (the derivative's sign-off). T4 and T5 come from those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - T1
+     - Release 1.1's trunk took 106.9 ps of the 316.7 ps insertion over 152.6 um. In the tall slot a data macro at
+       the south-west corner pushes the first trunk buffer about 20 um from the pin, and the trunk to the band's
+       centre is 178 to 200 um. On the same layers the trunk adds about 30 ps and leaves about 2 ps under 350 ps.
+     - fixed. The south-west corner holds no macro, and the first trunk buffer stands beside the pin. The nets above
+       the leaves, the trunk among them, route on M6 and M7, and the trunk's budget is in the specification. The
+       trunk reaches the end buffer's output at 123.7 ps, 17.6 ps more than release 1.1's, and the insertion delay
+       is 341.3 ps, 8.7 ps under the limit.
+     - the project's skew and insertion script at SS: 336.6 ps (f1), 337.1 ps (f2), 341.3 ps and 40.6 ps of skew
+       on the derivative's layout (f3, d1)
+   * - T2
+     - With M8 only on the bump rows, the northern 40 um of the die above the last row (y = 175 um) are fed by
+       vertical M7 and M5 runs of up to 40 um, about 13 mV on the north macro row by itself, 3.3% in all against
+       2.4% at the workload's power.
+     - fixed. Two M8 pairs cross that strip at y = 197.4 um, joined to every M9 column, so that no M7 run to an M8
+       strap is longer than about 22 um. The metadata macros stay out of the strip.
+     - sign-off's drop on each candidate: the strip drops 1.36 to 1.53% (f1, f2, f3), and the block 1.44% on VDD
+       and 1.91% on VSS (d1)
+   * - T3
+     - With two facing pairs a row, the outer macros abut the side edges, so the load-store and L2 pins meet
+       placeable logic over only about 46 um of each side edge, and the plan counted four channels a row where a row
+       of two pairs has two.
+     - fixed. Strips 25 um wide along the west and east edges hold no macro, the side pins spread over 213.6 um,
+       and each row has two channels of 32.28 um.
+     - the project's floorplan check (strips, pin edges and orientations on every configuration, 8,264 checks on
+       d1) and the port groups' placed timing (record of the tall-slot floorplan)
+   * - T4
+     - New, found in run f1. The trunk is planned to end at the band's centre, which the tag macro covers, so
+       legalization moves the end buffer to the tag's east edge, about 19 um east of the centre.
+     - accepted, no change. The end buffer stands beside the line buffers' registers, the largest group of sinks,
+       and the skew is 40.6 ps. The specification gives the buffer's place.
+     - the trunk's placed position in f1 and f3, and the skew of d1
+   * - T5
+     - New, found in run f1. Centred in the band, the metadata macros lay 15 um from the M8 straps of the bump row
+       at y = 125 um and carried the deepest drop of the block on both rails, 2.30% on VSS against 2.4%.
+     - fixed. The metadata macros stand against the band's northern edge, under those straps, and the band's drop
+       is 1.44% on VDD and 1.91% on VSS. The move cost 4.7 ps of insertion delay.
+     - sign-off's drop of f1 and f3 (record of the tall-slot floorplan) and of d1
