@@ -41,7 +41,7 @@ release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 | SLVT share | at most 32% of cells | 5.7% of 55,522 cells (own script, s16) | 5.7% (own script, s16) | 20.5% of 55,111 cells (own script, g1) | 6.9% of 56,984 cells (own script, d1) |
 | Hit data after acceptance | at most 5 cycles | 4 cycles (s16, bench at 1.0 ns) | 4 cycles (s16) | 4 cycles (g1, bench at 0.909 ns) | 4 cycles (d1, bench at 1.0 ns) |
 | Lost cycles in the workload | 0 | 0 (s16) | 0 (s16) | 0 (g1) | 0 (d1) |
-| Commit or squash visible to the next access | every access | checked by every bench run (s16) | checked by every bench run on the patched copy (s16) | checked by every bench run on release 1.2's bench (d1) |
+| Commit or squash visible to the next access | every access | checked by every bench run (s16) | checked by every bench run on the patched copy (s16) | checked by every bench run on release 1.2's bench at 0.909 ns (g1) | checked by every bench run on release 1.2's bench (d1) |
 | No ID released while `SWEEP_EN` is 0 | every release | not met: `sweep_hold_release` fails on release 1.1 (point P3), fixed by the ECO | checked edge by edge by `sweep_hold_release` (s16) | the same case at 0.909 ns (g1) | the same case at 1.0 ns (d1) |
 | Macro power for the drop analysis | 6, 5 and 3 mW (6.601, 5.501 and 3.301 mW in the grade) | 65 mW in all (s16) | 65 mW in all (s16) | 71.6 mW in all (g1) | 65.0 mW in all (d1) |
 | Placed cells | at most 96,000 (about 48,000 estimated) | 55,522 with `LINE_BUFFERS` = 4, 784 of them spares (s16) | 55,522, 2 spares in use (s16) | 55,111 (g1) | 56,984, 784 of them spares (d1) |
