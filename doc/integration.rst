@@ -680,6 +680,112 @@ When the grade takes the slot, the chip's ``core_clk`` branch to it is therefore
 at TT and 6.5 ps at FF, and its ``fabric_clk`` branch by 2.8, 1.6 and 1.2 ps. The grade has 8,855 clock sinks of
 ``core_clk`` (8,838 registers and 17 macro clock pins) against release 1.1's 8,863.
 
+The tall-slot derivative
+========================
+
+``maluku_l1d_tall`` carries release 1.2's function at 1.0 GHz for a slot 1.2 times as tall as it is wide. It is a
+base of its own, laid out anew from release 1.2's RTL with the clocks, port budgets and constraints of sections
+Clocks and resets and Pins and port budgets, and signed off with a configuration of its own at a core clock period
+of 1000 ps. It does not fit the slot of release 1.1.
+
+The derivative shares with release 1.1, ECO 1 and the grade the top module ``maluku_l1d``, the cell name and file
+names of every view, the standard cells, and the memory macros with their views. Its RTL and testbench are those of
+release 1.2, as for ECO 1 and the grade. Its own are the outline, the pins, the masks, the abstract, the timing models
+and every other view made from its layout, together with its sign-off configuration, its flow settings and its build
+folder (``build/tall``, in which ``make tall-TARGET`` runs any target of the Makefile). A chip's library therefore
+holds the views of one configuration for each slot.
+
+Outline and pins
+----------------
+
+The die is 183.6 by 219.78 um (40,351.6 um2), against release 1.1's 219.888 by 183.6 um, and the core lies 1.08 um
+inside it on each side, as in release 1.1. The derivative has the same 903 signal pins as release 1.1, on the same
+edges and layers, with the same shapes and in the same order along each edge. The west and east pins spread over the
+whole height instead of the lower half, and the AHB group lies further east, in the channel of the south data row's
+eastern pair. The north edge has no pin in either layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 39 20 20 12
+
+   * - Edge
+     - Ports
+     - Release 1.1, span (um)
+     - Derivative, span (um)
+     - Pins
+   * - west
+     - ``core_clk``, ``core_rst_n``, ``version_*``, ``lsu_resp_*``, ``lsu_req_*``
+     - y = 3.08 to 94.54
+     - y = 3.08 to 216.72
+     - 418
+   * - east
+     - ``l2_*``
+     - y = 3.08 to 94.52
+     - y = 3.08 to 216.68
+     - 349
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - x = 4.00 to 19.21
+     - x = 4.00 to 19.21
+     - 20
+   * - south
+     - ``ahb_*``, with ``fabric_clk`` and ``fabric_rst_n`` at the middle
+     - x = 86.94 to 132.92
+     - x = 110.51 to 138.78
+     - 116
+
+The spans are those of the pin centres in each layout's final DEF. The placement grid of section Pins and port
+budgets holds for the derivative as well. Its width is 3,825 M5 pitches, and its height (3,434.06 M6 pitches) is no
+whole number of M4 or M6 pitches, so its abstract also declares only the mirror about the vertical axis.
+
+The bump plan of section Bumps covers the tall die with the same 16 bumps, at x and y from 25 to 175 um. The strip
+of 44.8 um north of the last bump row has no bump. Two VDD and VSS pairs of M8 straps cross it around y = 197.4 um,
+fed from the M9 bump straps, and they are part of the abstract's supply pins.
+
+Hand-off of the derivative
+--------------------------
+
+``make handoff-tall``, which ``make handoff`` also runs, builds every view of section Views from the derivative's
+final layout with the same rules and checks, in ``build/tall/handoff``. Each hand-off SDC is checked against the
+derivative's configuration, in which ``core_clk`` has a period of 1000 ps in the functional mode and every
+``set_max_delay`` bounds by 1000 ps. The routing trial places two of the derivative's blocks from its own abstract,
+with a channel that follows the abstract's width. The IR maps are drawn from the drop result of the derivative's
+sign-off run over the bump plan of the tall die. The abstract and the masks are not compared with release 1.1's,
+since the derivative shares no pin, outline or mask with it.
+
+``make check-handoff-tall-bad`` runs every bad input of ``make check-handoff-bad`` on the derivative's views. The bad
+input with the other grade's clock writes 909 ps into its functional constraints at SS. ``make tall-power-modes``
+gives the power of shift, of a capture cycle and of the block held in reset on the derivative's layout, as section
+Power by mode describes for release 1.1.
+
+Clock balancing at the tall slot
+--------------------------------
+
+The port budgets count from the block's mean clock arrival at its registers, so the chip's clock branches to the
+tall slot's ``core_clk`` and ``fabric_clk`` pins are balanced for the derivative's own mean arrival at each corner.
+Against a branch built for release 1.1's layout, a branch to the tall slot is shortened by a positive change of the
+mean and lengthened by a negative one.
+
+The insertion delays below are the latest arrivals at the registers and macro clock pins, without derates, in ps,
+from the derivative's hand-off (run h2, ``make handoff-tall``) beside release 1.1's layout of run s16.
+
+==============  ======  ========================  ========================  ==============
+Clock           Corner  Release 1.1, min / mean   Derivative, min / mean    Change of mean
+                        / max                     / max
+==============  ======  ========================  ========================  ==============
+``core_clk``    SS      238.3 / 274.8 / 301.6     269.6 / 300.6 / 325.1     +25.8
+``core_clk``    TT      178.2 / 205.9 / 227.7     205.0 / 228.8 / 246.7     +22.9
+``core_clk``    FF      144.2 / 167.4 / 186.8     167.2 / 188.4 / 203.9     +21.0
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        60.6 / 67.2 / 67.6        -3.7
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        44.0 / 48.2 / 48.6        -2.8
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        34.6 / 37.8 / 38.2        -2.2
+==============  ======  ========================  ========================  ==============
+
+The derivative's ``core_clk`` therefore arrives 25.8 ps later than release 1.1's at SS, 22.9 ps at TT and 21.0 ps at
+FF, so the chip's ``core_clk`` branch to a tall slot is that much shorter than one to a slot of release 1.1. Its
+``fabric_clk`` arrives 3.7, 2.8 and 2.2 ps earlier, and the ``fabric_clk`` branch is that much longer. The derivative
+has 8,864 clock sinks of ``core_clk`` (8,847 registers and 17 macro clock pins) against release 1.1's 8,863.
+
 Known limits
 ============
 
