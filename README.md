@@ -34,7 +34,7 @@ release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 | Hold at SS, both modes | no negative slack | +37.8 ps (s16) | +37.8 ps (s16) | +31.8 ps (g1) | +39.7 ps (d1) |
 | Hold at FF, both modes | no negative slack | +16.5 ps (s16) | +16.5 ps (s16) | +16.1 ps (g1) | +16.4 ps (d1) |
 | Static drop at workload power (sign-off) | 2.4% per rail | VDD 1.82%, VSS 1.75% at 77.8 mW (s16) | VDD 1.82%, VSS 1.75% at 77.8 mW (s16) | VDD 2.00%, VSS 1.94% at 85.9 mW (g1) | VDD 1.44%, VSS 1.91% at 78.4 mW (d1) |
-| Static drop at 1.25 x workload power (IR map) | 3% per rail | VDD 2.27%, VSS 2.19% (s16) | VDD 2.27%, VSS 2.19% (s16) | VDD 2.50%, VSS 2.42% (g1, map of h1) | pending (`make handoff-tall` on d1's layout) |
+| Static drop at 1.25 x workload power (IR map) | 3% per rail | VDD 2.27%, VSS 2.19% (s16) | VDD 2.27%, VSS 2.19% (s16) | VDD 2.50%, VSS 2.42% (g1, map of h1) | VDD 1.80%, VSS 2.38% (d1, map of h2) |
 | Core clock skew at SS | 80 ps | 46.6 ps (own script, s16); port registers 18.4 ps against 50 ps (sign-off, s16) | 46.6 ps (own script, s16); port registers 18.4 ps (sign-off, s16) | 52.0 ps (own script, g1); port registers 29.0 ps against 45.5 ps (sign-off, g1) | 40.6 ps (own script, d1); port registers 17.4 ps against 50 ps (sign-off, d1) |
 | Core clock insertion delay at SS | 350 ps | 316.7 ps (own script, s16) | 316.7 ps (own script, s16) | 335.2 ps (own script, g1) | 341.3 ps (own script, d1, as in run f3); port registers' mean arrival 295.3 ps (sign-off, d1) |
 | Clock slew at registers, TT | 60 ps | 42.1 ps (s16) | 42.1 ps (s16) | 41.6 ps (g1) | 38.5 ps (d1) |
@@ -61,7 +61,8 @@ release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 Every macro path rests on the kit's typical-only SRAM views, so the slack, power and drop figures that touch them
 are estimates. The drop assumes bump pads of about 16 um, tiled by feed points on their own net's straps. The IR
 maps over the bump plan are `runs/ir_map_vdd.png` and `runs/ir_map_vss.png` (ECO of run s16) and
-`runs/ir_map_1100_vdd.png` and `runs/ir_map_1100_vss.png` (grade). The table of runs is `runs/runs.csv`, and
+`runs/ir_map_1100_vdd.png` and `runs/ir_map_1100_vss.png` (grade), and `runs/ir_map_tall_vdd.png` and
+`runs/ir_map_tall_vss.png` (derivative, run d1). The table of runs is `runs/runs.csv`, and
 `runs/` holds a record of each run that decided something.
 
 ## Status
