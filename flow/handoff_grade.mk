@@ -34,14 +34,17 @@ $(1)-layout-present: $$($(2)_LAYOUT_INPUTS)
 
 # The sub-make sees the layout's files as old, so a view made from an earlier layout would be kept. The folder
 # is therefore emptied whenever the layout's content differs from the one that its views were made from.
+# Hand-off targets of a derivative may run side by side in one clone, so each call writes its new stamp under a
+# name of its own: with a shared name, one call's move could make the other's comparison fail and empty the folder.
 $(1)-handoff-layout: $(1)-layout-present
 	@mkdir -p $$($(2)_HANDOFF_DIR)
-	@cd $$($(2)_LAYOUT) && sha256sum $$($(2)_LAYOUT_FILES) > $$(abspath $$($(2)_HANDOFF_STAMP)).new
-	@if ! cmp -s $$($(2)_HANDOFF_STAMP).new $$($(2)_HANDOFF_STAMP); then \
+	@new=$$(abspath $$($(2)_HANDOFF_STAMP)).new.$$$$$$$$; \
+	(cd $$($(2)_LAYOUT) && sha256sum $$($(2)_LAYOUT_FILES)) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	if ! cmp -s $$$$new $$($(2)_HANDOFF_STAMP); then \
 		echo "$$@: the views are written anew from the layout in $$($(2)_LAYOUT)"; \
-		find $$($(2)_HANDOFF_DIR) -mindepth 1 -maxdepth 1 ! -name $$(notdir $$($(2)_HANDOFF_STAMP)).new -exec rm -rf {} +; \
-	fi
-	@mv $$($(2)_HANDOFF_STAMP).new $$($(2)_HANDOFF_STAMP)
+		find $$($(2)_HANDOFF_DIR) -mindepth 1 -maxdepth 1 ! -name '$$(notdir $$($(2)_HANDOFF_STAMP)).new.*' -exec rm -rf {} +; \
+	fi; \
+	mv $$$$new $$($(2)_HANDOFF_STAMP)
 
 # insertion delay at every corner beside release 1.1's, with the change of the mean arrival
 handoff-$(1)-clock-insertion: $(1)-layout-present
