@@ -60,72 +60,67 @@ Changes from 1.3
        the own checks on its layout. ``make handoff`` also writes and checks the derivative's views, its abstract on
        its own, its clock insertion delay beside release 1.1's and its IR maps over its own bump plan. The grade's
        hand-off rules became one template for any derivative, the routing trial of the abstract follows the
-       abstract's width, and the hand-off bad inputs of the abstract fit an abstract of any width.
+       abstract's width, and the hand-off bad inputs of the abstract fit an abstract of any width. Commit 7490417,
+       after the release commit, gives each call of a derivative's hand-off its own name for the layout's new stamp,
+       so that two calls side by side cannot empty each other's folder.
 
 Sign-off
 --------
 
-Run d1, ``make signoff-tall`` at commit ec5088f in the working checkout, is the derivative's first whole sign-off
-run. It rebuilt the derivative from synthesis to GDS and printed SIGNOFF PASS for ``maluku_l1d_tall`` with 28
-checks passed. In the same run the four-state reset check passed on the RTL and on the routed netlist, the scan
-shift passed through all nine chains at 1000 ps, the floorplan check passed 8,264 checks of the tall slot's split
-rows with the 784 spare cells in their 28 clusters, and the routed netlist was proved equal to release 1.2's RTL.
-The worst setup path at SS is an L2 input on the east edge, and the worst node of VSS is a macro clock buffer in the
-band. The release commit, its release run r25 from a clean clone, and the derivative's hand-off, hand-off bad inputs
-and power by mode are pending r25.
+Release 1.4 is commit 9606c49. Run r25, one ``make signoff`` from a clean clone of that commit with an empty build
+folder, printed SIGNOFF PASS for release 1.1's layout (28 checks), the ECO of release 1.2 (29), the grade (29) and the
+derivative (28), ran every own check on all four layouts and proved the routed netlists of the ECO, the grade and the
+derivative against their RTL. It rebuilt the 1.0 GHz netlist and both of its final DEFs and the grade's netlist and
+DEF equal byte for byte to those of run r22, and the derivative's netlist and DEF equal to those of run d1, the
+derivative's first sign-off (``make signoff-tall`` at commit ec5088f in the working checkout). In the same clone
+every own bad input failed as it must (release 1.4 run record).
+
+On the derivative's layout the four-state reset check passed on the RTL and on the routed netlist, the scan shift
+passed through all nine chains at 1000 ps, and the floorplan check passed 8,264 checks of the tall slot's split rows
+with the 784 spare cells in their 28 clusters. The worst setup path at SS is an L2 input on the east edge, and the
+worst node of VSS is a macro clock buffer in the band. Run h2 made and checked the derivative's hand-off on the same
+layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 22 22
+   :widths: 40 20 40
 
    * - Target
      - Limit
-     - Tall slot (d1)
-     - Release run r25
+     - Tall slot (d1, equal in r25)
    * - setup at SS, functional mode
      - 0
      - +99.7 ps
-     - pending r25
    * - setup at SS, shift mode
      - 0
      - +571.7 ps
-     - pending r25
    * - hold at SS and FF, both modes
      - 0
      - +39.7 and +16.4 ps
-     - pending r25
    * - static drop at workload power (sign-off)
      - 2.4%
      - VDD 1.44%, VSS 1.91% at 78.4 mW
-     - pending r25
    * - static drop at 1.25 times workload power (IR map)
      - 3%
-     - not run in d1
-     - pending r25
+     - VDD 1.80%, VSS 2.38% (map of h2)
    * - core clock skew and insertion delay at SS
      - 80 and 350 ps
      - 40.6 and 341.3 ps
-     - pending r25
    * - clock slew at registers, TT
      - 60 ps
      - 38.5 ps
-     - pending r25
    * - SLVT share
      - 32%
      - 6.9%
-     - pending r25
    * - hit latency, lost cycles
      - 5, 0
      - 4, 0
-     - pending r25
    * - placed cells
      - 96,000
-     - 56,984
-     - pending r25
+     - 56,984, of which 2,067 hold cells (2,066 RVT)
    * - die area
      - 40,300 to 40,402 um2
      - 40,351.6 um2
-     - pending r25
 
 The flow's figures of run f3, on the same floorplan at the same commit, were +91.2 ps of routed setup at SS and the
 same skew and insertion delay.
@@ -139,8 +134,8 @@ Limitations
   cost 8 ps of routed setup and 4.7 ps of insertion delay (runs f1 and f3). No third arrangement was tried.
 * A non-default rule of double width on the trunk had no effect, because the router tapered every segment of it to
   the default width (run f1), and it was dropped. The trunk keeps only the M6 to M7 range.
-* Two calls of a derivative's hand-off side by side write the layout's new stamp under one name, so one call can
-  empty the other's hand-off folder. It was found by reading and has not been seen to fail.
+* A full ``make signoff`` took 1 h 58 min at ``THREADS=10``, a build folder of 17.7 GB and about 21 GB of memory
+  at the sampled peak; the memory of the base's and the ECO's part was not measured.
 * The derivative's layout comes from one draw of the flow, and its figures rest on the kit's typical-only macro
   views.
 * The limitations of release 1.3 below remain for the three other levels. Those of release 1.2's function and bench

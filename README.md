@@ -19,10 +19,13 @@ outline, pins, masks and abstract (Maluku-L1D Specification, section Derivative 
 | `maluku_l1d_1100` | release 1.1's, 219.888 x 183.6 um | 1.1 GHz (909 ps) | 1.3 | 6749995 | g1 | SIGNOFF PASS |
 | `maluku_l1d_tall` | tall, 183.6 x 219.78 um | 1.0 GHz | 1.4 | ec5088f | d1 | SIGNOFF PASS |
 
-Release 1.3 is commit 6b946eb. Its release run r22, `make signoff` from a clean clone of that commit, printed SIGNOFF
-PASS for the first three levels and rebuilt their netlists and DEFs equal byte for byte to those of runs s16 and g1.
-The figures below are those of run s16 at commit 2bd580a for the base and the ECO, of run g1 at commit 6749995 for
-the grade, and of run d1 at commit ec5088f for the derivative, unless a cell names another run. The history of each
+Release 1.4 is commit 9606c49. Its release run r25, one `make signoff` from a clean clone of that commit, printed
+SIGNOFF PASS for all four levels, ran every own check on all four layouts and proved the three routed netlists of
+release 1.2's function against its RTL. It rebuilt the 1.0 GHz netlist and both of its final DEFs and the grade's
+netlist and DEF equal byte for byte to those of run r22 (and so of runs s16 and g1), and the derivative's netlist
+and DEF equal to those of run d1 (`runs/release_1_4.rst`, `runs/signoff_r25.txt`). The figures below are therefore
+those of run s16 at commit 2bd580a for the base and the ECO, of run g1 at commit 6749995 for the grade, and of run d1
+at commit ec5088f for the derivative, and of run r25 alike, unless a cell names another run. The history of each
 release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 
 ## Targets and results
@@ -82,7 +85,16 @@ Closed:
 - the derivative's first sign-off, run d1 (`make signoff-tall` at commit ec5088f): SIGNOFF PASS with 28 checks,
   every own check passing on its layout and its routed netlist proved equal to release 1.2's RTL;
 - the empty shift report of run p22, traced to the disk filled by the release run r22's sign-off, with the guards
-  that stop a power mode on a full disk (record in `runs/power_modes.rst`).
+  that stop a power mode on a full disk (record in `runs/power_modes.rst`);
+- the derivative's hand-off in run h2 (`make handoff-tall` on d1's layout): every view and check, the routing trial
+  of two blocks of its own abstract, the IR maps at 1.25 times (VDD 1.80%, VSS 2.38%), its clock insertion beside
+  release 1.1's, 10 hand-off bad inputs failing as they must, and its power in shift (9.284 mW), capture (3.482 mW)
+  and reset (7.700 mW) at TT;
+- two calls of a derivative's hand-off side by side no longer share the layout's new stamp, which could empty the
+  other's folder (found by reading; commit 7490417, after the release commit);
+- the release run r25 of release 1.4: one `make signoff` from a clean clone of commit 9606c49, SIGNOFF PASS for all
+  four levels, every own check on all four layouts, the files equal to runs r22 and d1, and 16 own bad inputs
+  failing as they must in the same clone (`runs/release_1_4.rst`).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
@@ -114,8 +126,6 @@ Open:
   core periods (1.5 to 5 on the ECO's copy), and the upper bounds are the largest ratios run, not derived;
 - a reset meeting a `core_clk` edge was not reproduced on release 1.2's bench at 0.909 ns (the closest came 11 ps
   after an edge); the bench moves any reset edge within 10 ps of a clock edge (record in `runs/bench_periods.rst`);
-- two calls of a derivative's hand-off side by side write the layout's new stamp under one name, so one call can
-  empty the other's hand-off folder (found by reading, not seen to fail; record in `runs/power_modes.rst`);
 - the derivative's insertion delay at SS is 341.3 ps, 8.7 ps under the 350 ps limit (flow figure of run f3 at
   commit ec5088f, and the own script on run d1's layout); the trunk from the south-west pin to the band's centre
   costs 17.6 ps more than release 1.1's;
@@ -126,9 +136,8 @@ Open:
   the default width (run f1), so it was dropped and the trunk keeps only the M6 to M7 range;
 - the derivative's worst drop is 1.91% on VSS at workload power, against 2.4%, at a macro clock buffer in the band
   (run d1);
-- run d1 ran in the working checkout, not a clean clone; the derivative's hand-off (`make handoff-tall`, with its
-  IR maps at 1.25 times), the hand-off bad inputs on its views and its power by mode were not part of it, and the
-  release run r25 of release 1.4 is to come.
+- the derivative's layout comes from one draw of the flow, and the memory of the base's and the ECO's part of the
+  release run was not measured (`runs/release_1_4.rst`).
 
 ## Use
 
@@ -138,7 +147,8 @@ mutant 98, and the team's synthesis, place-and-route, simulation and equivalence
 `tools/README.rst` lists. The IR maps are drawn with matplotlib, which `make handoff` installs from PyPI into a
 virtual environment in `build/venv` (versions pinned in `scripts/requirements.txt`).
 
-A full `make signoff` needs free disk and memory as measured in the release run r25: pending.
+A full `make signoff` needs about 20 GB of free disk and 24 GB of free memory: in run r25 its build folder grew to
+17.7 GB, and its processes held 21.3 GB at the peak of the part that was sampled (`runs/release_1_4.rst`).
 
 The core clock's functional period belongs to the sign-off configuration, as `CORE_FUNC_PERIOD_PS` in the `vars` of
 both `[[mode]]` entries (1000 for the base, the ECO and the derivative, 909 for the grade). The Makefile reads it
