@@ -73,7 +73,8 @@ derivative (28), ran every own check on all four layouts and proved the routed n
 derivative against their RTL. It rebuilt the 1.0 GHz netlist and both of its final DEFs and the grade's netlist and
 DEF equal byte for byte to those of run r22, and the derivative's netlist and DEF equal to those of run d1, the
 derivative's first sign-off (``make signoff-tall`` at commit ec5088f in the working checkout). In the same clone
-every own bad input failed as it must (release 1.4 run record).
+every own bad input failed as it must, one ``make handoff`` made and checked the views of all four levels, and the
+hand-off bad inputs of each level failed as they must (release 1.4 run record).
 
 On the derivative's layout the four-state reset check passed on the RTL and on the routed netlist, the scan shift
 passed through all nine chains at 1000 ps, and the floorplan check passed 8,264 checks of the tall slot's split rows

@@ -93,8 +93,9 @@ Closed:
 - two calls of a derivative's hand-off side by side no longer share the layout's new stamp, which could empty the
   other's folder (found by reading; commit 7490417, after the release commit);
 - the release run r25 of release 1.4: one `make signoff` from a clean clone of commit 9606c49, SIGNOFF PASS for all
-  four levels, every own check on all four layouts, the files equal to runs r22 and d1, and 16 own bad inputs
-  failing as they must in the same clone (`runs/release_1_4.rst`).
+  four levels, every own check on all four layouts, the files equal to runs r22 and d1, then one `make handoff` in
+  the same clone whose views of all four levels passed every check, with 16 own bad inputs and 10, 10, 12 and 10
+  hand-off bad inputs of the base, the ECO, the grade and the derivative failing as they must (`runs/release_1_4.rst`).
 
 Open:
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
