@@ -66,10 +66,12 @@ they read the placed and final layouts, which they do not build.
 Hand-off
 --------
 
-After the sign-off, one ``make handoff`` ran in the same clone from 21:17 UTC, at the release commit. It made and
+After the sign-off, one ``make handoff`` ran in the same clone from 21:17 to 23:47 UTC, at the release commit, and
+exited with status 0. It made and
 checked the views of release 1.1's layout (IR maps 1.82% and 1.75% at the workload's power, 2.27% and 2.19% at 1.25
 times), of the ECO (masks and abstract as in run s16), of the grade (abstract equal to release 1.1's, clock insertion
-as in run h1) and of the derivative, in that order. Beside it, in the same clone, ``make check-handoff-bad``,
+as in run h1) and of the derivative, in that order, and at its end checked the views of release 1.1's layout once
+more, since the base's own hand-off target is a prerequisite of ``make handoff`` as well. Beside it, in the same clone, ``make check-handoff-bad``,
 ``make check-handoff-eco1-bad`` and ``make check-handoff-grade-bad`` ran once each level's views stood, and 10, 10 and
 12 hand-off bad inputs failed as they must. The derivative's views passed every check: the GDS equal to
 the flow's, the abstract of 903 signal pins and 16 bumps, the routing trial of two blocks of its own abstract with no

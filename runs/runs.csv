@@ -54,4 +54,4 @@ f2b,ec5088f (tall slot; both rows north; rerun to the tree),cts,,,,,,,,,f2's tri
 f3,ec5088f (tall slot; split rows; metadata against the band's northern edge),route,91.2,0,14.1,0,0,,,55.1,the chosen floorplan: routed setup +91.2 ps SS and hold +29.7 SS +14.1 FF (flow); 39 edges over the router's reserve; skew 40.6 ps insertion 341.3 ps; drop 1.44% VDD 1.91% VSS at 78.4 mW; see tall_floorplan
 d1,ec5088f (the derivative: release 1.2's RTL in the tall slot; layout of f3),signoff --record (derivative configuration),99.7,0,16.4,0,0,56984,8066,55.1,SIGNOFF PASS for maluku_l1d_tall (28 checks; frozen not applicable): setup +99.7 ps SS func and +571.7 ps in shift; hold +16.4 ps FF and +39.7 ps SS in both modes; drop 1.44% VDD 1.91% VSS at 78.4 mW; port skew 17.4 ps; die 40352 um2; every own check passes (floorplan 8264 checks; SLVT 6.9%; skew 40.6 ps insertion 341.3 ps; nine chains shift; reset X-check of RTL and netlist); routed netlist proved equal to release 1.2's RTL; coverage and mutants recorded
 h2,0e9d69d (layout of d1),make handoff-tall and check-handoff-tall-bad and tall-power-modes,,,,,,,,,every view of the derivative made and checked against its configuration (core_clk 1000 ps); GDS equal to the flow's in 304 cells; models within 1.4 ps of flat timing; LEF trial of two blocks of its own abstract clean; IR map VDD 1.80% VSS 2.38% at 1.25 x the workload; mean core_clk insertion +25.8 +22.9 +21.0 ps at SS TT FF against release 1.1; 10 of 10 hand-off bad inputs fail as they must (the other grade's clock at 909 ps among them); power at TT: shift 9.284 mW capture 3.482 mW reset 7.700 mW
-r25,9606c49 (release 1.4; clean clone),signoff (base ECO grade and derivative),99.7,0,16.4,0,0,56984,8066,55.1,SIGNOFF PASS for the base (28 checks) the ECO (29) the grade (29) and the derivative (28) in one make signoff of 1 h 58 min at THREADS=10; record check 19 of 19 on every level; the 1.0 GHz netlist and both DEFs and the grade's netlist and DEF equal byte for byte to r22's and the derivative's to d1's; own checks pass on all four layouts; build folder 17.7 GB; 16 own bad inputs fail as they must in the same clone; see release_1_4
+r25,9606c49 (release 1.4; clean clone),signoff (base ECO grade and derivative) then handoff,99.7,0,16.4,0,0,56984,8066,55.1,SIGNOFF PASS for the base (28 checks) the ECO (29) the grade (29) and the derivative (28) in one make signoff of 1 h 58 min at THREADS=10; record check 19 of 19 on every level; the 1.0 GHz netlist and both DEFs and the grade's netlist and DEF equal byte for byte to r22's and the derivative's to d1's; own checks pass on all four layouts; build folder 17.7 GB; 16 own bad inputs fail as they must in the same clone; make handoff exit 0 after 2 h 30 min with the views of all four levels; 10 10 12 and 10 hand-off bad inputs of the base ECO grade and derivative fail as they must; see release_1_4
