@@ -31,7 +31,6 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(D
 
 all: signoff handoff
 
--include eco/eco1.mk
 include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
@@ -44,9 +43,6 @@ include tools/tools.mk
 -include scripts/ir_map.mk
 -include scripts/power_modes.mk
 -include formal/mutants.mk
--include flow/eco1.mk
--include scripts/eco1_checks.mk
--include flow/handoff_eco1.mk
 -include flow/grade1100.mk
 -include flow/handoff_grade.mk
 -include flow/tall.mk
@@ -71,9 +67,9 @@ ci: macro-views
 		wait $$tall; tall_status=$$?; \
 		echo "ci: the tall-slot derivative's checks, exit $$tall_status:"; cat $(CI_TALL_LOG); \
 		test $$main -eq 0 -a $$tall_status -eq 0 || { echo "ci: FAIL (exit $$main, and $$tall_status for the derivative)"; exit 1; }
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
-ci-main: signoff-ci signoff-ci-eco1 signoff-ci-grade mutant-proofs ci-flow
+ci-main: signoff-ci signoff-ci-grade mutant-proofs ci-flow
 
 ci-tall: signoff-ci-tall ci-flow-tall
 
@@ -83,16 +79,19 @@ signoff-ci signoff-early-place: macro-views
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci
 
-# the whole sign-off of release 1.1's layout and of the ECO on it: every stage to GDS, the sign-off command,
-# then the project's own checks
+# the whole sign-off of the 1.0 GHz block: every stage to GDS, the sign-off command, then the project's own checks
 FINAL_RESULTS := $(BUILD)/flow/results/asap7/maluku_l1d/base
 SIGNOFF_FULL := $(BUILD)/signoff/full
 # --record once a change moves the figures
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff-base signoff-eco1
+.PHONY: signoff-base signoff-main
 
-signoff: signoff-base signoff-eco1 signoff-grade signoff-tall
+signoff: signoff-main signoff-grade signoff-tall
+
+# the 1.0 GHz block, with the proof of its routed netlist against the RTL
+signoff-main: signoff-base
+	$(MAKE) --no-print-directory equivalence-final
 
 signoff-base: macro-views gds final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_OPTIONS)
@@ -102,17 +101,8 @@ signoff-base: macro-views gds final
 	$(MAKE) --no-print-directory slvt-share NETLIST=$(FINAL_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory check-floorplan check-clock-tree
 
-# the ECO's layout, proved against the new synthesis by sign-off and against the patched RTL by the project
-ECO1_RESULTS := $(BUILD)/flow/results/asap7/maluku_l1d/eco1
-ECO1_SIGNOFF_FULL := $(BUILD)/signoff/eco1
-
-signoff-eco1: macro-views eco1-synth $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.gds
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO1_SIGNOFF_FULL)
-	$(MAKE) --no-print-directory equivalence-eco1
-	$(MAKE) --no-print-directory eco1-own-checks
-
 # the IR maps of the sign-off run's drop are part of the hand-off
-handoff: ir-map handoff-eco1 handoff-grade handoff-tall
+handoff: ir-map handoff-grade handoff-tall
 
 clean:
 	rm -rf $(BUILD)/*

@@ -17,8 +17,7 @@ GRADE_MAKE = FLOW_GRADE_INPUTS='$(GRADE_FLOW_INPUTS)' $(MAKE) --no-print-directo
 
 # release 1.2's RTL and bench, patched into the grade's folder by the ECO's own rule, with the grade's core period
 grade-source:
-	$(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) eco1-source
-	python3 scripts/grade_design.py --config $(GRADE_CONFIG) $(GRADE_BUILD)/eco1/design.json $(GRADE_DESIGN)
+	python3 scripts/grade_design.py --config $(GRADE_CONFIG) design.json $(GRADE_DESIGN)
 
 # the locked bench on the grade's RTL at the grade's period, on every landing
 signoff-ci-grade: macro-views grade-source

@@ -16,8 +16,7 @@ TALL_MAKE = FLOW_GRADE_INPUTS='$(TALL_FLOW_INPUTS)' $(MAKE) --no-print-directory
 
 # release 1.2's RTL and bench, patched into the derivative's folder by the ECO's own rule, with its core period
 tall-source:
-	$(MAKE) --no-print-directory BUILD=$(TALL_BUILD) eco1-source
-	python3 scripts/grade_design.py --config $(TALL_CONFIG) $(TALL_BUILD)/eco1/design.json $(TALL_DESIGN)
+	python3 scripts/grade_design.py --config $(TALL_CONFIG) design.json $(TALL_DESIGN)
 
 # the lock and the design description of the derivative, on every landing
 signoff-ci-tall: macro-views tall-source

@@ -13,6 +13,7 @@ module l1d_version_table (
   input  logic        sweep_pass_start,
   input  logic        sweep_pass_done,
   input  logic [63:0] release_block,
+  input  logic        release_enable,
   output logic [63:0] vis,
   output logic [63:0] not_younger,
   output logic        head_valid,
@@ -215,7 +216,8 @@ module l1d_version_table (
     end
   end
 
-  assign release_ok = |(tail_onehot_q & retired & swept_q & ~release_block_q);
+  // SWEEP_EN holds every release, also of ids that a finished pass has swept
+  assign release_ok = release_enable && |(tail_onehot_q & retired & swept_q & ~release_block_q);
   assign release_hit = tail_onehot_q & {64{release_ok}};
 
   // state update; a sweep pass counts for an id only if it started after the id retired, and the pass flags,

@@ -158,6 +158,7 @@ module maluku_l1d
   logic        sweep_pass_start;
   logic        sweep_pass_done;
   logic [63:0] release_block;
+  logic [1:0]  config_q;
   logic [63:0] pipeline_versions;
   logic [63:0] queue_versions;
 
@@ -178,6 +179,7 @@ module maluku_l1d
     .sweep_pass_start    (sweep_pass_start),
     .sweep_pass_done     (sweep_pass_done),
     .release_block       (release_block),
+    .release_enable      (config_q[0]),
     .vis                 (vis),
     .not_younger         (not_younger),
     .head_valid          (head_valid),
@@ -551,8 +553,6 @@ module maluku_l1d
   );
 
   // copy engine
-  logic [1:0] config_q;
-
   l1d_copy_engine u_copy_engine (
     .core_clk            (core_clk),
     .core_rst_sync_n     (core_rst_sync_n),

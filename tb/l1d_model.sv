@@ -61,6 +61,17 @@ package l1d_model_pkg;
     int doom_high[$];
     int doom_cycle[$];
 
+    // the core register of CONFIG and the writes on their way to it, with times in picoseconds
+    bit sweep_enable;
+    bit log_stores;
+    bit release_gate;
+    bit release_gate_last;
+    logic [1:0] config_value[$];
+    longint config_time_ps[$];
+    int config_edges_left[$];
+    int config_land_cycle;
+    int config_landings;
+
     // results
     int error_count;
     int loads_checked;
@@ -76,6 +87,12 @@ package l1d_model_pkg;
     function new();
       error_count = 0;
       verbose = 0;
+      sweep_enable = 1;
+      log_stores = 1;
+      release_gate = 1;
+      release_gate_last = 1;
+      config_land_cycle = 0;
+      config_landings = 0;
       reset_versions();
     endfunction
 
@@ -109,6 +126,47 @@ package l1d_model_pkg;
           memory[word] = l2_memory[word];
         end while (l2_memory.next(word));
       end
+    endfunction
+
+    // a CONFIG write whose data phase ended at the fabric_clk edge at time at_ps reaches the core at the third core_clk
+    // edge after it, not counting an edge at the same time
+    function void config_write(logic [1:0] value, longint at_ps);
+      config_value.push_back(value);
+      config_time_ps.push_back(at_ps);
+      config_edges_left.push_back(3);
+    endfunction
+
+    // either reset drops the writes in flight, and the core register holds its reset value from the next edge
+    function void config_reset(longint at_ps);
+      config_value.delete();
+      config_time_ps.delete();
+      config_edges_left.delete();
+      config_value.push_back(2'b11);
+      config_time_ps.push_back(at_ps);
+      config_edges_left.push_back(1);
+    endfunction
+
+    // a release at an edge is gated by the value held before that edge
+    function void core_edge(longint at_ps, int cycle);
+      release_gate_last = release_gate;
+      release_gate = sweep_enable;
+      for (int i = 0; i < config_value.size(); i++) begin
+        if (config_time_ps[i] < at_ps) begin
+          config_edges_left[i]--;
+        end
+      end
+      while (config_value.size() > 0 && config_edges_left[0] == 0) begin
+        {log_stores, sweep_enable} = config_value.pop_front();
+        void'(config_time_ps.pop_front());
+        void'(config_edges_left.pop_front());
+        config_land_cycle = cycle;
+        config_landings++;
+      end
+    endfunction
+
+    // for a release that version_free shows at this edge, made at the edge before
+    function bit release_allowed();
+      return release_gate_last;
     endfunction
 
     function logic [63:0] backing_word(logic [36:0] word);

@@ -9,7 +9,7 @@ BENCH_PERIOD_NS ?= $(CORE_FUNC_PERIOD_NS)
 BENCH_PERIODS := 0.8 0.909 1.0 1.25
 BENCH_PERIOD_JOBS ?= 4
 
-ifneq ($(filter bench bench-sizes bench-eco1 bench-eco1-sizes tb-runs,$(MAKECMDGOALS)),)
+ifneq ($(filter bench bench-sizes tb-runs,$(MAKECMDGOALS)),)
 ifeq ($(strip $(BENCH_PERIOD_NS)),)
 $(error BENCH_PERIOD_NS is empty: the bench runs at the core period that CORE_FUNC_PERIOD_NS gives, or at BENCH_PERIOD_NS on the command line)
 endif
@@ -66,12 +66,12 @@ bench-sizes: $(foreach size,$(TB_SIZES),$(TB_BUILD)/size$(size)/sim)
 tb-runs:
 	$(call tb_run_all,$(TB_RUN_DIR))
 
-# every run at each period of BENCH_PERIODS, on the RTL and on the ECO's copy at 4, 6 and 8 line buffers, with its
-# wall-clock and simulated time
-BENCH_PERIOD_SETS := rtl:$(TB_BUILD)/default $(foreach size,4 6 8,eco1-$(size):$(ECO1_TB)/size$(size))
+# every run at each period of BENCH_PERIODS, on the RTL at 4, 6 and 8 line buffers, with its wall-clock and
+# simulated time
+BENCH_PERIOD_SETS := rtl-4:$(TB_BUILD)/default $(foreach size,$(TB_SIZES),rtl-$(size):$(TB_BUILD)/size$(size))
 BENCH_PERIOD_DIR := $(TB_BUILD)/periods
 
-bench-periods: $(TB_BUILD)/default/sim $(foreach size,4 6 8,$(ECO1_TB)/size$(size)/sim)
+bench-periods: $(TB_BUILD)/default/sim $(foreach size,$(TB_SIZES),$(TB_BUILD)/size$(size)/sim)
 	@rm -rf $(BENCH_PERIOD_DIR)
 	@for period in $(BENCH_PERIODS); do for set in $(BENCH_PERIOD_SETS); do for run in $(TB_RUNS); do \
 		echo "$$period $${set%%:*} $${set#*:} $$run"; \
