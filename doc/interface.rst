@@ -622,7 +622,10 @@ Fields
      - 1
      - ``LOG_OVERFLOW``
      - an event was dropped because the log was full (sticky, cleared by writing 1 and by either reset). A new drop
-       in the cycle of the write of 1 keeps it set.
+       in the cycle of the write of 1 keeps it set. A drop sets it from the third or fourth rising edge of
+       ``fabric_clk`` after the drop. Drops that come while that crossing is in flight set it once more, at most
+       eight ``fabric_clk`` and four ``core_clk`` cycles after the first, so it can rise again after a write of 1
+       without a new drop.
    * - ``STATUS``
      - 2
      - ``CORE_IN_RESET``
@@ -676,7 +679,8 @@ Transfers
   with ``ahb_hreadyout`` low until the previous handshake has completed, at most 10 ``fabric_clk`` cycles at the
   functional clocks. Reads of ``CONFIG`` return the fabric copy at once.
 * ``CONFIG`` and ``LOG`` are core-side. A transfer to them whose address phase falls while ``CORE_IN_RESET`` is 1
-  gets an ERROR and has no effect, and so does a ``CONFIG`` write that is waiting when ``CORE_IN_RESET`` rises.
+  gets an ERROR and has no effect, and so does a ``CONFIG`` write whose data phase is under way when
+  ``CORE_IN_RESET`` rises.
   ``ID``, ``STATUS`` and ``IRQ_ENABLE`` are served as usual.
 * An ERROR takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` 1, then ``ahb_hreadyout`` high with
   ``ahb_hresp`` 1. All other transfers complete with zero wait states, except the waiting ``CONFIG`` write above.
@@ -698,7 +702,8 @@ Resets at the ports
      - ``lsu_req_ready``, ``l2_fill_ready``, ``l2_probe_ready``, ``lsu_resp_valid``, ``l2_req_valid``,
        ``l2_wb_valid`` and ``version_violation_valid`` low, ``version_free`` zero, and version commands ignored
    * - reset sweep after ``core_rst_n``
-     - the same three readies and the valid outputs stay low until the sweep ends, and ``version_free`` is all ones
+     - the same three readies and the valid outputs stay low until the sweep ends, version commands are taken, and
+       ``version_free`` follows the table, all ones until a start
    * - ``fabric_rst_n`` low
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, ``ahb_hrdata`` zero and ``ahb_irq`` low, with transfers ignored
    * - ``fabric_rst_n`` just released

@@ -161,7 +161,8 @@ A command presented in cycle *t* is registered at the end of *t* and changes the
 access accepted in cycle *t* therefore sees the table before the command, and an access accepted in cycle *t+1* or
 later sees it after. Commands of different kinds in one cycle are applied in the order start, commit, squash, so a
 start and a commit of the same ID in one cycle take effect only when no ID was active before. Commands are ignored
-while the core is in reset.
+while the core is in reset, and are taken from the first cycle of the reset sweep, which starts at the second rising
+edge of ``core_clk`` after ``core_rst_n`` rises.
 
 The core must keep these rules, and the block's behaviour is not defined when one is broken:
 
@@ -524,6 +525,8 @@ document, section L2 channels.
 The block relies on these rules of the L2 side, which are also assumptions of the Maluku-L1D Protocol Models.
 
 * L2 never probes a line while a fill of that line is in flight on ``l2_fill`` (from its first beat to its last).
+* L2 sends no beat of a fill of a line from the transfer of a probe of that line until it has taken the probe's
+  answer.
 * L2 takes ``l2_wb`` beats without waiting for a request, a fill or any other message.
 * L2 acknowledges each write-back without waiting for a probe answer.
 * L2 answers each request with one fill, and grants exclusive for read exclusive and upgrade.
@@ -788,8 +791,9 @@ holds its first transfer until the fourth edge.
 
 The fabric domain sees the core's reset through its synchronizer of ``core_rst_n`` and one more register, which
 gives ``CORE_IN_RESET`` and the ERROR answers of ``CONFIG`` and ``LOG``. This register is set from the first rising
-edge of ``fabric_clk`` after ``core_rst_n`` falls, so a transfer at that edge is still served, and it clears at the
-third rising edge after ``core_rst_n`` rises. It is also set while the fabric is in reset and follows the core only
+edge of ``fabric_clk`` after ``core_rst_n`` falls, so a read at that edge is still served, while a ``CONFIG`` write
+there answers ERROR, because its data phase sees the register set. It clears at the third rising edge after
+``core_rst_n`` rises. It is also set while the fabric is in reset and follows the core only
 from the first edge at which the port takes transfers. A transfer to ``CONFIG`` or ``LOG`` at that first edge is
 therefore answered ERROR, and a read of ``STATUS`` there shows ``CORE_IN_RESET``, even when the core is out of reset.
 
