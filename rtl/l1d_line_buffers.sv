@@ -181,8 +181,10 @@ module l1d_line_buffers
   end
 
   // a waiting probe keeps the write-back buffer from new dirty victims
-  assign evict_buffer_free = wb_state == WB_IDLE && !wb_reserved && !ack_pending && !wb_hold;
-  assign wb_idle = wb_state == WB_IDLE && !wb_reserved;
+  // A header-only answer loads the buffer in the last slot of its job, so the buffer is not idle in the cycle of a
+  // start either.
+  assign evict_buffer_free = wb_state == WB_IDLE && !wb_reserved && !wb_start && !ack_pending && !wb_hold;
+  assign wb_idle = wb_state == WB_IDLE && !wb_reserved && !wb_start;
 
   // a miss joins a fill of its line, replays behind a write-back of it, or takes a free buffer
   always_comb begin
