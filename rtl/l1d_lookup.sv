@@ -834,7 +834,7 @@ module l1d_lookup
         s3_violation <= lsu_store && store_perform && conflict;
         s3_store_perform <= lsu_store && store_perform;
         s3_store_way <= encode_way(target_way);
-        s3_miss <= !s2_engine && (s2_store ? (!line_present || (!line_exclusive && !committed_victim)) : !line_present);
+        s3_miss <= !s2_engine && (s2_store ? (!line_present || (!line_exclusive && !committed_victim && !s3_set_missing)) : !line_present);
         s3_miss_op <= !s2_store ? REQ_READ_SHARED : (line_present ? REQ_UPGRADE : REQ_READ_EXCLUSIVE);
         s3_upgrade_way <= encode_way(committed_way);
         s3_room <= lsu_store && store_needs_room;
