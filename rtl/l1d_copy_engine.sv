@@ -7,6 +7,7 @@ module l1d_copy_engine
 
   // port and slots
   input  logic                lsu_req_valid,
+  input  logic                lsu_req_store,
   output logic                lsu_req_ready,
   output engine_op_t          engine_op,
   output logic                active,
@@ -45,6 +46,7 @@ module l1d_copy_engine
   input  logic [127:0]        s3_data,
   input  logic [1:0]          s3_dest,
   input  logic [1:0]          stores_in_flight,
+  input  logic [2:0]          allocations_in_flight,
   input  logic [1:0]          alloc_valid,
   input  logic [1:0][5:0]     alloc_set,
   input  logic [1:0][2:0]     alloc_way,
@@ -189,6 +191,7 @@ module l1d_copy_engine
   logic [5:0]  sweep_set_next;
   logic        drain_more;
   logic        sq_room;
+  logic        alloc_room;
   logic        looking_job;
   logic        fold_step_read;
   logic        fold_step_write;
@@ -268,8 +271,10 @@ module l1d_copy_engine
     end
   end
 
-  // the port stops while the next slot is the engine's or the store queue could overflow
+  // the port stops while the next slot is the engine's, or the store queue or the pending-allocation table could
+  // overflow
   assign sq_room = 32'(used_count) + 32'(stores_in_flight) + 32'(ready_q) <= 7;
+  assign alloc_room = 32'(allocations_in_flight) + 32'(ready_q && lsu_req_valid && lsu_req_store) <= 1;
 
   // version summaries, one cycle old, so that the decision does not follow the table's head search
   logic       head_valid_q;
@@ -1034,7 +1039,7 @@ module l1d_copy_engine
       sweep_in_pass <= 1'b0;
       sweep_wait_q <= '0;
     end else begin
-      ready_q <= active_q && next_job == JOB_NONE && sq_room && !(job_q == JOB_RESET);
+      ready_q <= active_q && next_job == JOB_NONE && sq_room && alloc_room && !(job_q == JOB_RESET);
       // one cycle behind active_q, so the probe channel opens at the edge where the other readies rise
       probe_open_q <= active_q;
       if (job_q == JOB_RESET && job_last) begin

@@ -117,6 +117,7 @@ module l1d_lookup
 
   // occupancy and release
   output logic [1:0]             stores_in_flight,
+  output logic [2:0]             allocations_in_flight,
   output logic [63:0]            pipeline_versions,
 
   // violation event, one cycle
@@ -613,7 +614,6 @@ module l1d_lookup
   logic [7:0]      reserved_ways;
   logic [7:0]      free_ways;
   logic [7:0]      alloc_onehot;
-  logic            alloc_entry_free;
   logic            alloc_entry;
   logic            committed_victim;
   logic            committed_upgrading;
@@ -649,7 +649,6 @@ module l1d_lookup
 
   assign own_any = |own_copy;
   assign alloc_onehot = lowest_way(free_ways);
-  assign alloc_entry_free = !pa_valid[0] || !pa_valid[1];
   assign alloc_entry = pa_valid[0];
   assign committed_victim = |(committed_way & s2_victim_ways);
   assign committed_upgrading = |(committed_way & s2_upgrade_ways);
@@ -666,7 +665,7 @@ module l1d_lookup
         store_perform = !(|(own_copy & (s2_victim_ways | s2_upgrade_ways)));
       end else if (free_ways == '0) begin
         store_needs_room = 1'b1;
-      end else if (alloc_entry_free) begin
+      end else begin
         store_alloc = 1'b1;
         store_perform = 1'b1;
         target_way = alloc_onehot;
@@ -1112,6 +1111,8 @@ module l1d_lookup
         else $error("two committed ways hold one line");
       assert ((own_copy & (own_copy - 8'd1)) == '0)
         else $error("two copies of one version hold one line");
+      assert (!(lsu_store && store_alloc && pa_valid[0] && pa_valid[1]))
+        else $error("pending-allocation table full for a store");
     end
   end
 
@@ -1121,6 +1122,7 @@ module l1d_lookup
     if (s3_valid && !s3_engine && s3_store) begin
       stores_in_flight = stores_in_flight + 2'd1;
     end
+    allocations_in_flight = 3'(pa_valid[0]) + 3'(pa_valid[1]) + 3'(s1_lsu && s1_store) + 3'(s2_valid && !s2_engine && s2_store);
     pipeline_versions = '0;
     if (s1_lsu) begin
       pipeline_versions[s1_version] = 1'b1;

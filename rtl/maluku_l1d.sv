@@ -293,6 +293,7 @@ module maluku_l1d
   logic [1:0]       s3_dest;
   logic [1:0]       s3_word;
   logic [1:0]       stores_in_flight;
+  logic [2:0]       allocations_in_flight;
   logic             event_valid;
   logic [2:0]       event_kind;
   logic [5:0]       event_version;
@@ -395,6 +396,7 @@ module maluku_l1d
     .s3_dest            (s3_dest),
     .s3_word_out        (s3_word),
     .stores_in_flight   (stores_in_flight),
+    .allocations_in_flight (allocations_in_flight),
     .pipeline_versions  (pipeline_versions),
     .report_valid       (report_valid),
     .report_kind        (report_kind),
@@ -558,6 +560,7 @@ module maluku_l1d
     .core_rst_sync_n     (core_rst_sync_n),
     .scan_en             (scan_en),
     .lsu_req_valid       (lsu_req_valid),
+    .lsu_req_store       (lsu_req_store),
     .lsu_req_ready       (lsu_req_ready),
     .engine_op           (engine_op),
     .active              (engine_active),
@@ -592,6 +595,7 @@ module maluku_l1d
     .s3_data             (s3_data),
     .s3_dest             (s3_dest),
     .stores_in_flight    (stores_in_flight),
+    .allocations_in_flight (allocations_in_flight),
     .alloc_valid         (alloc_valid),
     .alloc_set           (alloc_set),
     .alloc_way           (alloc_way),
