@@ -1070,8 +1070,8 @@ module l1d_copy_engine
         end
       end
 
-      // sweeper pacing
-      if (job_free && next_job == JOB_SWEEP) begin
+      // sweeper pacing, counted from the end of the last sweeper job
+      if (job_q == JOB_SWEEP || (job_free && next_job == JOB_SWEEP)) begin
         sweep_wait_q <= '0;
       end else if (sweep_enable && (sweep_needed || sweep_in_pass) && sweep_wait_q != 5'd31) begin
         sweep_wait_q <= sweep_wait_q + 5'd1;
