@@ -25,7 +25,8 @@ module l1d_ahb_port #(
   output logic        config_write_valid,
   output logic [1:0]  config_write_data,
   input  logic        config_busy,
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+  output logic        core_reset_seen
 );
 
   typedef enum logic [1:0] {
@@ -70,10 +71,9 @@ module l1d_ahb_port #(
   logic [31:0] read_value;
   logic [31:0] hrdata_q;
 
-  // the core's reset arrives asserted at once, so it is sampled at the edge at which the crossings take it as their
-  // reset; in fabric reset it reads as asserted, and it follows the core within one cycle, before transfers are taken
-  logic core_reset_seen;
-
+  // The core's reset arrives asserted at once, at any time in the cycle. This register alone samples it, and it also
+  // clears the fabric end of the crossings, so the port and the crossings change at one edge. In fabric reset it
+  // reads as asserted.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_sync_n) begin
       core_reset_seen <= 1'b1;

@@ -110,8 +110,11 @@ module maluku_l1d
     .rst_sync_n (core_alive_fabric)
   );
 
+  // the fabric end takes the core's reset from the port's register, which the port's answers follow too
+  logic core_reset_seen;
+
   assign core_rst_n_comb = core_rst_sync_n && fabric_alive_core;
-  assign fabric_rst_n_comb = fabric_rst_sync_n && core_alive_fabric;
+  assign fabric_rst_n_comb = fabric_rst_sync_n && !core_reset_seen;
 
   // version commands, registered at the port
   logic       start_valid_q;
@@ -723,7 +726,8 @@ module maluku_l1d
     .config_write_valid (config_write_valid),
     .config_write_data  (config_write_data),
     .config_busy        (config_busy),
-    .core_in_reset      (!core_alive_fabric)
+    .core_in_reset      (!core_alive_fabric),
+    .core_reset_seen    (core_reset_seen)
   );
 
   // chains are stitched after placement
