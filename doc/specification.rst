@@ -415,8 +415,9 @@ Copy allocation
 A store that needs a new copy takes, in S3, a way that is immediately free: invalid, or a copy of a squashed version,
 and not reserved by a fill or a pending allocation. The allocation waits in a two-entry pending-allocation table
 (set, way, tag, owner) until the copy engine has written the tag (tag read, then tag write of tag ``L`` with state
-exclusive). If the table is full, or no way is immediately free, the store is answered with hit low and no effect. In
-the second case the copy engine is also asked to make room in the set.
+exclusive). The ready rule in the section Held slots keeps the table from overflowing, and an assertion in the RTL
+checks this. If no way is immediately free, the store is answered with hit low and no effect, and the copy engine is
+asked to make room in the set.
 
 Make room
 ---------
@@ -586,9 +587,10 @@ The copy engine takes the macros by holding the port. When the engine takes the 
 the macros in S1, sees the bypassed tag, metadata and data in S2, and writes metadata in S3. The engine runs one job
 at a time and takes the slots of a job in consecutive cycles.
 
-``lsu_req_ready`` is high in cycle *t+1* only when, in cycle *t*, the engine takes no slot of cycle *t+2* and the
-used store-queue entries, the stores in S1 to S3, and one more access if ``lsu_req_ready`` is high in *t*, number at
-most seven.
+``lsu_req_ready`` is high in cycle *t+1* only when, in cycle *t*, the engine takes no slot of cycle *t+2*, the used
+store-queue entries, the stores in S1 to S3, and one more access if ``lsu_req_ready`` is high in *t*, number at most
+seven, and the pending allocations, the stores in S1 and S2, and the store accepted in *t*, if any, number at most
+one. A store that reaches S2 therefore always finds a free pending-allocation entry.
 
 Replays
 -------
@@ -604,8 +606,7 @@ from a miss that starts or joins a fill, these accesses replay:
   may take the way that the access marks as its victim in the same cycle,
 * a store to a line with a fill or upgrade in flight, or to a reserved victim,
 * a store to its own copy when that way is reserved by a fill,
-* a store that needs a new copy when no way is immediately free, which also asks for room, or when the
-  pending-allocation table is full.
+* a store that needs a new copy when no way is immediately free, which also asks for room.
 
 Bypasses
 --------
@@ -728,7 +729,9 @@ the synchronizer's output, because ASAP7 has no scan flip-flop with an asynchron
 clock gate includes the reset. In ``scan_mode`` the synchronizer outputs are held inactive. A synchronizer's output
 rises on the second clock edge after its raw reset rises. Each raw reset also passes through a second
 ``l1d_reset_sync`` clocked by the other domain, and the two outputs in a domain together clear that domain's end of
-every crossing, so both ends of each crossing are cleared by either reset. A crossing stays empty, with no push and
+every crossing, so both ends of each crossing are cleared by either reset. In the fabric domain the synchronizer of
+``core_rst_n`` reaches the crossings only through the AHB port's register that gives ``CORE_IN_RESET`` (section Ports
+in reset), so the port's answers and the fabric ends of the crossings change at the same edge. A crossing stays empty, with no push and
 no handshake, until both domains are out of reset as each end sees them.
 
 The violation log takes entries as the core domain sees the two resets. Its write side is held while the core's own
@@ -736,9 +739,9 @@ synchronizer output or the core domain's synchronizer of ``fabric_rst_n`` is low
 cycle in which either is low is dropped without setting the overflow flag. After a fabric reset, the core domain's
 synchronizer of ``fabric_rst_n`` rises at the second rising edge of ``core_clk`` after ``fabric_rst_n`` rises, and
 an event whose pulse comes in the cycle that starts at that edge, or later, is logged. The fabric side's own
-synchronizer releases the read side at the second rising edge of ``fabric_clk``, so at the functional clocks the
-events of one to four core cycles can be logged before the fabric domain leaves reset, depending on the phase of the
-two clocks. Such an entry is kept and is read through ``LOG`` once the AHB port takes transfers. A release that
+synchronizer rises at the second rising edge of ``fabric_clk``, so at the functional clocks the events of one to four
+core cycles can be logged before the fabric domain leaves reset, depending on the phase of the two clocks. The read
+side is released one edge later, with the port's register. Such an entry is kept and is read through ``LOG`` once the AHB port takes transfers. A release that
 falls inside the setup or hold window of a ``core_clk`` edge moves the first logged cycle by one.
 
 A reset of one domain alone
@@ -790,7 +793,8 @@ is taken at the third or the fourth edge. A fabric that cannot keep its release 
 holds its first transfer until the fourth edge.
 
 The fabric domain sees the core's reset through its synchronizer of ``core_rst_n`` and one more register, which
-gives ``CORE_IN_RESET`` and the ERROR answers of ``CONFIG`` and ``LOG``. This register is set from the first rising
+gives ``CORE_IN_RESET`` and the ERROR answers of ``CONFIG`` and ``LOG`` and clears the fabric end of the
+configuration handshake and of the log. This register is set from the first rising
 edge of ``fabric_clk`` after ``core_rst_n`` falls, so a read at that edge is still served, while a ``CONFIG`` write
 there answers ERROR, because its data phase sees the register set. It clears at the third rising edge after
 ``core_rst_n`` rises. It is also set while the fabric is in reset and follows the core only
