@@ -42,15 +42,50 @@ proc cts_nearest_pin {net x y} {
   return $best
 }
 
+# timing with the built tree
+# The constraints are read again so that port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] .. constraints maluku_l1d.func.sdc]
+estimate_parasitics -placement
+
+proc cts_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc cts_driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} {
+      return [cts_arrival $iterm]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
 # macro clock pins on the register tree
 # Each macro gets a strong buffer beside its clock pins (a pin loads 25 fF), fed from the nearest
 # net one level above the leaves, so the memory is clocked with the registers that capture its
 # data. A net that already feeds one of these buffers counts as 40 um farther for the next, so
 # that no net takes on enough load to make its own leaves late.
-set parent_nets [cts_tree_parents $block $::cts_trunk_net]
-if {$parent_nets == {}} {
+# The leaves do not all hang at one depth, and a net one buffer deeper is driven about 30 ps
+# later, enough to put a macro over the insertion limit, so only nets driven within 15 ps of the
+# earliest of them are taken.
+set driver_arrivals [dict create]
+foreach net [cts_tree_parents $block $::cts_trunk_net] {
+  dict set driver_arrivals [$net getName] [cts_driver_arrival $net]
+}
+if {[dict size $driver_arrivals] == 0} {
   error "no net above the leaves below $::cts_trunk_net"
 }
+set earliest_arrival [tcl::mathfunc::min {*}[dict values $driver_arrivals]]
+set arrival_window_ps 15.0
+set parent_nets {}
+dict for {name arrival} $driver_arrivals {
+  if {$arrival <= $earliest_arrival + $arrival_window_ps} {
+    lappend parent_nets [$block findNet $name]
+  }
+}
+puts "cts: [llength $parent_nets] of [dict size $driver_arrivals] nets above the leaves driven by [format %.1f [expr {$earliest_arrival + $arrival_window_ps}]] ps"
 set units [$block getDbUnitsPerMicron]
 set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set macro_pins [dict create]
@@ -111,7 +146,7 @@ dict for {inst_name pin_names} $macro_pins {
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   lappend ::cts_macro_buffers [$buffer getName]
-  puts "cts: $inst_name ([join $pin_names {, }]) by [$buffer getName] from [$best getName], [format %.1f $best_distance] um away"
+  puts "cts: $inst_name ([join $pin_names {, }]) by [$buffer getName] from [$best getName], [format %.1f $best_distance] um away, driven [format %.1f [dict get $driver_arrivals [$best getName]]] ps"
   incr index
 }
 detailed_placement
@@ -119,16 +154,8 @@ foreach name $::cts_macro_buffers {
   set_dont_touch [get_cells $name]
 }
 
-# timing with the built tree
-# The constraints are read again so that port delays count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. constraints maluku_l1d.func.sdc]
+# timing with the macros on the tree
 estimate_parasitics -placement
-
-proc cts_arrival {iterm} {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [get_property $pin arrival_max_rise]
-}
 
 # scan order along the tree
 # The chains were stitched by location before the tree stood, so a chain hops between leaves whose
