@@ -209,6 +209,11 @@ module l1d_config_reset_tb;
     .branch (core_alive_port)
   );
 
+  // the fabric domain has the fall once a path from core_alive_fabric has carried it, and the rule counts from there
+  logic fall_arrived;
+
+  assign fall_arrived = !core_alive_crossing || !core_alive_port;
+
   // AHB master, issuing the list back to back and following each data phase edge by edge
   typedef struct {
     bit          write;
@@ -236,6 +241,8 @@ module l1d_config_reset_tb;
   bit        error_first_cycle;
   bit        fall_seen;
   int        edges_after_fall;
+  int        port_reset_edge;
+  int        crossing_reset_edge;
 
   task automatic complete(int slot);
     results[slot].done = 1;
@@ -255,6 +262,12 @@ module l1d_config_reset_tb;
   always @(posedge fabric_clk) begin
     if (fall_seen) begin
       edges_after_fall++;
+      if (port_reset_edge == 0 && u_ahb_port.core_in_reset === 1'b1) begin
+        port_reset_edge = edges_after_fall;
+      end
+      if (crossing_reset_edge == 0 && u_config_sync.fabric_rst_n_comb === 1'b0) begin
+        crossing_reset_edge = edges_after_fall;
+      end
     end
     if (ahb_hreadyout === 1'b1) begin
       if (data_slot >= 0) begin
@@ -330,17 +343,17 @@ module l1d_config_reset_tb;
   localparam int PHASES = 2;
   longint crossing_delay_ps;
   longint port_delay_ps;
-  string delay_names[DELAY_SETS] = '{"port branch +100 ps", "equal branches", "crossing branch +100 ps"};
+  string delay_names[DELAY_SETS] = '{"port path +100 ps", "equal paths", "crossing path +100 ps"};
   int    error_count;
   int    point_count[PHASES][DELAY_SETS][MAX_CYCLES];
   int    point_failures[PHASES][DELAY_SETS][MAX_CYCLES];
-  int    split_count[PHASES][DELAY_SETS];
+  int    order_count[PHASES][DELAY_SETS][4];
   string cycle_names[PHASES][DELAY_SETS][MAX_CYCLES];
 
   // both domains go through a reset and back, then write 1 and write 2 to CONFIG are issued at the fabric_clk edge
   // at origin_ps; with with_fall, core_rst_n falls fall_offset_ps after that edge and is held for the minimum length
   task automatic run_point(input int phase, input bit with_fall, input longint fall_offset_ps, output string faults[$],
-                           output stage_t stages[2], output longint origin_ps, output bit split);
+                           output stage_t stages[2], output longint origin_ps, output int order);
     bit timed_out;
     bit bus_error[2];
     longint fall_ps;
@@ -350,7 +363,7 @@ module l1d_config_reset_tb;
     logic [31:0] config_value;
 
     faults.delete();
-    split = 0;
+    order = 0;
 
     // every point of a phase starts at the same phase of the two clocks
     do begin
@@ -370,6 +383,8 @@ module l1d_config_reset_tb;
     core_took = '{0, 0};
     fall_seen = 0;
     edges_after_fall = 0;
+    port_reset_edge = 0;
+    crossing_reset_edge = 0;
     u_crossing_delay.source_change_ps = -1;
     u_crossing_delay.branch_change_ps = -1;
     u_port_delay.source_change_ps = -1;
@@ -378,11 +393,14 @@ module l1d_config_reset_tb;
     issue(1, ADDRESS_CONFIG, 32'(FIRST_VALUE));
     issue(1, ADDRESS_CONFIG, 32'(SECOND_VALUE));
 
-    // the fall, and where each write stands when it comes
+    // the fall, and where each write stands when it reaches the fabric domain
     stages = '{DONE, DONE};
     bus_error = '{0, 0};
     if (with_fall) begin
       #((origin_ps + fall_offset_ps - now_ps()) / 1000.0);
+      fall_ps = now_ps();
+      core_rst_n = 1'b0;
+      wait (fall_arrived);
       for (int slot = 0; slot < 2; slot++) begin
         if (results[slot].done) begin
           stages[slot] = DONE;
@@ -395,8 +413,6 @@ module l1d_config_reset_tb;
           stages[slot] = PENDING;
         end
       end
-      fall_ps = now_ps();
-      core_rst_n = 1'b0;
       fall_seen = 1;
       repeat (2) @(negedge fabric_clk);
     end
@@ -409,7 +425,7 @@ module l1d_config_reset_tb;
     // the rule, write by write
     for (int slot = 0; slot < 2; slot++) begin
       string name;
-      name = $sformatf("write %0d (%s when core_rst_n fell)", slot + 1, stage_name(stages[slot]));
+      name = $sformatf("write %0d (%s when the fall arrived)", slot + 1, stage_name(stages[slot]));
       if (!results[slot].done) begin
         continue;
       end
@@ -419,7 +435,7 @@ module l1d_config_reset_tb;
       case (stages[slot])
         PENDING, WAITING: begin
           if (!results[slot].error) begin
-            faults.push_back($sformatf("%s answered OKAY %0d edges after the fall, not ERROR", name,
+            faults.push_back($sformatf("%s answered OKAY %0d edges after the fall arrived, not ERROR", name,
                                        results[slot].edges_after_fall));
           end
         end
@@ -438,7 +454,7 @@ module l1d_config_reset_tb;
       // only a write already in its last data cycle may be lost with an OKAY, at the first edge
       if (!results[slot].error && !results[slot].taken &&
           !(stages[slot] == ENDING && results[slot].edges_after_fall == 1)) begin
-        faults.push_back($sformatf("%s answered OKAY %0d edges after the fall into a handshake held in reset", name,
+        faults.push_back($sformatf("%s answered OKAY %0d edges after the fall arrived, into a handshake held in reset", name,
                                    results[slot].edges_after_fall));
       end
       if (results[slot].error && core_took[slot]) begin
@@ -455,8 +471,7 @@ module l1d_config_reset_tb;
         faults.push_back($sformatf("bench: branches to the crossing and the port lag %0d ps and %0d ps, set %0d ps and %0d ps",
                                    crossing_lag_ps, port_lag_ps, crossing_delay_ps, port_delay_ps));
       end
-      split = (u_crossing_delay.branch_change_ps - FABRIC_PERIOD_PS / 2) / FABRIC_PERIOD_PS !=
-              (u_port_delay.branch_change_ps - FABRIC_PERIOD_PS / 2) / FABRIC_PERIOD_PS;
+      order = crossing_reset_edge - port_reset_edge;
 
       // held for the minimum length, after which both ends must be back at their reset value
       while (now_ps() - fall_ps < RESET_PS) begin
@@ -492,7 +507,7 @@ module l1d_config_reset_tb;
     longint origin_ps;
     longint sweep_end_ps;
     longint before_edge_ps;
-    bit split;
+    int order;
     int cycle;
     int points;
 
@@ -505,7 +520,7 @@ module l1d_config_reset_tb;
         u_crossing_delay.delay = crossing_delay_ps / 1000.0;
 
         // the writes with no reset give the span of the sweep
-        run_point(phase, 0, 0, faults, stages, origin_ps, split);
+        run_point(phase, 0, 0, faults, stages, origin_ps, order);
         setting = $sformatf("%s, core_clk edges at +%0d ps", delay_names[delay_set],
                             ((CORE_PHASE_PS - origin_ps) % (2 * CORE_HALF_PS) + 2 * CORE_HALF_PS) % (2 * CORE_HALF_PS));
         sweep_end_ps = results[1].data_end_ps - origin_ps + FABRIC_PERIOD_PS;
@@ -532,13 +547,13 @@ module l1d_config_reset_tb;
         points = 0;
         for (longint offset = GRID_PS; offset < sweep_end_ps; offset += STEP_PS) begin
           cycle = int'(offset / FABRIC_PERIOD_PS);
-          run_point(phase, 1, offset, faults, stages, origin_ps, split);
+          run_point(phase, 1, offset, faults, stages, origin_ps, order);
           if (point_count[phase][delay_set][cycle] == 0) begin
             cycle_names[phase][delay_set][cycle] = $sformatf("write 1 %s, write 2 %s", stage_name(stages[0]),
                                                              stage_name(stages[1]));
           end
           point_count[phase][delay_set][cycle]++;
-          split_count[phase][delay_set] += int'(split);
+          order_count[phase][delay_set][order < -1 || order > 1 ? 3 : order + 1]++;
           points++;
           if (faults.size() != 0) begin
             before_edge_ps = FABRIC_PERIOD_PS - offset % FABRIC_PERIOD_PS;
@@ -559,8 +574,9 @@ module l1d_config_reset_tb;
                      point_failures[phase][delay_set][cycle]);
           end
         end
-        $display("%s: %0d points, the two branches changed in different fabric_clk cycles at %0d", setting, points,
-                 split_count[phase][delay_set]);
+        $display("%s: %0d points, the crossing's fabric end took the reset one edge before the port's register at %0d, at the same edge at %0d, one edge after at %0d, otherwise at %0d",
+                 setting, points, order_count[phase][delay_set][0], order_count[phase][delay_set][1],
+                 order_count[phase][delay_set][2], order_count[phase][delay_set][3]);
       end
     end
 
