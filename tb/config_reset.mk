@@ -8,10 +8,17 @@ CONFIG_RESET_TB := tb/l1d_config_reset_tb.sv
 
 .PHONY: config-reset-check
 
-# the branches' delays are set at run time, and a branch with no delay waits #0, so zero delays are scheduled
-$(CONFIG_RESET_BUILD)/sim: $(CONFIG_RESET_RTL) $(CONFIG_RESET_TB)
-	@rm -rf $(CONFIG_RESET_BUILD)
+# the list of sources, rewritten only when it changes, so that another RTL folder rebuilds the bench
+$(CONFIG_RESET_BUILD)/sources: config-reset-sources-changed
 	@mkdir -p $(CONFIG_RESET_BUILD)
+	@echo '$(abspath $(CONFIG_RESET_RTL) $(CONFIG_RESET_TB))' | cmp -s - $@ || \
+		echo '$(abspath $(CONFIG_RESET_RTL) $(CONFIG_RESET_TB))' > $@
+
+config-reset-sources-changed:
+
+# the branches' delays are set at run time, and a branch with no delay waits #0, so zero delays are scheduled
+$(CONFIG_RESET_BUILD)/sim: $(CONFIG_RESET_RTL) $(CONFIG_RESET_TB) $(CONFIG_RESET_BUILD)/sources
+	@rm -rf $(CONFIG_RESET_BUILD)/obj $(CONFIG_RESET_BUILD)/sim
 	verilator --binary --timing --sched-zero-delay --timescale 1ns/1ps -j $(CONFIG_RESET_THREADS) \
 		--top-module l1d_config_reset_tb -Mdir $(CONFIG_RESET_BUILD)/obj -o ../sim $(CONFIG_RESET_RTL) $(CONFIG_RESET_TB) \
 		> $(CONFIG_RESET_BUILD)/build.log 2>&1 || (tail -n 30 $(CONFIG_RESET_BUILD)/build.log; exit 1)

@@ -86,11 +86,12 @@ module l1d_config_reset_tb;
   logic        log_full;
   logic [1:0]  config_q;
 
-  // the two paths by which the fabric domain sees core_rst_n, behind the delays further down
-  logic core_alive_crossing;
+  // the two paths by which the fabric domain sees core_rst_n, behind the delays further down: the crossing's leaves
+  // the port's register, and the port's enters it
+  logic core_reset_crossing;
   logic core_alive_port;
 
-  // wiring of maluku_l1d, with the two paths in place of core_alive_fabric
+  // wiring of maluku_l1d, with the two paths in place of core_reset_seen and core_alive_fabric
 
   // resets, each also carried into the other domain
   logic core_rst_sync_n;
@@ -128,8 +129,11 @@ module l1d_config_reset_tb;
     .rst_sync_n (core_alive_fabric)
   );
 
+  // the fabric end takes the core's reset from the port's register, which the port's answers follow too
+  logic core_reset_seen;
+
   assign core_rst_n_comb = core_rst_sync_n && fabric_alive_core;
-  assign fabric_rst_n_comb = fabric_rst_sync_n && core_alive_crossing;
+  assign fabric_rst_n_comb = fabric_rst_sync_n && !core_reset_crossing;
 
   // violation log, core to fabric
   logic        log_rd_en;
@@ -195,13 +199,14 @@ module l1d_config_reset_tb;
     .config_write_valid (config_write_valid),
     .config_write_data  (config_write_data),
     .config_busy        (config_busy),
-    .core_in_reset      (!core_alive_port)
+    .core_in_reset      (!core_alive_port),
+    .core_reset_seen    (core_reset_seen)
   );
 
   // transport delays, set for each run of the sweep
   l1d_transport_delay u_crossing_delay (
-    .source (core_alive_fabric),
-    .branch (core_alive_crossing)
+    .source (core_reset_seen),
+    .branch (core_reset_crossing)
   );
 
   l1d_transport_delay u_port_delay (
@@ -212,7 +217,7 @@ module l1d_config_reset_tb;
   // the fabric domain has the fall once a path from core_alive_fabric has carried it, and the rule counts from there
   logic fall_arrived;
 
-  assign fall_arrived = !core_alive_crossing || !core_alive_port;
+  assign fall_arrived = !core_alive_port;
 
   // AHB master, issuing the list back to back and following each data phase edge by edge
   typedef struct {
@@ -462,8 +467,11 @@ module l1d_config_reset_tb;
       end
     end
 
-    // each branch lags its source by its delay
+    // held for the minimum length, by which time each branch lags its source by its delay
     if (with_fall) begin
+      while (now_ps() - fall_ps < RESET_PS) begin
+        @(negedge fabric_clk);
+      end
       crossing_lag_ps = u_crossing_delay.branch_change_ps - u_crossing_delay.source_change_ps;
       port_lag_ps = u_port_delay.branch_change_ps - u_port_delay.source_change_ps;
       if (u_crossing_delay.source_change_ps < fall_ps || u_port_delay.source_change_ps < fall_ps ||
@@ -473,10 +481,7 @@ module l1d_config_reset_tb;
       end
       order = crossing_reset_edge - port_reset_edge;
 
-      // held for the minimum length, after which both ends must be back at their reset value
-      while (now_ps() - fall_ps < RESET_PS) begin
-        @(negedge fabric_clk);
-      end
+      // after the release both ends must be back at their reset value
       core_rst_n = 1'b1;
       repeat (10) @(negedge fabric_clk);
       if (config_q !== CONFIG_RESET) begin
