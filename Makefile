@@ -36,6 +36,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include tb/tb.mk
+-include tb/config_reset.mk
 -include model/model.mk
 -include tools/xcheck.mk
 -include scripts/checks.mk
@@ -67,9 +68,9 @@ ci: macro-views
 		wait $$tall; tall_status=$$?; \
 		echo "ci: the tall-slot derivative's checks, exit $$tall_status:"; cat $(CI_TALL_LOG); \
 		test $$main -eq 0 -a $$tall_status -eq 0 || { echo "ci: FAIL (exit $$main, and $$tall_status for the derivative)"; exit 1; }
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
-ci-main: signoff-ci signoff-ci-grade mutant-proofs ci-flow
+ci-main: signoff-ci signoff-ci-grade config-reset-check mutant-proofs ci-flow
 
 ci-tall: signoff-ci-tall ci-flow-tall
 
@@ -92,6 +93,7 @@ signoff: signoff-main signoff-grade signoff-tall
 # the 1.0 GHz block, with the proof of its routed netlist against the RTL
 signoff-main: signoff-base
 	$(MAKE) --no-print-directory equivalence-final
+	$(MAKE) --no-print-directory config-reset-check
 
 signoff-base: macro-views gds final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_FULL) $(SIGNOFF_OPTIONS)
