@@ -731,7 +731,8 @@ rises on the second clock edge after its raw reset rises. Each raw reset also pa
 ``l1d_reset_sync`` clocked by the other domain, and the two outputs in a domain together clear that domain's end of
 every crossing, so both ends of each crossing are cleared by either reset. In the fabric domain the synchronizer of
 ``core_rst_n`` reaches the crossings only through the AHB port's register that gives ``CORE_IN_RESET`` (section Ports
-in reset), so the port's answers and the fabric ends of the crossings change at the same edge. A crossing stays empty, with no push and
+in reset). The port's answers follow that register from the edge at which it is set, and the fabric ends of the
+crossings clear at the next edge, so the two cannot take the reset in the other order. A crossing stays empty, with no push and
 no handshake, until both domains are out of reset as each end sees them.
 
 The violation log takes entries as the core domain sees the two resets. Its write side is held while the core's own
@@ -819,18 +820,18 @@ inside a synchronizer. The chain for a reset of domain A, with B the other domai
      - 1
      - 
    * - the raw reset asserts B's own synchronizer of it at once, and B's end of each crossing clears at the next B
-       edge
+       edge, or at the second one for a core reset, whose fabric-side clear passes the AHB port's register
      - 
-     - 1
+     - 2
    * - a request, acknowledge or pointer change launched by B before it cleared leaves A's synchronizers
      - 3
      - 
    * - total
      - 4
-     - 1
+     - 2
 
-A reset of either domain thus needs four of its own cycles and one of the other, 11 ns at the functional clocks for
-a fabric reset. The rule is that each reset is held low for at least 32 ``core_clk`` cycles and 16 ``fabric_clk``
+A reset of either domain thus needs four of its own cycles and up to two of the other, 9 ns at the functional clocks
+for a core reset and 11 ns for a fabric reset. The rule is that each reset is held low for at least 32 ``core_clk`` cycles and 16 ``fabric_clk``
 cycles, whichever is longer, which is 40 ns in the functional mode. At any ratio of the two clocks this exceeds the
 need of either reset by a factor of at least 3.5.
 

@@ -71,9 +71,9 @@ module l1d_ahb_port #(
   logic [31:0] read_value;
   logic [31:0] hrdata_q;
 
-  // The core's reset arrives asserted at once, at any time in the cycle. This register alone samples it, and it also
-  // clears the fabric end of the crossings, so the port and the crossings change at one edge. In fabric reset it
-  // reads as asserted.
+  // The core's reset arrives asserted at once, at any time in the cycle. This register alone samples it, and the
+  // fabric end of the crossings clears one edge after it, so the two never take the reset in the other order. In
+  // fabric reset it reads as asserted.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_rst_sync_n) begin
       core_reset_seen <= 1'b1;
