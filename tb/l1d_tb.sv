@@ -2608,8 +2608,9 @@ module l1d_tb;
     load_hit(line | 40'h20, v[2]);
     case_end();
 
-    // three stores that need new copies in consecutive cycles fill the pending-allocation table, and each copy keeps
-    // its owner
+    // three stores of different versions that need new copies are offered in consecutive cycles. The first two fill
+    // the pending-allocation table, so the port must hold the third until an entry is free rather than take it and
+    // answer it without effect. Every store takes effect, and each copy keeps its owner.
     case_begin("r3_allocation_table_full");
     for (int attempt = 0; attempt < 4; attempt++) begin
       logic [39:0] fresh[3];
@@ -2627,6 +2628,11 @@ module l1d_tb;
       tags[1] = issue(fresh[1], v[2], 1, values[1], 16'hFFFF, 0);
       tags[2] = issue(fresh[2], v[0], 1, values[2], 16'hFFFF, 0);
       wait_result(tags[2]);
+      for (int i = 0; i < 3; i++) begin
+        expect_true(result_hit[tags[i]] === 1'b1,
+                    $sformatf("R3: store %0d of three new copies, accepted %0d cycles after the first, took no effect",
+                              i + 1, result_accept[tags[i]] - result_accept[tags[0]]));
+      end
       void'(issue(fresh[0], v[0], 0, 128'd0, 16'd0, 0));
       void'(issue(fresh[1], v[0], 0, 128'd0, 16'd0, 0));
       void'(issue(fresh[1], v[1], 0, 128'd0, 16'd0, 0));
@@ -3198,6 +3204,115 @@ module l1d_tb;
     case_end();
   endtask
 
+  // first stores of one version, offered back to back, to exclusive lines of which it has no copy. Each store needs a
+  // new copy, and the pending-allocation table holds two, so the port must refuse a store for want of an entry
+  // rather than take it and answer it without effect. Runs of three to five stores by the head and by a speculative
+  // version, with and without a fill outstanding on every fill buffer.
+  task automatic directed_first_stores();
+    int v[4];
+    int offered;
+    int lost;
+    int spread;
+    case_begin("first_stores_back_to_back");
+    offered = 0;
+    lost = 0;
+    spread = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int count;
+      int writer;
+      int tag;
+      int requests;
+      bit busy;
+      string who;
+      string where;
+      string accepts;
+      logic [39:0] words[5];
+      logic [39:0] misses[7];
+      logic [127:0] values[5];
+      int tags[5];
+      count = 3 + trial % 3;
+      busy = (trial / 3) % 2;
+
+      // fresh sets and versions, so that every store finds an invalid way for its copy
+      wait_all_free();
+      for (int i = 0; i < 5; i++) begin
+        empty_set(16 + i);
+      end
+      start_versions(2, v);
+      writer = v[trial / 6];
+      who = "the head";
+      if (trial >= 6) begin
+        who = "a speculative version";
+      end
+      where = "";
+      if (busy) begin
+        where = ", with a fill outstanding on every fill buffer,";
+      end
+      for (int i = 0; i < count; i++) begin
+        words[i] = line_address(16 + i, 16'h2A00 + trial) | 40'((i % 4) << 4);
+        load_hit(words[i], v[0]);
+        values[i] = random_wide();
+      end
+      if (busy) begin
+        hold_fills = 1;
+        for (int i = 0; i < line_buffers - 1; i++) begin
+          misses[i] = line_address(8 + i, 16'h2A40 + trial);
+
+          // a miss whose dirty victim finds buffer 0 busy replays
+          for (int attempt = 0; attempt < 20 && !line_has_request(misses[i][39:6]); attempt++) begin
+            tag = issue(misses[i], v[0], 0, 128'd0, 16'd0, 0);
+            wait_result(tag);
+            wait_cycles(8);
+          end
+        end
+        requests = 0;
+        for (int i = 0; i < 8; i++) begin
+          requests += request_busy[i];
+        end
+        expect_true(requests == line_buffers - 1, $sformatf("first stores: %0d fills outstanding, not %0d", requests,
+                                                            line_buffers - 1));
+      end
+      wait_engine_idle();
+
+      for (int i = 0; i < count; i++) begin
+        tags[i] = issue(words[i], writer, 1, values[i], 16'hFFFF, 0);
+      end
+      wait_result(tags[count - 1]);
+      accepts = "";
+      for (int i = 0; i < count; i++) begin
+        accepts = {accepts, $sformatf(" +%0d", result_accept[tags[i]] - result_accept[tags[0]])};
+      end
+      spread += result_accept[tags[count - 1]] - result_accept[tags[0]] - (count - 1);
+      offered += count;
+      for (int i = 0; i < count; i++) begin
+        if (result_hit[tags[i]] !== 1'b1) begin
+          lost++;
+          fail($sformatf("first stores: store %0d of %0d by %s (v%0d) to %h%s was accepted and answered without effect (accepted at%s)",
+                         i + 1, count, who, writer, words[i], where, accepts));
+          store_hit(words[i], writer, values[i], 16'hFFFF);
+        end
+      end
+
+      // every store performed, with its own data
+      hold_fills = 0;
+      if (busy) begin
+        for (int i = 0; i < line_buffers - 1; i++) begin
+          load_hit(misses[i], v[0]);
+        end
+      end
+      for (int i = 0; i < count; i++) begin
+        access_until_hit(words[i], writer, 0, 128'd0, 16'd0, tag);
+        expect_true(result_data[tag] === values[i],
+                    $sformatf("first stores: %s (v%0d) loads %h from %h, not its store %h", who, writer,
+                              result_data[tag], words[i], values[i]));
+      end
+      retire_all();
+    end
+    $display("first_stores_back_to_back: %0d stores offered back to back, %0d cycles refused between them, %0d answered without effect",
+             offered, spread, lost);
+    case_end();
+  endtask
+
   task automatic test_directed();
     req_ready_percent = 100;
     wb_ready_percent = 100;
@@ -3225,6 +3340,7 @@ module l1d_tb;
     directed_fold_reader_age();
     directed_alloc_slots();
     directed_release_beside_queue();
+    directed_first_stores();
     strict_no_false = 0;
   endtask
 
