@@ -3313,6 +3313,105 @@ module l1d_tb;
     case_end();
   endtask
 
+  // with a load offered in every cycle, the sweeper takes the port after 32 cycles without a sweeper job, counted
+  // from the end of the last one, so the pass that releases a committed ID spans at least 63 such gaps
+  task automatic directed_sweep_pacing();
+    int first;
+    int head;
+    int since;
+    int released;
+    int run;
+    int jobs;
+    int gaps;
+    int bad_gaps;
+    int gap_min;
+    int gap_max;
+    int free_cycles;
+    int held_cycles;
+    bit previous_ready;
+    logic [39:0] line;
+    case_begin("sweep_pacing_full_load");
+    ring_to(next_start_id);
+    wait_engine_idle();
+    start_version(first);
+    start_version(head);
+    line = line_address(47, 16'h2701);
+    load_hit(line, first);
+    load_hit(line, head);
+    wait_engine_idle();
+
+    // a load of the later head in every cycle, from before the commit until the release
+    since = -1;
+    released = -1;
+    previous_ready = 1;
+    run = 0;
+    jobs = 0;
+    gaps = 0;
+    bad_gaps = 0;
+    gap_min = 0;
+    gap_max = 0;
+    free_cycles = 0;
+    held_cycles = 0;
+    for (int step = 0; step < 9000 && released < 0; step++) begin
+      while (lsu_queue.size() < 2) begin
+        void'(issue(line | 40'(random_below(4) << 4), head, 0, 128'd0, 16'd0, 0));
+      end
+      if (step == 16) begin
+        commit_queue.push_back(first);
+      end
+      @(negedge core_clk);
+      if (since < 0) begin
+        if (issued_state[first] == VERSION_COMMITTED) begin
+          since = issued_commit_cycle[first];
+        end
+        continue;
+      end
+      if (lsu_req_valid !== 1'b1) begin
+        fail($sformatf("sweeper pacing: no load offered in cycle %0d", cycle));
+      end
+      if (version_free[first] === 1'b1) begin
+        released = cycle;
+        break;
+      end
+
+      // ready-low windows are sweeper jobs, and the runs of ready between them the gaps
+      if ((lsu_req_ready === 1'b1) != previous_ready) begin
+        if (lsu_req_ready === 1'b1) begin
+          jobs++;
+        end
+        else if (jobs > 0) begin
+          gap_min = gaps == 0 || run < gap_min ? run : gap_min;
+          gap_max = gaps == 0 || run > gap_max ? run : gap_max;
+          gaps++;
+          bad_gaps += run != 32;
+        end
+        run = 0;
+      end
+      run++;
+      previous_ready = lsu_req_ready === 1'b1;
+      if (previous_ready) begin
+        free_cycles++;
+      end
+      else begin
+        held_cycles++;
+      end
+    end
+    $display("sweep_pacing_full_load: v%0d released %0d cycles after its commit, %0d sweeper jobs held the port for %0d of %0d cycles, %0d to %0d cycles between jobs",
+             first, released - since, jobs, held_cycles, held_cycles + free_cycles, gap_min, gap_max);
+    expect_true(released >= 0, $sformatf("sweeper pacing: v%0d not released under full load", first));
+    expect_true(bad_gaps == 0,
+                $sformatf("sweeper pacing: %0d of %0d gaps between sweeper jobs under full load are not 32 cycles (%0d to %0d)",
+                          bad_gaps, gaps, gap_min, gap_max));
+    expect_true(jobs >= 64, $sformatf("sweeper pacing: v%0d released after %0d sweeper jobs, fewer than a pass", first,
+                                      jobs));
+    expect_true(free_cycles >= 63 * 32,
+                $sformatf("sweeper pacing: %0d cycles without a sweeper job from the commit of v%0d to its release, fewer than 63 x 32",
+                          free_cycles, first));
+    quiesce();
+    retire_all();
+    case_end();
+  endtask
+
   task automatic test_directed();
     req_ready_percent = 100;
     wb_ready_percent = 100;
@@ -3341,6 +3440,7 @@ module l1d_tb;
     directed_alloc_slots();
     directed_release_beside_queue();
     directed_first_stores();
+    directed_sweep_pacing();
     strict_no_false = 0;
   endtask
 
