@@ -2608,8 +2608,9 @@ module l1d_tb;
     load_hit(line | 40'h20, v[2]);
     case_end();
 
-    // three stores that need new copies in consecutive cycles fill the pending-allocation table, and each copy keeps
-    // its owner
+    // three stores of different versions that need new copies are offered in consecutive cycles. The first two fill
+    // the pending-allocation table, so the port must hold the third until an entry is free rather than take it and
+    // answer it without effect. Every store takes effect, and each copy keeps its owner.
     case_begin("r3_allocation_table_full");
     for (int attempt = 0; attempt < 4; attempt++) begin
       logic [39:0] fresh[3];
@@ -2627,6 +2628,11 @@ module l1d_tb;
       tags[1] = issue(fresh[1], v[2], 1, values[1], 16'hFFFF, 0);
       tags[2] = issue(fresh[2], v[0], 1, values[2], 16'hFFFF, 0);
       wait_result(tags[2]);
+      for (int i = 0; i < 3; i++) begin
+        expect_true(result_hit[tags[i]] === 1'b1,
+                    $sformatf("R3: store %0d of three new copies, accepted %0d cycles after the first, took no effect",
+                              i + 1, result_accept[tags[i]] - result_accept[tags[0]]));
+      end
       void'(issue(fresh[0], v[0], 0, 128'd0, 16'd0, 0));
       void'(issue(fresh[1], v[0], 0, 128'd0, 16'd0, 0));
       void'(issue(fresh[1], v[1], 0, 128'd0, 16'd0, 0));
@@ -3198,6 +3204,214 @@ module l1d_tb;
     case_end();
   endtask
 
+  // first stores of one version, offered back to back, to exclusive lines of which it has no copy. Each store needs a
+  // new copy, and the pending-allocation table holds two, so the port must refuse a store for want of an entry
+  // rather than take it and answer it without effect. Runs of three to five stores by the head and by a speculative
+  // version, with and without a fill outstanding on every fill buffer.
+  task automatic directed_first_stores();
+    int v[4];
+    int offered;
+    int lost;
+    int spread;
+    case_begin("first_stores_back_to_back");
+    offered = 0;
+    lost = 0;
+    spread = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int count;
+      int writer;
+      int tag;
+      int requests;
+      bit busy;
+      string who;
+      string where;
+      string accepts;
+      logic [39:0] words[5];
+      logic [39:0] misses[7];
+      logic [127:0] values[5];
+      int tags[5];
+      count = 3 + trial % 3;
+      busy = (trial / 3) % 2;
+
+      // fresh sets and versions, so that every store finds an invalid way for its copy
+      wait_all_free();
+      for (int i = 0; i < 5; i++) begin
+        empty_set(16 + i);
+      end
+      start_versions(2, v);
+      writer = v[trial / 6];
+      who = "the head";
+      if (trial >= 6) begin
+        who = "a speculative version";
+      end
+      where = "";
+      if (busy) begin
+        where = ", with a fill outstanding on every fill buffer,";
+      end
+      for (int i = 0; i < count; i++) begin
+        words[i] = line_address(16 + i, 16'h2A00 + trial) | 40'((i % 4) << 4);
+        load_hit(words[i], v[0]);
+        values[i] = random_wide();
+      end
+      if (busy) begin
+        hold_fills = 1;
+        for (int i = 0; i < line_buffers - 1; i++) begin
+          misses[i] = line_address(8 + i, 16'h2A40 + trial);
+
+          // a miss whose dirty victim finds buffer 0 busy replays
+          for (int attempt = 0; attempt < 20 && !line_has_request(misses[i][39:6]); attempt++) begin
+            tag = issue(misses[i], v[0], 0, 128'd0, 16'd0, 0);
+            wait_result(tag);
+            wait_cycles(8);
+          end
+        end
+        requests = 0;
+        for (int i = 0; i < 8; i++) begin
+          requests += request_busy[i];
+        end
+        expect_true(requests == line_buffers - 1, $sformatf("first stores: %0d fills outstanding, not %0d", requests,
+                                                            line_buffers - 1));
+      end
+      wait_engine_idle();
+
+      for (int i = 0; i < count; i++) begin
+        tags[i] = issue(words[i], writer, 1, values[i], 16'hFFFF, 0);
+      end
+      wait_result(tags[count - 1]);
+      accepts = "";
+      for (int i = 0; i < count; i++) begin
+        accepts = {accepts, $sformatf(" +%0d", result_accept[tags[i]] - result_accept[tags[0]])};
+      end
+      spread += result_accept[tags[count - 1]] - result_accept[tags[0]] - (count - 1);
+      offered += count;
+      for (int i = 0; i < count; i++) begin
+        if (result_hit[tags[i]] !== 1'b1) begin
+          lost++;
+          fail($sformatf("first stores: store %0d of %0d by %s (v%0d) to %h%s was accepted and answered without effect (accepted at%s)",
+                         i + 1, count, who, writer, words[i], where, accepts));
+          store_hit(words[i], writer, values[i], 16'hFFFF);
+        end
+      end
+
+      // every store performed, with its own data
+      hold_fills = 0;
+      if (busy) begin
+        for (int i = 0; i < line_buffers - 1; i++) begin
+          load_hit(misses[i], v[0]);
+        end
+      end
+      for (int i = 0; i < count; i++) begin
+        access_until_hit(words[i], writer, 0, 128'd0, 16'd0, tag);
+        expect_true(result_data[tag] === values[i],
+                    $sformatf("first stores: %s (v%0d) loads %h from %h, not its store %h", who, writer,
+                              result_data[tag], words[i], values[i]));
+      end
+      retire_all();
+    end
+    $display("first_stores_back_to_back: %0d stores offered back to back, %0d cycles refused between them, %0d answered without effect",
+             offered, spread, lost);
+    case_end();
+  endtask
+
+  // with a load offered in every cycle, the sweeper takes the port after 32 cycles without a sweeper job, counted
+  // from the end of the last one, so the pass that releases a committed ID spans at least 63 such gaps
+  task automatic directed_sweep_pacing();
+    int first;
+    int head;
+    int since;
+    int released;
+    int run;
+    int jobs;
+    int gaps;
+    int bad_gaps;
+    int gap_min;
+    int gap_max;
+    int free_cycles;
+    int held_cycles;
+    bit previous_ready;
+    logic [39:0] line;
+    case_begin("sweep_pacing_full_load");
+    ring_to(next_start_id);
+    wait_engine_idle();
+    start_version(first);
+    start_version(head);
+    line = line_address(47, 16'h2701);
+    load_hit(line, first);
+    load_hit(line, head);
+    wait_engine_idle();
+
+    // a load of the later head in every cycle, from before the commit until the release
+    since = -1;
+    released = -1;
+    previous_ready = 1;
+    run = 0;
+    jobs = 0;
+    gaps = 0;
+    bad_gaps = 0;
+    gap_min = 0;
+    gap_max = 0;
+    free_cycles = 0;
+    held_cycles = 0;
+    for (int step = 0; step < 9000 && released < 0; step++) begin
+      while (lsu_queue.size() < 2) begin
+        void'(issue(line | 40'(random_below(4) << 4), head, 0, 128'd0, 16'd0, 0));
+      end
+      if (step == 16) begin
+        commit_queue.push_back(first);
+      end
+      @(negedge core_clk);
+      if (since < 0) begin
+        if (issued_state[first] == VERSION_COMMITTED) begin
+          since = issued_commit_cycle[first];
+        end
+        continue;
+      end
+      if (lsu_req_valid !== 1'b1) begin
+        fail($sformatf("sweeper pacing: no load offered in cycle %0d", cycle));
+      end
+      if (version_free[first] === 1'b1) begin
+        released = cycle;
+        break;
+      end
+
+      // ready-low windows are sweeper jobs, and the runs of ready between them the gaps
+      if ((lsu_req_ready === 1'b1) != previous_ready) begin
+        if (lsu_req_ready === 1'b1) begin
+          jobs++;
+        end
+        else if (jobs > 0) begin
+          gap_min = gaps == 0 || run < gap_min ? run : gap_min;
+          gap_max = gaps == 0 || run > gap_max ? run : gap_max;
+          gaps++;
+          bad_gaps += run != 32;
+        end
+        run = 0;
+      end
+      run++;
+      previous_ready = lsu_req_ready === 1'b1;
+      if (previous_ready) begin
+        free_cycles++;
+      end
+      else begin
+        held_cycles++;
+      end
+    end
+    $display("sweep_pacing_full_load: v%0d released %0d cycles after its commit, %0d sweeper jobs held the port for %0d of %0d cycles, %0d to %0d cycles between jobs",
+             first, released - since, jobs, held_cycles, held_cycles + free_cycles, gap_min, gap_max);
+    expect_true(released >= 0, $sformatf("sweeper pacing: v%0d not released under full load", first));
+    expect_true(bad_gaps == 0,
+                $sformatf("sweeper pacing: %0d of %0d gaps between sweeper jobs under full load are not 32 cycles (%0d to %0d)",
+                          bad_gaps, gaps, gap_min, gap_max));
+    expect_true(jobs >= 64, $sformatf("sweeper pacing: v%0d released after %0d sweeper jobs, fewer than a pass", first,
+                                      jobs));
+    expect_true(free_cycles >= 63 * 32,
+                $sformatf("sweeper pacing: %0d cycles without a sweeper job from the commit of v%0d to its release, fewer than 63 x 32",
+                          free_cycles, first));
+    quiesce();
+    retire_all();
+    case_end();
+  endtask
+
   task automatic test_directed();
     req_ready_percent = 100;
     wb_ready_percent = 100;
@@ -3225,6 +3439,8 @@ module l1d_tb;
     directed_fold_reader_age();
     directed_alloc_slots();
     directed_release_beside_queue();
+    directed_first_stores();
+    directed_sweep_pacing();
     strict_no_false = 0;
   endtask
 
