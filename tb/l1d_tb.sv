@@ -1835,6 +1835,9 @@ module l1d_tb;
         check_reset_outputs();
       end
       drive_lsu_valid <= presenting;
+      drive_start_valid <= 0;
+      drive_commit_valid <= 0;
+      drive_squash_valid <= 0;
     end
     else if (core_reset_seen) begin
       reset_edges = 0;
