@@ -703,7 +703,10 @@ Throughput
 ----------
 
 The port accepts one access per cycle, less the held slots of fills (with the evictions and tag writes that they
-cause) and of line copies (drains, folds, drops and allocations). In the testbench's workload run (version 0 started,
+cause) and of line copies (drains, folds, drops and allocations), and less the cycles in which the ready rule of the
+section Held slots holds back a store that may need a pending-allocation entry. That rule cannot tell a store that
+needs a new copy from one into its own copy before S2, so back-to-back stores are accepted two in four cycles even
+when none of them allocates. In the testbench's workload run (version 0 started,
 loads by the head every cycle, one miss to a fresh line every 16 cycles, a fixed L2 latency, no stores) the installs
 hold 4 cycles in 16 and the victims are clean. The run prints ``FIGURE lost_cycles`` (refused cycles that are not
 held slots, plus accesses answered without effect other than a miss that started or joined a fill) and
