@@ -68,6 +68,13 @@ module l1d_tb;
   } read_line_t;
 
   typedef struct {
+    probe_t probe;
+    int handshake;
+    int beats;
+    bit stalled;
+  } probe_taken_t;
+
+  typedef struct {
     logic [33:0] line;
     logic [511:0] data;
     int cycle;
@@ -443,8 +450,10 @@ module l1d_tb;
   logic [33:0] wb_awaiting_line[8];
   probe_t probe_queue[$];
   bit probe_presenting;
+  probe_t probe_offered;
   bit probe_outstanding;
   probe_t probe_current;
+  probe_taken_t probes_behind[$];
   int probe_present_cycle;
   int probe_handshake_cycle;
   bit probe_wb_stalled;
@@ -489,6 +498,7 @@ module l1d_tb;
   int stall_percent_per_mille;
   int wb_beat_limit;
   bit hold_acks;
+  bit probe_overlap;
 
   // figures
   bit measuring;
@@ -673,6 +683,7 @@ module l1d_tb;
     probe_queue.delete();
     probe_presenting = 0;
     probe_outstanding = 0;
+    probes_behind.delete();
     line_checks.delete();
     probe_checks.delete();
     l2_previous_req_valid = 0;
@@ -968,6 +979,22 @@ module l1d_tb;
     return 1;
   endfunction
 
+  // a fill of a line waits while a probe of it is offered or unanswered
+  function automatic bit probe_holds_line(logic [33:0] line);
+    if (probe_presenting && probe_offered.line == line) begin
+      return 1;
+    end
+    if (probe_outstanding && probe_current.line == line) begin
+      return 1;
+    end
+    foreach (probes_behind[i]) begin
+      if (probes_behind[i].probe.line == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int pick_latency();
     if (latency_override.size() > 0) begin
       return latency_override.pop_front();
@@ -1042,6 +1069,9 @@ module l1d_tb;
     l2_previous_wb_valid = l2_wb_valid === 1'b1 && !l2_wb_ready;
     if (probe_outstanding && l2_wb_valid === 1'b1 && l2_wb_ready !== 1'b1) begin
       probe_wb_stalled = 1;
+      foreach (probes_behind[i]) begin
+        probes_behind[i].stalled = 1;
+      end
     end
     l2_previous_wb = {l2_wb_op, l2_wb_id, l2_wb_data, l2_wb_last};
     if (l2_wb_valid === 1'b1 && l2_wb_ready) begin
@@ -1118,18 +1148,24 @@ module l1d_tb;
       end
     end
 
-    // probe channel
+    // probe channel, with the probes taken behind an unanswered one kept in order
     if (probe_presenting && l2_probe_valid && l2_probe_ready === 1'b1) begin
       probe_presenting = 0;
-      probe_outstanding = 1;
-      probe_handshake_cycle = cycle;
-      probe_handshake_beats = wb_beats_total;
-      probe_wb_stalled = 0;
-      if (aim_at_reports && probe_current.aimed) begin
+      if (!probe_outstanding) begin
+        probe_outstanding = 1;
+        probe_current = probe_offered;
+        probe_handshake_cycle = cycle;
+        probe_handshake_beats = wb_beats_total;
+        probe_wb_stalled = 0;
+      end
+      else begin
+        probes_behind.push_back('{probe_offered, cycle, wb_beats_total, 0});
+      end
+      if (aim_at_reports && probe_offered.aimed) begin
         plan_report_squash();
       end
-      if (traced(probe_current.line)) begin
-        $display("trace %0d: l2 probe line %h invalidate %b", cycle, probe_current.line, probe_current.invalidate);
+      if (traced(probe_offered.line)) begin
+        $display("trace %0d: l2 probe line %h invalidate %b", cycle, probe_offered.line, probe_offered.invalidate);
       end
     end
     // the answer within the bound while L2 takes every write-back beat
@@ -1138,7 +1174,7 @@ module l1d_tb;
                      probe_current.line, PROBE_ANSWER_BOUND));
     end
     if (probe_presenting && cycle - probe_present_cycle > PROBE_BOUND) begin
-      fail($sformatf("probe of %h not taken in %0d cycles", probe_current.line, PROBE_BOUND));
+      fail($sformatf("probe of %h not taken in %0d cycles", probe_offered.line, PROBE_BOUND));
       probe_present_cycle = cycle;
     end
     if (probe_outstanding && cycle - probe_handshake_cycle > PROBE_BOUND) begin
@@ -1229,6 +1265,15 @@ module l1d_tb;
     probe_check.involved = -2;
     probe_check.involved_sequence = 0;
     probe_checks.push_back(probe_check);
+    if (probes_behind.size() > 0) begin
+      probe_taken_t next;
+      next = probes_behind.pop_front();
+      probe_outstanding = 1;
+      probe_current = next.probe;
+      probe_handshake_cycle = next.handshake;
+      probe_handshake_beats = next.beats;
+      probe_wb_stalled = next.stalled;
+    end
   endfunction
 
   // judged with the model LAG cycles late
@@ -1638,7 +1683,7 @@ module l1d_tb;
     if (!fill_sending) begin
       for (int i = 0; i < fill_queue.size(); i++) begin
         if (fill_queue[i].ready_cycle <= cycle && (fill_queue[i].ack ? !hold_acks : !hold_fills) &&
-            (fill_queue[i].ack || !((probe_outstanding || probe_presenting) && probe_current.line == fill_queue[i].line))) begin
+            (fill_queue[i].ack || !probe_holds_line(fill_queue[i].line))) begin
           fill_current = fill_queue[i];
           fill_queue.delete(i);
           fill_sending = 1;
@@ -1662,17 +1707,17 @@ module l1d_tb;
     end
 
     // probe channel
-    if (!probe_presenting && !probe_outstanding && probe_queue.size() > 0) begin
+    if (!probe_presenting && (!probe_outstanding || probe_overlap) && probe_queue.size() > 0) begin
       if (probe_legal(probe_queue[0].line)) begin
-        probe_current = probe_queue.pop_front();
+        probe_offered = probe_queue.pop_front();
         probe_presenting = 1;
         probe_present_cycle = cycle;
       end
     end
     drive_probe_valid <= probe_presenting;
     filler = 34'(random_next());
-    l2_probe_addr <= probe_presenting ? probe_current.line : filler;
-    l2_probe_invalidate <= probe_current.invalidate;
+    l2_probe_addr <= probe_presenting ? probe_offered.line : filler;
+    l2_probe_invalidate <= probe_offered.invalidate;
   endfunction
 
   // a squash of the oldest speculative version, which a probe of a line that a live speculative version has read
@@ -4174,6 +4219,109 @@ module l1d_tb;
     fill_gap_percent = saved_gap;
   endtask
 
+  // probes whose answers carry no data, offered back to back while L2 holds l2_wb_ready low. The second probe is
+  // taken while the first one's job runs, so it waits in the probe register when that job loads its header. Each
+  // header must stay on l2_wb until L2 takes it, and the answers must leave in probe order.
+  task automatic probes_behind_wb_stall_trial(probe_t probes[$], int expected_op[$], bit expected_kept[$], string what);
+    int answered;
+    int first_valid;
+    int second_taken;
+    int waited;
+    int ops[$];
+    bit kept[$];
+    wait_engine_idle();
+    probe_overlap = 1;
+    wb_beat_limit = 0;
+    answered = probes_answered;
+    foreach (probes[i]) begin
+      probe_queue.push_back(probes[i]);
+    end
+
+    // the second probe taken, with the answers held. A third one is taken only when the second one's job starts.
+    first_valid = -1;
+    waited = 0;
+    while (probes_behind.size() == 0 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+      if (l2_wb_valid === 1'b1 && first_valid < 0) begin
+        first_valid = cycle;
+      end
+    end
+    second_taken = probes_behind.size() > 0 ? probes_behind[0].handshake : -1;
+    expect_true(second_taken >= 0 && (first_valid < 0 || second_taken < first_valid),
+                $sformatf("%s: second probe taken in cycle %0d, first answer valid from cycle %0d", what, second_taken,
+                          first_valid));
+    wait_cycles(60);
+    expect_true(probes_answered == answered, $sformatf("%s: an answer left while l2_wb_ready was low", what));
+
+    // L2 takes the answers
+    wb_beat_limit = -1;
+    waited = 0;
+    while (probes_answered - answered < probes.size() && waited < 600) begin
+      @(negedge core_clk);
+      waited++;
+      if (probes_answered - answered > ops.size()) begin
+        ops.push_back(last_probe_answer_op);
+        kept.push_back(last_probe_answer_kept);
+      end
+    end
+    expect_true(ops.size() == probes.size(), $sformatf("%s: %0d of %0d probes answered %0d cycles after l2_wb_ready rose",
+                                                       what, ops.size(), probes.size(), waited));
+    probe_queue.delete();
+    foreach (ops[i]) begin
+      expect_true(ops[i] == expected_op[i] && kept[i] == expected_kept[i],
+                  $sformatf("%s: answer %0d has op %0d, kept %b, expected op %0d, kept %b", what, i, ops[i], kept[i],
+                            expected_op[i], expected_kept[i]));
+    end
+
+    // the L2 side forgets probes that were never answered, so that later traffic is judged alone
+    if (probe_outstanding) begin
+      probe_outstanding = 0;
+      probes_behind.delete();
+    end
+    probe_overlap = 0;
+    wait_cycles(20);
+  endtask
+
+  task automatic test_probes_behind_wb_stall();
+    int v[4];
+    int saved_wb_ready;
+    int saved_grant;
+    logic [39:0] lines[3];
+    logic [39:0] absent[2];
+    probe_t probes[$];
+    int expected_op[$];
+    bit expected_kept[$];
+    saved_wb_ready = wb_ready_percent;
+    saved_grant = grant_exclusive_percent;
+    wb_ready_percent = 100;
+    grant_exclusive_percent = 100;
+    case_begin("probes_behind_wb_stall");
+    start_versions(1, v);
+    for (int i = 0; i < 3; i++) begin
+      lines[i] = line_address(56 + i, 16'h2C01 + i);
+      load_hit(lines[i], v[0]);
+    end
+    absent[0] = line_address(56, 16'h2C11);
+    absent[1] = line_address(59, 16'h2C12);
+
+    // an invalidation and a downgrade of clean lines
+    probes = '{'{lines[0][39:6], 1, 0}, '{lines[1][39:6], 0, 0}};
+    expected_op = '{2, 2};
+    expected_kept = '{0, 1};
+    probes_behind_wb_stall_trial(probes, expected_op, expected_kept, "two clean lines");
+
+    // three probes: absent, clean and absent lines
+    probes = '{'{absent[0][39:6], 1, 0}, '{lines[2][39:6], 0, 0}, '{absent[1][39:6], 0, 0}};
+    expected_op = '{2, 2, 2};
+    expected_kept = '{0, 1, 0};
+    probes_behind_wb_stall_trial(probes, expected_op, expected_kept, "absent, clean and absent lines");
+    retire_all();
+    case_end();
+    wb_ready_percent = saved_wb_ready;
+    grant_exclusive_percent = saved_grant;
+  endtask
+
   // probes, L2 back-pressure and line-buffer exhaustion
   task automatic test_probes();
     int v[4];
@@ -4387,6 +4535,7 @@ module l1d_tb;
     test_commit_race();
     test_overflow_commit();
     test_probe_behind_writeback();
+    test_probes_behind_wb_stall();
   endtask
 
   // one store conflict: a speculative load, then the head's store to the same word; returns the expected log entry
@@ -5883,6 +6032,7 @@ module l1d_tb;
     last_ack_cycle = 0;
     wb_beat_limit = -1;
     hold_acks = 0;
+    probe_overlap = 0;
     case_name = "";
     idle_reads_stop = 0;
     ahb_busy = 0;
