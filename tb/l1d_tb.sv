@@ -477,6 +477,9 @@ module l1d_tb;
   int wb_beats_total;
   int last_ack_cycle;
   int upgrades_seen;
+  logic [33:0] request_log_lines[$];
+  int request_log_ops[$];
+  int request_log_cycles[$];
   bit l2_previous_req_valid;
   logic [38:0] l2_previous_req;
   bit l2_previous_wb_valid;
@@ -1043,6 +1046,14 @@ module l1d_tb;
       end
       if (l2_req_op == 2'd2) begin
         upgrades_seen++;
+      end
+      request_log_lines.push_back(l2_req_addr);
+      request_log_ops.push_back(l2_req_op);
+      request_log_cycles.push_back(cycle);
+      if (request_log_lines.size() > 64) begin
+        void'(request_log_lines.pop_front());
+        void'(request_log_ops.pop_front());
+        void'(request_log_cycles.pop_front());
       end
       if (traced(l2_req_addr)) begin
         $display("trace %0d: l2 request op %0d line %h buffer %0d", cycle, l2_req_op, l2_req_addr, id);
@@ -3113,6 +3124,127 @@ module l1d_tb;
     case_end();
   endtask
 
+  // a store to a shared line U one cycle behind a miss of the head to N in the same set, while U sits in way 0, the
+  // victim that the miss takes. The store replays with no upgrade, N's install drops U, and N stays present after
+  // the time an upgrade's reply would have taken. The replayed store then asks for U with a read exclusive. With the
+  // store by the speculative version S, S also loads N after its install, and a store of the head to that word must
+  // find S's read. placed is 0 when the two accesses were not accepted one cycle apart.
+  task automatic store_beside_set_miss_trial(int set, int head, int speculative, bit by_speculative, string what,
+                                             output bit placed);
+    logic [39:0] lines[8];
+    logic [39:0] missing;
+    logic [39:0] upgraded;
+    int miss_tag;
+    int store_tag;
+    int tag;
+    int since;
+    int storer;
+    int waited;
+    storer = by_speculative ? speculative : head;
+    for (int i = 0; i < 8; i++) begin
+      lines[i] = line_address(set, 16'h3D00 + 16'h10 * set + i);
+    end
+    missing = line_address(set, 16'h3D08 + 16'h10 * set);
+    upgraded = lines[0] | 40'h10;
+
+    // eight clean shared lines, the first in way 0
+    empty_set(set);
+    for (int i = 0; i < 8; i++) begin
+      load_hit(lines[i], head);
+    end
+    wait_engine_idle();
+
+    // the miss and, one cycle behind it, the store; N's fill returns soon and an upgrade's reply late
+    since = cycle;
+    latency_override.delete();
+    latency_override.push_back(12);
+    latency_override.push_back(150);
+    miss_tag = issue(missing, head, 0, 128'd0, 16'd0, 0);
+    store_tag = issue(upgraded, storer, 1, random_wide(), 16'hFFFF, 1);
+    wait_result(store_tag);
+    wait_result(miss_tag);
+    placed = result_accept[store_tag] - result_accept[miss_tag] == 1 && !result_hit[miss_tag];
+    waited = 0;
+    while (!line_fill_cycle.exists(missing[39:6]) || line_fill_cycle[missing[39:6]] < since) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 500) begin
+        fail($sformatf("%s: fill of the missing line never came", what));
+        break;
+      end
+    end
+    wait_cycles(10);
+    latency_override.delete();
+    if (!placed) begin
+      wait_cycles(200);
+      return;
+    end
+    expect_true(!result_hit[store_tag], $sformatf("%s: store one cycle behind the miss took effect", what));
+
+    // S reads N between its install and the time of an upgrade's reply
+    if (by_speculative) begin
+      load_hit(missing, speculative);
+    end
+    wait_cycles(200);
+    foreach (request_log_lines[i]) begin
+      if (request_log_cycles[i] >= since && request_log_lines[i] == upgraded[39:6]) begin
+        fail($sformatf("%s: request op %0d for the stored line %0d cycles after the miss", what, request_log_ops[i],
+                       request_log_cycles[i] - result_accept[miss_tag]));
+      end
+    end
+
+    // N is still present, and the replayed store asks for U with a read exclusive
+    if (!by_speculative) begin
+      tag = issue(missing, head, 0, 128'd0, 16'd0, 0);
+      wait_result(tag);
+      expect_true(result_hit[tag], $sformatf("%s: missing line lost after its install", what));
+    end
+    since = cycle;
+    store_hit(upgraded, storer, random_wide(), 16'hFFFF);
+    foreach (request_log_lines[i]) begin
+      if (request_log_cycles[i] >= since && request_log_lines[i] == upgraded[39:6]) begin
+        expect_true(request_log_ops[i] == 1, $sformatf("%s: replayed store asked for the stored line with op %0d", what,
+                                                       request_log_ops[i]));
+      end
+    end
+
+    // the head's store to the word that S read finds the read
+    if (by_speculative) begin
+      load_hit(missing, head);
+      access_until_hit(missing, head, 1, random_wide(), 16'hFFFF, tag);
+      expect_true(result_violation[tag] === 1'b1, $sformatf("%s: store of the head over the read of v%0d not flagged", what,
+                                                           speculative));
+    end
+    quiesce();
+  endtask
+
+  task automatic directed_store_beside_set_miss();
+    int v[4];
+    int saved_grant;
+    bit placed;
+    case_begin("store_beside_set_miss");
+    saved_grant = grant_exclusive_percent;
+    grant_exclusive_percent = 0;
+    retire_all();
+    for (int by_speculative = 0; by_speculative < 2; by_speculative++) begin
+      start_versions(2, v);
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        store_beside_set_miss_trial(36 + 3 * by_speculative + attempt, v[0], v[1], by_speculative[0],
+                                    by_speculative == 1 ? "store of the speculative version" : "store of the head", placed);
+        if (placed) begin
+          break;
+        end
+        expect_true(attempt < 2, "store and miss never accepted one cycle apart");
+      end
+      if (issued_state[v[1]] == VERSION_ACTIVE && !report_pending[v[1]]) begin
+        squash_version(v[1]);
+      end
+      retire_all();
+    end
+    grant_exclusive_percent = saved_grant;
+    case_end();
+  endtask
+
   // a fold keeps the younger reader of the copy and the committed way, also when the ages differ by more than 32.
   // O copies word 0, Rc reads it from the copy, Rt reads word 1 from the committed line, and after O's commit and
   // fold a store of X, between Rc and Rt, to word 1 must be flagged. Ages count from the tail at O.
@@ -3267,6 +3399,7 @@ module l1d_tb;
     directed_s6();
     directed_forward_each_entry();
     directed_victim_beside_reservation();
+    directed_store_beside_set_miss();
     directed_fold_reader_age();
     directed_alloc_slots();
     directed_release_beside_queue();
