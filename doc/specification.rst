@@ -476,7 +476,8 @@ Transitions
      - upgrade request with the store answered hit low. The upgrade reserves the way of the line as a fill reserves
        its victim, and the reply is a four-beat exclusive fill into that way, which keeps the way's metadata. If a
        probe invalidates the line while the upgrade is out, the reply still installs the line as exclusive in the
-       reserved way. The read bits that it keeps can then only cause false violations.
+       reserved way. The read bits that it keeps can then only cause false violations. While S3 holds a miss in
+       the same set, the store replays instead and sends no upgrade (section Replays).
    * - fold
      - committed line stays E with dirty set (M)
    * - eviction, clean
