@@ -420,68 +420,6 @@ A reading of the released RTL against the interface found one point. Its fix was
        It fails on the release 1.1 RTL and passes on the ECO's RTL and on the ECO's routed netlist by the
        equivalence proofs.
 
-Points found after release 1.4
-==============================
-
-Five faults of the released function were found at the ports. Each is mended in the RTL, and every level of
-release 1.5 is laid out anew from it. Each test fails on the RTL of release 1.4 and passes on the mended RTL.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 37 34 24
-
-   * - ID
-     - Case
-     - Status and change
-     - Covered by
-   * - P4
-     - With ``l2_wb_ready`` low, a probe of a clean line is answered header only, and a second probe waits in the
-       probe register. The header-only answer loads buffer 0 in the last held slot of its job, the cycle in which
-       the engine chooses its next job, and the buffer's idle flag was registered, so the second probe's job
-       started and loaded its own answer over the first while that was still valid and not taken. The first
-       answer was lost and ``l2_wb_op`` and the beat changed under valid.
-     - fixed. The buffer is not idle in the cycle of a start, for probes and for dirty victims alike.
-     - ``+test=probes``, case ``probes_behind_wb_stall``: two and three probes of clean and absent lines behind a
-       stalled ``l2_wb``. On the release 1.4 RTL the RTL's assertion "write-back buffer started while busy" stops
-       the run, and with the stop ignored the bench reports ``l2_wb`` changing before acceptance and probes never
-       answered.
-   * - P5
-     - A store to a shared line U, accepted one cycle after a miss of its set that reserves U's way as its victim,
-       sent an upgrade of U and reserved the same way. The upgrade's reply installed U over the missed line N,
-       which left with no write-back and no report, and read bits set on N by a speculative version stayed with U.
-     - fixed. The upgrade of a store in S2 is gated by the same check of a miss in the same set in S3 as the rest
-       of the store path, so the store replays as the specification's replay rule says.
-     - ``+test=directed``, case ``store_beside_set_miss``, with the store by the head and by a speculative
-       version that also reads N. The spacing of one cycle alone is tested.
-   * - P6
-     - Three first stores of one version, to lines held exclusive, accepted in consecutive cycles: the third found
-       the two-entry pending-allocation table full and was answered with no effect, 20 of 48 stores in runs of
-       three to five. The ready rule counted store-queue entries but not allocations.
-     - fixed. The ready rule also counts the pending allocations, the stores in S1 and S2 and the store accepted
-       in the cycle, at most one in all. A store in S2 always finds an entry, and an assertion checks it. The rule
-       cannot tell a store into an existing copy from one that allocates before S2, so back-to-back stores are
-       taken two in four cycles.
-     - ``+test=directed``, case ``first_stores_back_to_back`` (runs of three to five stores by the head and by a
-       speculative version, with and without every fill buffer busy), and case ``r3_allocation_table_full``,
-       which now requires that every store take effect
-   * - P7
-     - Under full load the sweeper took the port every 32 cycles counted from the start of its previous job, 25
-       free cycles between jobs, while the specification gives 32 cycles without a sweeper job.
-     - fixed. The wait counter stays at zero while a sweeper job runs, so a job comes every 39 cycles and a pass
-       takes 2,048 cycles plus its jobs.
-     - ``+test=directed``, case ``sweep_pacing_full_load``: every gap between jobs under a load of the head in
-       every cycle is 32 cycles, and the ID is released 2,499 cycles after its commit
-   * - P8
-     - One assertion of ``core_rst_n`` reached the fabric end of the ``CONFIG`` handshake and the AHB port's
-       register that gives ``CORE_IN_RESET`` by two paths. When the register's path was the slower one at an edge,
-       a waiting ``CONFIG`` write completed OKAY into a handshake held in reset and was lost without an ERROR.
-     - fixed. The fabric end of the crossings is cleared from that register, one edge after it is set, so the two
-       cannot take the reset in the other order.
-     - ``make config-reset-check``: the AHB port, the configuration crossing, the log and the synchronizers wired
-       as in the block, with 100 ps on either path or none, and the fall of ``core_rst_n`` swept in 5 ps steps over
-       the handshake of two writes at two clock phases. On the release 1.4 RTL 20 of 500 points fail with the
-       register's path late.
-
 Review of the 1.1 GHz grade plan
 ================================
 
@@ -617,3 +555,65 @@ floorplans) and d1 (the derivative's sign-off). T4 and T5 come from those runs.
      - fixed. The metadata macros stand against the band's northern edge, under those straps, and the band's drop
        is 1.44% on VDD and 1.91% on VSS. The move cost 4.7 ps of insertion delay.
      - sign-off's drop of f1 and f3 (record of the tall-slot floorplan) and of d1
+
+Points found after release 1.4
+==============================
+
+Five faults of the released function were found at the ports. Each is mended in the RTL, and every level of
+release 1.5 is laid out anew from it. Each test fails on the RTL of release 1.4 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - P4
+     - With ``l2_wb_ready`` low, a probe of a clean line is answered header only, and a second probe waits in the
+       probe register. The header-only answer loads buffer 0 in the last held slot of its job, the cycle in which
+       the engine chooses its next job, and the buffer's idle flag was registered, so the second probe's job
+       started and loaded its own answer over the first while that was still valid and not taken. The first
+       answer was lost and ``l2_wb_op`` and the beat changed under valid.
+     - fixed. The buffer is not idle in the cycle of a start, for probes and for dirty victims alike.
+     - ``+test=probes``, case ``probes_behind_wb_stall``: two and three probes of clean and absent lines behind a
+       stalled ``l2_wb``. On the release 1.4 RTL the RTL's assertion "write-back buffer started while busy" stops
+       the run, and with the stop ignored the bench reports ``l2_wb`` changing before acceptance and probes never
+       answered.
+   * - P5
+     - A store to a shared line U, accepted one cycle after a miss of its set that reserves U's way as its victim,
+       sent an upgrade of U and reserved the same way. The upgrade's reply installed U over the missed line N,
+       which left with no write-back and no report, and read bits set on N by a speculative version stayed with U.
+     - fixed. The upgrade of a store in S2 is gated by the same check of a miss in the same set in S3 as the rest
+       of the store path, so the store replays as the specification's replay rule says.
+     - ``+test=directed``, case ``store_beside_set_miss``, with the store by the head and by a speculative
+       version that also reads N. The spacing of one cycle alone is tested.
+   * - P6
+     - Three first stores of one version, to lines held exclusive, accepted in consecutive cycles: the third found
+       the two-entry pending-allocation table full and was answered with no effect, 20 of 48 stores in runs of
+       three to five. The ready rule counted store-queue entries but not allocations.
+     - fixed. The ready rule also counts the pending allocations, the stores in S1 and S2 and the store accepted
+       in the cycle, at most one in all. A store in S2 always finds an entry, and an assertion checks it. The rule
+       cannot tell a store into an existing copy from one that allocates before S2, so back-to-back stores are
+       taken two in four cycles.
+     - ``+test=directed``, case ``first_stores_back_to_back`` (runs of three to five stores by the head and by a
+       speculative version, with and without every fill buffer busy), and case ``r3_allocation_table_full``,
+       which now requires that every store take effect
+   * - P7
+     - Under full load the sweeper took the port every 32 cycles counted from the start of its previous job, 25
+       free cycles between jobs, while the specification gives 32 cycles without a sweeper job.
+     - fixed. The wait counter stays at zero while a sweeper job runs, so a job comes every 39 cycles and a pass
+       takes 2,048 cycles plus its jobs.
+     - ``+test=directed``, case ``sweep_pacing_full_load``: every gap between jobs under a load of the head in
+       every cycle is 32 cycles, and the ID is released 2,499 cycles after its commit
+   * - P8
+     - One assertion of ``core_rst_n`` reached the fabric end of the ``CONFIG`` handshake and the AHB port's
+       register that gives ``CORE_IN_RESET`` by two paths. When the register's path was the slower one at an edge,
+       a waiting ``CONFIG`` write completed OKAY into a handshake held in reset and was lost without an ERROR.
+     - fixed. The fabric end of the crossings is cleared from that register, one edge after it is set, so the two
+       cannot take the reset in the other order.
+     - ``make config-reset-check``: the AHB port, the configuration crossing, the log and the synchronizers wired
+       as in the block, with 100 ps on either path or none, and the fall of ``core_rst_n`` swept in 5 ps steps over
+       the handshake of two writes at two clock phases. On the release 1.4 RTL 20 of 500 points fail with the
+       register's path late.
