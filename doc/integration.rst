@@ -525,7 +525,7 @@ stay as they are. The fix is made on the final routed database:
    and insertion check judge the flip-flops that joined the tree.
 
 The project's own checks and the hand-off views of the base are made again from the ECO's layout
-(``make eco1-own-checks`` and ``make handoff-eco1`` for ECO 1), each in folders of their own. The floorplan check
+(for ECO 1, ``make eco1-own-checks`` and ``make handoff-eco1`` at commit 6624e18), each in folders of their own. The floorplan check
 then reads the table of the spares that the ECO takes, committed with the ECO, with the inputs that each leaves on
 its tie net. A listed spare must have every other input on a driven net that no tie cell holds, and its output
 must drive at least one load. A listed spare that is still tied fails, as does a spare that is not listed and is
@@ -559,7 +559,9 @@ ECO 1 of release 1.2
 
 Release 1.2 is the first such fix (Maluku-L1D Design Review, point P3). It holds the version table's release while
 ``SWEEP_EN`` is 0 and changes nothing else at the ports. The ECO stage (``make eco1``) starts from release 1.1's
-final database as ``make`` rebuilds it and writes a flow variant of its own.
+final database as ``make`` rebuilds it and writes a flow variant of its own. From release 1.5 the fix is part of the
+RTL of every level and every level is laid out anew, so no ECO is applied. The ECO's patches, scripts and make rules
+stay in the repository outside the build and CI, and run at commit 6624e18.
 
 .. list-table::
    :header-rows: 1
