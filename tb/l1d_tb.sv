@@ -2975,6 +2975,36 @@ module l1d_tb;
     case_end();
   endtask
 
+  // a load one cycle behind a store of the head to the high half of word 3 of its copy in way 7. Write bit 7 of way 7
+  // is the top bit of the write-bits row, and the load sees it only through the merge of the S3 write into the row
+  // that it reads in S2. The other seven ways hold lines, so the copy can only take way 7.
+  task automatic directed_store_then_load_way_7();
+    int v[4];
+    int first;
+    int second;
+    logic [39:0] lines[7];
+    logic [39:0] word;
+    logic [15:0] masks[3];
+    case_begin("store_then_load_way_7");
+    start_versions(1, v);
+    empty_set(57);
+    for (int i = 0; i < 7; i++) begin
+      lines[i] = line_address(57, 16'h2B01 + i);
+      load_hit(lines[i], v[0]);
+    end
+    wait_engine_idle();
+    word = lines[3] | 40'h30;
+    masks = '{16'hFF00, 16'hFFFF, 16'hF000};
+    foreach (masks[i]) begin
+      issue_pair(word, v[0], 1, random_wide(), masks[i], word, v[0], 0, 128'd0, 16'd0, 1, "store then load in way 7",
+                 first, second);
+      wait_cycles(12);
+    end
+    load_hit(word, v[0]);
+    retire_all();
+    case_end();
+  endtask
+
   task automatic directed_s6();
     int v[4];
     int tags[$];
@@ -3615,6 +3645,7 @@ module l1d_tb;
     directed_s5();
     directed_s6();
     directed_forward_each_entry();
+    directed_store_then_load_way_7();
     directed_victim_beside_reservation();
     directed_store_beside_set_miss();
     directed_fold_reader_age();
