@@ -3414,6 +3414,87 @@ module l1d_tb;
     case_end();
   endtask
 
+  // the second of two IDs that one pass frees is released in the cycle after the first, also while stores of a live
+  // version wait in the store queue over the pass's last job. The owner's ID differs from the second ID in bit 4
+  // alone, so an entry that kept a stale bit 4 of its version would hold the second ID back. Each round of stores
+  // takes all eight entries once and the sweeper's job follows the round's last store, so every job of a trial finds
+  // the round's last stores in the same entries. Each trial adds three entries before its rounds, so that over the
+  // eight trials every entry waits over a last job.
+  task automatic directed_release_beside_each_entry();
+    int ids[32];
+    int stores[$];
+    int released[2];
+    int first;
+    int second;
+    int owner;
+    int since;
+    int lost;
+    logic [39:0] lines[2];
+    case_begin("release_beside_each_entry");
+    ring_to(next_start_id <= 32 ? 32 : 0);
+    for (int i = 0; i < 32; i++) begin
+      start_version(ids[i]);
+    end
+    for (int trial = 0; trial < 8; trial++) begin
+      first = ids[2 * trial];
+      second = ids[2 * trial + 1];
+      owner = ids[2 * trial + 17];
+
+      // the owner's copies of two lines of one set and a third store, three entries
+      for (int i = 0; i < 2; i++) begin
+        lines[i] = line_address(16 + trial, 16'h2D01 + 16'h10 * trial + i);
+        load_hit(lines[i], first);
+      end
+      store_hit(lines[0], owner, random_wide(), 16'hFFFF);
+      store_hit(lines[1], owner, random_wide(), 16'hFFFF);
+      store_hit(lines[0] | 40'h10, owner, random_wide(), 16'hFFFF);
+      wait_engine_idle();
+
+      sweeper_enable(0);
+      wait_cycles(8);
+      commit_version(first);
+      commit_version(second);
+      sweeper_enable(1);
+
+      // rounds of eight stores to the eight words of the two copies, two idle cycles before each round
+      stores.delete();
+      released = '{-1, -1};
+      since = cycle;
+      while (released[1] < 0 && cycle - since < 8000) begin
+        for (int k = 0; k < 8; k++) begin
+          stores.push_back(issue(lines[k % 2] | 40'((k / 2) << 4), owner, 1, random_wide(), 16'hFFFF, k == 0 ? 3 : 1));
+        end
+        while (!result_accept.exists(stores[stores.size() - 1]) || (released[0] >= 0 && released[1] < 0)) begin
+          @(negedge core_clk);
+          if (released[0] < 0 && version_free[first] === 1'b1) begin
+            released[0] = cycle;
+          end
+          if (released[1] < 0 && version_free[second] === 1'b1) begin
+            released[1] = cycle;
+          end
+          if (cycle - since >= 8000) begin
+            break;
+          end
+        end
+      end
+      lost = 0;
+      foreach (stores[i]) begin
+        wait_result(stores[i]);
+        lost += result_hit[stores[i]] !== 1'b1;
+      end
+      $display("release_beside_each_entry: trial %0d, v%0d and v%0d released %0d and %0d cycles after the SWEEP_EN write, %0d stores of v%0d",
+               trial, first, second, released[0] - since, released[1] - since, stores.size(), owner);
+      expect_true(lost == 0, $sformatf("%0d of %0d stores of v%0d into its own copies without effect", lost, stores.size(),
+                                       owner));
+      expect_true(released[1] >= 0, $sformatf("v%0d and v%0d not released under a store stream", first, second));
+      expect_true(released[1] == released[0] + 1, $sformatf("v%0d released %0d cycles after v%0d, not in the next cycle",
+                                                            second, released[1] - released[0], first));
+      quiesce();
+    end
+    retire_all();
+    case_end();
+  endtask
+
   // first stores of one version, offered back to back, to exclusive lines of which it has no copy. Each store needs a
   // new copy, and the pending-allocation table holds two, so the port must refuse a store for want of an entry
   // rather than take it and answer it without effect. Runs of three to five stores by the head and by a speculative
@@ -3651,6 +3732,7 @@ module l1d_tb;
     directed_fold_reader_age();
     directed_alloc_slots();
     directed_release_beside_queue();
+    directed_release_beside_each_entry();
     directed_first_stores();
     directed_sweep_pacing();
     strict_no_false = 0;
