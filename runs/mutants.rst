@@ -104,3 +104,31 @@ says nothing about the mutant. A run with ABC's own preprocessing (``scorr``, th
 3,000 s, also undecided. The target is not part of ``make ci`` or ``make signoff``, and it has not been seen to find a
 counterexample on a bad input, since no release lies within its reach. Mutant 98 stays open until a proof with
 invariants of the sweeper and the allocation jobs is written.
+
+Mutants of release 1.5
+----------------------
+
+The five mends of release 1.5 (Maluku-L1D Design Review, points P4 to P8) left the draw as it was, but moved the
+bench's random traffic, and two mutants that the earlier traffic had caught survived on the mended RTL (sign-off
+command's mutation check in CI on commit a7103ed, and in the release run r31): 29 of 30 of the whole draw, with
+mutant 20 surviving, and 17 of 20 of the control draw, with mutants 97, 98 and 104 surviving.
+
+* Mutant 20 drops bit 63 of the merge of S3's metadata write into the row that S2 reads, in row 3, the write bits:
+  write bit 7 of way 7. Case ``store_then_load_way_7`` of the directed run fills ways 0 to 6 of a set, so that the
+  head's copy takes way 7, and loads word 7 one cycle behind each of three stores to it. With the mutant the load
+  takes that half of the word from the committed line
+  (``load of 0002b04e70 by v37: word 7 is 63d6ba743504e048, expected 9100dd3fe498a9f7``).
+* Mutant 104 leaves bit 4 of store-queue entry 0's version unwritten, so an entry of a version with bit 4 set holds
+  up the ID 16 below it. Case ``release_beside_each_entry`` of the directed run commits two IDs for one sweeper pass,
+  the store owner's ID differing from the second only in bit 4, and fills all eight entries in rounds that leave
+  each entry waiting over a pass's last job in turn. The existing rule that the second ID is released in the cycle
+  after the first then fails (``v37 released 5 cycles after v36, not in the next cycle``). Case
+  ``release_beside_queue`` no longer reached entry 0, because the sweeper's jobs now start after 32 busy cycles
+  about as often as at an idle one.
+
+The bench, coverage and mutation checks of the sign-off command on commit 235a786, which holds both cases, passed
+and caught mutants 20 and 104 in the directed run: 30 of 30 of the whole draw and 18 of 20 of the control draw, with
+97 and 98 surviving as before. Mutant 109 went from caught to hung in the resets run, which also counts as caught. A hand-made
+mutant of the same merge line in row 2 (read bit 7 of way 7), which the draw does not hold, is caught by no run; the
+dirty bit of way 7 in row 0 is caught by two random runs and the probes run. Both cases came after the release
+commit, so run r31's sign-off ran the bench without them.
