@@ -1,5 +1,5 @@
 # views of the 1.1 GHz grade, made and checked by the base's rules in the grade's folder, and its comparisons
-# with release 1.1, whose slot on the chip it takes
+# with the 1.0 GHz block, whose slot on the chip it takes
 
 GRADE_LAYOUT := $(abspath $(GRADE_BUILD))/flow/results/asap7/maluku_l1d/base
 GRADE_LAYOUT_FILES := 6_final.odb 6_final.def 6_final.spef 6_final.v 6_final.gds
@@ -46,12 +46,12 @@ $(1)-handoff-layout: $(1)-layout-present
 	fi; \
 	mv $$$$new $$($(2)_HANDOFF_STAMP)
 
-# insertion delay at every corner beside release 1.1's, with the change of the mean arrival
+# insertion delay at every corner beside the 1.0 GHz block's, with the change of the mean arrival
 handoff-$(1)-clock-insertion: $(1)-layout-present
-	$$(MAKE) --no-print-directory clock-insertion CLOCK_INSERTION_DIR=$$($(2)_CLOCK_INSERTION_DIR)/release_1.1
+	$$(MAKE) --no-print-directory clock-insertion CLOCK_INSERTION_DIR=$$($(2)_CLOCK_INSERTION_DIR)/block_1000
 	$$($(2)_HANDOFF_MAKE) clock-insertion CLOCK_INSERTION_DIR=$$($(2)_CLOCK_INSERTION_DIR)/$$($(2)_CLOCK_INSERTION_NAME)
-	python3 scripts/handoff_clock_insertion.py $$($(2)_CLOCK_INSERTION_DIR)/release_1.1 \
-		$$($(2)_CLOCK_INSERTION_DIR)/$$($(2)_CLOCK_INSERTION_NAME) --reference-name release_1.1 \
+	python3 scripts/handoff_clock_insertion.py $$($(2)_CLOCK_INSERTION_DIR)/block_1000 \
+		$$($(2)_CLOCK_INSERTION_DIR)/$$($(2)_CLOCK_INSERTION_NAME) --reference-name block_1000 \
 		--name $$($(2)_CLOCK_INSERTION_NAME) --out $$($(2)_CLOCK_INSERTION)
 
 # shift, capture and reset on the hand-off netlist and TT parasitics
@@ -78,7 +78,7 @@ handoff-grade: grade-handoff-layout $(GRADE_REFERENCE_LEF)
 
 $(eval $(call derivative_handoff_rules,grade,GRADE))
 
-# outline and pins equal to release 1.1's, and every other difference with its reason
+# outline and pins equal to the 1.0 GHz block's, and every other difference with its reason
 handoff-grade-lef-compare:
 	python3 scripts/handoff_lef_compare.py $(GRADE_REFERENCE_LEF) $(GRADE_HANDOFF_DIR)/maluku_l1d.lef --keep outline pins \
 		$(if $(GRADE_LEF_REASONS),--reasons $(GRADE_LEF_REASONS)) --list $(GRADE_LEF_CHANGES)
@@ -106,8 +106,8 @@ check-handoff-bad-clock-insertion-table: tests/cases/handoff_clock_insertion_fig
 	sed -i -f tests/cases/handoff_clock_insertion_figures.sed $(GRADE_HANDOFF_DIR)/bad/clock_insertion/tt.rpt
 	! cmp -s $(GRADE_CLOCK_INSERTION_DIR)/grade_1100/tt.rpt $(GRADE_HANDOFF_DIR)/bad/clock_insertion/tt.rpt
 	$(call handoff_expect_failure,$@,$(GRADE_HANDOFF_DIR)/bad/clock_insertion.log,tests/cases/handoff_clock_insertion_figures.expect,\
-		python3 scripts/handoff_clock_insertion.py $(GRADE_CLOCK_INSERTION_DIR)/release_1.1 \
-		$(GRADE_HANDOFF_DIR)/bad/clock_insertion --reference-name release_1.1 --name grade_1100 \
+		python3 scripts/handoff_clock_insertion.py $(GRADE_CLOCK_INSERTION_DIR)/block_1000 \
+		$(GRADE_HANDOFF_DIR)/bad/clock_insertion --reference-name block_1000 --name grade_1100 \
 		--out $(GRADE_HANDOFF_DIR)/bad/clock_insertion/table.txt)
 
 else

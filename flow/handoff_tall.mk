@@ -1,6 +1,6 @@
 # views of the tall-slot derivative, made and checked by the base's rules in the derivative's folder
-# The tall slot shares no pin, outline or mask with release 1.1's, so its abstract is checked on its own and not
-# compared with release 1.1's.
+# The tall slot shares no pin, outline or mask with the 1.0 GHz block's, so its abstract is checked on its own and
+# not compared with the 1.0 GHz block's.
 
 TALL_LAYOUT := $(abspath $(TALL_BUILD))/flow/results/asap7/maluku_l1d/base
 TALL_LAYOUT_FILES := $(GRADE_LAYOUT_FILES)
