@@ -603,9 +603,9 @@ The spare list of release 1.2 marks the two spares in use.
 The 1.1 GHz grade
 =================
 
-Release 1.3 is a speed grade of release 1.2's function with ``core_clk`` at 909 ps (1.1 GHz) in the functional
-mode. ``fabric_clk`` stays at 2.5 ns, and both clocks run at 10 ns in shift. The grade is laid out anew from release
-1.2's RTL and signed off with a configuration of its own, in which the crossings and the raw resets are bounded by
+The grade, first in release 1.3, is a speed grade of the block's function with ``core_clk`` at 909 ps (1.1 GHz) in
+the functional mode. ``fabric_clk`` stays at 2.5 ns, and both clocks run at 10 ns in shift. The grade is laid out
+anew from the block's RTL and signed off with a configuration of its own, in which the crossings and the raw resets are bounded by
 one core period of 909 ps. It takes the slot of release 1.1 on the chip. Its outline, its signal pins with their
 shapes, layers and order, and its supply pins on the bump straps are those of release 1.1, and its cells, wires and
 masks are its own. The port budgets of section Pins and port budgets are the same number of picoseconds as in
@@ -685,14 +685,13 @@ at TT and 6.5 ps at FF, and its ``fabric_clk`` branch by 2.8, 1.6 and 1.2 ps. Th
 The tall-slot derivative
 ========================
 
-``maluku_l1d_tall`` carries release 1.2's function at 1.0 GHz for a slot 1.2 times as tall as it is wide. It is a
-base of its own, laid out anew from release 1.2's RTL with the clocks, port budgets and constraints of sections
+``maluku_l1d_tall`` carries the block's function at 1.0 GHz for a slot 1.2 times as tall as it is wide. It is a
+base of its own, laid out anew from the block's RTL with the clocks, port budgets and constraints of sections
 Clocks and resets and Pins and port budgets, and signed off with a configuration of its own at a core clock period
 of 1000 ps. It does not fit the slot of release 1.1.
 
-The derivative shares with release 1.1, ECO 1 and the grade the top module ``maluku_l1d``, the cell name and file
-names of every view, the standard cells, and the memory macros with their views. Its RTL and testbench are those of
-release 1.2, as for ECO 1 and the grade. Its own are the outline, the pins, the masks, the abstract, the timing models
+The derivative shares with the 1.0 GHz block and the grade the top module ``maluku_l1d``, the cell name and file
+names of every view, the standard cells, and the memory macros with their views. Its RTL and testbench are theirs. Its own are the outline, the pins, the masks, the abstract, the timing models
 and every other view made from its layout, together with its sign-off configuration, its flow settings and its build
 folder (``build/tall``, in which ``make tall-TARGET`` runs any target of the Makefile). A chip's library therefore
 holds the views of one configuration for each slot.

@@ -1294,7 +1294,7 @@ M8, V8 and M9 are unchanged.
 Speed grade at 1.1 GHz
 ----------------------
 
-``maluku_l1d_1100`` is release 1.2's RTL, laid out for ``core_clk`` at 909 ps in the functional mode.
+``maluku_l1d_1100`` is the block's RTL, laid out for ``core_clk`` at 909 ps in the functional mode.
 ``fabric_clk`` keeps 2.5 ns, both clocks run at 10 ns in shift, and the uncertainties and port budgets are those of
 the 1.0 GHz block, whose neighbours stay. The crossings are bounded by one core period. The grade takes the slot of
 release 1.1 on the chip, so its outline, pins and pin order are release 1.1's, while its cells, wires and masks are
@@ -1306,16 +1306,16 @@ from the metadata macros to the S3 registers close by sizing and threshold swaps
 presented on the port in the same cycle does not: its compare enters at the head of a cone of 19 cells, 400 ps into
 the cycle, and decides which line buffer takes a fill at the east edge. The grade's placed repair is therefore free
 to rebuild cones of logic, which puts the late compare near the registers. The grade's RTL and the port behaviour
-are those of release 1.2.
+are those of the 1.0 GHz block.
 
 =====================================  ==============================  ==============================
-Figure (sign-off unless noted)         1.0 GHz, release 1.2 (s16)      1.1 GHz grade (g1)
+Figure (sign-off unless noted)         1.0 GHz, release 1.5 (r31)      1.1 GHz grade (r31)
 =====================================  ==============================  ==============================
-setup at SS, hold at FF                +82.2 ps, +16.5 ps              +8.6 ps, +16.1 ps
-placed standard cells                  55,522                          55,111
-SLVT share (own script)                5.7%                            20.5%
-clock skew, insertion at SS (own)      46.6 ps, 316.7 ps               52.0 ps, 335.2 ps
-workload power, drop VDD and VSS       77.8 mW, 1.82% and 1.75%        85.9 mW, 2.00% and 1.94%
+setup at SS, hold at FF                +96.2 ps, +15.7 ps              +28.3 ps, +16.2 ps
+placed standard cells                  54,278                          55,626
+SLVT share (own script)                11.2%                           21.0%
+clock skew, insertion at SS (own)      41.5 ps, 321.5 ps               39.3 ps, 307.0 ps
+workload power, drop VDD and VSS       77.9 mW, 1.81% and 1.76%        86.0 mW, 2.01% and 1.94%
 =====================================  ==============================  ==============================
 
 The macro powers of the drop analysis are scaled by the access rate, to 6.601, 5.501 and 3.301 mW. The macro
@@ -1325,7 +1325,7 @@ figures rest on typical-only views, so every margin that contains them is an est
 Derivative in a tall slot
 -------------------------
 
-``maluku_l1d_tall`` is release 1.2's RTL and bench at 1.0 GHz, laid out for a core tile that leaves the cache a
+``maluku_l1d_tall`` is the block's RTL and bench at 1.0 GHz, laid out for a core tile that leaves the cache a
 slot 1.2 times as tall as it is wide. Its clocks, modes, uncertainties, port budgets, corners, limits and targets
 are those of the 1.0 GHz block. It is a new base: its outline, pins, masks and abstract are its own and share
 nothing with release 1.1's slot.
