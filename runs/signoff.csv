@@ -3,36 +3,36 @@ maluku_l1d,bench_hit_latency,4
 maluku_l1d,bench_lost_cycles,0
 maluku_l1d,bench_report_checks,0
 maluku_l1d,bench_report_checks_near_squash,0
-maluku_l1d,cell_area_um2,8000.94
+maluku_l1d,cell_area_um2,7918.65
 maluku_l1d,core_area_um2,39504.6
 maluku_l1d,die_area_um2,40371.4
 maluku_l1d,excepted_endpoints,216
 maluku_l1d,exceptions,10
-maluku_l1d,hold_slack_ns,0.016479
+maluku_l1d,hold_slack_ns,0.015722
 maluku_l1d,max_delays_ns,1
 maluku_l1d,period_ns,1
-maluku_l1d,power_mw,77.7837
-maluku_l1d,setup_slack_ns,0.082201
-maluku_l1d,synth_cells,45443
-maluku_l1d,timed_endpoints,40382
-maluku_l1d,wire_length_um,719941
+maluku_l1d,power_mw,77.9427
+maluku_l1d,setup_slack_ns,0.096152
+maluku_l1d,synth_cells,44636
+maluku_l1d,timed_endpoints,40358
+maluku_l1d,wire_length_um,719354
 maluku_l1d_1100,bench_hit_latency,4
 maluku_l1d_1100,bench_lost_cycles,0
 maluku_l1d_1100,bench_report_checks,0
 maluku_l1d_1100,bench_report_checks_near_squash,0
-maluku_l1d_1100,cell_area_um2,8060.04
+maluku_l1d_1100,cell_area_um2,8130.73
 maluku_l1d_1100,core_area_um2,39504.6
 maluku_l1d_1100,die_area_um2,40371.4
 maluku_l1d_1100,excepted_endpoints,216
 maluku_l1d_1100,exceptions,10
-maluku_l1d_1100,hold_slack_ns,0.016103
+maluku_l1d_1100,hold_slack_ns,0.016185
 maluku_l1d_1100,max_delays_ns,0.909
 maluku_l1d_1100,period_ns,0.909
-maluku_l1d_1100,power_mw,85.9409
-maluku_l1d_1100,setup_slack_ns,0.008608
-maluku_l1d_1100,synth_cells,44527
-maluku_l1d_1100,timed_endpoints,40350
-maluku_l1d_1100,wire_length_um,714433
+maluku_l1d_1100,power_mw,85.9954
+maluku_l1d_1100,setup_slack_ns,0.028259
+maluku_l1d_1100,synth_cells,44562
+maluku_l1d_1100,timed_endpoints,40346
+maluku_l1d_1100,wire_length_um,714445
 maluku_l1d_eco1,bench_hit_latency,4
 maluku_l1d_eco1,bench_lost_cycles,0
 maluku_l1d_eco1,bench_report_checks,0
@@ -54,16 +54,16 @@ maluku_l1d_tall,bench_hit_latency,4
 maluku_l1d_tall,bench_lost_cycles,0
 maluku_l1d_tall,bench_report_checks,0
 maluku_l1d_tall,bench_report_checks_near_squash,0
-maluku_l1d_tall,cell_area_um2,8066.31
+maluku_l1d_tall,cell_area_um2,7961.6
 maluku_l1d_tall,core_area_um2,39485
 maluku_l1d_tall,die_area_um2,40351.6
 maluku_l1d_tall,excepted_endpoints,216
 maluku_l1d_tall,exceptions,10
-maluku_l1d_tall,hold_slack_ns,0.016352
+maluku_l1d_tall,hold_slack_ns,0.013993
 maluku_l1d_tall,max_delays_ns,1
 maluku_l1d_tall,period_ns,1
-maluku_l1d_tall,power_mw,78.4055
-maluku_l1d_tall,setup_slack_ns,0.099653
-maluku_l1d_tall,synth_cells,45765
-maluku_l1d_tall,timed_endpoints,40386
-maluku_l1d_tall,wire_length_um,768247
+maluku_l1d_tall,power_mw,78.2329
+maluku_l1d_tall,setup_slack_ns,0.090877
+maluku_l1d_tall,synth_cells,44636
+maluku_l1d_tall,timed_endpoints,40358
+maluku_l1d_tall,wire_length_um,776251
