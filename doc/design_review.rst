@@ -498,8 +498,9 @@ own layout, run g1.
        184 ps before the registers' mean arrival, so the gate's check loses that much of the 550 ps budget. At
        909 ps the path keeps 8.6 ps at SS and is the grade's worst setup path.
      - open, no change. The margin is thin, not negative. Moving the gate later in the tree, or registering
-       ``l2_wb_ready``, which changes a port's cycle, is left to a later release.
-     - run g1 (sign-off's slack item, ``setup_slack_func_SS_ns`` 0.008608)
+       ``l2_wb_ready``, which changes a port's cycle, is left to a later release. In release 1.5's layout the
+       grade's worst setup path is ``l2_fill_valid`` into the fill beat's clock gate, with 28.3 ps.
+     - run g1 (sign-off's slack item, ``setup_slack_func_SS_ns`` 0.008608); run r31 (0.028259)
 
 Review of the tall-slot derivative plan
 =======================================

@@ -2,6 +2,130 @@
 Maluku-L1D Release Notes
 ==========================
 
+Release 1.5
+===========
+
+Release 1.5 mends five faults of the block's function that show at its ports (Maluku-L1D Design Review, points P4 to
+P8), and lays out each level anew from the mended RTL: the 1.0 GHz block in release 1.1's slot, the 1.1 GHz grade and
+the tall-slot derivative. Release 1.2's change, made in the metal layers of release 1.1 until now, is part of the
+RTL, so the ECO of release 1.2 is no longer a level of its own. The block's outline, pins, clocks, modes, corners,
+limits and targets are unchanged at every level. No target was relaxed.
+
+Changes from 1.4
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Area
+     - Change
+   * - RTL
+     - five mends. The write-back buffer is not idle in the cycle in which a job starts it, so a probe waiting behind
+       a header-only answer no longer overwrites that answer while ``l2_wb_ready`` is low (P4). A store to a shared
+       line replays while S3 holds a miss in its set, instead of sending an upgrade into the way that the miss takes
+       (P5). The ready rule also counts the pending allocations and the stores that may still need one, so every
+       store that the port accepts finds an entry (P6). The sweeper's wait counter stays at zero while a sweeper job
+       runs, so 32 cycles without a job pass between jobs under full load (P7). The fabric end of the crossings takes
+       the core reset from the AHB port's register that gives ``CORE_IN_RESET``, one edge after it (P8). Release
+       1.2's patch (P3) is applied to ``rtl/`` and ``tb/``.
+   * - bench
+     - a case for each mend, each failing on release 1.4's RTL (``probes_behind_wb_stall``,
+       ``store_beside_set_miss``, ``first_stores_back_to_back``, ``sweep_pacing_full_load``) and a bench of the AHB
+       port's core-reset paths with one path delayed (``make config-reset-check``, in CI and in ``make signoff``).
+       ``r3_allocation_table_full`` now requires every store to take effect. The bench no longer drives version
+       commands while ``core_rst_n`` is low, a fault that the mends' new timing uncovered.
+   * - layout
+     - every level laid out anew at ``FLOW_CORES=8`` with release 1.4's floorplans. A macro's clock buffer now hangs
+       only from the nets above the leaves driven within 15 ps of the earliest, since the derivative's first layout of
+       the mended RTL hung a metadata macro from a net one buffer deeper and reached 357.3 ps of insertion delay.
+   * - levels
+     - release 1.2's ECO (``maluku_l1d_eco1``) leaves ``make signoff``, ``make handoff`` and CI. Its patches in
+       ``eco/``, its scripts and make rules in ``flow/``, ``scripts/`` and ``tools/eco1.mk`` and its configuration
+       stay in the repository and run at commit 6624e18.
+   * - documents
+     - the specification's ready rule, copy allocation, replays, throughput, resets and minimum reset length, and its
+       table of transitions; the interface's ``CONFIG`` ERROR at the first edge of a core reset, the reset sweep's
+       version commands and the latency of ``LOG_OVERFLOW``; the rule that L2 sends no fill of a line between a probe
+       of it and its answer.
+
+Sign-off
+--------
+
+Release 1.5 is commit a7103ed. Run r31, one ``make signoff`` from a clean clone of that commit with an empty build
+folder, printed SIGNOFF PASS for the 1.0 GHz block (27 checks), the grade (28) and the derivative (27), ran every own
+check on all three layouts, proved each routed netlist against the RTL and passed the AHB port's core-reset bench.
+The run recorded its figures in ``runs/signoff.csv``, so its record check compared nothing (release 1.5 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Target
+     - Limit
+     - 1.0 GHz block
+     - Grade (909 ps)
+     - Derivative
+   * - setup at SS, functional mode
+     - 0
+     - +96.2 ps
+     - +28.3 ps
+     - +90.9 ps
+   * - setup at SS, shift mode
+     - 0
+     - +572.0 ps
+     - +485.1 ps
+     - +566.6 ps
+   * - hold at SS and FF, both modes
+     - 0
+     - +36.7 and +15.7 ps
+     - +38.7 and +16.2 ps
+     - +35.2 and +14.0 ps
+   * - static drop at workload power (sign-off)
+     - 2.4%
+     - 1.81% and 1.76% at 77.9 mW
+     - 2.01% and 1.94% at 86.0 mW
+     - 1.43% and 1.64% at 78.2 mW
+   * - static drop at 1.25 times (IR map)
+     - 3%
+     - 2.27% and 2.20%
+     - 2.51% and 2.42%
+     - 1.79% and 2.05%
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 41.5 and 321.5 ps
+     - 39.3 and 307.0 ps
+     - 30.9 and 333.4 ps
+   * - SLVT share
+     - 32%
+     - 11.2%
+     - 21.0%
+     - 6.3%
+   * - placed cells
+     - 96,000
+     - 54,278
+     - 55,626
+     - 55,141
+   * - hit latency, lost cycles
+     - 5, 0
+     - 4, 0
+     - 4, 0
+     - 4, 0
+
+The drops are VDD and VSS. The grade's worst setup path is now ``l2_fill_valid`` into the enable of the fill beat's
+clock gate, with 28.3 ps. The path of the write-back beat's clock gate (Maluku-L1D Design Review, point G6), which
+kept 8.6 ps in release 1.3, is no longer the worst.
+
+Limitations
+-----------
+
+* Back-to-back stores into existing copies are taken two in four cycles, because the ready rule cannot tell them
+  from stores that need a pending-allocation entry before S2.
+* The cases that catch mutants 20 and 104, which survived run r31's bench, came after the release commit, as did the
+  renaming of the clock insertion table's reference to ``block_1000``.
+* Every level's layout comes from one draw of the flow, and every figure that touches a macro rests on the kit's
+  typical-only views.
+
 Release 1.4
 ===========
 

@@ -1400,14 +1400,14 @@ end of the south edge, inside the west strip, and the AHB port with ``fabric_clk
 middle stands in the channel of the south row's eastern pair, so that its pins face logic. The widest buses
 alternate between M4 and M6 as before.
 
-==========  ======  ===================  =====================  ======================================
-Edge        Pins    Layers               Span and mean pitch     Track use
-==========  ======  ===================  =====================  ======================================
-west        418     290 M4, 128 M6       213.6 um, 0.51 um       7% of M4 and 4% of M6 tracks
-east        349     221 M4, 128 M6       213.6 um, 0.61 um       5% of M4 and 4% of M6 tracks
-south       136     M5                   20 scan pins at 0.8 um  116 bus pins in 27.6 um at 0.24 um,
-                                                                 one in five M5 tracks
-==========  ======  ===================  =====================  ======================================
+==========  ======  ===================  ========================  ======================================
+Edge        Pins    Layers               Span and mean pitch       Track use
+==========  ======  ===================  ========================  ======================================
+west        418     290 M4, 128 M6       213.6 um, 0.51 um         7% of M4 and 4% of M6 tracks
+east        349     221 M4, 128 M6       213.6 um, 0.61 um         5% of M4 and 4% of M6 tracks
+south       136     M5                   20 scan pins at 0.8 um    116 bus pins in 27.6 um at 0.24 um,
+                                                                   one in five M5 tracks
+==========  ======  ===================  ========================  ======================================
 
 In release 1.1's slot the side edges held the same pins in 91.5 um, at a pitch of 0.22 and 0.26 um.
 

@@ -55,3 +55,12 @@ f3,ec5088f (tall slot; split rows; metadata against the band's northern edge),ro
 d1,ec5088f (the derivative: release 1.2's RTL in the tall slot; layout of f3),signoff --record (derivative configuration),99.7,0,16.4,0,0,56984,8066,55.1,SIGNOFF PASS for maluku_l1d_tall (28 checks; frozen not applicable): setup +99.7 ps SS func and +571.7 ps in shift; hold +16.4 ps FF and +39.7 ps SS in both modes; drop 1.44% VDD 1.91% VSS at 78.4 mW; port skew 17.4 ps; die 40352 um2; every own check passes (floorplan 8264 checks; SLVT 6.9%; skew 40.6 ps insertion 341.3 ps; nine chains shift; reset X-check of RTL and netlist); routed netlist proved equal to release 1.2's RTL; coverage and mutants recorded
 h2,0e9d69d (layout of d1),make handoff-tall and check-handoff-tall-bad and tall-power-modes,,,,,,,,,every view of the derivative made and checked against its configuration (core_clk 1000 ps); GDS equal to the flow's in 304 cells; models within 1.4 ps of flat timing; LEF trial of two blocks of its own abstract clean; IR map VDD 1.80% VSS 2.38% at 1.25 x the workload; mean core_clk insertion +25.8 +22.9 +21.0 ps at SS TT FF against release 1.1; 10 of 10 hand-off bad inputs fail as they must (the other grade's clock at 909 ps among them); power at TT: shift 9.284 mW capture 3.482 mW reset 7.700 mW
 r25,9606c49 (release 1.4; clean clone),signoff (base ECO grade and derivative) then handoff,99.7,0,16.4,0,0,56984,8066,55.1,SIGNOFF PASS for the base (28 checks) the ECO (29) the grade (29) and the derivative (28) in one make signoff of 1 h 58 min at THREADS=10; record check 19 of 19 on every level; the 1.0 GHz netlist and both DEFs and the grade's netlist and DEF equal byte for byte to r22's and the derivative's to d1's; own checks pass on all four layouts; build folder 17.7 GB; 16 own bad inputs fail as they must in the same clone; make handoff exit 0 after 2 h 30 min with the views of all four levels; 10 10 12 and 10 hand-off bad inputs of the base ECO grade and derivative fail as they must; see release_1_4
+t1,c9e8dca..476ae93 (the five mends; release 1.4's flow),route,85.7,0,16.8,,0,,,,1.0 GHz block of the mended RTL in the working checkout at FLOW_CORES=8: placed repair +33.1 ps; flow figures after the routed repair setup +85.7 ps SS hold +37.5 ps SS +16.8 ps FF; skew 43.4 ps insertion 323.3 ps; see release_1_5
+g_t1,c9e8dca..476ae93 (grade),route,33.9,0,16.9,,0,,,,grade of the mended RTL: flow figures after the routed repair setup +33.9 ps SS hold +34.4 ps SS +16.9 ps FF; skew 36.7 ps insertion 305.7 ps; see release_1_5
+d_t1,c9e8dca..476ae93 (derivative),route,92.4,0,16.7,,0,,,,derivative of the mended RTL: setup +92.4 ps SS hold +37.8 ps SS +16.7 ps FF (flow); insertion 357.3 ps over the 350 ps limit at g_meta[2] whose clock buffer hung from a net one buffer deeper (clknet_5_1); skew 52.2 ps; see release_1_5
+d_t2,d_t1 with each net's lateness weighed one um a ps,route,85.1,0,16.8,,0,,,,g_meta[2] moved to a shallower net but g_meta[3] took the deep one: insertion 352.2 ps skew 48.5 ps; see release_1_5
+d_t3,9eae644 (macro clock buffers only on nets driven within 15 ps of the earliest),route,87.5,0,14.6,,0,,,,9 of 11 nets above the leaves taken: insertion 333.4 ps skew 30.9 ps; setup +87.5 ps SS hold +37.0 ps SS +14.6 ps FF (flow); see release_1_5
+t2,9eae644 (1.0 GHz block),route,86.7,0,16.9,,0,,,,the same window on the 1.0 GHz block: skew 41.5 ps insertion 321.5 ps; setup +86.7 ps SS hold +37.3 ps SS +16.9 ps FF (flow); see release_1_5
+g_t2,9eae644 (grade),route,24.3,0,16.5,,0,,,,the same window on the grade: skew 39.3 ps insertion 307.0 ps; setup +24.3 ps SS hold +38.8 ps SS +16.5 ps FF (flow); see release_1_5
+c31,a7103ed (clean clone; empty HOME),ci,,,,,,,,,local .ci/run: ci 7 passed 0 failed in 912 s
+r31,a7103ed (release 1.5; clean clone),signoff --record (1.0 GHz block grade and derivative),96.2,0,15.7,0,0,54278,7919,55.2,SIGNOFF PASS for the 1.0 GHz block (27 checks) the grade (28) and the derivative (27) in one make signoff of 1 h 40 min at THREADS=10 FLOW_CORES=8; figures recorded; grade setup +28.3 ps at 909 ps hold +16.2 ps FF; derivative setup +90.9 ps hold +14.0 ps FF; own checks pass on all three layouts (skew and insertion 41.5 and 321.5 / 39.3 and 307.0 / 30.9 and 333.4 ps; SLVT 11.2 / 21.0 / 6.3%); routed netlists proved against the RTL; AHB core-reset bench passes; see release_1_5
