@@ -1108,9 +1108,9 @@ macro's whole power, so the analysis reads copies of the macro views with their 
 The first grid failed this limit, with 10.2% on VDD in run s2 and 8.8% on VDD and 11.5% on VSS in run s3. Its M7
 pairs stood 10.8 um apart, so a metadata macro could miss the M7 straps of one net and then fed its 4.3 mA on that
 net through one M6 strap and one via to M7. Each net also had a single 1.6 um M8 and M9 strap per bump row and
-column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.82% on VDD
-and 1.75% on VSS at sign-off on the routed layout of release 1.1, at 77.8 mW (runs s13 and s14; 1.82% and 1.76% at
-77.7 mW in release 1.0). At 1.25 times that power these are 2.27% and 2.19%, against the limit of 3%.
+column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.81% on VDD
+and 1.76% on VSS at sign-off on the routed layout of release 1.5, at 77.9 mW (run r31). At 1.25 times that power
+these are 2.27% and 2.20%, against the limit of 3%.
 
 Clock tree
 ----------
@@ -1125,7 +1125,9 @@ rest. The tree builder leaves the trunk's own nets alone, and the tree's leaves 
 trunk, where a 37.5 ps aim took seven.
 
 Each macro's clock pins are driven by a BUFx16f beside the macro, fed from the nearest net one level above the
-leaves, since a 25 fF clock pin hung straight on a net of the tree adds 40 to 80 ps to that net. The macros are then
+leaves, since a 25 fF clock pin hung straight on a net of the tree adds 40 to 80 ps to that net. The leaves do not
+all hang at one depth, and a net one buffer deeper is driven about 30 ps later, so only the nets driven within 15 ps
+of the earliest of them are taken. The macros are then
 clocked 10 to 30 ps after the registers that launch into them, which costs hold cells at their inputs. No earlier
 tap lies near them: within 30 um of a macro the nets of the tree arrive within 20 ps of the leaves' parents, or
 are the clock-gate feeds at about 150 ps, and a longer wire to an earlier net costs more than it gains.
@@ -1442,3 +1444,6 @@ tree below the trunk               210.6 ps                at most 225 ps       
 insertion delay                    316.7 ps                at most 350 ps          341.3 ps
 skew                               46.6 ps                 at most 80 ps           40.6 ps
 =================================  ======================  ======================  ======================
+
+In release 1.5 (run r31) the derivative's insertion delay is 333.4 ps and its skew 30.9 ps, with the macros' clock
+buffers only on the nets driven within 15 ps of the earliest (section Clock tree).

@@ -46,9 +46,9 @@ outside the build and CI, and run at commit 6624e18. The history of each release
 | Lost cycles in the workload | 0 | 0 | 0 | 0 |
 | Commit or squash visible to the next access | every access | checked by every bench run | checked by every bench run at 0.909 ns | checked by every bench run |
 | No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` | the same case at 0.909 ns | the same case |
-| Function at the ports (Design Review, P4 to P8) | every case | the five cases pass on the RTL and the routed netlist; `make config-reset-check` passes | the same at 0.909 ns | the same |
+| Function at the ports (Design Review, P4 to P8) | every case | the four bench cases pass on the RTL and on the routed netlist, and `make config-reset-check` passes on the RTL | the bench cases at 0.909 ns | the bench cases |
 | Macro power for the drop analysis | 6, 5 and 3 mW (6.601, 5.501 and 3.301 mW in the grade) | 65.1 mW in all | 71.6 mW in all | 65.0 mW in all |
-| Placed cells | at most 96,000 (about 48,000 estimated) | 54,278 with `LINE_BUFFERS` = 4, 784 of them spares | 55,626 | 55,141, 784 of them spares |
+| Placed cells | at most 96,000 (about 48,000 estimated) | 54,278 with `LINE_BUFFERS` = 4, 784 of them spares | 55,626, 784 of them spares | 55,141, 784 of them spares |
 | Starting utilization | 53% | 54.4% at placement (own script), 55.2% final | 54.4% at placement (own script), 55.8% final | 52.95% by the outline (specification); 54.8% at placement (own script), 55.5% final |
 | Die area | 40,371 to 40,372 um2; tall slot 40,300 to 40,402 um2 | 40,371.4 um2 | 40,371.4 um2, outline, pins and pin order of the 1.0 GHz block (`[frozen]`) | 40,351.6 um2 |
 | Spare cells | the plan of the specification, section Spare cells | 784 in 28 clusters, none in use | 784 in 28 clusters, none in use | 784 in 28 clusters, none in use |
