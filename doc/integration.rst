@@ -8,7 +8,10 @@ the Maluku-L1D Interface document, and the behaviour, floorplan and power grid i
 notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
 the known limits.
 
-The figures name the run that produced them. Run s16 is the release run of version 1.2, ``make signoff`` and
+The figures name the run that produced them. Run r31 is the release run of version 1.5, ``make signoff`` and
+``make handoff`` from a clean clone of commit a7103ed, which laid out the 1.0 GHz block, the grade and the derivative
+anew from the mended RTL. Figures of release 1.1's layout below stand for the slot as first balanced on the chip,
+and the sections on clock balancing give release 1.5's layouts beside them. Run s16 is the release run of version 1.2, ``make signoff`` and
 ``make handoff`` from a clean checkout of commit 2bd580a, which passed for release 1.1's layout and for the ECO of
 release 1.2 on it. It rebuilt release 1.1's layout exactly, and its sign-off figures of the ECO's layout equal those
 of release 1.1 to within 0.2 ps, 0.01 mW and 0.01% (section ECO 1 of release 1.2). Run s14 is the release run of version 1.1, at commit 9721bfb, and
@@ -664,23 +667,44 @@ corner. The branch is shortened by a positive change and lengthened by a negativ
 is rebalanced by the change of the mean ``fabric_clk`` arrival in the same way.
 
 The insertion delays below are the latest arrivals at the registers and macro clock pins, without derates, in ps,
-from the hand-off of run g1's layout (run h1, ``make handoff-grade``) beside release 1.1's layout of run s16.
+from the hand-off of release 1.5's layouts (``make handoff`` in run r31) beside release 1.1's layout of run s16, for
+which the slot's branches were first balanced.
 
 ==============  ======  ========================  ========================  ==============
 Clock           Corner  Release 1.1, min / mean   Grade, min / mean / max   Change of mean
                         / max
 ==============  ======  ========================  ========================  ==============
-``core_clk``    SS      238.3 / 274.8 / 301.6     253.8 / 289.0 / 319.2     +14.2
-``core_clk``    TT      178.2 / 205.9 / 227.7     189.8 / 215.2 / 236.9     +9.3
-``core_clk``    FF      144.2 / 167.4 / 186.8     153.6 / 173.9 / 190.4     +6.5
-``fabric_clk``  SS      64.2 / 70.9 / 71.3        66.8 / 73.7 / 74.5        +2.8
-``fabric_clk``  TT      46.6 / 51.0 / 51.3        48.1 / 52.6 / 53.4        +1.6
-``fabric_clk``  FF      36.7 / 40.0 / 40.4        37.8 / 41.2 / 42.0        +1.2
+``core_clk``    SS      238.3 / 274.8 / 301.6     237.8 / 271.5 / 292.4     -3.3
+``core_clk``    TT      178.2 / 205.9 / 227.7     176.0 / 202.4 / 218.4     -3.5
+``core_clk``    FF      144.2 / 167.4 / 186.8     141.8 / 163.7 / 178.3     -3.7
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        68.6 / 75.6 / 76.2        +4.7
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        49.3 / 54.2 / 54.7        +3.2
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        38.9 / 42.7 / 43.2        +2.7
 ==============  ======  ========================  ========================  ==============
 
-When the grade takes the slot, the chip's ``core_clk`` branch to it is therefore shortened by 14.2 ps at SS, 9.3 ps
-at TT and 6.5 ps at FF, and its ``fabric_clk`` branch by 2.8, 1.6 and 1.2 ps. The grade has 8,855 clock sinks of
-``core_clk`` (8,838 registers and 17 macro clock pins) against release 1.1's 8,863.
+When the grade takes the slot, the chip's ``core_clk`` branch to it is therefore lengthened by 3.3 ps at SS, 3.5 ps
+at TT and 3.7 ps at FF, and its ``fabric_clk`` branch shortened by 4.7, 3.2 and 2.7 ps. The grade has 8,854 clock
+sinks of ``core_clk`` (8,837 registers and 17 macro clock pins) against release 1.1's 8,863.
+
+The 1.0 GHz block of release 1.5 takes the same slot with its own tree, and the same rule applies to it:
+
+==============  ======  ========================  ========================  ==============
+Clock           Corner  Release 1.1, min / mean   Release 1.5, min / mean   Change of mean
+                        / max                     / max
+==============  ======  ========================  ========================  ==============
+``core_clk``    SS      238.3 / 274.8 / 301.6     248.0 / 279.8 / 306.2     +5.0
+``core_clk``    TT      178.2 / 205.9 / 227.7     185.8 / 209.0 / 230.3     +3.1
+``core_clk``    FF      144.2 / 167.4 / 186.8     150.8 / 169.4 / 187.1     +2.0
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        63.5 / 70.2 / 70.7        -0.7
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        46.1 / 50.3 / 50.9        -0.7
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        36.2 / 39.4 / 40.0        -0.6
+==============  ======  ========================  ========================  ==============
+
+Its ``core_clk`` branch is shortened by 5.0, 3.1 and 2.0 ps and its ``fabric_clk`` branch lengthened by 0.7, 0.7
+and 0.6 ps at SS, TT and FF. It has 8,857 clock sinks of ``core_clk`` (8,840 registers and 17 macro clock pins).
+The hand-off's own table of the grade (``maluku_l1d.clock_insertion.txt``) gives the grade beside the 1.0 GHz block
+of the same build. In run r31 that reference is still labelled ``release_1.1``, a name corrected to ``block_1000``
+after the release commit.
 
 The tall-slot derivative
 ========================
