@@ -256,8 +256,7 @@ check-handoff-model.%: $(HANDOFF_DIR)/maluku_l1d.%.lib $(HANDOFF_LOGS)/figures.%
 # passes only when the check exits non-zero and every line of its expect file (an extended regular expression)
 # matches a whole line of the output.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/bad
-# The cases of the comparisons with an earlier release lie with the ECO's hand-off include.
-HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc sdc-grade model lef-trial masks lef-compare
+HANDOFF_BAD_CASES := gds gds-wire lef netlist sdc sdc-grade model lef-trial
 
 # case, log, expect file, command
 define handoff_expect_failure
