@@ -27,7 +27,7 @@ export CORE_FUNC_PERIOD_PS CORE_FUNC_PERIOD_NS
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
-.PHONY: all lint ci signoff-ci signoff-early signoff handoff clean
+.PHONY: all lint ci signoff-ci signoff handoff clean
 
 all: signoff handoff
 
