@@ -378,15 +378,15 @@ two add.
      - Worst point
      - Run
    * - VDD
-     - 12.7 mV, 1.82%
+     - 12.7 mV, 1.81%
      - 15.9 mV, 2.27%
      - data macro of way 7, (210.4, 140.6) um
-     - s14
+     - r31
    * - VSS
-     - 12.3 mV, 1.75%
-     - 15.3 mV, 2.19%
-     - data macro of way 7, (210.4, 140.6) um
-     - s14
+     - 12.3 mV, 1.76%
+     - 15.4 mV, 2.20%
+     - metadata macro 2, (137.4, 33.7) um
+     - r31
 
 The maps below show each rail at 1.25 times the workload's power with the bumps, the feed points and the 13 macros.
 The hand-off holds the same maps at full resolution.
@@ -394,12 +394,12 @@ The hand-off holds the same maps at full resolution.
 .. figure:: ../runs/ir_map_vdd.png
    :width: 90%
 
-   VDD drop at 1.25 times the workload's power, run s14.
+   VDD drop at 1.25 times the workload's power, run r31.
 
 .. figure:: ../runs/ir_map_vss.png
    :width: 90%
 
-   VSS rise at 1.25 times the workload's power, run s14.
+   VSS rise at 1.25 times the workload's power, run r31.
 
 The worst points lie at the macros, whose whole power each enters at one supply terminal in the analysis. The macro
 powers are estimates, so the drop figures are estimates too.
@@ -792,24 +792,24 @@ Against a branch built for release 1.1's layout, a branch to the tall slot is sh
 mean and lengthened by a negative one.
 
 The insertion delays below are the latest arrivals at the registers and macro clock pins, without derates, in ps,
-from the derivative's hand-off (run h2, ``make handoff-tall``) beside release 1.1's layout of run s16.
+from the derivative's hand-off in run r31 beside release 1.1's layout of run s16.
 
 ==============  ======  ========================  ========================  ==============
 Clock           Corner  Release 1.1, min / mean   Derivative, min / mean    Change of mean
                         / max                     / max
 ==============  ======  ========================  ========================  ==============
-``core_clk``    SS      238.3 / 274.8 / 301.6     269.6 / 300.6 / 325.1     +25.8
-``core_clk``    TT      178.2 / 205.9 / 227.7     205.0 / 228.8 / 246.7     +22.9
-``core_clk``    FF      144.2 / 167.4 / 186.8     167.2 / 188.4 / 203.9     +21.0
-``fabric_clk``  SS      64.2 / 70.9 / 71.3        60.6 / 67.2 / 67.6        -3.7
-``fabric_clk``  TT      46.6 / 51.0 / 51.3        44.0 / 48.2 / 48.6        -2.8
-``fabric_clk``  FF      36.7 / 40.0 / 40.4        34.6 / 37.8 / 38.2        -2.2
+``core_clk``    SS      238.3 / 274.8 / 301.6     269.8 / 303.4 / 317.6     +28.6
+``core_clk``    TT      178.2 / 205.9 / 227.7     204.4 / 231.5 / 242.7     +25.6
+``core_clk``    FF      144.2 / 167.4 / 186.8     165.7 / 191.3 / 202.8     +23.9
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        58.7 / 65.3 / 66.0        -5.6
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        42.6 / 47.3 / 47.9        -3.7
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        33.6 / 37.1 / 37.7        -2.9
 ==============  ======  ========================  ========================  ==============
 
-The derivative's ``core_clk`` therefore arrives 25.8 ps later than release 1.1's at SS, 22.9 ps at TT and 21.0 ps at
+The derivative's ``core_clk`` therefore arrives 28.6 ps later than release 1.1's at SS, 25.6 ps at TT and 23.9 ps at
 FF, so the chip's ``core_clk`` branch to a tall slot is that much shorter than one to a slot of release 1.1. Its
-``fabric_clk`` arrives 3.7, 2.8 and 2.2 ps earlier, and the ``fabric_clk`` branch is that much longer. The derivative
-has 8,864 clock sinks of ``core_clk`` (8,847 registers and 17 macro clock pins) against release 1.1's 8,863.
+``fabric_clk`` arrives 5.6, 3.7 and 2.9 ps earlier, and the ``fabric_clk`` branch is that much longer. The derivative
+has 8,857 clock sinks of ``core_clk`` (8,840 registers and 17 macro clock pins) against release 1.1's 8,863.
 
 Known limits
 ============
