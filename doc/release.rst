@@ -55,7 +55,9 @@ Sign-off
 Release 1.5 is commit a7103ed. Run r31, one ``make signoff`` from a clean clone of that commit with an empty build
 folder, printed SIGNOFF PASS for the 1.0 GHz block (27 checks), the grade (28) and the derivative (27), ran every own
 check on all three layouts, proved each routed netlist against the RTL and passed the AHB port's core-reset bench.
-The run recorded its figures in ``runs/signoff.csv``, so its record check compared nothing (release 1.5 run record).
+The run recorded its figures in ``runs/signoff.csv``, so its record check compared nothing. In the same clone every
+own bad input failed as it must, ``make handoff`` made and checked the views of all three levels, and the hand-off
+bad inputs of each level failed as they must (release 1.5 run record).
 
 .. list-table::
    :header-rows: 1

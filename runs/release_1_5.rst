@@ -138,3 +138,33 @@ The build folder held 14 GB at the end of ``make signoff``, the 1.0 GHz block's 
 the grade's and the derivative's sign-off from 09:25 to 09:58 UTC. The machine's memory in use, sampled every 20 s,
 peaked at 27.4 GB, with that hand-off, a CI-level sign-off check of the working checkout and a bench build also
 running, so the run's own share was not separated.
+
+Hand-off
+--------
+
+The 1.0 GHz block's views were made and checked in the same clone from 09:25 to 09:58 UTC, beside the grade's and
+the derivative's sign-off, once its own sign-off had ended (``make handoff-views ir-map`` and ``make check-handoff``).
+After ``make check-bad-inputs``, in which all 16 own bad inputs failed as they must, one ``make handoff`` ran from
+10:16 to 12:03 UTC and exited with status 0. It made and checked the grade's views (abstract with 0 differences from
+the 1.0 GHz block's in 2,760 facts of outline and pins, clock insertion table, IR maps 2.51% and 2.42% at 1.25 times)
+and the derivative's (IR maps 1.79% and 2.05%), and checked the 1.0 GHz block's views once more. The routing trial of
+two blocks of each level's abstract passed with no DRC violation and no open net. The clock insertion of each level
+against release 1.1's layout is in the Maluku-L1D Integration Notes, sections Clock balancing at the slot and Clock
+balancing at the tall slot. The reference of the hand-off's own tables is the 1.0 GHz block of the same build, still
+labelled ``release_1.1`` at the release commit.
+
+``make check-handoff-bad`` and ``make check-handoff-grade-bad`` ran once the views of their levels stood, and
+``make check-handoff-tall-bad`` after ``make handoff``. All 8 cases of the 1.0 GHz block, 10 of the grade and 10 of
+the derivative failed as they must. Two further names in the hand-off's list of cases, the mask list and the abstract
+comparison of release 1.2's ECO, had lost their rules with the ECO's include, and make passed them without running
+anything. The list no longer names them (commit 80e806a, after the release commit).
+
+What was not run or not checked
+-------------------------------
+
+- The power by mode (shift, capture, reset) of the three layouts was not measured.
+- The memory of the sign-off alone was not separated from the work that ran beside it.
+- Every level's layout comes from one draw of the flow, and every figure that touches a macro rests on the kit's
+  typical-only views.
+- The cases that catch mutants 20 and 104 came after the release commit, so run r31's bench and gate-level runs did
+  not include them. CI on commit 235a786 ran them.

@@ -88,7 +88,13 @@ Closed:
   version), which survived run r31's bench since the mends moved its random traffic, caught by two directed cases
   added after the release commit: 30 of 30 and 18 of 20 in CI on commit 235a786 (`runs/mutants.rst`);
 - the release run r31 of release 1.5: one `make signoff` from a clean clone of commit a7103ed, SIGNOFF PASS for all
-  three levels, every own check on all three layouts, each routed netlist proved against the RTL.
+  three levels, every own check on all three layouts, each routed netlist proved against the RTL, and 16 own bad
+  inputs failing as they must in the same clone;
+- the hand-off of release 1.5 in the same clone: the 1.0 GHz block's views beside the sign-off, then one
+  `make handoff` (exit 0 after 1 h 46 min) with the grade's and the derivative's views, every check passing, the
+  routing trials of two blocks of each abstract, the grade's abstract equal to the 1.0 GHz block's in outline and
+  pins, the clock insertion tables and the IR maps; the hand-off bad inputs of each level fail as they must
+  (`runs/release_1_5.rst`).
 
 Open:
 - the ready rule counts every store in S1 and S2 as one that may need a pending-allocation entry, since none is
@@ -117,7 +123,9 @@ Open:
 - the power by mode (shift, capture, reset) was not measured on release 1.5's layouts (`make power-modes`,
   `make grade-power-modes`, `make tall-power-modes`);
 - the grade's setup margin at SS is 28.3 ps at 909 ps, and every level's layout comes from one draw of the flow;
-- {HANDOFF_OPEN}
+- the hand-off bad inputs of the mask list and the abstract comparison, which belong to release 1.2's ECO, were still
+  named in the hand-off's list in run r31 and passed there without running, as names without a rule; the list no
+  longer names them (commit 80e806a), and the 8 cases of each level that remain ran;
 
 ## Use
 
