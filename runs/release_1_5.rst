@@ -154,8 +154,9 @@ balancing at the tall slot. The reference of the hand-off's own tables is the 1.
 labelled ``release_1.1`` at the release commit.
 
 ``make check-handoff-bad`` and ``make check-handoff-grade-bad`` ran once the views of their levels stood, and
-``make check-handoff-tall-bad`` after ``make handoff``. All 8 cases of the 1.0 GHz block, 10 of the grade and 10 of
-the derivative failed as they must. Two further names in the hand-off's list of cases, the mask list and the abstract
+``make check-handoff-tall-bad`` after ``make handoff``. All 8 cases of the 1.0 GHz block, 10 of the grade (the 8 and
+the abstract kept against the 1.0 GHz block's and the clock insertion table) and 8 of the derivative failed as they
+must. Two further names in the hand-off's list of cases, the mask list and the abstract
 comparison of release 1.2's ECO, had lost their rules with the ECO's include, and make passed them without running
 anything. The list no longer names them (commit 80e806a, after the release commit).
 

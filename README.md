@@ -125,7 +125,7 @@ Open:
 - the grade's setup margin at SS is 28.3 ps at 909 ps, and every level's layout comes from one draw of the flow;
 - the hand-off bad inputs of the mask list and the abstract comparison, which belong to release 1.2's ECO, were still
   named in the hand-off's list in run r31 and passed there without running, as names without a rule; the list no
-  longer names them (commit 80e806a), and the 8 cases of each level that remain ran;
+  longer names them (commit 80e806a), and every case that remains ran at each level (8, 10 and 8);
 
 ## Use
 
