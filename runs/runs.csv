@@ -65,3 +65,4 @@ g_t2,9eae644 (grade),route,24.3,0,16.5,,0,,,,the same window on the grade: skew 
 c31,a7103ed (clean clone; empty HOME),ci,,,,,,,,,local .ci/run: ci 7 passed 0 failed in 912 s
 r31,a7103ed (release 1.5; clean clone),signoff --record (1.0 GHz block grade and derivative),96.2,0,15.7,0,0,54278,7919,55.2,SIGNOFF PASS for the 1.0 GHz block (27 checks) the grade (28) and the derivative (27) in one make signoff of 1 h 40 min at THREADS=10 FLOW_CORES=8; figures recorded; grade setup +28.3 ps at 909 ps hold +16.2 ps FF; derivative setup +90.9 ps hold +14.0 ps FF; own checks pass on all three layouts (skew and insertion 41.5 and 321.5 / 39.3 and 307.0 / 30.9 and 333.4 ps; SLVT 11.2 / 21.0 / 6.3%); routed netlists proved against the RTL; AHB core-reset bench passes; see release_1_5
 h31,a7103ed (clean clone of r31; after its sign-off),make handoff and check-handoff-bad of the three levels,,,,,,,,,views of the 1.0 GHz block beside the sign-off then make handoff exit 0 after 1 h 46 min; every view and check passes on the three levels; grade abstract 0 differences from the 1.0 GHz block's outline and pins; LEF trials pass; IR maps 2.27/2.20 2.51/2.42 1.79/2.05% at 1.25 x; core_clk mean insertion at SS 279.8 271.5 303.4 ps against release 1.1's 274.8; hand-off bad inputs 8 10 8 fail as they must (two ECO names without rules ran nothing; removed in 80e806a); see release_1_5
+c33,a2c64d6 (clean clone; empty HOME),ci,,,,,,,,,local .ci/run after the release's documents and the hand-off list fix: ci 7 passed 0 failed in 839 s
