@@ -1254,8 +1254,9 @@ Metal-only change of release 1.2
 
 Release 1.2 keeps the base layers of release 1.1 and changes only metal and vias. It makes the version table's
 release obey ``SWEEP_EN`` (Maluku-L1D Design Review, point P3). In the RTL the release condition of the tail ID
-gains one term, ``config_q[0]``, the core-side ``SWEEP_EN`` register. The base's RTL, bench and scripts stay as they
-are, and the change is kept as patches that are applied to a copy of the RTL and the bench.
+gains one term, ``config_q[0]``, the core-side ``SWEEP_EN`` register. Release 1.2 kept the base's RTL, bench and
+scripts and applied the change as patches to a copy. From release 1.5 the term is part of the RTL of every level, and
+no patch is applied.
 
 In the netlist the release condition ends in a single net, the inverted release, which is driven by the last gate of
 the 64-term OR of the tail ID's conditions and feeds every tail register and the clearing of the tail ID's flags.
