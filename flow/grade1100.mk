@@ -1,4 +1,4 @@
-# release 1.3: the 1.1 GHz grade, release 1.2's function laid out anew at the grade's core clock period
+# the 1.1 GHz grade: the block's RTL laid out anew at the grade's core clock period
 # The grade is built by this Makefile in a folder of its own, with its configuration, design description and
 # settings, so that no result of the 1.0 GHz block moves.
 GRADE_CONFIG := signoff/maluku_l1d_1100.toml
@@ -15,7 +15,7 @@ GRADE_MAKE = FLOW_GRADE_INPUTS='$(GRADE_FLOW_INPUTS)' $(MAKE) --no-print-directo
 
 .PHONY: grade-source signoff-ci-grade grade-layout signoff-grade
 
-# release 1.2's RTL and bench, patched into the grade's folder by the ECO's own rule, with the grade's core period
+# the block's RTL and bench, unpatched, from a copy of the design description with the grade's core period
 grade-source:
 	python3 scripts/grade_design.py --config $(GRADE_CONFIG) design.json $(GRADE_DESIGN)
 
@@ -27,7 +27,7 @@ signoff-ci-grade: macro-views grade-source
 grade-layout: grade-source
 	$(GRADE_MAKE) synth final gds
 
-# the whole sign-off of the grade, the proof of its routed netlist against release 1.2's RTL, and the own checks
+# the whole sign-off of the grade, the proof of its routed netlist against the block's RTL, and the own checks
 signoff-grade: macro-views grade-layout
 	$(GRADE_MAKE) signoff-base equivalence-final
 

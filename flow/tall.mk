@@ -1,4 +1,4 @@
-# release 1.4: the tall-slot derivative, release 1.2's function at 1.0 GHz in a slot 1.2 times as tall as wide
+# the tall-slot derivative: the block's RTL at 1.0 GHz in a slot 1.2 times as tall as wide
 # The derivative is built by this Makefile in a folder of its own, with its configuration, design description and
 # settings, so that no result of the other configurations moves.
 TALL_CONFIG := signoff/maluku_l1d_tall.toml
@@ -14,7 +14,7 @@ TALL_MAKE = FLOW_GRADE_INPUTS='$(TALL_FLOW_INPUTS)' $(MAKE) --no-print-directory
 
 .PHONY: tall-source signoff-ci-tall ci-flow-tall tall-layout signoff-tall
 
-# release 1.2's RTL and bench, patched into the derivative's folder by the ECO's own rule, with its core period
+# the block's RTL and bench, unpatched, from a copy of the design description with the derivative's core period
 tall-source:
 	python3 scripts/grade_design.py --config $(TALL_CONFIG) design.json $(TALL_DESIGN)
 
@@ -31,7 +31,7 @@ ci-flow-tall: tall-source
 tall-layout: tall-source
 	$(TALL_MAKE) synth final gds
 
-# the whole sign-off of the derivative, the proof of its routed netlist against release 1.2's RTL, and the own checks
+# the whole sign-off of the derivative, the proof of its routed netlist against the block's RTL, and the own checks
 signoff-tall: macro-views tall-layout
 	$(TALL_MAKE) signoff-base equivalence-final
 

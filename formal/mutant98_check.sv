@@ -99,7 +99,7 @@ module mutant98_check
   // the mutant's owners, written at every edge into the entry that alloc_entry names
   // The mutant differs from the RTL only in these owners and in the release block that they feed, so the two
   // designs stay alike until their release decisions first differ, and that decision is the property.
-  logic [1:0][5:0] owner_mutant;
+  logic [l1d_pkg::ALLOC_ENTRIES-1:0][5:0] owner_mutant;
 
   always_ff @(posedge core_clk) begin
     if (!dut.core_rst_sync_n) begin
@@ -120,7 +120,7 @@ module mutant98_check
     if (dut.u_lookup.s1_lsu) access_bits[dut.u_lookup.s1_version] = 1'b1;
     if (dut.u_lookup.s2_valid && !dut.u_lookup.s2_engine) access_bits[dut.u_lookup.s2_version] = 1'b1;
     if (dut.u_lookup.s3_valid && !dut.u_lookup.s3_engine) access_bits[dut.u_lookup.s3_version] = 1'b1;
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < l1d_pkg::ALLOC_ENTRIES; e++) begin
       if (dut.u_lookup.pa_valid[e]) begin
         owner_bits[dut.u_lookup.pa_owner[e]] = 1'b1;
         owner_bits_mutant[owner_mutant[e]] = 1'b1;

@@ -47,11 +47,11 @@ module l1d_copy_engine
   input  logic [1:0]          s3_dest,
   input  logic [1:0]          stores_in_flight,
   input  logic [2:0]          allocations_in_flight,
-  input  logic [1:0]          alloc_valid,
-  input  logic [1:0][5:0]     alloc_set,
-  input  logic [1:0][2:0]     alloc_way,
-  input  logic [1:0][27:0]    alloc_tag,
-  output logic [1:0]          alloc_free,
+  input  logic [ALLOC_ENTRIES-1:0]        alloc_valid,
+  input  logic [ALLOC_ENTRIES-1:0][5:0]   alloc_set,
+  input  logic [ALLOC_ENTRIES-1:0][2:0]   alloc_way,
+  input  logic [ALLOC_ENTRIES-1:0][27:0]  alloc_tag,
+  output logic [ALLOC_ENTRIES-1:0]        alloc_free,
   input  logic                room_valid,
   input  logic [5:0]          room_set,
   input  logic [5:0]          room_version,
@@ -159,7 +159,7 @@ module l1d_copy_engine
   logic [31:0] act_meta_data;
   logic [31:0] act_meta_mask;
   logic        act_line;
-  logic        act_entry;
+  logic [1:0]  act_entry;
   logic [27:0] act_tag;
   logic [127:0] fold_q;
 
@@ -171,8 +171,8 @@ module l1d_copy_engine
   logic [5:0]  room_set_q;
   logic [5:0]  room_version_q;
   logic [27:0] room_tag_q;
-  logic [1:0]  alloc_busy;
-  logic [1:0]  alloc_free_q;
+  logic [ALLOC_ENTRIES-1:0] alloc_busy;
+  logic [ALLOC_ENTRIES-1:0] alloc_free_q;
   logic [5:0]  sweep_set_q;
   logic        sweep_in_pass;
   logic [4:0]  sweep_wait_q;
@@ -182,7 +182,7 @@ module l1d_copy_engine
   logic        job_free;
   logic        look_again;
   logic [3:0]  next_job;
-  logic        pick_alloc_entry;
+  logic [1:0]  pick_alloc_entry;
   logic        alloc_waiting;
   logic        sweep_wanted;
   logic        sweep_advance;
@@ -200,7 +200,7 @@ module l1d_copy_engine
   assign drain_more = undrained_count > 4'(drain_take);
   assign looking_job = job_q == JOB_PROBE || job_q == JOB_ROOM || job_q == JOB_SWEEP;
   assign alloc_waiting = |(alloc_valid & ~alloc_busy);
-  assign pick_alloc_entry = !(alloc_valid[0] && !alloc_busy[0]);
+  assign pick_alloc_entry = first_entry(alloc_valid & ~alloc_busy);
   assign sweep_wanted = sweep_enable && (sweep_needed || (sweep_in_pass && !sweep_pass_end)) && (!lsu_req_valid || sweep_wait_q == 5'd31);
   assign waiting_set = install_line[5:0];
   assign waiting_way = install_way;
@@ -274,7 +274,7 @@ module l1d_copy_engine
   // the port stops while the next slot is the engine's, or the store queue or the pending-allocation table could
   // overflow
   assign sq_room = 32'(used_count) + 32'(stores_in_flight) + 32'(ready_q) <= 7;
-  assign alloc_room = 32'(allocations_in_flight) + 32'(ready_q && lsu_req_valid && lsu_req_store) <= 1;
+  assign alloc_room = 32'(allocations_in_flight) + 32'(ready_q && lsu_req_valid && lsu_req_store) <= ALLOC_ENTRIES - 1;
 
   // version summaries, one cycle old, so that the decision does not follow the table's head search
   logic       head_valid_q;
@@ -1024,7 +1024,7 @@ module l1d_copy_engine
       act_meta_data <= '0;
       act_meta_mask <= '0;
       act_line <= 1'b0;
-      act_entry <= 1'b0;
+      act_entry <= '0;
       act_tag <= '0;
       probe_pending <= 1'b0;
       probe_line_q <= '0;
@@ -1064,7 +1064,7 @@ module l1d_copy_engine
       if (phase_q == PHASE_ACT && act_q == ACT_ALLOC && step_q == 6'd1 && !ready_q && (job_q == JOB_ALLOC || job_q == JOB_PROBE || job_q == JOB_ROOM || job_q == JOB_SWEEP)) begin
         alloc_free_q[act_entry] <= 1'b1;
       end
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < ALLOC_ENTRIES; e++) begin
         if (alloc_free_q[e]) begin
           alloc_busy[e] <= 1'b0;
         end

@@ -63,11 +63,11 @@ module l1d_lookup
   output logic [3:0][63:0]       meta_wmask,
 
   // pending copy allocations
-  output logic [1:0]             alloc_valid,
-  output logic [1:0][5:0]        alloc_set,
-  output logic [1:0][2:0]        alloc_way,
-  output logic [1:0][27:0]       alloc_tag,
-  input  logic [1:0]             alloc_free,
+  output logic [ALLOC_ENTRIES-1:0]        alloc_valid,
+  output logic [ALLOC_ENTRIES-1:0][5:0]   alloc_set,
+  output logic [ALLOC_ENTRIES-1:0][2:0]   alloc_way,
+  output logic [ALLOC_ENTRIES-1:0][27:0]  alloc_tag,
+  input  logic [ALLOC_ENTRIES-1:0]        alloc_free,
 
   // line buffer reservations
   output logic [5:0]             s2_query_set,
@@ -269,11 +269,11 @@ module l1d_lookup
   logic [3:0][63:0] s4_meta_mask;
 
   // pending allocation table
-  logic [1:0]       pa_valid;
-  logic [1:0][5:0]  pa_set;
-  logic [1:0][2:0]  pa_way;
-  logic [1:0][27:0] pa_tag;
-  logic [1:0][5:0]  pa_owner;
+  logic [ALLOC_ENTRIES-1:0]       pa_valid;
+  logic [ALLOC_ENTRIES-1:0][5:0]  pa_set;
+  logic [ALLOC_ENTRIES-1:0][2:0]  pa_way;
+  logic [ALLOC_ENTRIES-1:0][27:0] pa_tag;
+  logic [ALLOC_ENTRIES-1:0][5:0]  pa_owner;
 
   // response registers
   logic           resp_valid_q;
@@ -490,14 +490,14 @@ module l1d_lookup
   end
 
   // s2: pending allocations stand in for the tag row until their tag write lands
-  logic [1:0]      pa_row_match;
-  logic [1:0]      pa_tag_equal;
+  logic [ALLOC_ENTRIES-1:0] pa_row_match;
+  logic [ALLOC_ENTRIES-1:0] pa_tag_equal;
   logic [7:0]      pa_override;
   logic [7:0]      pa_override_equal;
   logic [7:0][27:0] pa_override_tag;
 
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < ALLOC_ENTRIES; e++) begin
       pa_row_match[e] = pa_valid[e] && pa_set[e] == s2_set;
       pa_tag_equal[e] = pa_tag[e] == s2_tag;
     end
@@ -505,7 +505,7 @@ module l1d_lookup
       pa_override[w] = 1'b0;
       pa_override_equal[w] = 1'b0;
       pa_override_tag[w] = '0;
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < ALLOC_ENTRIES; e++) begin
         if (pa_row_match[e] && pa_way[e] == 3'(w)) begin
           pa_override[w] = 1'b1;
           pa_override_equal[w] = pa_tag_equal[e];
@@ -614,7 +614,7 @@ module l1d_lookup
   logic [7:0]      reserved_ways;
   logic [7:0]      free_ways;
   logic [7:0]      alloc_onehot;
-  logic            alloc_entry;
+  logic [1:0]      alloc_entry;
   logic            committed_victim;
   logic            committed_upgrading;
   logic            s3_set_missing;
@@ -649,7 +649,7 @@ module l1d_lookup
 
   assign own_any = |own_copy;
   assign alloc_onehot = lowest_way(free_ways);
-  assign alloc_entry = pa_valid[0];
+  assign alloc_entry = first_entry(~pa_valid);
   assign committed_victim = |(committed_way & s2_victim_ways);
   assign committed_upgrading = |(committed_way & s2_upgrade_ways);
   assign s3_set_missing = s3_valid && !s3_engine && s3_miss && s3_set == s2_set;
@@ -897,7 +897,7 @@ module l1d_lookup
       pa_tag <= '0;
       pa_owner <= '0;
     end else begin
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < ALLOC_ENTRIES; e++) begin
         if (alloc_free[e]) begin
           pa_valid[e] <= 1'b0;
         end
@@ -1111,7 +1111,7 @@ module l1d_lookup
         else $error("two committed ways hold one line");
       assert ((own_copy & (own_copy - 8'd1)) == '0)
         else $error("two copies of one version hold one line");
-      assert (!(lsu_store && store_alloc && pa_valid[0] && pa_valid[1]))
+      assert (!(lsu_store && store_alloc && (&pa_valid)))
         else $error("pending-allocation table full for a store");
     end
   end
@@ -1122,7 +1122,10 @@ module l1d_lookup
     if (s3_valid && !s3_engine && s3_store) begin
       stores_in_flight = stores_in_flight + 2'd1;
     end
-    allocations_in_flight = 3'(pa_valid[0]) + 3'(pa_valid[1]) + 3'(s1_lsu && s1_store) + 3'(s2_valid && !s2_engine && s2_store);
+    allocations_in_flight = 3'(s1_lsu && s1_store) + 3'(s2_valid && !s2_engine && s2_store);
+    for (int e = 0; e < ALLOC_ENTRIES; e++) begin
+      allocations_in_flight = allocations_in_flight + 3'(pa_valid[e] && !alloc_free[e]);
+    end
     pipeline_versions = '0;
     if (s1_lsu) begin
       pipeline_versions[s1_version] = 1'b1;
@@ -1133,7 +1136,7 @@ module l1d_lookup
     if (s3_valid && !s3_engine) begin
       pipeline_versions[s3_version] = 1'b1;
     end
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < ALLOC_ENTRIES; e++) begin
       if (pa_valid[e]) begin
         pipeline_versions[pa_owner[e]] = 1'b1;
       end

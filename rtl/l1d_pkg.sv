@@ -2,6 +2,9 @@ package l1d_pkg;
 
   localparam int WAYS = 8;
 
+  // pending copy allocations, one for each store in S2, in S1, accepted, and offered next
+  localparam int ALLOC_ENTRIES = 4;
+
   // coherence state in the tag row
   localparam logic [1:0] STATE_INVALID = 2'd0;
   localparam logic [1:0] STATE_SHARED = 2'd1;
@@ -83,6 +86,17 @@ package l1d_pkg;
 
   function automatic logic [7:0] lowest_way(input logic [7:0] ways);
     return ways & (~ways + 8'd1);
+  endfunction
+
+  function automatic logic [1:0] first_entry(input logic [ALLOC_ENTRIES-1:0] entries);
+    logic [1:0] index;
+    index = '0;
+    for (int e = ALLOC_ENTRIES - 1; e >= 0; e--) begin
+      if (entries[e]) begin
+        index = 2'(e);
+      end
+    end
+    return index;
   endfunction
 
 endpackage

@@ -254,11 +254,11 @@ module maluku_l1d
 
   // lookup pipeline
   engine_op_t       engine_op;
-  logic [1:0]       alloc_valid;
-  logic [1:0][5:0]  alloc_set;
-  logic [1:0][2:0]  alloc_way;
-  logic [1:0][27:0] alloc_tag;
-  logic [1:0]       alloc_free;
+  logic [ALLOC_ENTRIES-1:0]       alloc_valid;
+  logic [ALLOC_ENTRIES-1:0][5:0]  alloc_set;
+  logic [ALLOC_ENTRIES-1:0][2:0]  alloc_way;
+  logic [ALLOC_ENTRIES-1:0][27:0] alloc_tag;
+  logic [ALLOC_ENTRIES-1:0]       alloc_free;
   logic [5:0]       s2_query_set;
   logic [7:0]       s2_victim_ways;
   logic [7:0]       s2_upgrade_ways;
