@@ -3349,6 +3349,128 @@ module l1d_tb;
     case_end();
   endtask
 
+  // a run of accesses of the head to its own copies of two lines, offered in every cycle. The pattern gives each
+  // group as stores (s) and loads (l), and twelve loads of the first line follow the run. Store k writes word
+  // (k / 2) mod 4 of line k mod 2, so every store takes a store-queue entry of its own and costs one drain. With no
+  // other job in the engine every refused cycle must be a drain's held slot, so the refusals from the first
+  // acceptance of the run to the last trailing load must equal the stores. With drains_in_run set, they must also
+  // all fall between the first and last acceptance of the run itself.
+  task automatic store_run_refusals(string what, string pattern, int accesses, int version, logic [39:0] lines[2],
+                                    bit drains_in_run);
+    int tags[$];
+    int refused[$];
+    int idle[$];
+    int stores;
+    int loads;
+    int first;
+    int last;
+    int trailing;
+    int in_run;
+    int behind;
+    int gaps;
+    int lost;
+    int span;
+    int waited;
+
+    wait_engine_idle();
+    stores = 0;
+    loads = 0;
+    for (int i = 0; i < accesses; i++) begin
+      if (pattern.getc(i % pattern.len()) == "s") begin
+        tags.push_back(issue(lines[stores % 2] | 40'(((stores / 2) % 4) << 4), version, 1, random_wide(), 16'hFFFF, 0));
+        stores++;
+      end
+      else begin
+        tags.push_back(issue(lines[0] | 40'((loads % 4) << 4), version, 0, 128'd0, 16'd0, 0));
+        loads++;
+      end
+    end
+    for (int i = 0; i < 12; i++) begin
+      tags.push_back(issue(lines[0] | 40'((i % 4) << 4), version, 0, 128'd0, 16'd0, 0));
+    end
+
+    // one sample per cycle, numbered as sample_lsu numbers it
+    waited = 0;
+    while (!result_accept.exists(tags[$])) begin
+      @(negedge core_clk);
+      if (lsu_req_valid !== 1'b1) begin
+        idle.push_back(cycle + 1);
+      end
+      else if (lsu_req_ready !== 1'b1) begin
+        refused.push_back(cycle + 1);
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("store runs: %s never finished", what));
+        return;
+      end
+    end
+    wait_result(tags[$]);
+
+    first = result_accept[tags[0]];
+    last = result_accept[tags[accesses - 1]];
+    trailing = result_accept[tags[$]];
+    in_run = 0;
+    behind = 0;
+    gaps = 0;
+    foreach (refused[i]) begin
+      in_run += refused[i] > first && refused[i] < last;
+      behind += refused[i] > last && refused[i] < trailing;
+    end
+    foreach (idle[i]) begin
+      gaps += idle[i] > first && idle[i] < trailing;
+    end
+    lost = 0;
+    for (int i = 0; i < accesses; i++) begin
+      lost += result_hit[tags[i]] !== 1'b1;
+    end
+    span = last - first + 1;
+    $display("store runs: %s: %0d accesses in %0d cycles, %0d refused between them and %0d behind them, against %0d drains",
+             what, accesses, span, in_run, behind, stores);
+
+    expect_true(gaps == 0, $sformatf("store runs: %s: no access offered in %0d cycles of the run", what, gaps));
+    expect_true(lost == 0, $sformatf("store runs: %s: %0d of %0d accesses into the head's copies took no effect", what,
+                                     lost, accesses));
+    expect_true(in_run + behind == stores,
+                $sformatf("store runs: %s: port refused %0d cycles up to the last trailing load, against %0d drain slots",
+                          what, in_run + behind, stores));
+    if (drains_in_run) begin
+      expect_true(in_run == stores && span == accesses + stores,
+                  $sformatf("store runs: %s: %0d accesses took %0d cycles with %0d refused, not %0d cycles with %0d drain slots",
+                            what, accesses, span, in_run, accesses + stores, stores));
+    end
+  endtask
+
+  // stores of the head into its own exclusive copies, back to back or one and two loads apart, must cost the port
+  // only the held slots of their drains (Maluku-L1D Specification, sections Jobs and Throughput)
+  task automatic directed_store_runs();
+    int v[4];
+    logic [39:0] lines[2];
+    case_begin("store_hits_refused_cycles");
+    start_versions(1, v);
+    lines[0] = line_address(38, 16'h2E01);
+    lines[1] = line_address(39, 16'h2E02);
+    foreach (lines[i]) begin
+      load_hit(lines[i], v[0]);
+      for (int word = 0; word < 4; word++) begin
+        store_hit(lines[i] | 40'(word << 4), v[0], random_wide(), 16'hFFFF);
+      end
+    end
+    sweeper_enable(0);
+    store_run_refusals("two stores then six loads", "ssllllll", 96, v[0], lines, 1);
+    store_run_refusals("stores only", "s", 96, v[0], lines, 0);
+    store_run_refusals("two stores two cycles apart", "slslllll", 96, v[0], lines, 1);
+    store_run_refusals("two stores three cycles apart", "sllsllll", 96, v[0], lines, 1);
+    sweeper_enable(1);
+    foreach (lines[i]) begin
+      for (int word = 0; word < 4; word++) begin
+        load_hit(lines[i] | 40'(word << 4), v[0]);
+      end
+    end
+    retire_all();
+    case_end();
+  endtask
+
   // two IDs committed together leave at the end of one sweeper pass, the second in the cycle after the first. Stores
   // of a live version, three before each sweeper job, wait in the store queue over the pass's last job and must hold
   // back neither ID. The trials start after different numbers of extra stores, so those stores sit in other queue
@@ -3731,6 +3853,7 @@ module l1d_tb;
     directed_store_beside_set_miss();
     directed_fold_reader_age();
     directed_alloc_slots();
+    directed_store_runs();
     directed_release_beside_queue();
     directed_release_beside_each_entry();
     directed_first_stores();
