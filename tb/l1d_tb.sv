@@ -2667,9 +2667,10 @@ module l1d_tb;
     load_hit(line | 40'h20, v[2]);
     case_end();
 
-    // three stores of different versions that need new copies are offered in consecutive cycles. The first two fill
-    // the pending-allocation table, so the port must hold the third until an entry is free rather than take it and
-    // answer it without effect. Every store takes effect, and each copy keeps its owner.
+    // three stores of different versions that need new copies are offered in consecutive cycles, and each takes an
+    // entry of the pending-allocation table until its tag write. The port must refuse a store while the table could
+    // overflow rather than take it and answer it without effect. Every store takes effect, and each copy keeps its
+    // owner.
     case_begin("r3_allocation_table_full");
     for (int attempt = 0; attempt < 4; attempt++) begin
       logic [39:0] fresh[3];
@@ -3618,9 +3619,9 @@ module l1d_tb;
   endtask
 
   // first stores of one version, offered back to back, to exclusive lines of which it has no copy. Each store needs a
-  // new copy, and the pending-allocation table holds two, so the port must refuse a store for want of an entry
-  // rather than take it and answer it without effect. Runs of three to five stores by the head and by a speculative
-  // version, with and without a fill outstanding on every fill buffer.
+  // new copy and holds an entry of the pending-allocation table until its tag write, so the port must refuse a store
+  // while the table could overflow rather than take it and answer it without effect. Runs of three to five stores by
+  // the head and by a speculative version, with and without a fill outstanding on every fill buffer.
   task automatic directed_first_stores();
     int v[4];
     int offered;
