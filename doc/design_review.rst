@@ -594,10 +594,9 @@ release 1.5 is laid out anew from it. Each test fails on the RTL of release 1.4 
      - Three first stores of one version, to lines held exclusive, accepted in consecutive cycles: the third found
        the two-entry pending-allocation table full and was answered with no effect, 20 of 48 stores in runs of
        three to five. The ready rule counted store-queue entries but not allocations.
-     - fixed. The ready rule also counts the pending allocations, the stores in S1 and S2 and the store accepted
-       in the cycle, at most one in all. A store in S2 always finds an entry, and an assertion checks it. The rule
-       cannot tell a store into an existing copy from one that allocates before S2, so back-to-back stores are
-       taken two in four cycles.
+     - fixed. The ready rule also counts the pending allocations and the stores that may still need one (Maluku-L1D
+       Specification, section Held slots), so a store in S2 always finds an entry, and an assertion checks it. The
+       first form of the rule cost back-to-back stores port cycles (point P9).
      - ``+test=directed``, case ``first_stores_back_to_back`` (runs of three to five stores by the head and by a
        speculative version, with and without every fill buffer busy), and case ``r3_allocation_table_full``,
        which now requires that every store take effect
@@ -618,3 +617,28 @@ release 1.5 is laid out anew from it. Each test fails on the RTL of release 1.4 
        as in the block, with 100 ps on either path or none, and the fall of ``core_rst_n`` swept in 5 ps steps over
        the handshake of two writes at two clock phases. On the release 1.4 RTL 20 of 500 points fail with the
        register's path late.
+
+Points found after release 1.5
+==============================
+
+One fault of the released function was found at the port. It is mended in the RTL, and every level of release 1.6
+is laid out anew from it. Its test fails on the RTL of release 1.5 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - P9
+     - Release 1.5's ready rule allowed one pending allocation, store in S1 or S2 and accepted store in all, since
+       the table had two entries and a store's need for a copy is known only in S2. Two stores in consecutive cycles
+       closed the port for two cycles and two stores two cycles apart for one, also into existing copies: 96
+       accesses in groups of two stores and six loads were refused 48 cycles against 24 drains.
+     - fixed. The table has four entries, and the rule allows three pending allocations, stores in S1 and S2 and
+       accepted stores (Maluku-L1D Specification, section Held slots). The count stays on registers.
+     - ``+test=directed``, case ``store_hits_refused_cycles``: runs of 96 accesses of the head into its own copies
+       (two stores and six loads, stores only, two stores one and two loads apart), whose refused cycles must equal
+       the drains' held slots

@@ -413,7 +413,7 @@ Copy allocation
 ---------------
 
 A store that needs a new copy takes, in S3, a way that is immediately free: invalid, or a copy of a squashed version,
-and not reserved by a fill or a pending allocation. The allocation waits in a two-entry pending-allocation table
+and not reserved by a fill or a pending allocation. The allocation waits in a four-entry pending-allocation table
 (set, way, tag, owner) until the copy engine has written the tag (tag read, then tag write of tag ``L`` with state
 exclusive). The ready rule in the section Held slots keeps the table from overflowing, and an assertion in the RTL
 checks this. If no way is immediately free, the store is answered with hit low and no effect, and the copy engine is
@@ -590,8 +590,9 @@ at a time and takes the slots of a job in consecutive cycles.
 
 ``lsu_req_ready`` is high in cycle *t+1* only when, in cycle *t*, the engine takes no slot of cycle *t+2*, the used
 store-queue entries, the stores in S1 to S3, and one more access if ``lsu_req_ready`` is high in *t*, number at most
-seven, and the pending allocations, the stores in S1 and S2, and the store accepted in *t*, if any, number at most
-one. A store that reaches S2 therefore always finds a free pending-allocation entry.
+seven, and the pending allocations that stay in the table in *t+1*, the stores in S1 and S2, and the store accepted
+in *t*, if any, number at most three. A store that reaches S2 therefore always finds a free pending-allocation entry,
+and while no allocation is pending this part of the rule holds back no access.
 
 Replays
 -------
@@ -704,10 +705,7 @@ Throughput
 ----------
 
 The port accepts one access per cycle, less the held slots of fills (with the evictions and tag writes that they
-cause) and of line copies (drains, folds, drops and allocations), and less the cycles in which the ready rule of the
-section Held slots holds back a store that may need a pending-allocation entry. That rule cannot tell a store that
-needs a new copy from one into its own copy before S2, so back-to-back stores are accepted two in four cycles even
-when none of them allocates. In the testbench's workload run (version 0 started,
+cause) and of line copies (drains, folds, drops and allocations). In the testbench's workload run (version 0 started,
 loads by the head every cycle, one miss to a fresh line every 16 cycles, a fixed L2 latency, no stores) the installs
 hold 4 cycles in 16 and the victims are clean. The run prints ``FIGURE lost_cycles`` (refused cycles that are not
 held slots, plus accesses answered without effect other than a miss that started or joined a fill) and
