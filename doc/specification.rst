@@ -1106,9 +1106,9 @@ macro's whole power, so the analysis reads copies of the macro views with their 
 The first grid failed this limit, with 10.2% on VDD in run s2 and 8.8% on VDD and 11.5% on VSS in run s3. Its M7
 pairs stood 10.8 um apart, so a metadata macro could miss the M7 straps of one net and then fed its 4.3 mA on that
 net through one M6 strap and one via to M7. Each net also had a single 1.6 um M8 and M9 strap per bump row and
-column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.81% on VDD
-and 1.76% on VSS at sign-off on the routed layout of release 1.5, at 77.9 mW (run r31). At 1.25 times that power
-these are 2.27% and 2.20%, against the limit of 3%.
+column, fed at one point per bump, and this top mesh alone dropped about 3 to 4%. The present grid drops 1.83% on VDD
+and 1.76% on VSS at sign-off on the routed layout of release 1.6, at 78.3 mW (run r32). At 1.25 times that power
+these are 2.28% and 2.20%, against the limit of 3%.
 
 Clock tree
 ----------
@@ -1310,13 +1310,13 @@ to rebuild cones of logic, which puts the late compare near the registers. The g
 are those of the 1.0 GHz block.
 
 =====================================  ==============================  ==============================
-Figure (sign-off unless noted)         1.0 GHz, release 1.5 (r31)      1.1 GHz grade (r31)
+Figure (sign-off unless noted)         1.0 GHz, release 1.6 (r32)      1.1 GHz grade (r32)
 =====================================  ==============================  ==============================
-setup at SS, hold at FF                +96.2 ps, +15.7 ps              +28.3 ps, +16.2 ps
-placed standard cells                  54,278                          55,626
-SLVT share (own script)                11.2%                           21.0%
-clock skew, insertion at SS (own)      41.5 ps, 321.5 ps               39.3 ps, 307.0 ps
-workload power, drop VDD and VSS       77.9 mW, 1.81% and 1.76%        86.0 mW, 2.01% and 1.94%
+setup at SS, hold at FF                +64.1 ps, +15.9 ps              +16.0 ps, +16.2 ps
+placed standard cells                  55,555                          56,179
+SLVT share (own script)                13.7%                           25.0%
+clock skew, insertion at SS (own)      39.0 ps, 317.0 ps               33.8 ps, 318.0 ps
+workload power, drop VDD and VSS       78.3 mW, 1.83% and 1.76%        86.5 mW, 2.01% and 1.95%
 =====================================  ==============================  ==============================
 
 The macro powers of the drop analysis are scaled by the access rate, to 6.601, 5.501 and 3.301 mW. The macro

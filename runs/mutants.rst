@@ -87,14 +87,15 @@ whole sweeper pass that started after the retirement. The sweeper is not chosen 
 set counter advances only on a decision with none, so no pass ends while such an entry is valid. The lost owner's
 store also waits in the store queue until it drains, and drains come after allocations. Squashes, commits between
 the two stores, ID reuse and replays change only the time of retirement, so no legal sequence was found that shows
-the mutant, and no bench case can be written for it.
+the mutant, and no bench case can be written for it. With the four-entry table of release 1.6 the mutant rewrites
+the owner of entry 0 once all four entries are valid, and the argument is the same.
 
 ``make mutant-proof-98`` checks that claim on the whole block. A checker beside the RTL models the mutant's owners
 and asserts that the mutant's release decision equals the block's in every cycle. The macros, the store queue, the
 line buffers and the fabric side are cut, and their outputs are free in every cycle. There is one core reset at the
 start, ``scan_en`` and ``scan_mode`` are 0, and an accepted access must be of an active version or of one whose start
 is registered (Maluku-L1D Interface, section Load-store port). The engine is property-directed reachability on one
-thread, and the run ended undecided::
+thread, and the run, on release 1.4's RTL with its two-entry table, ended undecided::
 
     SBY 22:37:44 [build/formal/98] Reached TIMEOUT (3600 seconds). Terminating all subprocesses.
     mutant-proof-98: FAIL: TIMEOUT (exit 8) after 3601 s, no counterexample within 154 cycles
@@ -132,3 +133,12 @@ and caught mutants 20 and 104 in the directed run: 30 of 30 of the whole draw an
 mutant of the same merge line in row 2 (read bit 7 of way 7), which the draw does not hold, is caught by no run; the
 dirty bit of way 7 in row 0 is caught by two random runs and the probes run. Both cases came after the release
 commit, so run r31's sign-off ran the bench without them.
+
+Mutants of release 1.6
+----------------------
+
+The mend of release 1.6 (point P9) changes the expressions of the pending-allocation table and the ready rule. The
+draw stayed as it was, and mutant 98 is still the stuck condition of the owner write (``rtl/l1d_lookup.sv:906``).
+The design, bench, coverage and mutation checks of the sign-off command on the mended RTL (run m35, commit 18ddf92)
+and the release run r32 (commit 2a601b7, every level) caught 30 of 30 of the whole draw and 18 of 20 of the control
+draw, with 97 and 98 surviving. ``make mutant-proof-98`` was not run on the mended RTL.
