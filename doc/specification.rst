@@ -1444,5 +1444,5 @@ insertion delay                    316.7 ps                at most 350 ps       
 skew                               46.6 ps                 at most 80 ps           40.6 ps
 =================================  ======================  ======================  ======================
 
-In release 1.5 (run r31) the derivative's insertion delay is 333.4 ps and its skew 30.9 ps, with the macros' clock
+In release 1.6 (run r32) the derivative's insertion delay is 338.7 ps and its skew 32.1 ps, with the macros' clock
 buffers only on the nets driven within 15 ps of the earliest (section Clock tree).
