@@ -66,3 +66,9 @@ c31,a7103ed (clean clone; empty HOME),ci,,,,,,,,,local .ci/run: ci 7 passed 0 fa
 r31,a7103ed (release 1.5; clean clone),signoff --record (1.0 GHz block grade and derivative),96.2,0,15.7,0,0,54278,7919,55.2,SIGNOFF PASS for the 1.0 GHz block (27 checks) the grade (28) and the derivative (27) in one make signoff of 1 h 40 min at THREADS=10 FLOW_CORES=8; figures recorded; grade setup +28.3 ps at 909 ps hold +16.2 ps FF; derivative setup +90.9 ps hold +14.0 ps FF; own checks pass on all three layouts (skew and insertion 41.5 and 321.5 / 39.3 and 307.0 / 30.9 and 333.4 ps; SLVT 11.2 / 21.0 / 6.3%); routed netlists proved against the RTL; AHB core-reset bench passes; see release_1_5
 h31,a7103ed (clean clone of r31; after its sign-off),make handoff and check-handoff-bad of the three levels,,,,,,,,,views of the 1.0 GHz block beside the sign-off then make handoff exit 0 after 1 h 46 min; every view and check passes on the three levels; grade abstract 0 differences from the 1.0 GHz block's outline and pins; LEF trials pass; IR maps 2.27/2.20 2.51/2.42 1.79/2.05% at 1.25 x; core_clk mean insertion at SS 279.8 271.5 303.4 ps against release 1.1's 274.8; hand-off bad inputs 8 10 8 fail as they must (two ECO names without rules ran nothing; removed in 80e806a); see release_1_5
 c33,a2c64d6 (clean clone; empty HOME),ci,,,,,,,,,local .ci/run after the release's documents and the hand-off list fix: ci 7 passed 0 failed in 839 s
+t3,18ddf92 (four-entry allocation table; release 1.5's flow),route,65.1,0,16.9,,0,,,,1.0 GHz block of the mended RTL in the working checkout at FLOW_CORES=8: flow figures after the routed repair setup +65.1 ps SS hold +37.6 ps SS +16.9 ps FF; skew 39.0 ps insertion 317.0 ps; see release_1_6
+g_t3,18ddf92 (grade),route,17.2,0,16.6,,0,,,,grade of the mended RTL: flow figures after the routed repair setup +17.2 ps SS hold +38.1 ps SS +16.6 ps FF; skew 33.8 ps insertion 318.0 ps; see release_1_6
+d_t4,18ddf92 (derivative),route,85.4,0,16.7,,0,,,,derivative of the mended RTL: flow figures after the routed repair setup +85.4 ps SS hold +40.4 ps SS +16.7 ps FF; skew 32.1 ps insertion 338.7 ps; see release_1_6
+m35,18ddf92 (working checkout),signoff --only design bench coverage mutants,,,,,,,,,design bench coverage and mutants pass on the mended RTL before the new case was merged: mutants 30 of 30 and 18 of 20 (97 and 98 survive as before); coverage passes with 1 of 702 points left out by the exclusion of the one guard
+r32,2a601b7 (release 1.6; clean clone),signoff --record (1.0 GHz block grade and derivative),64.1,0,15.9,0,0,55555,8063,55.6,SIGNOFF PASS for the 1.0 GHz block (27 checks) the grade (28) and the derivative (27) in one make signoff of 1 h 21 min at THREADS=10 FLOW_CORES=8; figures recorded; grade setup +16.0 ps at 909 ps hold +16.2 ps FF; derivative setup +89.2 ps hold +15.7 ps FF; own checks pass on all three layouts (skew and insertion 39.0 and 317.0 / 33.8 and 318.0 / 32.1 and 338.7 ps; SLVT 13.7 / 25.0 / 6.9%); routed netlists proved against the RTL; AHB core-reset bench passes; mutants 30 of 30 and 18 of 20 at every level; 16 own bad inputs fail as they must; see release_1_6
+c34,2a601b7 (clean clone; empty HOME),ci,,,,,,,,,local .ci/run on the release commit: ci 7 passed 0 failed in 610 s (run at lower priority beside the hand-off of r32)
