@@ -8,10 +8,10 @@ the Maluku-L1D Interface document, and the behaviour, floorplan and power grid i
 notes give what the core integrator must drive, the budgets and pin places at the boundary, the supply, the views and
 the known limits.
 
-The figures name the run that produced them. Run r31 is the release run of version 1.5, ``make signoff`` and
-``make handoff`` from a clean clone of commit a7103ed, which laid out the 1.0 GHz block, the grade and the derivative
+The figures name the run that produced them. Run r32 is the release run of version 1.6, ``make signoff`` and
+``make handoff`` from a clean clone of commit 2a601b7, which laid out the 1.0 GHz block, the grade and the derivative
 anew from the mended RTL. Figures of release 1.1's layout below stand for the slot as first balanced on the chip,
-and the sections on clock balancing give release 1.5's layouts beside them. Run s16 is the release run of version 1.2, ``make signoff`` and
+and the sections on clock balancing give release 1.6's layouts beside them. Run s16 is the release run of version 1.2, ``make signoff`` and
 ``make handoff`` from a clean checkout of commit 2bd580a, which passed for release 1.1's layout and for the ECO of
 release 1.2 on it. It rebuilt release 1.1's layout exactly, and its sign-off figures of the ECO's layout equal those
 of release 1.1 to within 0.2 ps, 0.01 mW and 0.01% (section ECO 1 of release 1.2). Run s14 is the release run of version 1.1, at commit 9721bfb, and
@@ -378,15 +378,15 @@ two add.
      - Worst point
      - Run
    * - VDD
-     - 12.7 mV, 1.81%
-     - 15.9 mV, 2.27%
+     - 12.8 mV, 1.83%
+     - 16.0 mV, 2.28%
      - data macro of way 7, (210.4, 140.6) um
-     - r31
+     - r32
    * - VSS
      - 12.3 mV, 1.76%
      - 15.4 mV, 2.20%
-     - metadata macro 2, (137.4, 33.7) um
-     - r31
+     - data macro of way 7, (210.4, 140.6) um
+     - r32
 
 The maps below show each rail at 1.25 times the workload's power with the bumps, the feed points and the 13 macros.
 The hand-off holds the same maps at full resolution.
@@ -394,12 +394,12 @@ The hand-off holds the same maps at full resolution.
 .. figure:: ../runs/ir_map_vdd.png
    :width: 90%
 
-   VDD drop at 1.25 times the workload's power, run r31.
+   VDD drop at 1.25 times the workload's power, run r32.
 
 .. figure:: ../runs/ir_map_vss.png
    :width: 90%
 
-   VSS rise at 1.25 times the workload's power, run r31.
+   VSS rise at 1.25 times the workload's power, run r32.
 
 The worst points lie at the macros, whose whole power each enters at one supply terminal in the analysis. The macro
 powers are estimates, so the drop figures are estimates too.
@@ -667,44 +667,43 @@ corner. The branch is shortened by a positive change and lengthened by a negativ
 is rebalanced by the change of the mean ``fabric_clk`` arrival in the same way.
 
 The insertion delays below are the latest arrivals at the registers and macro clock pins, without derates, in ps,
-from the hand-off of release 1.5's layouts (``make handoff`` in run r31) beside release 1.1's layout of run s16, for
+from the hand-off of release 1.6's layouts (``make handoff`` in run r32) beside release 1.1's layout of run s16, for
 which the slot's branches were first balanced.
 
 ==============  ======  ========================  ========================  ==============
 Clock           Corner  Release 1.1, min / mean   Grade, min / mean / max   Change of mean
                         / max
 ==============  ======  ========================  ========================  ==============
-``core_clk``    SS      238.3 / 274.8 / 301.6     237.8 / 271.5 / 292.4     -3.3
-``core_clk``    TT      178.2 / 205.9 / 227.7     176.0 / 202.4 / 218.4     -3.5
-``core_clk``    FF      144.2 / 167.4 / 186.8     141.8 / 163.7 / 178.3     -3.7
-``fabric_clk``  SS      64.2 / 70.9 / 71.3        68.6 / 75.6 / 76.2        +4.7
-``fabric_clk``  TT      46.6 / 51.0 / 51.3        49.3 / 54.2 / 54.7        +3.2
-``fabric_clk``  FF      36.7 / 40.0 / 40.4        38.9 / 42.7 / 43.2        +2.7
+``core_clk``    SS      238.3 / 274.8 / 301.6     251.6 / 284.8 / 302.8     +10.0
+``core_clk``    TT      178.2 / 205.9 / 227.7     189.3 / 212.3 / 227.6     +6.4
+``core_clk``    FF      144.2 / 167.4 / 186.8     153.5 / 171.5 / 185.1     +4.1
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        75.5 / 82.1 / 82.6        +11.2
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        53.8 / 58.6 / 59.1        +7.6
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        42.3 / 45.9 / 46.5        +5.9
 ==============  ======  ========================  ========================  ==============
 
-When the grade takes the slot, the chip's ``core_clk`` branch to it is therefore lengthened by 3.3 ps at SS, 3.5 ps
-at TT and 3.7 ps at FF, and its ``fabric_clk`` branch shortened by 4.7, 3.2 and 2.7 ps. The grade has 8,854 clock
-sinks of ``core_clk`` (8,837 registers and 17 macro clock pins) against release 1.1's 8,863.
+When the grade takes the slot, the chip's ``core_clk`` branch to it is therefore shortened by 10.0 ps at SS,
+6.4 ps at TT and 4.1 ps at FF, and its ``fabric_clk`` branch by 11.2, 7.6 and 5.9 ps. The grade has
+8,948 clock sinks of ``core_clk`` (8,931 registers and 17 macro clock pins) against release 1.1's 8,863.
 
-The 1.0 GHz block of release 1.5 takes the same slot with its own tree, and the same rule applies to it:
+The 1.0 GHz block of release 1.6 takes the same slot with its own tree, and the same rule applies to it:
 
 ==============  ======  ========================  ========================  ==============
-Clock           Corner  Release 1.1, min / mean   Release 1.5, min / mean   Change of mean
+Clock           Corner  Release 1.1, min / mean   Release 1.6, min / mean   Change of mean
                         / max                     / max
 ==============  ======  ========================  ========================  ==============
-``core_clk``    SS      238.3 / 274.8 / 301.6     248.0 / 279.8 / 306.2     +5.0
-``core_clk``    TT      178.2 / 205.9 / 227.7     185.8 / 209.0 / 230.3     +3.1
-``core_clk``    FF      144.2 / 167.4 / 186.8     150.8 / 169.4 / 187.1     +2.0
-``fabric_clk``  SS      64.2 / 70.9 / 71.3        63.5 / 70.2 / 70.7        -0.7
-``fabric_clk``  TT      46.6 / 51.0 / 51.3        46.1 / 50.3 / 50.9        -0.7
-``fabric_clk``  FF      36.7 / 40.0 / 40.4        36.2 / 39.4 / 40.0        -0.6
+``core_clk``    SS      238.3 / 274.8 / 301.6     246.9 / 278.4 / 301.9     +3.6
+``core_clk``    TT      178.2 / 205.9 / 227.7     184.9 / 209.7 / 231.7     +3.8
+``core_clk``    FF      144.2 / 167.4 / 186.8     150.0 / 171.0 / 192.1     +3.6
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        66.3 / 73.0 / 73.6        +2.1
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        47.8 / 52.3 / 52.8        +1.3
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        37.6 / 41.0 / 41.7        +1.0
 ==============  ======  ========================  ========================  ==============
 
-Its ``core_clk`` branch is shortened by 5.0, 3.1 and 2.0 ps and its ``fabric_clk`` branch lengthened by 0.7, 0.7
-and 0.6 ps at SS, TT and FF. It has 8,857 clock sinks of ``core_clk`` (8,840 registers and 17 macro clock pins).
+Its ``core_clk`` branch is shortened by 3.6, 3.8 and 3.6 ps and its ``fabric_clk`` branch by 2.1, 1.3 and
+1.0 ps at SS, TT and FF. It has 8,949 clock sinks of ``core_clk`` (8,932 registers and 17 macro clock pins).
 The hand-off's own table of the grade (``maluku_l1d.clock_insertion.txt``) gives the grade beside the 1.0 GHz block
-of the same build. In run r31 that reference is still labelled ``release_1.1``, a name corrected to ``block_1000``
-after the release commit.
+of the same build, labelled ``block_1000``.
 
 The tall-slot derivative
 ========================
@@ -792,24 +791,24 @@ Against a branch built for release 1.1's layout, a branch to the tall slot is sh
 mean and lengthened by a negative one.
 
 The insertion delays below are the latest arrivals at the registers and macro clock pins, without derates, in ps,
-from the derivative's hand-off in run r31 beside release 1.1's layout of run s16.
+from the derivative's hand-off in run r32 beside release 1.1's layout of run s16.
 
 ==============  ======  ========================  ========================  ==============
 Clock           Corner  Release 1.1, min / mean   Derivative, min / mean    Change of mean
                         / max                     / max
 ==============  ======  ========================  ========================  ==============
-``core_clk``    SS      238.3 / 274.8 / 301.6     269.8 / 303.4 / 317.6     +28.6
-``core_clk``    TT      178.2 / 205.9 / 227.7     204.4 / 231.5 / 242.7     +25.6
-``core_clk``    FF      144.2 / 167.4 / 186.8     165.7 / 191.3 / 202.8     +23.9
-``fabric_clk``  SS      64.2 / 70.9 / 71.3        58.7 / 65.3 / 66.0        -5.6
-``fabric_clk``  TT      46.6 / 51.0 / 51.3        42.6 / 47.3 / 47.9        -3.7
-``fabric_clk``  FF      36.7 / 40.0 / 40.4        33.6 / 37.1 / 37.7        -2.9
+``core_clk``    SS      238.3 / 274.8 / 301.6     273.6 / 306.9 / 322.5     +32.1
+``core_clk``    TT      178.2 / 205.9 / 227.7     207.5 / 233.4 / 246.4     +27.5
+``core_clk``    FF      144.2 / 167.4 / 186.8     168.3 / 192.0 / 205.5     +24.6
+``fabric_clk``  SS      64.2 / 70.9 / 71.3        58.6 / 65.2 / 65.8        -5.7
+``fabric_clk``  TT      46.6 / 51.0 / 51.3        42.8 / 47.3 / 47.9        -3.7
+``fabric_clk``  FF      36.7 / 40.0 / 40.4        33.8 / 37.2 / 37.9        -2.8
 ==============  ======  ========================  ========================  ==============
 
-The derivative's ``core_clk`` therefore arrives 28.6 ps later than release 1.1's at SS, 25.6 ps at TT and 23.9 ps at
+The derivative's ``core_clk`` therefore arrives 32.1 ps later than release 1.1's at SS, 27.5 ps at TT and 24.6 ps at
 FF, so the chip's ``core_clk`` branch to a tall slot is that much shorter than one to a slot of release 1.1. Its
-``fabric_clk`` arrives 5.6, 3.7 and 2.9 ps earlier, and the ``fabric_clk`` branch is that much longer. The derivative
-has 8,857 clock sinks of ``core_clk`` (8,840 registers and 17 macro clock pins) against release 1.1's 8,863.
+``fabric_clk`` arrives 5.7, 3.7 and 2.8 ps earlier, and the ``fabric_clk`` branch is that much longer. The derivative
+has 8,949 clock sinks of ``core_clk`` (8,932 registers and 17 macro clock pins) against release 1.1's 8,863.
 
 Known limits
 ============

@@ -2,6 +2,111 @@
 Maluku-L1D Release Notes
 ==========================
 
+Release 1.6
+===========
+
+Release 1.6 mends one fault of the block's function at the load-store port (Maluku-L1D Design Review, point P9):
+release 1.5's ready rule refused the port for back-to-back stores that needed no new copy. Each level is laid out
+anew from the mended RTL: the 1.0 GHz block in release 1.1's slot, the 1.1 GHz grade and the tall-slot derivative.
+The block's outline, pins, clocks, modes, corners, limits and targets are unchanged at every level. No target was
+relaxed.
+
+Changes from 1.5
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Area
+     - Change
+   * - RTL
+     - the pending-allocation table has four entries, and the ready rule allows three pending allocations, stores in
+       S1 and S2 and accepted stores, counted on registers. Stores into existing copies are refused only in their
+       drains' held slots, and every accepted store still finds an entry (P9).
+   * - bench
+     - ``store_hits_refused_cycles`` counts the refused cycles of runs of 96 accesses of the head into its own copies
+       against the drains' held slots. It fails on release 1.5's RTL.
+   * - documents
+     - the specification's copy allocation, held slots and throughput; the statement of release 1.2's patches in the
+       section Metal-only change of release 1.2.
+
+Sign-off
+--------
+
+Release 1.6 is commit 2a601b7. Run r32, one ``make signoff`` from a clean clone of that commit with an empty build
+folder, printed SIGNOFF PASS for the 1.0 GHz block (27 checks), the grade (28) and the derivative (27), ran every own
+check on all three layouts, proved each routed netlist against the RTL and passed the AHB port's core-reset bench.
+The run recorded its figures in ``runs/signoff.csv``, so its record check compared nothing. In the same clone every
+own bad input failed as it must, ``make handoff`` made and checked the views of all three levels, and the hand-off
+bad inputs of each level failed as they must (release 1.6 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Target
+     - Limit
+     - 1.0 GHz block
+     - Grade (909 ps)
+     - Derivative
+   * - setup at SS, functional mode
+     - 0
+     - +64.1 ps
+     - +16.0 ps
+     - +89.2 ps
+   * - setup at SS, shift mode
+     - 0
+     - +571.4 ps
+     - +499.4 ps
+     - +577.4 ps
+   * - hold at SS and FF, both modes
+     - 0
+     - +37.1 and +15.9 ps
+     - +36.9 and +16.2 ps
+     - +40.0 and +15.7 ps
+   * - static drop at workload power (sign-off)
+     - 2.4%
+     - 1.83% and 1.76% at 78.3 mW
+     - 2.01% and 1.95% at 86.5 mW
+     - 1.96% and 1.69% at 78.7 mW
+   * - static drop at 1.25 times (IR map)
+     - 3%
+     - 2.28% and 2.20%
+     - 2.51% and 2.43%
+     - 2.45% and 2.11%
+   * - core clock skew and insertion delay at SS
+     - 80 and 350 ps
+     - 39.0 and 317.0 ps
+     - 33.8 and 318.0 ps
+     - 32.1 and 338.7 ps
+   * - SLVT share
+     - 32%
+     - 13.7%
+     - 25.0%
+     - 6.9%
+   * - placed cells
+     - 96,000
+     - 55,555
+     - 56,179
+     - 58,067
+   * - hit latency, lost cycles
+     - 5, 0
+     - 4, 0
+     - 4, 0
+     - 4, 0
+
+The drops are VDD and VSS. The grade's worst setup path is still ``l2_fill_valid`` into the enable of the fill beat's
+clock gate, now with 16.0 ps against 28.3 ps in release 1.5. The four-entry table adds 92 registers (8,949 clock
+sinks of ``core_clk`` against 8,857), and the placed cells grew by 1,277, 553 and 2,926 at the three levels.
+
+Limitations
+-----------
+
+* The grade's setup margin at SS is 16.0 ps, and every level's layout comes from one draw of the flow. Every figure
+  that touches a macro rests on the kit's typical-only views.
+* The power by mode (shift, capture, reset) was not measured on release 1.6's layouts.
+
 Release 1.5
 ===========
 
