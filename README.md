@@ -7,54 +7,56 @@ register files. The Maluku-L1D Specification and the Maluku-L1D Interface in `do
 
 ![Routed layout at 1.0 GHz](runs/maluku_l1d.route.png)
 
-The block is signed off in three configurations, each laid out anew in release 1.5 from one RTL. The 1.0 GHz block
+The block is signed off in three configurations, each laid out anew in release 1.6 from one RTL. The 1.0 GHz block
 takes release 1.1's slot with its outline and pins, the 1.1 GHz grade keeps that slot's outline, pins and pin order
 with masks of its own, and the derivative is the same function at 1.0 GHz in a slot 1.2 times as tall as wide, with
 its own outline, pins, masks and abstract (Maluku-L1D Specification, section Derivative in a tall slot).
 
 | Level | Slot (die) | Core clock | Release | Commit | Run | Verdict |
 |---|---|---|---|---|---|---|
-| `maluku_l1d` | release 1.1's, 219.888 x 183.6 um | 1.0 GHz | 1.5 | a7103ed | r31 | SIGNOFF PASS |
-| `maluku_l1d_1100` | release 1.1's, 219.888 x 183.6 um | 1.1 GHz (909 ps) | 1.5 | a7103ed | r31 | SIGNOFF PASS |
-| `maluku_l1d_tall` | tall, 183.6 x 219.78 um | 1.0 GHz | 1.5 | a7103ed | r31 | SIGNOFF PASS |
+| `maluku_l1d` | release 1.1's, 219.888 x 183.6 um | 1.0 GHz | 1.6 | 2a601b7 | r32 | SIGNOFF PASS |
+| `maluku_l1d_1100` | release 1.1's, 219.888 x 183.6 um | 1.1 GHz (909 ps) | 1.6 | 2a601b7 | r32 | SIGNOFF PASS |
+| `maluku_l1d_tall` | tall, 183.6 x 219.78 um | 1.0 GHz | 1.6 | 2a601b7 | r32 | SIGNOFF PASS |
 
-Release 1.5 is commit a7103ed. Its release run r31, one `make signoff` from a clean clone of that commit, printed
+Release 1.6 is commit 2a601b7. Its release run r32, one `make signoff` from a clean clone of that commit, printed
 SIGNOFF PASS for all three levels, ran every own check on all three layouts and proved each routed netlist against
-the RTL (`runs/release_1_5.rst`, `runs/signoff_r31.txt`). The figures below are those of run r31 unless a cell names
-another run. Release 1.5 mends five faults of the function at the ports (Maluku-L1D Design Review, points P4 to P8)
-in the RTL of every level. Release 1.2's metal-only ECO of release 1.1's layout is no longer a level, since its fix
+the RTL (`runs/release_1_6.rst`, `runs/signoff_r32.txt`). The figures below are those of run r32 unless a cell names
+another run. Release 1.6 mends the ready rule of the load-store port (Maluku-L1D Design Review, point P9), so that
+stores into existing copies are refused only in their drains' held slots, in the RTL of every level. Release 1.2's
+metal-only ECO of release 1.1's layout is no longer a level, since its fix
 (point P3) is part of the RTL: its patches (`eco/`), scripts and make rules (`flow/eco1*`, `flow/handoff_eco1.mk`,
 `scripts/eco1_checks.mk`, `tools/eco1.mk`) and configuration (`signoff/maluku_l1d_eco1.toml`) stay in the repository
-outside the build and CI, and run at commit 6624e18. The history of each release is in the Maluku-L1D Release Notes
-(`doc/release.rst`).
+outside the build and CI, and run at commit 6624e18. The commits after 2a601b7 change only documents, run records and
+pictures. The history of each release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 
 ## Targets and results
 
 | Target | Limit | `maluku_l1d` | `maluku_l1d_1100` | `maluku_l1d_tall` |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, func | no negative slack | +96.2 ps at 1.0 ns | +28.3 ps at 909 ps | +90.9 ps at 1.0 ns |
-| Setup in shift (100 MHz) at SS | no negative slack | +572.0 ps | +485.1 ps | +566.6 ps |
-| Hold at SS, both modes | no negative slack | +36.7 ps | +38.7 ps | +35.2 ps |
-| Hold at FF, both modes | no negative slack | +15.7 ps | +16.2 ps | +14.0 ps |
-| Static drop at workload power (sign-off) | 2.4% per rail | VDD 1.81%, VSS 1.76% at 77.9 mW | VDD 2.01%, VSS 1.94% at 86.0 mW | VDD 1.43%, VSS 1.64% at 78.2 mW |
-| Static drop at 1.25 x workload power (IR map) | 3% per rail | VDD 2.27%, VSS 2.20% | VDD 2.51%, VSS 2.42% | VDD 1.79%, VSS 2.05% |
-| Core clock skew at SS | 80 ps | 41.5 ps (own script); port registers 25.6 ps against 50 ps (sign-off) | 39.3 ps (own script); port registers 18.8 ps against 45.5 ps (sign-off) | 30.9 ps (own script); port registers 12.5 ps against 50 ps (sign-off) |
-| Core clock insertion delay at SS | 350 ps | 321.5 ps (own script) | 307.0 ps (own script) | 333.4 ps (own script) |
-| Clock slew at registers, TT | 60 ps | 36.9 ps | 40.5 ps | 44.1 ps |
-| SLVT share | at most 32% of cells | 11.2% of 54,278 cells (own script) | 21.0% of 55,626 cells (own script) | 6.3% of 55,141 cells (own script) |
+| Setup at SS 0.63 V 100 C, 5% OCV, func | no negative slack | +64.1 ps at 1.0 ns | +16.0 ps at 909 ps | +89.2 ps at 1.0 ns |
+| Setup in shift (100 MHz) at SS | no negative slack | +571.4 ps | +499.4 ps | +577.4 ps |
+| Hold at SS, both modes | no negative slack | +37.1 ps | +36.9 ps | +40.0 ps |
+| Hold at FF, both modes | no negative slack | +15.9 ps | +16.2 ps | +15.7 ps |
+| Static drop at workload power (sign-off) | 2.4% per rail | VDD 1.83%, VSS 1.76% at 78.3 mW | VDD 2.01%, VSS 1.95% at 86.5 mW | VDD 1.96%, VSS 1.69% at 78.7 mW |
+| Static drop at 1.25 x workload power (IR map) | 3% per rail | VDD 2.28%, VSS 2.20% | VDD 2.51%, VSS 2.43% | VDD 2.45%, VSS 2.11% |
+| Core clock skew at SS | 80 ps | 39.0 ps (own script); port registers 19.1 ps against 50 ps (sign-off) | 33.8 ps (own script); port registers 18.8 ps against 45.5 ps (sign-off) | 32.1 ps (own script); port registers 15.1 ps against 50 ps (sign-off) |
+| Core clock insertion delay at SS | 350 ps | 317.0 ps (own script) | 318.0 ps (own script) | 338.7 ps (own script) |
+| Clock slew at registers, TT | 60 ps | 41.1 ps | 39.8 ps | 45.3 ps |
+| SLVT share | at most 32% of cells | 13.7% of 55,555 cells (own script) | 25.0% of 56,179 cells (own script) | 6.9% of 58,067 cells (own script) |
 | Hit data after acceptance | at most 5 cycles | 4 cycles (bench at 1.0 ns) | 4 cycles (bench at 0.909 ns) | 4 cycles (bench at 1.0 ns) |
 | Lost cycles in the workload | 0 | 0 | 0 | 0 |
+| Port refusals of stores into existing copies | one per drain (requirements' throughput) | `store_hits_refused_cycles`: 24 refusals and 120 cycles for 96 accesses in groups of two stores and six loads; 96 for 96 stores | the same case at 0.909 ns | the same case |
 | Commit or squash visible to the next access | every access | checked by every bench run | checked by every bench run at 0.909 ns | checked by every bench run |
 | No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` | the same case at 0.909 ns | the same case |
-| Function at the ports (Design Review, P4 to P8) | every case | the four bench cases pass on the RTL and on the routed netlist, and `make config-reset-check` passes on the RTL | the bench cases at 0.909 ns | the bench cases |
-| Macro power for the drop analysis | 6, 5 and 3 mW (6.601, 5.501 and 3.301 mW in the grade) | 65.1 mW in all | 71.6 mW in all | 65.0 mW in all |
-| Placed cells | at most 96,000 (about 48,000 estimated) | 54,278 with `LINE_BUFFERS` = 4, 784 of them spares | 55,626, 784 of them spares | 55,141, 784 of them spares |
-| Starting utilization | 53% | 54.4% at placement (own script), 55.2% final | 54.4% at placement (own script), 55.8% final | 52.95% by the outline (specification); 54.8% at placement (own script), 55.5% final |
+| Function at the ports (Design Review, P4 to P9) | every case | the bench cases pass on the RTL and on the routed netlist, and `make config-reset-check` passes on the RTL | the bench cases at 0.909 ns | the bench cases |
+| Macro power for the drop analysis | 6, 5 and 3 mW (6.601, 5.501 and 3.301 mW in the grade) | 65.1 mW in all | 71.6 mW in all | 65.1 mW in all |
+| Placed cells | at most 96,000 (about 48,000 estimated) | 55,555 with `LINE_BUFFERS` = 4, 784 of them spares | 56,179, 784 of them spares | 58,067, 784 of them spares |
+| Starting utilization | 53% | 54.8% at placement (own script), 55.6% final | 54.7% at placement (own script), 56.1% final | 52.95% by the outline (specification); 55.3% at placement (own script), 56.1% final |
 | Die area | 40,371 to 40,372 um2; tall slot 40,300 to 40,402 um2 | 40,371.4 um2 | 40,371.4 um2, outline, pins and pin order of the 1.0 GHz block (`[frozen]`) | 40,351.6 um2 |
 | Spare cells | the plan of the specification, section Spare cells | 784 in 28 clusters, none in use | 784 in 28 clusters, none in use | 784 in 28 clusters, none in use |
 | Equivalence of the routed netlist | proved | against the RTL, by sign-off and by the project's proof | the same | the same |
 | Coverage | 90% of lines and branches | 100%, one guard excluded with its reason | 100% | 100% |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 in r31 (20, 97, 98 and 104 survive); 30 of 30, 18 of 20 with the two cases added after it (CI on 235a786); mutant 97 proven equivalent, 98 open | 29 of 30, 18 of 20 in r31 | 29 of 30, 17 of 20 in r31 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (97 and 98 survive); mutant 97 proven equivalent, 98 open | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
 | Scan shift through every chain | nine chains | all nine pass, the 56 spare flip-flops outside them (own script) | all nine at 909 ps | all nine at 1000 ps |
 | Four-state reset check, RTL and routed netlist | no X after reset | passes | passes | passes |
 | Floorplan, spare and settings check | every rule of the slot | 8,129 checks pass (own script) | 8,129 checks pass (own script) | 8,264 checks of the tall slot's split rows pass (own script) |
@@ -69,45 +71,39 @@ run that decided something.
 ## Status
 
 The RTL was frozen at commit c09fff6 and has changed since only for failing tests: points O2 and P1, release 1.2's
-fix (P3), and the five mends of release 1.5 (P4 to P8), each with the bench case or check that failed before it
-(Maluku-L1D Design Review).
+fix (P3), the five mends of release 1.5 (P4 to P8) and the mend of release 1.6 (P9), each with the bench case or
+check that failed before it (Maluku-L1D Design Review).
 
 Closed:
-- every level of releases 1.0 to 1.4, with the runs and changes that the release notes list;
-- the five function faults at the ports: a second probe's header-only answer replacing the first while `l2_wb_ready`
-  is low (P4), a store to a shared line upgrading into the way that a miss of its set takes (P5), the third first
-  store of a version answered without effect (P6), the sweeper taking the port 25 cycles after a job under full load
-  (P7), and a waiting `CONFIG` write completing OKAY into a handshake held in reset when the core reset's two paths
-  split (P8). Each is mended in the RTL, and its test fails on release 1.4's RTL and passes on the mended RTL and, for
-  the bench's cases, on the routed netlist of every level (`runs/release_1_5.rst`);
-- release 1.2's fix in the RTL of every level, so the ECO level and its patched copy left the build;
-- a fault of the bench that the mends' timing uncovered: version commands driven while `core_rst_n` was low;
-- the derivative's insertion delay, which the mended RTL's first layout took to 357.3 ps: a macro's clock buffer now
-  hangs only from nets driven within 15 ps of the earliest above the leaves (runs d_t1 to d_t3);
-- mutants 20 (the S2 merge of S3's metadata write, write bit 7 of way 7) and 104 (bit 4 of a store-queue entry's
-  version), which survived run r31's bench since the mends moved its random traffic, caught by two directed cases
-  added after the release commit: 30 of 30 and 18 of 20 in CI on commit 235a786 (`runs/mutants.rst`);
-- the release run r31 of release 1.5: one `make signoff` from a clean clone of commit a7103ed, SIGNOFF PASS for all
-  three levels, every own check on all three layouts, each routed netlist proved against the RTL, and 16 own bad
-  inputs failing as they must in the same clone;
-- the hand-off of release 1.5 in the same clone: the 1.0 GHz block's views beside the sign-off, then one
-  `make handoff` (exit 0 after 1 h 46 min) with the grade's and the derivative's views, every check passing, the
+- every level of releases 1.0 to 1.5, with the runs and changes that the release notes list;
+- back-to-back stores into existing copies losing port cycles to release 1.5's pending-allocation ready rule (P9):
+  the table has four entries and the rule allows three pending allocations, stores in S1 and S2 and accepted stores.
+  `store_hits_refused_cycles` fails on release 1.5's RTL (48 refusals and 144 cycles for 96 accesses in groups of
+  two stores and six loads, against 24 drains) and passes on the mended RTL and on the routed netlist of every level
+  (`runs/release_1_6.rst`); first stores that need new copies all take effect, with 48 refused cycles in
+  `first_stores_back_to_back` against 128 before;
+- the release run r32 of release 1.6: one `make signoff` from a clean clone of commit 2a601b7 (1 h 21 min),
+  SIGNOFF PASS for all three levels, every own check on all three layouts, each routed netlist proved against the
+  RTL, and the 1.0 GHz block's hand-off views and their bad inputs in the same clone;
+- the hand-off of release 1.6 in the same clone: the 1.0 GHz block's views beside the sign-off, then one
+  `make handoff` (exit 0 after 1 h 14 min) with the grade's and the derivative's views, every check passing, the
   routing trials of two blocks of each abstract, the grade's abstract equal to the 1.0 GHz block's in outline and
-  pins, the clock insertion tables and the IR maps; the hand-off bad inputs of each level fail as they must
-  (`runs/release_1_5.rst`).
+  pins, the clock insertion tables and the IR maps; the hand-off bad inputs of each level (8, 10 and 8) fail as they
+  must (`runs/release_1_6.rst`).
 
 Open:
-- the ready rule counts every store in S1 and S2 as one that may need a pending-allocation entry, since none is
-  known before S2, so back-to-back stores into existing copies are taken two in four cycles: 48 such stores took 132
-  cycles against 113 before the mend (`s6_consecutive_store_hits`), a cost that the requirement's one access per
-  cycle, less the held slots, does not allow for;
 - a hand-made mutant of the S2 merge of S3's metadata write in the read-bit row (read bit 7 of way 7), which the
   sign-off command's draw does not hold, is caught by no run (`runs/mutants.rst`);
 - the test of P5 covers a spacing of one cycle between the miss and the store, and no random run holds two probes in
   the block at once; the crossing bench of P8 does not cover `LOG` reads at the reset, the 0.909 ns period or a fall
   exactly on an edge;
+- the test of P9 runs stores of the head into two lines; it does not cover speculative versions or stores that
+  merge into one queue entry, and the workload's lost-cycle count credits three held slots to every store hit, where
+  a store into an existing copy holds one, so a workload with stores would hide refusals (the workload runs no
+  stores);
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
-  block (`make mutant-proof-98`) ended undecided after an hour at 154 cycles (record in `runs/mutants.rst`);
+  block (`make mutant-proof-98`) ended undecided after an hour at 154 cycles on release 1.4's RTL and was not run on
+  release 1.6's (record in `runs/mutants.rst`);
 - kind 3 reports of squashed versions come up in the random runs only now and then, and a kind 2 report of the copy
   engine is checked for its version only (record in `runs/report_kinds.rst`);
 - after a pass that frees IDs the sweeper starts one more full pass, since its pass-done flag is registered;
@@ -120,12 +116,10 @@ Open:
 - the bench reaches its sweep hold trials at 1.25 ns only by running the fabric clock at 2.501 ns for 625 periods,
   and its aimed trials rely on the sweeper waiting one cycle for each request on the port, which it does not check;
   the fabric periods served, 1.5 to 10 core periods, are the largest ratios run, not derived;
-- the power by mode (shift, capture, reset) was not measured on release 1.5's layouts (`make power-modes`,
-  `make grade-power-modes`, `make tall-power-modes`);
-- the grade's setup margin at SS is 28.3 ps at 909 ps, and every level's layout comes from one draw of the flow;
-- the hand-off bad inputs of the mask list and the abstract comparison, which belong to release 1.2's ECO, were still
-  named in the hand-off's list in run r31 and passed there without running, as names without a rule; the list no
-  longer names them (commit 80e806a), and every case that remains ran at each level (8, 10 and 8);
+- the power by mode (shift, capture, reset) was not measured on the layouts of release 1.5 or 1.6
+  (`make power-modes`, `make grade-power-modes`, `make tall-power-modes`);
+- the grade's setup margin at SS is 16.0 ps at 909 ps (28.3 ps in release 1.5, on the same path from
+  `l2_fill_valid`), and every level's layout comes from one draw of the flow.
 
 ## Use
 
@@ -135,10 +129,9 @@ mutant 98, and the team's synthesis, place-and-route, simulation and equivalence
 `tools/README.rst` lists. The IR maps are drawn with matplotlib, which `make handoff` installs from PyPI into a
 virtual environment in `build/venv` (versions pinned in `scripts/requirements.txt`).
 
-A full `make signoff` needs about 20 GB of free disk and 24 GB of free memory: in run r31 its build folder grew to 14 GB
-with the 1.0 GHz block's hand-off, and the machine's memory in use peaked at 27.4 GB with other work beside it, so
-the run's own share was not separated; run r25 of release 1.4 held 21.3 GB over its sampled part
-(`runs/release_1_5.rst`, `runs/release_1_4.rst`).
+A full `make signoff` needs about 20 GB of free disk and 24 GB of free memory: in run r32 its build folder grew to 15 GB
+with the 1.0 GHz block's hand-off, and the machine's memory in use peaked at 23.0 GB with that hand-off beside the
+sign-off and at 19.3 GB before it (`runs/release_1_6.rst`).
 
 The core clock's functional period belongs to the sign-off configuration, as `CORE_FUNC_PERIOD_PS` in the `vars` of
 both `[[mode]]` entries (1000 for the 1.0 GHz block and the derivative, 909 for the grade). The Makefile reads it
