@@ -227,7 +227,7 @@ Limitations
 -----------
 
 * Back-to-back stores into existing copies are taken two in four cycles, because the ready rule cannot tell them
-  from stores that need a pending-allocation entry before S2.
+  from stores that need a pending-allocation entry before S2 (mended in release 1.6).
 * The cases that catch mutants 20 and 104, which survived run r31's bench, came after the release commit, as did the
   renaming of the clock insertion table's reference to ``block_1000``.
 * Every level's layout comes from one draw of the flow, and every figure that touches a macro rests on the kit's
