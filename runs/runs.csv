@@ -73,3 +73,4 @@ m35,18ddf92 (working checkout),signoff --only design bench coverage mutants,,,,,
 r32,2a601b7 (release 1.6; clean clone),signoff --record (1.0 GHz block grade and derivative),64.1,0,15.9,0,0,55555,8063,55.6,SIGNOFF PASS for the 1.0 GHz block (27 checks) the grade (28) and the derivative (27) in one make signoff of 1 h 21 min at THREADS=10 FLOW_CORES=8; figures recorded; grade setup +16.0 ps at 909 ps hold +16.2 ps FF; derivative setup +89.2 ps hold +15.7 ps FF; own checks pass on all three layouts (skew and insertion 39.0 and 317.0 / 33.8 and 318.0 / 32.1 and 338.7 ps; SLVT 13.7 / 25.0 / 6.9%); routed netlists proved against the RTL; AHB core-reset bench passes; mutants 30 of 30 and 18 of 20 at every level; 16 own bad inputs fail as they must; see release_1_6
 c34,2a601b7 (clean clone; empty HOME),ci,,,,,,,,,local .ci/run on the release commit: ci 7 passed 0 failed in 610 s (run at lower priority beside the hand-off of r32)
 h32,2a601b7 (clean clone of r32; after its sign-off),make handoff and check-handoff-bad of the three levels,,,,,,,,,views of the 1.0 GHz block beside the sign-off (14:35 to 15:01 UTC) then make handoff exit 0 after 1 h 14 min; every view and check passes on the three levels; grade abstract 0 differences from the 1.0 GHz block's outline and pins in 2760 facts; LEF trials pass; IR maps 2.28/2.20 2.51/2.43 2.45/2.11% at 1.25 x; core_clk mean insertion at SS 278.4 284.8 306.9 ps against release 1.1's 274.8; hand-off bad inputs 8 10 8 fail as they must; see release_1_6
+c35,f905b25 (clean clone; empty HOME),ci,,,,,,,,,local .ci/run after the release's documents and run records: ci 7 passed 0 failed in 613 s
