@@ -189,7 +189,29 @@ module l1d_tb;
   assign l2_wb_ready = drive_l2_wb_ready & core_rst_n;
   assign l2_fill_valid = drive_fill_valid & core_rst_n;
   assign l2_probe_valid = drive_probe_valid & core_rst_n;
-  assign ahb_hready = ahb_hreadyout;
+
+  // a second slave on the fabric bus, selected by other_hsel. Its data phase inserts other_waits wait states, and
+  // ahb_hready follows it while the data phase is its own and ahb_hreadyout otherwise.
+  bit other_hsel;
+  int other_waits;
+  bit other_selected;
+  int other_wait_count;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_rst_n !== 1'b1) begin
+      other_selected <= 1'b0;
+      other_wait_count <= 0;
+    end
+    else if (ahb_hready === 1'b1) begin
+      other_selected <= other_hsel;
+      other_wait_count <= other_hsel && ahb_htrans[1] === 1'b1 ? other_waits : 0;
+    end
+    else if (other_wait_count > 0) begin
+      other_wait_count <= other_wait_count - 1;
+    end
+  end
+
+  assign ahb_hready = other_selected ? other_wait_count == 0 : ahb_hreadyout;
 
   l1d_model model;
   string test_name;
@@ -6340,6 +6362,320 @@ module l1d_tb;
     ahb_expect(REGISTER_STATUS, 32'h0, 32'h4, "STATUS after core reset");
     ahb_expect(REGISTER_CONFIG, 32'd3, 32'h3, "CONFIG after core reset");
     case_end();
+
+    ahb_transfer_start();
+  endtask
+
+  // address phases for the transfer rule, each for this block or for the second slave, with the write data that the
+  // master drives in the cycle after it
+  localparam int SLAVE_BLOCK = 1;
+  localparam int SLAVE_OTHER = 2;
+  localparam logic [1:0] TRANS_IDLE = 2'b00;
+  localparam logic [1:0] TRANS_BUSY = 2'b01;
+  localparam logic [1:0] TRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] TRANS_SEQ = 2'b11;
+  localparam logic [2:0] BURST_INCR = 3'b001;
+  localparam logic [2:0] BURST_WRAP4 = 3'b010;
+
+  // the second slave's region, where the offsets of this block's registers reach it through the 4 KiB alias
+  localparam logic [31:0] OTHER_BASE = 32'h0001_0000;
+
+  typedef struct {
+    int slave;
+    logic [1:0] trans;
+    bit write;
+    logic [31:0] address;
+    logic [2:0] size;
+    logic [2:0] burst;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    int waits;
+  } beat_t;
+
+  function automatic beat_t read_beat(int slave, logic [1:0] trans, logic [31:0] address, logic [2:0] size,
+                                      logic [31:0] rdata);
+    beat_t beat;
+    beat.slave = slave;
+    beat.trans = trans;
+    beat.write = 0;
+    beat.address = address;
+    beat.size = size;
+    beat.burst = BURST_INCR;
+    beat.wdata = 32'hFFFF_FFFF;
+    beat.rdata = rdata;
+    beat.waits = 0;
+    return beat;
+  endfunction
+
+  function automatic beat_t write_beat(int slave, logic [1:0] trans, logic [31:0] address, logic [2:0] size,
+                                       logic [31:0] wdata);
+    beat_t beat;
+    beat = read_beat(slave, trans, address, size, 32'd0);
+    beat.write = 1;
+    beat.wdata = wdata;
+    return beat;
+  endfunction
+
+  function automatic string beat_name(beat_t beat);
+    string name;
+    case (beat.trans)
+      TRANS_IDLE: name = "IDLE";
+      TRANS_BUSY: name = "BUSY";
+      TRANS_NONSEQ: name = "NONSEQ";
+      default: name = "SEQ";
+    endcase
+    if (beat.write) begin
+      name = {name, " write"};
+    end
+    else begin
+      name = {name, " read"};
+    end
+    name = {name, $sformatf(" of %h (size %0d) to ", beat.address, beat.size)};
+    if (beat.slave == SLAVE_BLOCK) begin
+      name = {name, "this block"};
+    end
+    else begin
+      name = {name, "the second slave"};
+    end
+    return name;
+  endfunction
+
+  // The port while port_watch is set: with no data phase of its own the block answers ready and OKAY, and ahb_irq
+  // follows IRQ_ENABLE as the taken writes set it. It is set with LOG_IRQ on, and the log must hold entries
+  // throughout.
+  bit port_watch;
+  string watch_stage;
+  int watch_response_faults;
+  int watch_irq_faults;
+  bit watch_armed;
+  bit watch_data_phase;
+  bit watch_write;
+  bit watch_word;
+  logic [31:0] watch_address;
+  bit watch_irq_enable;
+  bit watch_irq;
+
+  always @(posedge fabric_clk) begin
+    watch_armed <= port_watch;
+    if (!port_watch || !watch_armed) begin
+      watch_data_phase <= 1'b0;
+      watch_irq_enable <= 1'b1;
+      watch_irq <= 1'b1;
+    end
+    else begin
+      if (ahb_hready === 1'b1) begin
+        if (watch_data_phase && watch_write && watch_word && watch_address[11:2] == 10'h004) begin
+          watch_irq_enable <= ahb_hwdata[0];
+        end
+        watch_data_phase <= ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+        watch_write <= ahb_hwrite === 1'b1;
+        watch_word <= ahb_hsize === 3'd2;
+        watch_address <= ahb_haddr;
+      end
+      watch_irq <= watch_irq_enable;
+    end
+  end
+
+  // the first few faults of each kind in each stage
+  always @(negedge fabric_clk) begin
+    if (port_watch && watch_armed) begin
+      if (!watch_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) && watch_response_faults < 4) begin
+        fail($sformatf("transfer rule, %s: hreadyout %b hresp %b with no data phase of the block", watch_stage,
+                       ahb_hreadyout, ahb_hresp));
+        watch_response_faults++;
+      end
+      if (ahb_irq !== watch_irq && watch_irq_faults < 4) begin
+        fail($sformatf("transfer rule, %s: ahb_irq %b, expected %b from IRQ_ENABLE with the log not empty", watch_stage,
+                       ahb_irq, watch_irq));
+        watch_irq_faults++;
+      end
+    end
+  end
+
+  // beats back to back, as a master pipelines them, each address phase held while ahb_hready is low. A transfer of
+  // this block must end OKAY with no wait state, a read with the data given.
+  task automatic ahb_beats(string stage, beat_t beats[$]);
+    int previous;
+    int waited;
+    if (ahb_busy) begin
+      fail("bench: two AHB transfers started at once");
+    end
+    ahb_busy = 1;
+    watch_stage = stage;
+    watch_response_faults = 0;
+    watch_irq_faults = 0;
+    @(negedge fabric_clk);
+    previous = -1;
+    for (int current = 0; current <= beats.size(); current++) begin
+      if (current < beats.size()) begin
+        ahb_hsel = beats[current].slave == SLAVE_BLOCK;
+        other_hsel = beats[current].slave == SLAVE_OTHER;
+        other_waits = beats[current].waits;
+        ahb_htrans = beats[current].trans;
+        ahb_haddr = beats[current].address;
+        ahb_hwrite = beats[current].write;
+        ahb_hsize = beats[current].size;
+        ahb_hburst = beats[current].burst;
+        ahb_hprot = 4'b0011;
+      end
+      else begin
+        ahb_hsel = 0;
+        other_hsel = 0;
+        ahb_htrans = TRANS_IDLE;
+      end
+      if (previous >= 0) begin
+        ahb_hwdata = beats[previous].wdata;
+      end
+      waited = 0;
+      while (ahb_hready !== 1'b1 && waited <= 40) begin
+        @(negedge fabric_clk);
+        waited++;
+      end
+      if (waited > 40) begin
+        fail($sformatf("transfer rule, %s: ahb_hready low for 40 cycles", stage));
+      end
+      if (previous >= 0 && beats[previous].slave == SLAVE_BLOCK && beats[previous].trans[1]) begin
+        if (beats[previous].write && (waited > 0 || ahb_hresp !== 1'b0)) begin
+          fail($sformatf("transfer rule, %s: %s answered after %0d wait states with hresp %b", stage,
+                         beat_name(beats[previous]), waited, ahb_hresp));
+        end
+        else if (!beats[previous].write && (waited > 0 || ahb_hresp !== 1'b0 || ahb_hrdata !== beats[previous].rdata)) begin
+          fail($sformatf("transfer rule, %s: %s answered after %0d wait states with hresp %b and data %h, expected %h",
+                         stage, beat_name(beats[previous]), waited, ahb_hresp, ahb_hrdata, beats[previous].rdata));
+        end
+      end
+      @(negedge fabric_clk);
+      previous = current;
+    end
+    ahb_busy = 0;
+  endtask
+
+  // A transfer starts only in an address phase with ahb_hsel, ahb_hready and NONSEQ or SEQ. The log holds eight
+  // entries with LOG_OVERFLOW set and LOG_IRQ on, so that a transfer taken by mistake shows in the registers, the log
+  // or ahb_irq. Reads of this block between the others return the forwarded value of a write just before.
+  task automatic ahb_transfer_start();
+    int v[4];
+    logic [31:0] identity;
+    logic [31:0] entry;
+    logic [31:0] entries[$];
+    beat_t beats[$];
+    beat_t beat;
+    bit error;
+    case_begin("ahb_transfer_start");
+    react_to_violations = 0;
+    grant_exclusive_percent = 100;
+    identity = 32'h4D4C_1D00 + line_buffers;
+
+    // ten store conflicts, eight logged
+    start_versions(2, v);
+    for (int i = 0; i < 10; i++) begin
+      make_conflict(v[0], v[1], line_address(52 + i % 4, 'h4E00 + i), entry);
+      entries.push_back(entry);
+    end
+    wait_crossing(40, 15);
+    ahb_write(REGISTER_IRQ_ENABLE, 32'd1, error);
+    ahb_expect(REGISTER_CONFIG, 32'd3, 32'hFFFF_FFFF, "transfer rule: CONFIG before");
+    ahb_expect(REGISTER_STATUS, 32'h3, 32'h7, "transfer rule: STATUS before");
+    expect_true(ahb_irq === 1'b1, "transfer rule: ahb_irq low with LOG_IRQ set and entries in the log");
+    port_watch = 1;
+
+    // to the second slave, with ahb_hsel low and ahb_hready high
+    beats.push_back(write_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_CONFIG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_CONFIG, 3'd2, 32'd3));
+    beats.push_back(write_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_IRQ_ENABLE, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_IRQ_ENABLE, 3'd2, 32'd1));
+    beats.push_back(write_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_STATUS, 3'd2, 32'h2));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_STATUS, 3'd2, 32'h3));
+    beats.push_back(read_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_LOG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_STATUS, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_OTHER, TRANS_SEQ, OTHER_BASE | REGISTER_LOG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_OTHER, TRANS_SEQ, OTHER_BASE | REGISTER_IRQ_ENABLE, 3'd2, 32'd0));
+    beats.push_back(write_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_CONFIG, 3'd2, 32'd0));
+    beats.push_back(write_beat(SLAVE_OTHER, TRANS_SEQ, OTHER_BASE | REGISTER_STATUS, 3'd2, 32'h2));
+    beats.push_back(write_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_IRQ_ENABLE, 3'd0, 32'd0));
+    beats.push_back(read_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_LOG, 3'd1, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_STATUS, 3'd2, 32'h3));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_CONFIG, 3'd2, 32'd3));
+    ahb_beats("to the second slave", beats);
+    beats.delete();
+
+    // IDLE and BUSY with ahb_hsel high. BUSY also comes outside a burst here, which a slave must ignore all the same.
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_IDLE, REGISTER_CONFIG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_CONFIG, 3'd2, 32'd3));
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_IRQ_ENABLE, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_IRQ_ENABLE, 3'd2, 32'd1));
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_IDLE, REGISTER_STATUS, 3'd2, 32'h2));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_STATUS, 3'd2, 32'h3));
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_CONFIG, 3'd2, 32'd0));
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_STATUS, 3'd2, 32'h2));
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_IDLE, REGISTER_IRQ_ENABLE, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_IDLE, REGISTER_LOG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_LOG, 3'd2, 32'd0));
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_IDLE, REGISTER_IRQ_ENABLE, 3'd0, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_ID, 3'd1, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_IDLE, REGISTER_LOG, 3'd0, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_STATUS, 3'd2, 32'h3));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_CONFIG, 3'd2, 32'd3));
+    ahb_beats("IDLE and BUSY", beats);
+    beats.delete();
+
+    // an incrementing read burst with BUSY beats, each SEQ beat served as a NONSEQ one
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_ID, 3'd2, identity));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_CONFIG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_SEQ, REGISTER_CONFIG, 3'd2, 32'd3));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_STATUS, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_SEQ, REGISTER_STATUS, 3'd2, 32'h3));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_LOG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_BUSY, REGISTER_LOG, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_SEQ, REGISTER_LOG, 3'd2, entries[0]));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_SEQ, REGISTER_IRQ_ENABLE, 3'd2, 32'd1));
+    ahb_beats("SEQ reads", beats);
+    beats.delete();
+
+    // held while the second slave inserts wait states, and taken once when ahb_hready rises. The write data on the
+    // bus during the wait is the second slave's.
+    beat = read_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_LOG, 3'd2, 32'd0);
+    beat.waits = 3;
+    beats.push_back(beat);
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_LOG, 3'd2, entries[1]));
+    beat = write_beat(SLAVE_OTHER, TRANS_NONSEQ, OTHER_BASE | REGISTER_IRQ_ENABLE, 3'd2, 32'd0);
+    beat.waits = 1;
+    beats.push_back(beat);
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_LOG, 3'd2, entries[2]));
+    beat.waits = 2;
+    beats.push_back(beat);
+    beats.push_back(write_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_IRQ_ENABLE, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_IRQ_ENABLE, 3'd2, 32'd0));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_STATUS, 3'd2, 32'h3));
+    ahb_beats("held in wait states", beats);
+    beats.delete();
+
+    // LOG_IRQ back on by the last beat of a wrapping write burst, whose others fall on unmapped offsets
+    for (int i = 0; i < 4; i++) begin
+      beats.push_back(write_beat(SLAVE_BLOCK, i == 0 ? TRANS_NONSEQ : TRANS_SEQ, 32'h10 | 32'((i + 1) % 4 * 4), 3'd2,
+                                 i == 3 ? 32'd1 : 32'hFFFF_FFFF));
+      beats[i].burst = BURST_WRAP4;
+    end
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, REGISTER_IRQ_ENABLE, 3'd2, 32'd1));
+    beats.push_back(read_beat(SLAVE_BLOCK, TRANS_NONSEQ, 32'h14, 3'd2, 32'd0));
+    ahb_beats("SEQ writes", beats);
+    beats.delete();
+    port_watch = 0;
+
+    // the registers unchanged and the log with no entry lost
+    ahb_expect(REGISTER_CONFIG, 32'd3, 32'hFFFF_FFFF, "transfer rule: CONFIG after");
+    ahb_expect(REGISTER_IRQ_ENABLE, 32'd1, 32'hFFFF_FFFF, "transfer rule: IRQ_ENABLE after");
+    ahb_expect(REGISTER_STATUS, 32'h3, 32'h7, "transfer rule: STATUS after");
+    for (int i = 3; i < 8; i++) begin
+      ahb_expect(REGISTER_LOG, entries[i], 32'hFFFF_FFFF, $sformatf("transfer rule: log entry %0d after", i));
+    end
+    ahb_expect(REGISTER_STATUS, 32'h2, 32'h7, "transfer rule: STATUS after the log is drained");
+    ahb_write(REGISTER_STATUS, 32'h2, error);
+    check_log_empty("transfer rule: after the overflow is cleared");
+    ahb_expect(REGISTER_STATUS, 32'h0, 32'h7, "transfer rule: STATUS after the overflow is cleared");
+    ahb_write(REGISTER_IRQ_ENABLE, 32'd0, error);
+    retire_all();
+    case_end();
   endtask
 
   // a read as ahb_access makes it, but with no random numbers drawn for the idle bus, so that the traffic of a random
@@ -6659,6 +6995,14 @@ module l1d_tb;
     ahb_hburst = 0;
     ahb_hprot = 0;
     ahb_hwdata = 0;
+    other_hsel = 0;
+    other_waits = 0;
+    other_selected = 0;
+    other_wait_count = 0;
+    port_watch = 0;
+    watch_stage = "";
+    watch_response_faults = 0;
+    watch_irq_faults = 0;
     scan_en = 0;
     scan_mode = 0;
     scan_in = 0;
