@@ -642,3 +642,25 @@ is laid out anew from it. Its test fails on the RTL of release 1.5 and passes on
      - ``+test=directed``, case ``store_hits_refused_cycles``: runs of 96 accesses of the head into its own copies
        (two stores and six loads, stores only, two stores one and two loads apart), whose refused cycles must equal
        the drains' held slots
+
+Points found after release 1.6
+==============================
+
+One gap of the bench was found at the AHB port. The RTL is unchanged, and the new case passes on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 34 24
+
+   * - ID
+     - Case
+     - Status and change
+     - Covered by
+   * - P10
+     - The bench never drove an address phase that the port must ignore: ``ahb_hsel`` low with NONSEQ, IDLE or BUSY
+       with ``ahb_hsel`` high, or ``ahb_hready`` low while another slave's data phase waits. A port that took a
+       transfer on ``ahb_hsel`` alone, or without ``ahb_hready``, passed every run.
+     - no RTL change. The bench has a second slave on the fabric bus, whose data phase can insert wait states and
+       drives ``ahb_hready`` (Maluku-L1D Interface, section Transfers).
+     - ``+test=ahb``, case ``ahb_transfer_start``: writes and reads of the block's offsets to the second slave, with
+       IDLE and BUSY, and held in wait states, none taken; SEQ beats served as NONSEQ

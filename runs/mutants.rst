@@ -142,3 +142,50 @@ draw stayed as it was, and mutant 98 is still the stuck condition of the owner w
 The design, bench, coverage and mutation checks of the sign-off command on the mended RTL (run m35, commit 18ddf92)
 and the release run r32 (commit 2a601b7, every level) caught 30 of 30 of the whole draw and 18 of 20 of the control
 draw, with 97 and 98 surviving. ``make mutant-proof-98`` was not run on the mended RTL.
+
+Transfer rule of the AHB port
+-----------------------------
+
+A one-line fault of the AHB port's transfer rule, ``transfer = ahb_hsel || ahb_hready && ahb_htrans[1]`` in place of
+``ahb_hsel && ahb_hready && ahb_htrans[1]`` (``rtl/l1d_ahb_port.sv``, line 86), passed all nine runs of the bench at
+commit 1c64095. The bench's master drove ``ahb_hsel`` high only with NONSEQ and IDLE only with ``ahb_hsel`` low, and
+``ahb_hready`` was the block's own ``ahb_hreadyout``, so no address phase that the port must ignore ever reached it.
+The sign-off command's draw holds no mutant of this line.
+
+Case ``ahb_transfer_start`` of the ``ahb`` run (commit 59aace3) adds a second slave on the bench's fabric bus, whose
+data phase can insert wait states, and drives ``ahb_hready`` from it while it owns the data phase. With eight
+entries in the log, its overflow flag set and ``LOG_IRQ`` on, the case drives back-to-back address phases that must
+not be taken: NONSEQ and SEQ to the second slave at addresses whose offsets hit the block's registers, IDLE and BUSY
+with ``ahb_hsel`` high, and transfers of the block held while the second slave waits. They are writes of ``CONFIG``,
+``IRQ_ENABLE`` and ``STATUS``, reads of ``LOG`` and transfers of other sizes than a word. Reads of the block between
+them, SEQ beats of bursts among them and a register check at the end show any transfer taken by mistake, and in every
+cycle with no data phase of its own the block must answer ready and OKAY with ``ahb_irq`` as ``IRQ_ENABLE`` says.
+
+The case was run on the RTL and on five copies of it, each with line 86 changed, with the bench's ``ahb`` run at
+1.0 ns (run a1). Every error of the failing runs comes from the new case.
+
+==================================================  =====================================================================
+Line 86                                             ``+test=ahb``
+==================================================  =====================================================================
+``ahb_hsel && ahb_hready && ahb_htrans[1]`` (RTL)   passes, also at 0.909 ns; the other eight runs pass at 1.0 ns
+``ahb_hsel || ahb_hready && ahb_htrans[1]``         fails, 48 errors; with the bench of commit 1c64095 all nine runs pass
+``ahb_hready && ahb_htrans[1]``                     fails, 43 errors
+``ahb_hsel && ahb_htrans[1]``                       fails, 9 errors, all in the held address phases
+``ahb_hsel && ahb_hready``                          fails, 36 errors
+``ahb_hsel && ahb_hready && ahb_htrans == 2'b10``   fails, 17 errors, all in the SEQ beats
+==================================================  =====================================================================
+
+The first errors of the fault above are
+``transfer rule, to the second slave: NONSEQ read of 00000004 (size 2) to this block answered after 0 wait states
+with hresp 0 and data 00000000, expected 00000003`` (the second slave's ``CONFIG`` write was taken) and
+``ahb_irq 0, expected 1 from IRQ_ENABLE with the log not empty``. Without ``ahb_hready`` the held ``LOG`` read is
+taken in every wait cycle (``data 80344e04, expected 80354e01``, three entries lost).
+
+The ``ahb`` run grew from 35,388 to 36,379 ``core_clk`` cycles, and the nine runs one after another took 6.85 s
+against 6.83 s. The sign-off command's lock, design, bench, coverage and mutation checks on commit 59aace3 (run m36)
+passed, with 100% of lines and branches, 30 of 30 mutants of the whole draw and 18 of 20 of the control draw, 97 and
+98 surviving as before.
+
+The second slave answers OKAY with a fixed number of wait states. It never answers ERROR, and no ``CONFIG`` write of
+the block waits in its own wait states with the next address phase held behind it, so these two paths of the
+transfer rule are not driven.
