@@ -2,6 +2,16 @@
 Maluku-L1D Release Notes
 ==========================
 
+Changes after release 1.6
+=========================
+
+The bench has case ``ahb_transfer_start`` in its ``ahb`` run (Maluku-L1D Design Review, point P10). A second slave
+on the bench's fabric bus drives ``ahb_hready`` while it owns the data phase, and the case shows that the port takes
+no address phase without ``ahb_hsel``, ``ahb_hready`` and NONSEQ or SEQ. The RTL, the layouts and the figures of
+release 1.6 are unchanged. Run r33, one ``make signoff`` from a clean clone of commit d5a4cf2, printed SIGNOFF PASS
+for all three levels with the new case on the RTL and on every synthesized and routed netlist, and with the check
+lines and figures of run r32.
+
 Release 1.6
 ===========
 

@@ -189,3 +189,8 @@ passed, with 100% of lines and branches, 30 of 30 mutants of the whole draw and 
 The second slave answers OKAY with a fixed number of wait states. It never answers ERROR, and no ``CONFIG`` write of
 the block waits in its own wait states with the next address phase held behind it, so these two paths of the
 transfer rule are not driven.
+
+Run r33, one ``make signoff`` from a clean clone of commit d5a4cf2, which holds the case, ran the bench on the RTL and
+on the synthesized and routed netlists of all three levels (sign-off's bench and gate-level checks) and printed
+SIGNOFF PASS for each. Its check lines, slack, drop, goal figures and own checks are equal to run r32's, and the
+figures that it recorded are equal to those of run r32 in ``runs/signoff.csv`` (``runs/signoff_r33.txt``).

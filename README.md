@@ -26,8 +26,11 @@ stores into existing copies are refused only in their drains' held slots, in the
 metal-only ECO of release 1.1's layout is no longer a level, since its fix
 (point P3) is part of the RTL: its patches (`eco/`), scripts and make rules (`flow/eco1*`, `flow/handoff_eco1.mk`,
 `scripts/eco1_checks.mk`, `tools/eco1.mk`) and configuration (`signoff/maluku_l1d_eco1.toml`) stay in the repository
-outside the build and CI, and run at commit 6624e18. The commits after 2a601b7 change only documents, run records and
-pictures. The history of each release is in the Maluku-L1D Release Notes (`doc/release.rst`).
+outside the build and CI, and run at commit 6624e18. The commits after 2a601b7 add the bench case
+`ahb_transfer_start` (Maluku-L1D Design Review, point P10) and change documents, run records and pictures. Run r33,
+one `make signoff` from a clean clone of commit d5a4cf2, which holds the case, printed SIGNOFF PASS for all three
+levels with check lines, figures and own checks equal to run r32's (`runs/signoff_r33.txt`). The history of each
+release is in the Maluku-L1D Release Notes (`doc/release.rst`).
 
 ## Targets and results
 
@@ -48,7 +51,7 @@ pictures. The history of each release is in the Maluku-L1D Release Notes (`doc/r
 | Port refusals of stores into existing copies | one per drain (requirements' throughput) | `store_hits_refused_cycles`: 24 refusals and 120 cycles for 96 accesses in groups of two stores and six loads; 96 for 96 stores | the same case at 0.909 ns | the same case |
 | Commit or squash visible to the next access | every access | checked by every bench run | checked by every bench run at 0.909 ns | checked by every bench run |
 | No ID released while `SWEEP_EN` is 0 | every release | checked edge by edge by `sweep_hold_release` | the same case at 0.909 ns | the same case |
-| Function at the ports (Design Review, P4 to P9) | every case | the bench cases pass on the RTL and on the routed netlist, and `make config-reset-check` passes on the RTL | the bench cases at 0.909 ns | the bench cases |
+| Function at the ports (Design Review, P4 to P10) | every case | the bench cases pass on the RTL and on the routed netlist (run r33), and `make config-reset-check` passes on the RTL | the bench cases at 0.909 ns | the bench cases |
 | Macro power for the drop analysis | 6, 5 and 3 mW (6.601, 5.501 and 3.301 mW in the grade) | 65.1 mW in all | 71.6 mW in all | 65.1 mW in all |
 | Placed cells | at most 96,000 (about 48,000 estimated) | 55,555 with `LINE_BUFFERS` = 4, 784 of them spares | 56,179, 784 of them spares | 58,067, 784 of them spares |
 | Starting utilization | 53% | 54.8% at placement (own script), 55.6% final | 54.7% at placement (own script), 56.1% final | 52.95% by the outline (specification); 55.3% at placement (own script), 56.1% final |
@@ -82,6 +85,11 @@ Closed:
   two stores and six loads, against 24 drains) and passes on the mended RTL and on the routed netlist of every level
   (`runs/release_1_6.rst`); first stores that need new copies all take effect, with 48 refused cycles in
   `first_stores_back_to_back` against 128 before;
+- address phases that the AHB port must not take (P10): case `ahb_transfer_start` drives transfers of a second
+  slave at the block's offsets, IDLE and BUSY with `ahb_hsel` high, and transfers held while the second slave inserts
+  wait states, and checks that none is taken and that SEQ is served as NONSEQ. It fails on five one-line copies of the
+  transfer rule, among them `ahb_hsel || ahb_hready && ahb_htrans[1]`, which the earlier bench passed, and passes on
+  the RTL and on the routed netlist of every level in run r33 (`runs/mutants.rst`);
 - the release run r32 of release 1.6: one `make signoff` from a clean clone of commit 2a601b7 (1 h 21 min),
   SIGNOFF PASS for all three levels, every own check on all three layouts, each routed netlist proved against the
   RTL, and the 1.0 GHz block's hand-off views and their bad inputs in the same clone;
@@ -101,6 +109,8 @@ Open:
   merge into one queue entry, and the workload's lost-cycle count credits three held slots to every store hit, where
   a store into an existing copy holds one, so a workload with stores would hide refusals (the workload runs no
   stores);
+- the bench's second AHB slave answers OKAY only, with a fixed number of wait states, and no `CONFIG` write of the
+  block is driven with the next address phase held behind its own wait states;
 - mutant 98 of the control draw survives the bench; no legal sequence shows it at the ports, and its check on the
   block (`make mutant-proof-98`) ended undecided after an hour at 154 cycles on release 1.4's RTL and was not run on
   release 1.6's (record in `runs/mutants.rst`);
