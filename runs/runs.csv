@@ -78,3 +78,4 @@ c36,1c64095 (clean clone; empty HOME),ci,,,,,,,,,local .ci/run on a new machine 
 a1,59aace3 (bench case ahb_transfer_start; RTL and five one-line copies of the AHB transfer rule),bench,,,,,,,,,all nine runs pass on the RTL at 1.0 ns and test=ahb at 0.909 ns; test=ahb fails on each copy (hsel or hready and htrans 48 errors; no hsel 43; no hready 9; no htrans 36; SEQ refused 17); the bench of 1c64095 passes all nine runs on the first copy; see mutants
 m36,59aace3 (working checkout),signoff --only lock design bench coverage mutants,,,,,,,,,lock design bench (13 of 13) coverage (100% of lines and branches) and mutants pass: 30 of 30 and 18 of 20 (97 and 98 survive as before)
 r33,d5a4cf2 (bench case ahb_transfer_start; clean clone),signoff --record (1.0 GHz block grade and derivative),64.1,0,15.9,0,0,55555,8063,55.6,SIGNOFF PASS for the 1.0 GHz block (27 checks) the grade (28) and the derivative (27) in one make signoff of 1 h 18 min at THREADS=10 FLOW_CORES=8; bench and gate-level runs pass with the new case on every level; check lines slack drop goals and own checks equal to r32's and recorded figures equal to runs/signoff.csv; routed netlists proved against the RTL; 16 own bad inputs fail as they must; hand-off not run; see mutants
+c37,091415f (clean clone; empty HOME),ci,,,,,,,,,local .ci/run with case ahb_transfer_start and its documents: ci 7 passed 0 failed in 654 s
